@@ -1,0 +1,595 @@
+PDCR interface specification
+============================
+
+The PDCR block separates the two polarizations of one digital subcarrier of a
+self-coherent dual-polarization 16QAM receiver and removes its carrier phase.
+It takes four symbols per cycle of ``clk`` (1.125 GHz, 4.5 GBd), two samples
+per symbol and polarization, and returns four equalized and derotated symbols
+per cycle to the FEC. This document states what is seen at the ports and in
+the registers, with every number format and rule that a bit-exact model
+needs. The reference model in ``model/`` follows it, and the testbench checks
+the RTL against that model.
+
+Ports
+-----
+
+.. list-table:: Top ``pdcr_top``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asynchronous assertion
+   * - ``samp_valid``
+     - in
+     - 1
+     - ``clk``
+     - qualifies ``samp_data`` in this cycle
+   * - ``samp_data``
+     - in
+     - 224
+     - ``clk``
+     - four sample slots of 56 bits
+   * - ``sym_valid``
+     - out
+     - 1
+     - ``clk``
+     - qualifies ``sym_data`` in this cycle
+   * - ``sym_data``
+     - out
+     - 112
+     - ``clk``
+     - four symbol slots of 28 bits
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 100 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     -
+     - register port reset, active low, asynchronous assertion
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - request, held until acknowledged
+   * - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 6
+     - ``reg_clk``
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid while ``reg_ack`` is high, 0 otherwise
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 in scan test, bypasses reset synchronizers
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``
+     - scan chain outputs
+
+Every top port is registered in the top beside its pin. ``scan_in`` and
+``scan_out`` are declared in the RTL, where ``scan_out`` is tied low. The
+chains are stitched after synthesis.
+
+Number formats
+--------------
+
+All data values are two's complement. A complex value is stored with its real
+part (I) in the lower bits and its imaginary part (Q) above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bits
+     - scale
+   * - input sample (I or Q)
+     - 7
+     - 16QAM grid at odd multiples of A = 16 (points at +-16 and +-48)
+   * - equalized or derotated symbol (I or Q)
+     - 7, limited to -63 to 63
+     - same grid as the input
+   * - tap accumulator (I or Q)
+     - 18
+     - 65536 is 1.0
+   * - broadcast tap (I or Q)
+     - 10
+     - bits 17 to 8 of the accumulator, 256 is 1.0
+
+A sample slot is 56 bits. Slot ``s`` occupies ``samp_data[56*s+55:56*s]``,
+and slot 0 carries the earliest symbol of the cycle. Inside a slot, bits
+``[27:0]`` are sample 0 (at the symbol instant) and bits ``[55:28]`` are
+sample 1 (half a symbol later). Each sample is x then y, each I then Q, so
+sample 0 has x I in ``[6:0]``, x Q in ``[13:7]``, y I in ``[20:14]`` and y Q
+in ``[27:21]``.
+
+A symbol slot is 28 bits. Slot ``s`` occupies ``sym_data[28*s+27:28*s]`` with
+x I in ``[6:0]``, x Q in ``[13:7]``, y I in ``[20:14]`` and y Q in
+``[27:21]``.
+
+Data path
+---------
+
+Slice ``s`` (``u_slice0`` to ``u_slice3``) processes slot ``s`` of every valid
+input cycle and returns slot ``s`` of the symbol bus. The arithmetic below is
+exact. ``>>>`` is an arithmetic right shift (rounding toward minus infinity),
+``sat(v, n)`` limits ``v`` to ``-n`` to ``n``, and ``sat18`` limits to the
+18-bit range -131072 to 131071.
+
+Butterfly FIR
+~~~~~~~~~~~~~
+
+With complex input samples ``x0, x1, y0, y1`` of the slot and the broadcast
+taps ``hxx0, hxx1, hxy0, hxy1, hyx0, hyx1, hyy0, hyy1`` (complex products,
+no conjugation)::
+
+    vx = hxx0*x0 + hxx1*x1 + hxy0*y0 + hxy1*y1
+    vy = hyx0*x0 + hyx1*x1 + hyy0*y0 + hyy1*y1
+    x_out = sat((vx + 128) >>> 8, 63)      (I and Q separately)
+    y_out = sat((vy + 128) >>> 8, 63)
+
+``x_out`` and ``y_out`` are the equalized values of the symbol.
+
+Taps in effect
+~~~~~~~~~~~~~~
+
+Let a symbol be presented at the port in cycle ``c``. Its FIR uses the taps
+that the accumulators hold during cycle ``c``. An update computed from the
+slot 1 symbol of cycle ``c`` is held by the accumulators from cycle ``c + 13``
+on, so it first applies to the symbols presented in cycle ``c + 13``. This is
+the adaptation loop of 13 cycles.
+
+Test phases
+~~~~~~~~~~~
+
+``P = TEST_PHASES`` (10 in this design; the RTL accepts 8 to 12) and
+``D = floor(50 / P)`` (5 at P = 10). Test phase ``p`` (0 to P-1) is the angle
+``p * 90 / P`` degrees. Its table entries are::
+
+    c[p] = floor(128 * cos(p * pi / (2 * P)) + 0.5)
+    s[p] = floor(128 * sin(p * pi / (2 * P)) + 0.5)
+
+At P = 10 the pairs are (128, 0), (126, 20), (122, 40), (114, 58), (104, 75),
+(91, 91), (75, 104), (58, 114), (40, 122), (20, 126).
+
+A value ``z`` is rotated by test phase ``p`` as::
+
+    rot(z, p).I = (z.I * c[p] + z.Q * s[p] + 64) >>> 7
+    rot(z, p).Q = (z.Q * c[p] - z.I * s[p] + 64) >>> 7
+
+which is ``z`` times ``exp(-j * angle)``, rounded, within -128 to 127.
+
+For each polarization ``u`` (x_out or y_out) and each phase ``p``, with
+``r = rot(u, p)``::
+
+    m(v)  = 48 if |v| >= 32 else 16
+    pt(v) = m(v) if v >= 0 else -m(v)
+    dist  = (r.I - pt(r.I))^2 + (r.Q - pt(r.Q))^2
+    d[p]  = min(2^D - 1, dist >> (9 - D))
+
+The slice sum for the phase adds both polarizations: ``n[p] = dx[p] + dy[p]``.
+
+Windows
+~~~~~~~
+
+The window length ``W`` is an even number from 24 to 60 (register
+``WINDOW``), latched at each carrier-recovery start. Symbols of a slice are
+counted from the first symbol of the start (index 0). After the valid symbol
+with index ``m`` the running sum of phase ``p`` is::
+
+    S[p](m) = sum of n[p](i) for i = max(0, m - W + 1) to m
+
+which is held in ``D + 7`` bits and never wraps. The sum is valid for
+``m >= W - 1``.
+
+The phase combiner adds the four slices' sums, ``T[p] = S0[p] + S1[p] +
+S2[p] + S3[p]`` (``D + 9`` bits), and takes the smallest; on a tie the lowest
+``p`` wins. That choice ``p_new`` is unwrapped into a count ``t`` modulo
+``4P`` (a quarter turn is ``P`` steps)::
+
+    first decision after a start:   t = p_new
+    later decisions:                delta = p_new - (t mod P)
+                                    if 2 * delta > P:  delta = delta - P
+                                    if 2 * delta < -P: delta = delta + P
+                                    t = (t + delta) mod 4P
+
+The decided phase is the fine index ``p = t mod P`` and the quadrant
+``q = t div P`` (0 to 3). The decision made after symbol ``m`` is the phase
+of symbol ``m - W/2`` of each slice. So symbols 0 to ``W/2 - 2`` after a start
+get no phase and are never output, and the first output symbol of each slice
+has index ``W/2 - 1``.
+
+Derotator
+~~~~~~~~~
+
+A symbol with equalized value ``u`` (x_out or y_out) and decided phase
+``(p, q)`` leaves the block as::
+
+    r = rot(u, p)
+    q = 0: (r.I, r.Q)      q = 1: (r.Q, -r.I)
+    q = 2: (-r.I, -r.Q)    q = 3: (-r.Q, r.I)
+    out = sat(value, 63)   (I and Q separately)
+
+Negation is done at 8 bits, so a value of -64 is negated correctly.
+
+Output order and latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice outputs symbol ``j`` in the cycle after symbol ``j + W`` of the same
+slice is presented, plus a fixed latency: the output appears at the port 15
+cycles after the input cycle of symbol ``j + W``. All four slices work in step,
+so ``sym_valid`` marks four symbols of one earlier input cycle, in slot order.
+Once output has begun, every valid input cycle gives exactly one valid output
+cycle, in order, so the sustained rate is four symbols per cycle.
+
+``sym_valid`` is low after reset, from a ``START`` until the first decided
+phase of the acquisition that follows, and from a carrier-recovery restart
+until the first symbol of the new windows. Output data is 0 while
+``sym_valid`` is low.
+
+Carrier-recovery start
+~~~~~~~~~~~~~~~~~~~~~~
+
+A start of carrier recovery happens on entry to acquisition and on a
+``CR_RESTART`` command. It latches ``WINDOW``, clears the sums, the unwrap
+state and the queue of decided phases, and begins a new count of symbols.
+Decided phases that were in flight at the start are discarded, and no
+decision is made until every slice has seen ``W`` symbols of the new start.
+
+For a restart with samples flowing, the first symbol of the new windows is
+the one presented 11 cycles before the first cycle in which ``sym_valid``
+reads 0. Symbols presented earlier belong to the old windows, and the last
+ones among them are never output.
+
+Tap update engine
+-----------------
+
+The gradient uses slice 1 (slot 1). For each valid slot 1 symbol presented in
+cycle ``c`` the engine has the equalized values ``X = x_out`` and
+``Y = y_out`` and the slot's input samples ``x0, x1, y0, y1``.
+
+Error
+~~~~~
+
+For ``u`` in (X, Y), with ``r2 = u.I^2 + u.Q^2``::
+
+    acquisition (CMA):        e_u = u * (r2 - 3379)
+    tracking (radius-directed):
+        R = 512 if r2 < 1536, 2560 if r2 < 3584, else 4608
+        e_u = u * (r2 - R)
+
+3379 is 13.2 A^2 rounded, and 512, 2560, 4608 are 2, 10 and 18 A^2.
+
+Polarization phase difference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The differential-phase term of "Equalização Dinâmica via CMA e DPC-CMA com
+Adaptação de Ganho", section IV (equations 5 and 6), is kept in both
+acquisition and tracking. With ``z = X * conj(Y)``, the angle of ``z`` is
+reduced into -45 to 45 degrees by a quarter-turn rotation ``(a, b)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition on ``z``
+     - ``(a, b)``
+   * - ``z.I > 0`` and ``-z.I <= z.Q < z.I``
+     - ``(z.I, z.Q)``
+   * - ``z.Q > 0`` and ``z.Q >= z.I`` and ``z.Q > -z.I``
+     - ``(z.Q, -z.I)``
+   * - ``z.I < 0`` and ``z.I < z.Q <= -z.I``
+     - ``(-z.I, -z.Q)``
+   * - ``z.Q < 0`` and ``z.Q <= z.I`` and ``z.Q < -z.I``
+     - ``(-z.Q, z.I)``
+   * - ``z = 0``
+     - phase difference 0
+
+The phase difference is ``dphi = sign(b) * k`` in steps of pi/32, where ``k``
+counts the thresholds ``T = 50, 152, 256, 366, 484, 614, 759, 928`` (that is
+``1024 * tan((2i - 1) * pi / 64)`` rounded, i = 1 to 8) with
+``1024 * |b| >= a * T``, and ``sign(b)`` is -1 for ``b < 0``, else +1. So
+``dphi`` lies in -8 to 8.
+
+Gradient
+~~~~~~~~
+
+For each tap ``h``, with ``h10`` its accumulator's bits 17 to 8 as held during
+cycle ``c + 11``::
+
+    dpc(h).I = (-dphi * h10.Q * 201) >>> 4
+    dpc(h).Q = ( dphi * h10.I * 201) >>> 4
+
+which is ``j * dphi / 2`` times the tap in accumulator units (201/16 is
+4 pi to 0.03%). The full gradient of each tap, with its input sample ``s``
+(``x0`` for hxx0 and hyx0, ``x1`` for hxx1 and hyx1, ``y0`` for hxy0 and
+hyy0, ``y1`` for hxy1 and hyy1)::
+
+    x taps (hxx0, hxx1, hxy0, hxy1):  G = e_X * conj(s) + dpc(h)
+    y taps (hyx0, hyx1, hyy0, hyy1):  G = e_Y * conj(s) - dpc(h)
+    g = (G + 32) >>> 6
+
+Accumulate
+~~~~~~~~~~
+
+With the step code ``k`` of the tap group (0 to 16)::
+
+    rnd = bit k-1 of g if k > 0, else 0
+    h   = sat18(h - ((g >>> k) + rnd))
+
+This is one step of size ``2^-(6+k)`` with a rounded shift, so the update has
+no bias toward negative taps. The diagonal taps (hxx, hyy) use the diagonal
+code and the cross taps (hxy, hyx) the cross code. In this stepping both codes
+equal ``STEP.ACQ`` during acquisition and ``STEP.TRK`` during tracking. The
+shifter accepts codes up to 16, one above the largest register value.
+
+Which symbols update
+~~~~~~~~~~~~~~~~~~~~
+
+A slot 1 symbol presented in cycle ``c`` is judged in cycle ``c + 7``. If the
+state is then acquisition or tracking and ``CTRL.FREEZE`` is 0, its update is
+applied at the end of cycle ``c + 12``. Acquisition judges ``ACQ_LEN``
+symbols with the CMA error and the acquisition step; the state then becomes
+tracking, and later symbols use the radius-directed error and the tracking
+step. With ``ACQ_LEN`` = 0 the first judged symbol is already a tracking one.
+
+Stokes seed
+-----------
+
+On ``START`` the block captures the slot 0 sample 0 of the first 1,024 valid
+input cycles (x and y, one 14-bit value each) and computes an initial rotation
+from them. The fixed-point algorithm (Stokes covariance, power iteration on
+``tr(C) I - C``, CORDIC) and its fallback are given in the section "Seed
+algorithm" below. The seed loads the accumulators:
+``hxx0 = hyy0 = (cos theta)``, ``hxy0 = sin theta * exp(-j phi)``,
+``hyx0 = -sin theta * exp(j phi)``, and all ``*1`` taps 0. A block whose
+trace or eigenvalue gap is below its register threshold loads identity taps
+(``hxx0 = hyy0 = 65536``, all others 0) and sets ``STATUS.SEED_FALLBACK``.
+
+Control
+-------
+
+.. list-table:: States (``STATUS.STATE``)
+   :header-rows: 1
+
+   * - code
+     - state
+     - what happens
+   * - 0
+     - idle
+     - after reset; samples are ignored, taps hold, ``sym_valid`` low
+   * - 1
+     - capture
+     - after ``START``; the next 1,024 valid cycles are captured
+   * - 2
+     - seed
+     - the seed is computed and loaded into the accumulators
+   * - 3
+     - acquisition
+     - carrier recovery starts on entry; taps adapt with the CMA error
+   * - 4
+     - tracking
+     - taps adapt with the radius-directed error
+
+``START`` with ``CTRL.KEEP_TAPS`` = 1 goes from any state straight to
+acquisition with the taps as they are, skipping capture and seed. ``START``
+in any state clears the phase search, so ``sym_valid`` stays low until the
+first decided phase of the new acquisition.
+
+For a deterministic start, software holds ``samp_valid`` low while it writes
+``START``, waits for ``STATUS.STATE`` to show capture (or acquisition with
+``KEEP_TAPS``), presents the 1,024 capture cycles, holds ``samp_valid`` low
+again until ``STATUS.STATE`` shows acquisition, and then resumes. The model
+assumes this order. Samples presented during the seed state are ignored.
+
+Registers
+---------
+
+Addresses are word addresses on ``reg_addr``. Reserved bits read 0 and
+ignore writes, and reserved addresses read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - function
+   * - 0x00
+     - ``CTRL``
+     - 0 ``START``
+     - W1
+     - 0
+     - starts capture, seed, acquisition and tracking; reads 0
+   * -
+     -
+     - 1 ``CR_RESTART``
+     - W1
+     - 0
+     - restarts carrier recovery in acquisition or tracking with the
+       current ``WINDOW``; ignored in other states; reads 0
+   * -
+     -
+     - 2 ``FREEZE``
+     - RW
+     - 0
+     - taps do not adapt
+   * -
+     -
+     - 3 ``KEEP_TAPS``
+     - RW
+     - 0
+     - ``START`` skips capture and seed
+   * -
+     -
+     - 8
+     - reserved
+     - 0
+     - kept free for the output select of the next stepping
+   * - 0x01
+     - ``WINDOW``
+     - [5:0]
+     - RW
+     - 32
+     - window length W; a write of an odd value or one outside 24 to 60 is
+       ignored
+   * - 0x02
+     - ``STEP``
+     - [3:0] ``ACQ``, [7:4] ``TRK``
+     - RW
+     - 4, 6
+     - step codes of acquisition and tracking
+   * - 0x03
+     - ``ACQ_LEN``
+     - [15:0]
+     - RW
+     - 2048
+     - symbols judged in acquisition
+   * - 0x04
+     - ``SEED_TRACE_MIN``
+     - [15:0]
+     - RW
+     - see seed algorithm
+     - smallest trace accepted
+   * - 0x05
+     - ``SEED_GAP_MIN``
+     - [7:0]
+     - RW
+     - see seed algorithm
+     - smallest eigenvalue gap accepted
+   * - 0x08
+     - ``STATUS``
+     - [2:0] ``STATE``, 4 ``SEED_FALLBACK``
+     - RO
+     - 0
+     - state code; fallback of the last seed
+   * - 0x09
+     - ``PHASE``
+     - [3:0] fine index, [5:4] quadrant, 8 valid
+     - RO
+     - 0
+     - last decided phase; bit 8 is set once a phase has been decided since
+       the last start
+   * - 0x10 + 2i
+     - ``TAP_I`` i
+     - [17:0]
+     - RW
+     - 0
+     - I part of tap accumulator i, sign-extended to 32 bits on read
+   * - 0x11 + 2i
+     - ``TAP_Q`` i
+     - [17:0]
+     - RW
+     - 0
+     - Q part of tap accumulator i
+
+Tap index i is 0 ``hxx0``, 1 ``hxx1``, 2 ``hxy0``, 3 ``hxy1``, 4 ``hyx0``,
+5 ``hyx1``, 6 ``hyy0``, 7 ``hyy1``. A tap write replaces the accumulator in
+the cycle that the core executes it; an update due in the same cycle is lost.
+Writes are meant for frozen or idle taps. ``START``, ``CR_RESTART``, the
+seed and the end of acquisition can meet a register write in one cycle: the
+register write is executed first and the control event sees the new value.
+
+Register port
+-------------
+
+Transfer
+~~~~~~~~
+
+The port uses a four-phase request and acknowledge on ``reg_clk``:
+
+1. The master drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. They stay stable until ``reg_ack`` is high.
+2. The port executes the access in the ``clk`` domain and raises ``reg_ack``.
+   For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The master lowers ``reg_req``. The port then lowers ``reg_ack``, and the
+   master raises the next ``reg_req`` only after ``reg_ack`` is low.
+
+With both clocks running, ``reg_ack`` rises at most 12 ``reg_clk`` cycles after
+``reg_req``. Accesses execute in the order that they are acknowledged.
+
+Resets
+~~~~~~
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own clock. ``test_mode`` replaces each synchronized reset
+by its pin. Each reset is also passed into the other domain, and a reset seen
+on either side holds both halves of the register-port handshake in reset until
+both halves have cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_n`` low
+     - the core returns to reset values: idle, zero taps, default
+       registers, ``sym_valid`` low; samples presented then or before the next
+       ``START`` are ignored
+   * - request open when ``rst_n`` is asserted, or raised while the core is
+       in reset
+     - no ``reg_ack`` while the core is in reset; a request that had reached
+       the core is then acknowledged once with no effect (a read returns 0);
+       one that had not is executed after the core leaves reset
+   * - ``reg_rst_n`` low alone
+     - the core keeps running with its registers; the port drops
+       ``reg_ack``; a write that the core executed before the reset stands,
+       and a request not yet executed is dropped; no request is ever executed
+       twice or without being asked
+   * - request in the first cycle after either reset ends
+     - handled normally, acknowledged once the port is ready
+   * - short reset pulses
+     - a low pulse of any width on either reset is stretched internally
+       until both halves of the handshake have cleared, so a pulse of one
+       cycle has the same outcome as a long one
+
+Seed algorithm
+--------------
+
+This section is completed with the seed engine.

@@ -1,0 +1,28 @@
+kind = "block"
+kit = "asap7"
+
+# twice the planned 25,000 cells
+cells = 50000
+
+[limits]
+# partition share of the 3% rail drop
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeregfile_64x64 = 2.5
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.8888
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
