@@ -1,0 +1,86 @@
+from collections import namedtuple
+
+from arithmetic import pack_symbols
+
+Output = namedtuple("Output", "cycle word source turn equalized")
+
+OUTPUT_LATENCY = 15
+
+
+class PhaseUnwrap:
+    def __init__(self, count):
+        self.count = count
+        self.turn = None
+
+    def update(self, choice):
+        if self.turn is None:
+            self.turn = choice
+            return self.turn
+        delta = choice - self.turn % self.count
+        if 2 * delta > self.count:
+            delta -= self.count
+        if 2 * delta < -self.count:
+            delta += self.count
+        self.turn = (self.turn + delta) % (4 * self.count)
+        return self.turn
+
+
+def smallest(totals):
+    return totals.index(min(totals))
+
+
+class CarrierRecovery:
+    def __init__(self, phases, window):
+        assert window % 2 == 0 and 24 <= window <= 60
+        self.phases = phases
+        self.window = window
+        self.sum_limit = 1 << (phases.width + 7)
+        self.sums = [[0] * phases.count for _ in range(4)]
+        self.distances = []
+        self.equalized = []
+        self.cycles = []
+        self.unwrap = PhaseUnwrap(phases.count)
+        self.decided = {}
+        self.last_turn = None
+
+    def push(self, cycle, symbols):
+        index = len(self.cycles)
+        window = self.window
+        half = window // 2
+        self.cycles.append(cycle)
+        self.equalized.append(symbols)
+        self.distances.append([self.phases.symbol_distances(symbol) for symbol in symbols])
+
+        # running window sums
+        for s in range(4):
+            sums = self.sums[s]
+            for p, value in enumerate(self.distances[index][s]):
+                sums[p] += value
+                if index >= window:
+                    sums[p] -= self.distances[index - window][s][p]
+                assert 0 <= sums[p] < self.sum_limit
+
+        # phase combiner
+        if index >= window - 1:
+            totals = [sum(self.sums[s][p] for s in range(4)) for p in range(self.phases.count)]
+            self.last_turn = self.unwrap.update(smallest(totals))
+            self.decided[index - half] = self.last_turn
+
+        # derotator
+        if index < window + half - 1:
+            return None
+        source = index - window
+        turn = self.decided.pop(source)
+        fine = turn % self.phases.count
+        quadrant = turn // self.phases.count
+        derotated = [
+            (self.phases.derotate(x, fine, quadrant), self.phases.derotate(y, fine, quadrant))
+            for x, y in self.equalized[source]
+        ]
+        return Output(
+            cycle=cycle + OUTPUT_LATENCY,
+            word=pack_symbols(derotated),
+            source=self.cycles[source],
+            turn=turn,
+            equalized=self.equalized[source],
+        )

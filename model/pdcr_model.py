@@ -1,0 +1,144 @@
+from collections import namedtuple
+from dataclasses import dataclass
+
+from arithmetic import to_signed
+from carrier_recovery import CarrierRecovery
+from fir import equalize
+from tap_engine import TapEngine
+from test_phases import TestPhases
+
+STATE_ACQUISITION = 3
+STATE_TRACKING = 4
+
+CAPTURE_LENGTH = 1024
+RESTART_FIRST_SYMBOL = 8
+RESTART_LAST_OUTPUT = 13
+
+Result = namedtuple(
+    "Result",
+    "outputs taps_seed taps_end phase_register status fallback equalized",
+)
+
+
+@dataclass
+class Settings:
+    window: int = 32
+    step_acquisition: int = 4
+    step_tracking: int = 6
+    acquisition_length: int = 2048
+    freeze: bool = False
+    keep_taps: bool = False
+    trace_min: int = 0
+    gap_min: int = 0
+    test_phases: int = 10
+
+    def step_register(self):
+        return self.step_acquisition | self.step_tracking << 4
+
+
+def identity_taps():
+    taps = [(0, 0)] * 8
+    taps[0] = (65536, 0)
+    taps[6] = (65536, 0)
+    return taps
+
+
+def taps_from_registers(words):
+    return [(to_signed(words[2 * i], 18), to_signed(words[2 * i + 1], 18)) for i in range(8)]
+
+
+def seeded_taps(capture, settings):
+    import stokes_seed
+
+    cap_x = [slots[0].x0 for slots in capture]
+    cap_y = [slots[0].y0 for slots in capture]
+    assert len(cap_x) == CAPTURE_LENGTH
+    fallback, cosine, cross_i, cross_q = stokes_seed.seed(
+        cap_x, cap_y, settings.trace_min, settings.gap_min
+    )
+    cosine = to_signed(cosine, 18)
+    cross_i = to_signed(cross_i, 18)
+    cross_q = to_signed(cross_q, 18)
+    if fallback:
+        return True, identity_taps()
+    taps = [(0, 0)] * 8
+    taps[0] = (cosine, 0)
+    taps[2] = (cross_i, cross_q)
+    taps[4] = (to_signed(-cross_i, 18), cross_q)
+    taps[6] = (cosine, 0)
+    return False, taps
+
+
+def run(settings, stream, capture=None, taps=None, restarts=(), drain=40):
+    # a restart is (cycle of cr_start at the slices, new window)
+    if settings.keep_taps:
+        fallback = False
+        initial = list(taps) if taps is not None else identity_taps()
+    else:
+        fallback, initial = seeded_taps(capture, settings)
+
+    engine = TapEngine(
+        initial,
+        settings.step_acquisition,
+        settings.step_tracking,
+        settings.acquisition_length,
+        settings.freeze,
+    )
+    taps_seed = engine.registers()
+
+    # equalizer and tap loop
+    equalized = {}
+    for cycle in range(len(stream) + drain):
+        if cycle < len(stream) and stream[cycle][0]:
+            slots = stream[cycle][1]
+            taps_now = engine.taps()
+            symbols = [equalize(taps_now, slot) for slot in slots]
+            equalized[cycle] = symbols
+            engine.judge(cycle, symbols[1], slots[1])
+        engine.clock(cycle)
+    assert not engine.pending()
+
+    # carrier recovery, one window set per start
+    phases = TestPhases(settings.test_phases)
+    restarts = sorted(restarts)
+    starts = [(0, settings.window)]
+    for restart, window in restarts:
+        starts.append((restart - RESTART_FIRST_SYMBOL, window))
+    for earlier, later in zip(starts, starts[1:]):
+        assert later[0] > earlier[0]
+    outputs = []
+    last_turn = None
+    seen = False
+    for number, (first, window) in enumerate(starts):
+        if number < len(restarts):
+            last_trigger = restarts[number][0] - RESTART_LAST_OUTPUT
+        else:
+            last_trigger = len(stream)
+        recovery = CarrierRecovery(phases, window)
+        for cycle in range(max(first, 0), min(last_trigger + 1, len(stream))):
+            if cycle not in equalized:
+                continue
+            output = recovery.push(cycle, equalized[cycle])
+            if output is not None:
+                outputs.append(output)
+        seen = recovery.last_turn is not None
+        if seen:
+            last_turn = recovery.last_turn
+
+    phase_register = 0
+    if last_turn is not None:
+        phase_register = last_turn % phases.count | (last_turn // phases.count) << 4
+    if seen:
+        phase_register |= 1 << 8
+
+    state = STATE_TRACKING if engine.tracking() else STATE_ACQUISITION
+    status = state | int(fallback) << 4
+    return Result(
+        outputs=outputs,
+        taps_seed=taps_seed,
+        taps_end=engine.registers(),
+        phase_register=phase_register,
+        status=status,
+        fallback=fallback,
+        equalized=equalized,
+    )
