@@ -1,0 +1,22 @@
+# Commands of the synthesis, layout, simulation and equivalence tools. The Makefile names only these variables.
+
+THREADS ?= 4
+
+# synthesis: tools/synth.tcl reads the SYNTH_* variables that the Makefile puts in its environment
+SYNTH_EFFORT ?= medium
+SYNTH_RUN = gatesyn --run-record $(@D)/synth/run.json tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# layout: the router runs a Tcl script with OpenROAD's commands and exits
+ROUTER = laypnr -exit -no_init -no_splash -threads $(THREADS)
+ROUTER_VERSION := $(shell laypnr --version 2>/dev/null)
+
+# simulation
+SIMULATOR = poppy sim
+
+# equivalence: tools/equiv.sh reads the EQUIV_* variables
+EQUIV_RUN = tools/equiv.sh
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# a netlist written from a layout database
+NETLIST_RUN = $(ROUTER) tools/write_netlist.tcl
