@@ -1,0 +1,209 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDARY:
+
+include tools/tools.mk
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD := build
+CONSTRAINTS := flow/constraints
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# libraries at the slow corner: flops and clock gates in LVT, logic in LVT, RVT and SLVT, macros last
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+CELL_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	$(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib.gz)))
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram_256x64.lib
+
+# cells that the platform bars, flops without a scan twin, scan flops (swapped in after the floorplan), latches and
+# clock gates, which the RTL instantiates itself
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDF* DHL* DLL* ICG*
+
+# levels: the partition is built alone, the top with the partition as a black box
+SLICE := pdcr_slice
+TOP := pdcr_top
+design_pdcr_slice := designs/pdcr_slice.json
+design_pdcr_top := design.json
+blackboxes_pdcr_top := $(SLICE)
+
+# parameters of a level's top module, such as TEST_PHASES=8 for a sizing count
+PARAMETERS_pdcr_slice ?=
+PARAMETERS_pdcr_top ?=
+
+# views of the placed partition, which the top reads once they exist
+SLICE_VIEWS := $(BUILD)/$(SLICE)/views
+SLICE_LEF := $(SLICE_VIEWS)/$(SLICE).lef
+SLICE_LIB_SLOW := $(SLICE_VIEWS)/$(SLICE)_slow.lib
+SLICE_LIB_TYPICAL := $(SLICE_VIEWS)/$(SLICE)_typical.lib
+SLICE_LIB_FAST := $(SLICE_VIEWS)/$(SLICE)_fast.lib
+views_pdcr_top = $(wildcard $(SLICE_LIB_SLOW))
+
+# checks that CI asks of sign-off at every level; mutants join once the bench passes
+CI_CHECKS ?= lock,design,bench
+SIGNOFF_JOBS ?= 4
+
+# the layout stages may add their own rules and settings
+-include flow/layout.mk
+
+.PHONY: help synth-slice synth-top floorplan-slice place-slice floorplan-top place-top equiv-slice check signoff FORCE
+FORCE:
+
+help:
+	@echo "make synth-slice synth-top      synthesis of the partition and of the top"
+	@echo "make place-slice place-top      floorplan, scan and placement"
+	@echo "make equiv-slice                equivalence of the partition's synthesized and placed netlists with the RTL"
+	@echo "make check                      what CI runs: sign-off of function, placement of the partition, equivalence, early sign-off, floorplan check"
+	@echo "make signoff                    full rebuild of both levels and their sign-off"
+
+# content stamps
+# $(call stamp,FILES,SETTINGS) rewrites the target only when the hash of the files' contents or of the settings changes,
+# so a stage that depends on the stamp is redone only then
+define stamp
+@mkdir -p $(@D)
+@{ printf '%s\n' '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# RTL of a level from its design description, without the macro models
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/sram/")))' $(1))
+
+# synthesis
+synth_env = SYNTH_TOP=$* SYNTH_OUT=$(BUILD)/$* SYNTH_FILES="$(call design_files,$(design_$*))" \
+	SYNTH_LIBS="$(CELL_LIBS) $(MACRO_LIBS) $(views_$*)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_BLACKBOXES="$(blackboxes_$*)" SYNTH_PARAMETERS="$(PARAMETERS_$*)" SYNTH_SDC=$(CONSTRAINTS)/$*.sdc \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) THREADS=$(THREADS)
+
+$(BUILD)/%/1_synth.sha: FORCE
+	$(call stamp,$(design_$*) $(call design_files,$(design_$*)) tools/synth.tcl $(CONSTRAINTS)/$*.sdc $(views_$*),$(synth_env) $(SYNTH_VERSION))
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.sha
+	@mkdir -p $(@D)/synth
+	@echo "synthesis of $*"
+	@$(synth_env) $(SYNTH_RUN) > $(@D)/synth/log.txt 2>&1 || { tail -n 30 $(@D)/synth/log.txt; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/synth/log.txt || true
+	@cat $(@D)/synth/summary.txt
+
+synth-slice: $(BUILD)/$(SLICE)/1_synth.v
+synth-top: $(BUILD)/$(TOP)/1_synth.v
+
+# layout stages, one script each under flow/, run by the router with the level's names in the environment
+LAYOUT_SCRIPTS = $(wildcard flow/*.tcl flow/*.py)
+layout_inputs_pdcr_top = $(wildcard $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST))
+stage_env = LEVEL=$* LEVEL_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/1_synth.v SDC_FILE=$(CONSTRAINTS)/$*.sdc \
+	SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) SLICE_LIB_TYPICAL=$(SLICE_LIB_TYPICAL) \
+	SLICE_LIB_FAST=$(SLICE_LIB_FAST) THREADS=$(THREADS)
+layout_stamp = $(call stamp,$< $(LAYOUT_SCRIPTS) $(CONSTRAINTS)/$*.sdc $(layout_inputs_$*),$(stage_env) $(ROUTER_VERSION))
+
+$(BUILD)/%/2_floorplan.sha: $(BUILD)/%/1_synth.v FORCE
+	$(layout_stamp)
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.sha
+	$(stage_env) $(ROUTER) -log $(@D)/2_floorplan.log flow/floorplan.tcl
+
+$(BUILD)/%/3_place.sha: $(BUILD)/%/2_floorplan.odb FORCE
+	$(layout_stamp)
+
+$(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.sha
+	$(stage_env) $(ROUTER) -log $(@D)/3_place.log flow/place.tcl
+
+$(BUILD)/%/4_cts.sha: $(BUILD)/%/3_place.odb FORCE
+	$(layout_stamp)
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sha
+	$(stage_env) $(ROUTER) -log $(@D)/4_cts.log flow/cts.tcl
+
+$(BUILD)/%/5_route.sha: $(BUILD)/%/4_cts.odb FORCE
+	$(layout_stamp)
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sha
+	$(stage_env) $(ROUTER) -log $(@D)/5_route.log flow/route.tcl
+
+$(BUILD)/%/6_final.sha: $(BUILD)/%/5_route.odb FORCE
+	$(layout_stamp)
+
+$(BUILD)/%/6_final.def $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.sha
+	$(stage_env) $(ROUTER) -log $(@D)/6_final.log flow/final.tcl
+
+$(BUILD)/%/3_place.v: $(BUILD)/%/3_place.odb
+	NETLIST_DB=$< NETLIST_OUT=$@ $(NETLIST_RUN) > $(@D)/3_place_netlist.log
+
+floorplan-slice: $(BUILD)/$(SLICE)/2_floorplan.odb
+place-slice: $(BUILD)/$(SLICE)/3_place.def
+floorplan-top: $(BUILD)/$(TOP)/2_floorplan.odb
+place-top: $(BUILD)/$(TOP)/3_place.def
+
+# equivalence with the RTL, of the synthesized netlist and of the placed one with its scan chains
+equiv_env = EQUIV_TOP=$* EQUIV_FILES="$(call design_files,$(design_$*))" EQUIV_PARAMETERS="$(PARAMETERS_$*)" \
+	EQUIV_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" EQUIV_STAGES=$(BUILD)/$*/synth/stages THREADS=$(THREADS)
+
+$(BUILD)/%/equiv_synth.pass: $(BUILD)/%/1_synth.v
+	$(equiv_env) EQUIV_NETLIST=$< EQUIV_OUT=$(BUILD)/$*/equiv_synth EQUIV_SCAN=0 $(EQUIV_RUN)
+	@touch $@
+
+$(BUILD)/%/equiv_place.pass: $(BUILD)/%/3_place.v
+	$(equiv_env) EQUIV_NETLIST=$< EQUIV_OUT=$(BUILD)/$*/equiv_place EQUIV_SCAN=1 $(EQUIV_RUN)
+	@touch $@
+
+equiv-slice: $(BUILD)/$(SLICE)/equiv_synth.pass $(BUILD)/$(SLICE)/equiv_place.pass
+
+# sign-off runs: every run has its own folder, and a check that failed or could not run fails the target
+define signoff_verdict
+python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); bad = [name for name, check in report["checks"].items() if check["status"] not in ("pass", "n/a", "open")]; print(report["name"], report["verdict"], " ".join(name + ":" + check["status"] for name, check in report["checks"].items())); sys.exit(1 if bad or report["verdict"] in ("FAIL", "ERROR") else 0)' $(1)/report.json
+endef
+
+signoff-function-%: FORCE
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/$*.function
+	@$(call signoff_verdict,$(BUILD)/signoff/$*.function)
+
+signoff-early-$(SLICE): $(BUILD)/$(SLICE)/3_place.def FORCE
+	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) --early $< --out $(BUILD)/signoff/$(SLICE).early
+	@$(call signoff_verdict,$(BUILD)/signoff/$(SLICE).early)
+
+# the top is not placed in CI: its synthesized netlist stands in, or its placed layout where one exists
+early_top = $(firstword $(wildcard $(BUILD)/$(TOP)/3_place.def) $(BUILD)/$(TOP)/1_synth.v)
+signoff-early-$(TOP): $(BUILD)/$(TOP)/1_synth.v FORCE
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --early $(early_top) --out $(BUILD)/signoff/$(TOP).early
+	@$(call signoff_verdict,$(BUILD)/signoff/$(TOP).early)
+
+# floorplan and scan targets of the placed partition
+FLOORPLAN_CHECK_RUN ?= $(ROUTER) flow/check_floorplan.tcl
+check-floorplan-$(SLICE): $(BUILD)/$(SLICE)/3_place.odb FORCE
+	LEVEL=$(SLICE) LEVEL_DIR=$(BUILD)/$(SLICE) $(FLOORPLAN_CHECK_RUN)
+
+# what CI runs
+CHECK_STEPS := validate signoff-function-$(SLICE) signoff-function-$(TOP) $(BUILD)/$(SLICE)/equiv_synth.pass \
+	$(BUILD)/$(SLICE)/3_place.def $(BUILD)/$(SLICE)/equiv_place.pass signoff-early-$(SLICE) signoff-early-$(TOP) \
+	check-floorplan-$(SLICE)
+
+validate: FORCE
+	signoff validate signoff/$(SLICE).toml
+	signoff validate signoff/$(TOP).toml
+
+check:
+	@mkdir -p $(BUILD)
+	@passed=0; failed=0; : > $(BUILD)/check.txt; \
+	for step in $(CHECK_STEPS); do \
+		start=$$SECONDS; \
+		if $(MAKE) --no-print-directory $$step; then result=PASS; passed=$$((passed + 1)); \
+		else result=FAIL; failed=$$((failed + 1)); fi; \
+		echo "$$result $$step ($$((SECONDS - start)) s)" | tee -a $(BUILD)/check.txt; \
+	done; \
+	cat $(BUILD)/check.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# full rebuild and sign-off of both levels, outside CI
+SIGNOFF_STEPS := $(BUILD)/$(SLICE)/6_final.gds $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST) \
+	signoff-full-$(SLICE) $(BUILD)/$(TOP)/6_final.gds signoff-full-$(TOP)
+
+signoff-full-%: FORCE
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
+
+signoff:
+	@echo "full rebuild and sign-off: $(SIGNOFF_STEPS)"
+	@for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step || { echo "signoff stopped at $$step"; exit 1; }; \
+	done
