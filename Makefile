@@ -91,7 +91,7 @@ synth-top: $(BUILD)/$(TOP)/1_synth.v
 # layout stages, one script each under flow/, run by the router with the level's names in the environment
 LAYOUT_SCRIPTS = $(wildcard flow/*.tcl flow/*.py)
 layout_inputs_pdcr_top = $(wildcard $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST))
-stage_env = LEVEL=$* LEVEL_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/1_synth.v SDC_FILE=$(CONSTRAINTS)/$*.sdc \
+stage_env = DESIGN=$* RESULTS_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/1_synth.v SDC_FILE=$(CONSTRAINTS)/$*.sdc \
 	SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) SLICE_LIB_TYPICAL=$(SLICE_LIB_TYPICAL) \
 	SLICE_LIB_FAST=$(SLICE_LIB_FAST) THREADS=$(THREADS)
 layout_stamp = $(call stamp,$< $(LAYOUT_SCRIPTS) $(CONSTRAINTS)/$*.sdc $(layout_inputs_$*),$(stage_env) $(ROUTER_VERSION))
@@ -170,7 +170,7 @@ signoff-early-$(TOP): $(BUILD)/$(TOP)/1_synth.v FORCE
 # floorplan and scan targets of the placed partition
 FLOORPLAN_CHECK_RUN ?= $(ROUTER) flow/check_floorplan.tcl
 check-floorplan-$(SLICE): $(BUILD)/$(SLICE)/3_place.odb FORCE
-	LEVEL=$(SLICE) LEVEL_DIR=$(BUILD)/$(SLICE) $(FLOORPLAN_CHECK_RUN)
+	DESIGN=$(SLICE) RESULTS_DIR=$(BUILD)/$(SLICE) SDC_FILE=$(CONSTRAINTS)/$(SLICE).sdc $(FLOORPLAN_CHECK_RUN)
 
 # what CI runs
 CHECK_STEPS := validate signoff-function-$(SLICE) signoff-function-$(TOP) $(BUILD)/$(SLICE)/equiv_synth.pass \

@@ -133,3 +133,61 @@ handshake with two-flop synchronizers, with address and data held stable
 while the handshake is open. Scan is mux-D with sixteen chains: three in each
 slice, three in the top's ``clk`` domain and one in ``reg_clk``. Clock gates
 are ``ICG`` cells whose test enable comes from ``scan_en``.
+
+Partition budgets
+-----------------
+
+Every slice port except ``clk`` is registered on both sides of the slice
+edge, so each path across it runs from a register of one level to a register
+of the other within one period of ``clk`` (T = 888.8 ps). The period is split
+at 0.6 T outside the slice and 0.4 T inside it, in both directions, and the
+split is written into the slice's constraints as port delays against the
+slice's mean clock arrival. The top's synthesis takes the same split for a
+slice that has no timing views yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - delay outside the slice (func)
+     - left inside the slice
+   * - ``rst_n``, ``samp_*``, ``tap_*``, ``phase_*``, ``cr_start``, ``cfg_*``
+     - in
+     - 0.6 T = 533 ps
+     - 355 ps less 27 ps of uncertainty
+   * - ``eq_*``, ``wsum_*``, ``sym_*``
+     - out
+     - 0.6 T = 533 ps
+     - 355 ps less 27 ps of uncertainty
+   * - ``scan_*``, ``test_mode``
+     - in and out
+     - 0.5 T, as at the top's ports
+     - 0.5 T
+   * - every port (shift)
+     - in and out
+     - 5 ns of the 10 ns shift clock
+     - 5 ns
+
+The outside share is the larger because the top's wires are the longer. An
+input starts at a top register in the spine, whose clock-to-output delay is
+about 50 ps at the slow corner, and crosses the spine and a channel to the
+slice's west edge. The broadcast taps travel farthest, from the middle of the
+spine to slice 0 or slice 3, about one and a half slice heights plus the
+spine. Of the 533 ps, up to 100 ps go to the skew between the top's register
+and the slice's mean arrival, which leaves about 380 ps for that wire and its
+repeaters. Inside the slice, an input needs only a pin buffer, the wire to
+its register and about 16 ps of setup, so the 328 ps left there let the
+placer move input registers toward their logic. The outputs mirror this: the
+slice's output register and the wire to its pin stay within 0.4 T, and the
+top's wire to its capturing register (the tap engine and phase combiner in
+the spine, the output registers in the east strip) takes the rest.
+
+The hold budget is 0 ps in both directions, so each level keeps its own
+register-to-pin hold margin. What the skew between the levels takes from it
+is checked by flat timing of the whole block, not by either level alone.
+
+Slice inputs are driven by a ``BUFx4_ASAP7_75t_R`` and slice outputs carry
+4 fF, as at the top's ports. The timing views of the placed slice are
+written without the driving cells, since those would add the driver's delay
+to every arc.

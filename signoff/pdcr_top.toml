@@ -1,0 +1,53 @@
+include = "signoff/pdcr_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pdcr_top/1_synth.v"
+def = "build/pdcr_top/6_final.def"
+gds = "build/pdcr_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/pdcr_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/pdcr_top.sdc"]
+
+[[macro]]
+name = "pdcr_slice"
+lef = "build/pdcr_slice/views/pdcr_slice.lef"
+gds = "build/pdcr_slice/6_final.gds"
+lib = { slow = "build/pdcr_slice/views/pdcr_slice_slow.lib", typical = "build/pdcr_slice/views/pdcr_slice_typical.lib", fast = "build/pdcr_slice/views/pdcr_slice_fast.lib" }
+report = "build/signoff/pdcr_slice/report.json"
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["rtl/sram/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/sram/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement, and the RTL ties scan_out low"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted at any time and released through a two-flop synchronizer in their own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode takes both resets straight from their pins during scan test"
