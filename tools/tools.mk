@@ -20,3 +20,6 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 # a netlist written from a layout database
 NETLIST_RUN = $(ROUTER) tools/write_netlist.tcl
+
+# the synthesis log's line on cells, area and slack by its estimate of the layout
+SYNTH_ESTIMATE = grep -h 'FLOW-040' $(@D)/synth/log.txt
