@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
+FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD := build
 CONSTRAINTS := flow/constraints
@@ -82,7 +83,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.sha
 	@mkdir -p $(@D)/synth
 	@echo "synthesis of $*"
 	@$(synth_env) $(SYNTH_RUN) > $(@D)/synth/log.txt 2>&1 || { tail -n 30 $(@D)/synth/log.txt; exit 1; }
-	@grep -h 'FLOW-040' $(@D)/synth/log.txt || true
+	@$(SYNTH_ESTIMATE) >> $(@D)/synth/summary.txt || true
 	@cat $(@D)/synth/summary.txt
 
 synth-slice: $(BUILD)/$(SLICE)/1_synth.v
