@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviews that read only the
+requirements and the plan and worked concrete cases through it. A second
+set of cases came from a later reading of the plan. Each finding below was
+checked against the plan, and the plan or the specification was changed
+except where a reason is given. The last column names the test or run that
+covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - At 10 phases and W = 60 a slice sum reaches 2 x 60 x 31 = 3,720,
+       beyond an 11-bit field, so a running sum would wrap and a wrong
+       phase would read as the smallest.
+     - high
+     - Slice sums are D + 7 bits and four-slice sums D + 9 bits.
+     - TBD
+   * - 2
+     - Running sums and the phase queue start from unwritten or stale
+       history after reset or a restart.
+     - high
+     - ``cr_start`` latches W, clears sums and queue, forces the subtracted
+       term to zero for W symbols and holds ``wsum_valid`` low; output
+       starts with the first symbol that has a decided phase.
+     - TBD
+   * - 3
+     - The register-port handshake breaks when one domain resets alone:
+       a held write replays, or a transfer runs that nobody issued.
+     - high
+     - Each reset is synchronized into the other domain, either reset
+       clears both halves of the handshake, ``reg_ack`` is withheld while
+       the core is in reset, and the outcome of each case is specified.
+     - TBD
+   * - 4
+     - Power iteration on the Stokes covariance C converges to the axis of
+       largest variance, and a zero block gives 0/0.
+     - high
+     - Iterate on tr(C) I - C; a trace or eigenvalue gap below its
+       threshold loads identity taps and sets a status bit.
+     - TBD
+   * - 5
+     - The step shift sat outside the one-cycle accumulate and one shift
+       code served all taps, so the first change after freeze could not be
+       made there.
+     - medium
+     - The shift sits inside the accumulate, with separate diagonal and
+       cross codes and a shifter built for one code above the largest.
+     - TBD
+   * - 6
+     - The tracking rule was cited from the gain-adaptation section.
+     - medium
+     - The citation is section IV only; the radius-directed error is
+       specified in the interface specification.
+     - TBD
+   * - 7
+     - Negating -64 in 7 bits gives -64.
+     - medium
+     - Symmetric saturation to -63 to 63 after the FIR and the derotator;
+       negations and conjugates at 8 bits.
+     - TBD
+   * - 8
+     - Clock insertion and skew budgets left no room for OCV and the port
+       driver.
+     - high
+     - 280 ps top and 240 ps slice nominal insertion, 20 ps and 25 ps
+       nominal skew, at most 500 ps of unshared clock path.
+     - TBD
+   * - 9
+     - A 14 um east strip gets no tap cells.
+     - medium
+     - The east strip is 16 um inside the core.
+     - TBD
+   * - 10
+     - Choosing the phase count to reach a cell count would be logic added
+       to reach a size.
+     - not taken
+     - The phase count is a design choice within the accepted 8 to 12,
+       fixed at the first synthesis before the floorplan is drawn.
+     - runs/synthesis-count.rst
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - Decided phases still in flight at a restart enter the cleared phase
+       queue and every later symbol takes a phase eight slice symbols too
+       early.
+     - high
+     - Each slice ignores ``phase_valid`` from ``cr_start`` until its fill
+       count of W symbols ends, which is longer than the return loop, and
+       the combiner discards sums in flight.
+     - TBD
+   * - S2
+     - A short core reset makes the toggle handshake repeat the last
+       register write.
+     - high
+     - Each reset is stretched until both halves of the handshake have
+       cleared, and the core half stays in reset until the register half
+       confirms.
+     - TBD
+   * - S3
+     - The truncating shift in the tap accumulate pulls every tap about
+       half an accumulator step negative per update.
+     - medium
+     - The shift is rounded: bit k-1 of the gradient is the carry into the
+       accumulate.
+     - TBD
+   * - S4
+     - The top's IR-drop check would carry no current for the four slices.
+     - medium
+     - The sign-off loads each hardened slice with the power of its own
+       workload run, its two SRAMs included, so the top's M7 straps carry
+       the whole block; the straps are sized for that load.
+     - TBD
+   * - S5
+     - A register transfer interrupted by a reset cannot complete with no
+       effect as planned.
+     - medium
+     - A write that the core executed before ``reg_rst_n`` stands; a
+       request open at ``rst_n`` is acknowledged once after the core leaves
+       reset, with no effect and read data 0.
+     - TBD
