@@ -592,4 +592,162 @@ both halves have cleared.
 Seed algorithm
 --------------
 
-This section is completed with the seed engine.
+The seed engine estimates the polarization rotation from the Stokes vectors
+of the captured block. A 16QAM symbol pair of equal power has a Stokes
+covariance of about diag(0.64, 2, 2) times the squared mean symbol energy,
+so the axis of least variance is the transmitted x polarization, rotated by
+the channel. The engine finds that axis by power iteration on
+``M = tr(C) I - C`` (eigenvalues about 4.0, 2.64 and 2.64 in the same units)
+and converts it to the center taps with a CORDIC. All arithmetic below is
+exact, with the widths given, and ``wrap(v, n)`` keeps the low ``n`` bits of
+``v`` as a two's complement value. ``msb(v)`` is the position of the highest
+set bit of a positive ``v``.
+
+Capture
+~~~~~~~
+
+Capture sample ``n`` (0 to 1,023) is the slot 0 sample 0 of valid input
+cycle ``n`` after ``START``, counted from 0. Its x value is written to ``u_cap_x`` and
+its y value to ``u_cap_y``, each as 14 bits (I in ``[6:0]``, Q in
+``[13:7]``) at bits ``[14*(n mod 4)+13 : 14*(n mod 4)]`` of word ``n div 4``.
+Bits ``[63:56]`` of every word are 0.
+
+Stokes covariance
+~~~~~~~~~~~~~~~~~
+
+For each capture sample, with ``x = (xI, xQ)`` and ``y = (yI, yQ)``::
+
+    S1 = (xI - yI) * (xI + yI) + (xQ - yQ) * (xQ + yQ)    = |x|^2 - |y|^2
+    S2 = 2 * (xI * yI + xQ * yQ)                           = 2 Re(x conj(y))
+    S3 = 2 * (xI * yQ - xQ * yI)                           = 2 Im(conj(x) y)
+    q[k] = S[k] >>> 4                                      (k = 1, 2, 3)
+
+With this convention the field ``(cos theta, sin theta exp(j phi))`` times a
+symbol has its Stokes vector along
+``(cos 2theta, sin 2theta cos phi, sin 2theta sin phi)``.
+
+One pass over the stored block sums, over all 1,024 samples,
+``B[k] = sum q[k]`` (22 bits) and ``A[k][l] = sum q[k] * q[l]`` for
+``k <= l`` (36 bits). The mean is then removed and the result scaled::
+
+    m[k]    = B[k] >>> 4
+    N[k][l] = A[k][l] - ((m[k] * m[l]) >>> 2)                (36 bits)
+    T       = N[1][1] + N[2][2] + N[3][3]                    (36 bits)
+    e       = max(0, msb(T) - 13) if T > 0, else 0
+    c[k][l] = wrap(N[k][l] >>> e, 16)
+    t       = wrap(c[1][1] + c[2][2] + c[3][3], 16)
+    M[k][k] = wrap(t - c[k][k], 16)
+    M[k][l] = wrap(-c[k][l], 16)                             (k != l, M symmetric)
+
+``N`` is 1,024 times the covariance of ``q``. The truncated mean adds an
+error below ``(|B[k]| + |B[l]|) / 64 + 2`` to each entry, which is far below
+the covariance of any block that passes the trace test.
+
+Power iteration
+~~~~~~~~~~~~~~~
+
+The start vector is ``v = 8192 * e_j``, where ``j`` is the index of the
+largest ``M[j][j]`` (the lowest index on a tie). With the eigenvalues of
+16QAM, component ``j`` of the wanted axis is then at least 1/sqrt(3) of its
+length, so the start is never close to orthogonal to the axis. Then,
+24 times::
+
+    w = M * v                                         (exact)
+    a = OR over k of (w[k] if w[k] >= 0, else -w[k] - 1)
+    r = max(0, msb(a) - 13) if a > 0, else 0
+    v = w >>> r                                       (-16,384 to 16,383)
+
+For equal-power 16QAM each iteration reduces the angle error by about 0.66,
+so 24 iterations leave less than 0.1 degree.
+
+Degenerate blocks
+~~~~~~~~~~~~~~~~~
+
+After the last iteration the engine forms::
+
+    h    = ((512 + SEED_GAP_MIN) * 21845) >>> 9
+    b    = (t * h) >>> 15
+    G    = M with b subtracted from each diagonal entry   (18 bits)
+    u    = G * v                                          (exact)
+    Q    = sum over k of v[k] * wrap(u[k] >>> 14, 18)
+
+The seed falls back when ``T < SEED_TRACE_MIN * 65536`` or ``Q <= 0``.
+A fallback loads identity taps (``seed_cos`` = 65536, both cross values 0)
+and sets ``STATUS.SEED_FALLBACK``.
+
+``T >>> 16`` is the trace of the per-symbol Stokes covariance in units of
+2^14 (sample units)^4. A 16QAM block on the nominal grid gives about 1,400
+to 2,000, somewhat more with noise, and every halving of the signal
+amplitude divides it by 16. ``Q`` is positive when the Rayleigh quotient of
+``M`` at ``v`` exceeds
+``b = t * (512 + SEED_GAP_MIN) / 768``, that is when the gap measure
+``256 * (1 - 3 * lambda_min / tr(C))`` exceeds ``SEED_GAP_MIN``, where
+``lambda_min`` is the least eigenvalue of ``C``. This measure is 0 for an
+isotropic block, about 145 (118 to 170) for noiseless equal-power 16QAM
+and above 80 at a signal-to-noise ratio of 11 dB. Blocks of Gaussian noise
+read below 56, or below 70 where clipping at the 7-bit limits shapes them,
+because 1,024 symbols never give an exactly isotropic covariance. A zero
+block fails both tests.
+
+.. list-table:: Thresholds
+   :header-rows: 1
+
+   * - register
+     - reset value
+     - reason
+   * - ``SEED_TRACE_MIN``
+     - 32
+     - a nominal 16QAM block passes with a margin of 17 dB in trace (9 dB in
+       amplitude)
+   * - ``SEED_GAP_MIN``
+     - 72
+     - above Gaussian noise (below 70) and below 16QAM at 11 dB
+       signal-to-noise ratio (above 80)
+
+Angles and taps
+~~~~~~~~~~~~~~~
+
+If ``v[1] < 0`` the engine negates ``v``, so ``cos 2theta >= 0`` and the
+seed rotates by at most 45 degrees. Angles are binary, 2^18 units to a turn
+(``pi`` = 131,072), and wrap at 18 bits. The CORDIC runs 16 steps,
+``i`` = 0 to 15, with ``x`` and ``y`` wrapping at 24 bits and the table
+``a[i] = floor(atan(2^-i) * 2^17 / pi + 0.5)``: 32768, 19344, 10221, 5188,
+2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1. Each step updates
+``x``, ``y`` and ``z`` together from their old values::
+
+    vectoring:  y >= 0:  (x + (y >>> i), y - (x >>> i), z + a[i])
+                y < 0:   (x - (y >>> i), y + (x >>> i), z - a[i])
+    rotation:   z >= 0:  (x - (y >>> i), y + (x >>> i), z - a[i])
+                z < 0:   (x + (y >>> i), y - (x >>> i), z + a[i])
+
+The angles of the axis come from two vectoring runs::
+
+    phi:     (x, y, z) = (16 * v[2], 16 * v[3], 0)
+             if x < 0 and y >= 0:  (x, y, z) = (y, -x, 65536)
+             if x < 0 and y < 0:   (x, y, z) = (-y, x, -65536)
+             vectoring; phi = z, rho = x
+    2theta:  (x, y, z) = ((v[1] * 107922) >>> 12, rho, 0)
+             vectoring; theta = z >>> 1
+
+107922 is the CORDIC gain (1.6467602) times 65536, which puts ``v[1]`` on the
+scale of ``rho``. The cosine and sine of an angle ``alpha`` come from one
+rotation run, started at ``(636751, 0, alpha)`` when ``|alpha| <= 65536``,
+at ``(0, 636751, alpha - 65536)`` when ``alpha > 65536`` and at
+``(0, -636751, alpha + 65536)`` when ``alpha < -65536``. 636751 is 2^20
+divided by the gain, so the run ends at ``cos(alpha)`` and ``sin(alpha)``
+times 2^20, and the results are ``C(alpha) = (x + 8) >>> 4`` and
+``S(alpha) = (y + 8) >>> 4`` (18 bits, 65536 is 1.0). The seed is::
+
+    seed_cos  = C(theta)
+    seed_xy_i = (S(theta) * C(phi) + 32768) >>> 16
+    seed_xy_q = -((S(theta) * S(phi) + 32768) >>> 16)
+
+so ``hxy0 = sin theta exp(-j phi)`` and ``hyx0 = -sin theta exp(j phi)``.
+A block sent through the Jones matrix with columns
+``(cos theta, sin theta exp(j phi))`` and
+``(-sin theta exp(-j phi), cos theta)`` leaves the seeded equalizer as the
+sent pair up to a common phase when ``theta <= 45`` degrees. Otherwise it
+leaves exchanged, each polarization with its own phase, because the sign of
+the axis cannot be told from the covariance. The estimate from 1,024
+symbols carries a statistical error of a few degrees, and clipping at the
+7-bit limits biases it when the rotation mixes the polarizations strongly.
