@@ -1,0 +1,316 @@
+proc scan_twin {master_name} {
+  if {[regexp {^DFF([HL])QN(x[1-3])_(ASAP7_75t_\w+)$} $master_name -> edge drive flavour]} {
+    return "SDF$edge${drive}_$flavour"
+  }
+  return ""
+}
+
+proc is_flop {master_name} {
+  return [regexp {^(DFF|SDF)} $master_name]
+}
+
+proc is_scan_flop {master_name} {
+  return [regexp {^SDF} $master_name]
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set block [$inst getBlock]
+    set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# swap every plain flop for its mux-D twin, keeping its name and wiring; flops with an
+# asynchronous reset have no twin and are allowed only where the exempt pattern names them
+proc scan_swap_flops {block scan_enable exempt} {
+  set db [ord::get_db]
+  set enable_net [port_net $block $scan_enable]
+  set swapped 0
+  set refused {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![is_flop $master_name] || [is_scan_flop $master_name]} {
+      continue
+    }
+    set twin [scan_twin $master_name]
+    if {$twin eq ""} {
+      if {!([regexp {^DFFASRHQN} $master_name] && $exempt ne "" && [string match $exempt [$inst getName]])} {
+        lappend refused "[$inst getName] ($master_name)"
+      }
+      continue
+    }
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend connections [[$iterm getMTerm] getName] $net
+      }
+    }
+    set location [$inst getLocation]
+    set orientation [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+    foreach {pin net} $connections {
+      [$inst findITerm $pin] connect $net
+    }
+    [$inst findITerm SE] connect $enable_net
+    if {$status ne "NONE"} {
+      $inst setLocation {*}$location
+      $inst setOrient $orientation
+      $inst setPlacementStatus $status
+    }
+    incr swapped
+  }
+  if {[llength $refused] > 0} {
+    error "flops without a scan twin: [join $refused {, }]"
+  }
+  return $swapped
+}
+
+# follow a clock pin back through buffers, inverters and clock gates to its port
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master_name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+  }
+  return ""
+}
+
+proc scan_flops_by_clock {block} {
+  set domains [dict create]
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop [[$inst getMaster] getName]]} {
+      dict lappend domains [clock_root [$inst findITerm CLK]] $inst
+    }
+  }
+  return $domains
+}
+
+# the flop whose D is fed straight, or through one buffer or inverter, by this output
+proc flop_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[is_flop $master_name] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend loads $inst
+    } elseif {[regexp {^(BUF|INV)} $master_name]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        foreach deeper [$next getITerms] {
+          set load [$deeper getInst]
+          if {[is_flop [[$load getMaster] getName]] && [[$deeper getMTerm] getName] eq "D"} {
+            lappend loads $load
+          }
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+# first stages of synchronizers: flops whose D comes from a flop of another clock
+proc synchronizer_pairs {block} {
+  set pairs [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_flop [[$inst getMaster] getName]]} {
+      continue
+    }
+    set root [clock_root [$inst findITerm CLK]]
+    set qn [[$inst findITerm QN] getNet]
+    if {$qn eq "NULL"} {
+      continue
+    }
+    foreach load [flop_loads $qn] {
+      if {[clock_root [$load findITerm CLK]] ne $root} {
+        set second [flop_loads [[$load findITerm QN] getNet]]
+        dict set pairs [$load getName] [lindex $second 0]
+      }
+    }
+  }
+  return $pairs
+}
+
+# order flops in bands across the core, west to east and back, then cut into equal chains
+proc scan_order {flops chain_count band_height} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set band [expr {int($y / $band_height)}]
+    if {$band % 2} {
+      set x [expr {-$x}]
+    }
+    lappend keyed [list $band $x $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  set chains {}
+  set total [llength $ordered]
+  for {set k 0} {$k < $chain_count} {incr k} {
+    set first [expr {$k * $total / $chain_count}]
+    set last [expr {($k + 1) * $total / $chain_count - 1}]
+    lappend chains [lrange $ordered $first $last]
+  }
+  return $chains
+}
+
+# keep each synchronizer's second stage right behind its first, so no chain ends on a first stage
+proc keep_synchronizers_together {chain pairs} {
+  set seconds {}
+  dict for {first second} $pairs {
+    if {$second ne ""} {
+      lappend seconds [$second getName]
+    }
+  }
+  set result {}
+  foreach inst $chain {
+    set name [$inst getName]
+    if {$name in $seconds} {
+      continue
+    }
+    lappend result $inst
+    if {[dict exists $pairs $name]} {
+      set second [dict get $pairs $name]
+      if {$second ne "" && [lsearch -exact $chain $second] >= 0} {
+        lappend result $second
+      }
+    }
+  }
+  if {[llength $result] != [llength $chain]} {
+    error "synchronizer stages span two chains"
+  }
+  if {[dict exists $pairs [[lindex $result end] getName]]} {
+    error "chain ends on the synchronizer stage [[lindex $result end] getName]"
+  }
+  return $result
+}
+
+# remove the cells that only drove a net now taken over, such as the tie of a scan output
+proc remove_dead_drivers {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    $iterm disconnect
+    set loaded 0
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        set loaded 1
+      }
+    }
+    if {$loaded} {
+      continue
+    }
+    set inputs {}
+    foreach in [$inst getITerms] {
+      if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+        lappend inputs [$in getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      if {[llength [$input getITerms]] == 1 && [llength [$input getBTerms]] == 0} {
+        remove_dead_drivers $input
+        odb::dbNet_destroy $input
+      }
+    }
+  }
+}
+
+# wire one chain: scan_in port, SI through QN from flop to flop, last QN to the scan_out port
+proc scan_stitch {block scan_in scan_out chain} {
+  set previous [port_net $block $scan_in]
+  foreach inst $chain {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [output_net $inst QN]
+  }
+  set bterm [$block findBTerm $scan_out]
+  set old [$bterm getNet]
+  $bterm disconnect
+  if {$old ne "NULL"} {
+    remove_dead_drivers $old
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $bterm connect $previous
+}
+
+# chain lengths and ends, for the log
+proc report_scan_chains {block ports} {
+  foreach {scan_in scan_out} $ports {
+    set net [[$block findBTerm $scan_in] getNet]
+    set length 0
+    set inst ""
+    while {$net ne "NULL"} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set inst [$iterm getInst]
+          set next [[$inst findITerm QN] getNet]
+        }
+      }
+      if {$next eq "NULL"} {
+        break
+      }
+      incr length
+      set net $next
+      if {$length > 100000} {
+        error "scan chain from $scan_in does not end"
+      }
+    }
+    set ends [expr {$net ne "NULL" && [lsearch -exact [lmap b [$net getBTerms] {$b getName}] $scan_out] >= 0}]
+    puts [format "scan chain %-14s %6d flops  reaches %s: %s" $scan_in $length $scan_out [expr {$ends ? "yes" : "no"}]]
+  }
+}

@@ -1,0 +1,41 @@
+# read the constraints and fail on any line that matches nothing
+proc read_constraints {sdc} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $sdc} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    error "constraints: $message"
+  }
+  if {[regexp {WARNING} $text]} {
+    error "constraints: a line of $sdc matches nothing or does nothing"
+  }
+}
+
+# every endpoint timed, every register clocked
+proc check_constraints {report} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  set text [sta::redirect_string_end]
+  set file [open $report w]
+  puts -nonewline $file $text
+  close $file
+  if {[string trim $text] ne ""} {
+    puts [join [lrange [split $text "\n"] 0 20] "\n"]
+    error "constraints leave paths untimed, see $report"
+  }
+}
+
+proc report_timing_summary {report title} {
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set file [open $report w]
+  puts $file "$title"
+  puts $file [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $wns $tns $hold]
+  close $file
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $title $wns $tns $hold]
+  return [list $wns $tns $hold]
+}
