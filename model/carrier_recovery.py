@@ -42,6 +42,7 @@ class CarrierRecovery:
         self.unwrap = PhaseUnwrap(phases.count)
         self.decided = {}
         self.last_turn = None
+        self.largest_sum = 0
 
     def push(self, cycle, symbols):
         index = len(self.cycles)
@@ -52,17 +53,22 @@ class CarrierRecovery:
         self.distances.append([self.phases.symbol_distances(symbol) for symbol in symbols])
 
         # running window sums
-        for s in range(4):
-            sums = self.sums[s]
-            for p, value in enumerate(self.distances[index][s]):
-                sums[p] += value
-                if index >= window:
-                    sums[p] -= self.distances[index - window][s][p]
-                assert 0 <= sums[p] < self.sum_limit
+        entering = self.distances[index]
+        if index >= window:
+            leaving = self.distances[index - window]
+            self.sums = [
+                [total + new - old for total, new, old in zip(sums, entering[s], leaving[s])]
+                for s, sums in enumerate(self.sums)
+            ]
+        else:
+            self.sums = [[total + new for total, new in zip(sums, entering[s])] for s, sums in enumerate(self.sums)]
+        largest = max(max(sums) for sums in self.sums)
+        assert largest < self.sum_limit
+        self.largest_sum = max(self.largest_sum, largest)
 
         # phase combiner
         if index >= window - 1:
-            totals = [sum(self.sums[s][p] for s in range(4)) for p in range(self.phases.count)]
+            totals = [sum(column) for column in zip(*self.sums)]
             self.last_turn = self.unwrap.update(smallest(totals))
             self.decided[index - half] = self.last_turn
 

@@ -5,7 +5,7 @@ from arithmetic import to_signed
 from carrier_recovery import CarrierRecovery
 from fir import equalize
 from tap_engine import TapEngine
-from test_phases import TestPhases
+from test_phases import test_phases
 
 STATE_ACQUISITION = 3
 STATE_TRACKING = 4
@@ -16,7 +16,7 @@ RESTART_LAST_OUTPUT = 13
 
 Result = namedtuple(
     "Result",
-    "outputs taps_seed taps_end phase_register status fallback equalized",
+    "outputs taps_seed taps_end phase_register status fallback equalized largest_sum",
 )
 
 
@@ -69,14 +69,7 @@ def seeded_taps(capture, settings):
     return False, taps
 
 
-def run(settings, stream, capture=None, taps=None, restarts=(), drain=40):
-    # a restart is (cycle of cr_start at the slices, new window)
-    if settings.keep_taps:
-        fallback = False
-        initial = list(taps) if taps is not None else identity_taps()
-    else:
-        fallback, initial = seeded_taps(capture, settings)
-
+def equalize_stream(settings, stream, initial, drain):
     engine = TapEngine(
         initial,
         settings.step_acquisition,
@@ -85,8 +78,6 @@ def run(settings, stream, capture=None, taps=None, restarts=(), drain=40):
         settings.freeze,
     )
     taps_seed = engine.registers()
-
-    # equalizer and tap loop
     equalized = {}
     for cycle in range(len(stream) + drain):
         if cycle < len(stream) and stream[cycle][0]:
@@ -97,18 +88,22 @@ def run(settings, stream, capture=None, taps=None, restarts=(), drain=40):
             engine.judge(cycle, symbols[1], slots[1])
         engine.clock(cycle)
     assert not engine.pending()
+    return engine, taps_seed, equalized
 
-    # carrier recovery, one window set per start
-    phases = TestPhases(settings.test_phases)
+
+def recover_carrier(settings, stream, equalized, restarts):
+    phases = test_phases(settings.test_phases)
     restarts = sorted(restarts)
     starts = [(0, settings.window)]
     for restart, window in restarts:
         starts.append((restart - RESTART_FIRST_SYMBOL, window))
     for earlier, later in zip(starts, starts[1:]):
         assert later[0] > earlier[0]
+
     outputs = []
     last_turn = None
     seen = False
+    largest_sum = 0
     for number, (first, window) in enumerate(starts):
         if number < len(restarts):
             last_trigger = restarts[number][0] - RESTART_LAST_OUTPUT
@@ -122,23 +117,38 @@ def run(settings, stream, capture=None, taps=None, restarts=(), drain=40):
             if output is not None:
                 outputs.append(output)
         seen = recovery.last_turn is not None
+        largest_sum = max(largest_sum, recovery.largest_sum)
         if seen:
             last_turn = recovery.last_turn
 
+    # PHASE keeps the last decision, and its valid bit tells whether the last start has decided
     phase_register = 0
     if last_turn is not None:
         phase_register = last_turn % phases.count | (last_turn // phases.count) << 4
     if seen:
         phase_register |= 1 << 8
+    return outputs, phase_register, largest_sum
+
+
+def run(settings, stream, capture=None, taps=None, restarts=(), drain=40):
+    # a restart is (cycle of cr_start at the slices, new window)
+    if settings.keep_taps:
+        fallback = False
+        initial = list(taps) if taps is not None else identity_taps()
+    else:
+        fallback, initial = seeded_taps(capture, settings)
+
+    engine, taps_seed, equalized = equalize_stream(settings, stream, initial, drain)
+    outputs, phase_register, largest_sum = recover_carrier(settings, stream, equalized, restarts)
 
     state = STATE_TRACKING if engine.tracking() else STATE_ACQUISITION
-    status = state | int(fallback) << 4
     return Result(
         outputs=outputs,
         taps_seed=taps_seed,
         taps_end=engine.registers(),
         phase_register=phase_register,
-        status=status,
+        status=state | int(fallback) << 4,
         fallback=fallback,
         equalized=equalized,
+        largest_sum=largest_sum,
     )

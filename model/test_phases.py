@@ -1,3 +1,4 @@
+import functools
 import math
 
 from arithmetic import saturate
@@ -53,3 +54,8 @@ class TestPhases:
         elif quadrant == 3:
             real, imaginary = -imaginary, real
         return (saturate(real, 63), saturate(imaginary, 63))
+
+
+@functools.lru_cache(maxsize=None)
+def test_phases(count=10):
+    return TestPhases(count)
