@@ -1,0 +1,383 @@
+#!/usr/bin/env python3
+import argparse
+import filecmp
+import os
+import random
+import sys
+import tempfile
+import time
+
+from arithmetic import to_unsigned, unpack_samples, unpack_symbols, pack_samples
+from channel import Channel, ZeroChannel
+from pdcr_model import CAPTURE_LENGTH, Settings, identity_taps, recover_carrier, run, taps_from_registers
+from scenarios import SCENARIOS
+from test_phases import test_phases
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+CASES = os.path.join(HERE, "..", "tests", "cases")
+
+DRAIN = 40
+RESTART_FIRST_LOW = 3
+
+
+class CaseError(Exception):
+    pass
+
+
+def settings_of(scenario):
+    return Settings(
+        window=scenario.window,
+        step_acquisition=scenario.step_acquisition,
+        step_tracking=scenario.step_tracking,
+        acquisition_length=scenario.acquisition_length,
+        freeze=scenario.freeze,
+        keep_taps=scenario.keep_taps,
+        trace_min=scenario.trace_min,
+        gap_min=scenario.gap_min,
+    )
+
+
+def in_stretch(cycle, stretches):
+    return any(start <= cycle < start + length for start, length in stretches)
+
+
+def valid_pattern(scenario, generator):
+    pattern = []
+    for cycle in range(scenario.cycles):
+        in_gap = in_stretch(cycle, scenario.long_gaps)
+        pattern.append(not in_gap and generator.random() >= scenario.gap_probability)
+    return pattern
+
+
+def build_stream(scenario):
+    channel = Channel(
+        scenario.seed,
+        theta=scenario.theta,
+        phi=scenario.phi,
+        frequency=scenario.frequency,
+        phase=scenario.phase,
+        noise=scenario.noise,
+        gain=scenario.gain,
+        forced_minimum=scenario.forced_minimum,
+    )
+    generator = random.Random(scenario.seed + 1)
+
+    capture = None
+    if not scenario.keep_taps:
+        source = ZeroChannel() if scenario.capture == "zero" else channel
+        capture = [source.cycle() for _ in range(CAPTURE_LENGTH)]
+
+    # idle cycles carry random data, which the block must ignore
+    stream = []
+    silence = ZeroChannel()
+    for cycle, valid in enumerate(valid_pattern(scenario, generator)):
+        if valid and in_stretch(cycle, scenario.silences):
+            stream.append((True, silence.cycle()))
+        elif valid:
+            stream.append((True, channel.cycle()))
+        else:
+            stream.append((False, unpack_samples(generator.getrandbits(224))))
+    return channel, capture, stream
+
+
+# checks of the scenario's purpose
+
+def nearest_point(value):
+    if value >= 32:
+        return 48
+    if value >= 0:
+        return 16
+    if value >= -32:
+        return -16
+    return -48
+
+
+def decided_symbols(output):
+    decided = []
+    for x_value, y_value in unpack_symbols(output.word):
+        decided.append(tuple(complex(nearest_point(v[0]), nearest_point(v[1])) for v in (x_value, y_value)))
+    return decided
+
+
+MAPPINGS = [(swap, quarter) for swap in (0, 1) for quarter in range(4)]
+
+
+def symbol_matches(scenario, channel, capture, stream, outputs, mappings=MAPPINGS):
+    sent_index = {}
+    for cycle, (valid, slots) in enumerate(stream):
+        if valid and not in_stretch(cycle, scenario.silences):
+            sent_index[cycle] = len(sent_index)
+    offset = 0 if capture is None or scenario.capture == "zero" else CAPTURE_LENGTH
+    matches = []
+    for output in outputs:
+        if output.source not in sent_index:
+            continue
+        base = 4 * (offset + sent_index[output.source])
+        decided = decided_symbols(output)
+        for s in range(4):
+            sent = channel.sent[base + s]
+            matches.append({
+                (swap, quarter)
+                for swap, quarter in mappings
+                if all(decided[s][pol] == sent[pol ^ swap] * 1j ** quarter for pol in (0, 1))
+            })
+    return matches
+
+
+def best_mapping(scenario, matches):
+    counts = {}
+    for found in matches:
+        for mapping in found:
+            counts[mapping] = counts.get(mapping, 0) + 1
+    if not counts:
+        raise CaseError(f"{scenario.name}: no output matches the sent symbols")
+    return max(counts, key=counts.get)
+
+
+def check_no_errors(scenario, channel, capture, stream, result):
+    matches = symbol_matches(scenario, channel, capture, stream, result.outputs)
+    mapping = best_mapping(scenario, matches)
+    wrong = [number for number, found in enumerate(matches) if mapping not in found]
+    if wrong:
+        raise CaseError(f"{scenario.name}: {len(wrong)} symbols differ, the first is symbol {wrong[0]} of the outputs")
+    return f"every one of {len(matches)} symbols decided right (swap {mapping[0]}, quarter turns {mapping[1]})"
+
+
+def check_no_slip(scenario, channel, capture, stream, outputs, mapping=None, block=256):
+    # symbol errors are allowed, but a slip would leave whole blocks wrong
+    if mapping is None:
+        matches = symbol_matches(scenario, channel, capture, stream, outputs)
+        mapping = best_mapping(scenario, matches)
+    else:
+        matches = symbol_matches(scenario, channel, capture, stream, outputs, [mapping])
+    wrong = [int(mapping not in found) for found in matches]
+    worst = max(sum(wrong[start:start + block]) for start in range(0, len(wrong), block))
+    if worst > block // 10 or sum(wrong) > len(wrong) // 50:
+        raise CaseError(f"{scenario.name}: {sum(wrong)} symbol errors, {worst} in the worst block of {block}")
+    return f"no slip, {sum(wrong)} of {len(wrong)} symbols wrong (swap {mapping[0]}, quarter turns {mapping[1]})"
+
+
+def check_wraps(scenario, result):
+    turns = [output.turn for output in result.outputs]
+    wraps = sum(1 for before, after in zip(turns, turns[1:]) if before // 10 != after // 10)
+    if wraps < 8:
+        raise CaseError(f"{scenario.name}: only {wraps} quadrant changes")
+    return f"{wraps} quadrant changes"
+
+
+def check_minimum(scenario, stream, result):
+    components = set()
+    for valid, slots in stream:
+        if valid:
+            for slot in slots:
+                for name, value in zip(slot._fields, slot):
+                    for part in (0, 1):
+                        if value[part] == -64:
+                            components.add((name, part))
+    if len(components) != 8:
+        raise CaseError(f"{scenario.name}: -64 met only in {sorted(components)}")
+
+    phases = test_phases()
+    quadrants = set()
+    for output in result.outputs:
+        fine = output.turn % 10
+        quadrant = output.turn // 10
+        for symbol in output.equalized:
+            for value in symbol:
+                rotated = phases.rotate(value, fine)
+                if min(rotated) <= -64:
+                    quadrants.add(quadrant)
+    if quadrants != {0, 1, 2, 3}:
+        raise CaseError(f"{scenario.name}: derotator met -64 only in quadrants {sorted(quadrants)}")
+    return "-64 in every input component and in the derotator of every quadrant"
+
+
+def run_checks(scenario, channel, capture, stream, result):
+    notes = []
+    for check in scenario.checks:
+        if check == "no_slip":
+            notes.append(check_no_slip(scenario, channel, capture, stream, result.outputs))
+        elif check == "no_errors":
+            notes.append(check_no_errors(scenario, channel, capture, stream, result))
+        elif check == "wraps":
+            notes.append(check_wraps(scenario, result))
+        elif check == "minimum":
+            notes.append(check_minimum(scenario, stream, result))
+        elif check == "seeded":
+            if result.fallback or taps_from_registers(result.taps_seed) == identity_taps():
+                raise CaseError(f"{scenario.name}: seed fell back")
+            notes.append("seeded")
+        elif check == "fallback":
+            if not result.fallback or taps_from_registers(result.taps_seed) != identity_taps():
+                raise CaseError(f"{scenario.name}: no fallback")
+            notes.append("fallback to identity")
+        elif check == "full_scale_sums":
+            full_scale = 2 * scenario.window * 31
+            if result.largest_sum != full_scale:
+                raise CaseError(f"{scenario.name}: largest window sum {result.largest_sum}, not {full_scale}")
+            notes.append(f"largest slice sum {result.largest_sum}")
+        elif check == "taps_moved":
+            if result.taps_end == result.taps_seed:
+                raise CaseError(f"{scenario.name}: taps did not move")
+            notes.append("taps moved")
+        elif check == "taps_held":
+            if result.taps_end != result.taps_seed:
+                raise CaseError(f"{scenario.name}: frozen taps moved")
+            notes.append("taps held")
+        elif check == "gaps":
+            idle = sum(1 for valid, _ in stream if not valid)
+            notes.append(f"{idle} idle cycles")
+        else:
+            raise CaseError(f"{scenario.name}: unknown check {check}")
+    return notes
+
+
+# files
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def word_lines(values, digits, width):
+    return [f"{to_unsigned(value, width):0{digits}x}" for value in values]
+
+
+def output_lines(outputs):
+    return [f"{output.word:028x}" for output in outputs]
+
+
+def restart_outputs(scenario, settings, channel, capture, stream, result):
+    last_old = scenario.restart + scenario.candidates - 1 + RESTART_FIRST_LOW
+    expect = [output for output in result.outputs if output.cycle < last_old]
+    mapping = best_mapping(scenario, symbol_matches(scenario, channel, capture, stream, result.outputs))
+    restarts = []
+    phases = set()
+    for k in range(scenario.candidates):
+        restart = scenario.restart + k
+        outputs, phase, _ = recover_carrier(settings, stream, result.equalized, [(restart, scenario.restart_window)])
+        before = [output for output in outputs if output.cycle < restart + RESTART_FIRST_LOW]
+        after = [output for output in outputs if output.cycle >= restart + RESTART_FIRST_LOW]
+        if before != expect[: len(before)] or len(before) != len(expect) - (scenario.candidates - 1 - k):
+            raise CaseError(f"{scenario.name}: outputs before restart {k} differ")
+        check_no_slip(scenario, channel, capture, stream, after, mapping)
+        restarts.append(after)
+        phases.add(phase)
+
+    # the bench reads PHASE once at the end, so it must not depend on the candidate
+    if len(phases) != 1:
+        raise CaseError(f"{scenario.name}: PHASE at the end depends on the restart cycle")
+    return expect, restarts, phases.pop()
+
+
+def generate(scenario, root):
+    settings = settings_of(scenario)
+    channel, capture, stream = build_stream(scenario)
+    taps = taps_from_registers(scenario.taps) if scenario.taps else None
+    result = run(settings, stream, capture=capture, taps=taps, drain=DRAIN)
+    notes = run_checks(scenario, channel, capture, stream, result)
+
+    expect = result.outputs
+    restarts = []
+    phase_register = result.phase_register
+    if scenario.candidates:
+        expect, restarts, phase_register = restart_outputs(scenario, settings, channel, capture, stream, result)
+
+    directory = os.path.join(root, scenario.name)
+    os.makedirs(directory, exist_ok=True)
+    for name in os.listdir(directory):
+        if name.endswith(".hex"):
+            os.remove(os.path.join(directory, name))
+
+    write_lines(
+        os.path.join(directory, "stim.hex"),
+        [f"{int(valid) << 224 | pack_samples(slots):057x}" for valid, slots in stream],
+    )
+    if capture is not None:
+        write_lines(os.path.join(directory, "capture.hex"), [f"{pack_samples(slots):056x}" for slots in capture])
+    write_lines(os.path.join(directory, "expect.hex"), output_lines(expect))
+    write_lines(os.path.join(directory, "taps_seed.hex"), word_lines(result.taps_seed, 5, 18))
+    write_lines(os.path.join(directory, "taps_end.hex"), word_lines(result.taps_end, 5, 18))
+    for k, outputs in enumerate(restarts):
+        write_lines(os.path.join(directory, f"restart_{k}.hex"), output_lines(outputs))
+
+    config = [
+        scenario.window,
+        settings.step_register(),
+        scenario.acquisition_length,
+        int(scenario.keep_taps),
+        int(scenario.freeze),
+        scenario.trace_min,
+        scenario.gap_min,
+        len(stream),
+        len(expect),
+        scenario.restart,
+        scenario.restart_window,
+        scenario.candidates,
+        phase_register,
+        result.status,
+    ]
+    if scenario.keep_taps:
+        config.extend(result.taps_seed)
+    write_lines(os.path.join(directory, "config.hex"), word_lines(config, 8, 32))
+
+    size = sum(os.path.getsize(os.path.join(directory, name)) for name in os.listdir(directory))
+    return notes, len(stream), len(expect), len(restarts), size
+
+
+def differences(scenario, root):
+    directory = os.path.join(CASES, scenario.name)
+    fresh = os.path.join(root, scenario.name)
+    if not os.path.isdir(directory):
+        return ["missing"]
+    committed = sorted(name for name in os.listdir(directory) if name.endswith(".hex"))
+    written = sorted(name for name in os.listdir(fresh) if name.endswith(".hex"))
+    if committed != written:
+        return ["file list"]
+    match, mismatch, errors = filecmp.cmpfiles(directory, fresh, written, shallow=False)
+    return mismatch + errors
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the test cases of tests/cases from the scenario table")
+    parser.add_argument("names", nargs="*", help="scenarios to write (all when none is given)")
+    parser.add_argument("--check", action="store_true", help="compare with the cases in tests/cases and write nothing")
+    arguments = parser.parse_args()
+
+    unknown = set(arguments.names) - {s.name for s in SCENARIOS}
+    if unknown:
+        print("unknown scenarios:", " ".join(sorted(unknown)))
+        return 1
+    chosen = [s for s in SCENARIOS if not arguments.names or s.name in arguments.names]
+
+    scratch = tempfile.TemporaryDirectory() if arguments.check else None
+    root = scratch.name if scratch else CASES
+    passed = 0
+    failed = 0
+    for scenario in chosen:
+        begin = time.time()
+        try:
+            notes, cycles, outputs, candidates, size = generate(scenario, root)
+        except CaseError as error:
+            failed += 1
+            print(f"FAIL {scenario.name}: {error}")
+            continue
+        seconds = time.time() - begin
+        print(
+            f"{scenario.name}: {cycles} cycles, {outputs} outputs, {candidates} restart files, "
+            f"{size // 1024} KiB, {seconds:.1f} s; {'; '.join(notes)}"
+        )
+        if arguments.check:
+            changed = differences(scenario, root)
+            if changed:
+                failed += 1
+                print(f"FAIL {scenario.name}: tests/cases differs from the model in {', '.join(changed[:5])}")
+                continue
+        passed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,174 @@
+import cmath
+import math
+from dataclasses import dataclass, field
+
+
+# register words of taps that undo the channel's Jones rotation, angles in degrees
+def jones_inverse_taps(theta, phi, second=((0, 0),) * 8):
+    theta = math.radians(theta)
+    phi = math.radians(phi)
+    cosine = math.cos(theta)
+    cross = math.sin(theta) * cmath.exp(-1j * phi)
+    centre = [(cosine, 0.0), (cross.real, cross.imag), (-cross.real, cross.imag), (cosine, 0.0)]
+    words = []
+    for index in range(8):
+        if index % 2 == 0:
+            value = centre[index // 2]
+        else:
+            value = second[index]
+        words.append(round(value[0] * 65536))
+        words.append(round(value[1] * 65536))
+    return tuple(words)
+
+
+@dataclass
+class Scenario:
+    name: str
+    cycles: int
+    seed: int
+
+    # registers
+    window: int = 32
+    step_acquisition: int = 8
+    step_tracking: int = 8
+    acquisition_length: int = 512
+    keep_taps: bool = True
+    freeze: bool = False
+    taps: tuple = None
+    trace_min: int = 32
+    gap_min: int = 72
+
+    # channel
+    capture: str = "channel"
+    theta: float = 0.0
+    phi: float = 0.0
+    frequency: float = 0.0
+    phase: float = 0.0
+    noise: float = 2.0
+    gain: float = 1.0
+    forced_minimum: int = 0
+
+    # valid pattern
+    gap_probability: float = 0.0
+    long_gaps: tuple = ()
+    silences: tuple = ()
+
+    # carrier-recovery restart with samples flowing
+    restart: int = 0
+    restart_window: int = 0
+    candidates: int = 0
+
+    checks: tuple = field(default_factory=tuple)
+
+
+SCENARIOS = [
+    Scenario(
+        name="workload_tracking",
+        cycles=3000,
+        seed=101,
+        theta=10.0,
+        phi=20.0,
+        frequency=0.01,
+        phase=25.0,
+        noise=3.0,
+        acquisition_length=1024,
+        checks=("no_slip",),
+    ),
+    Scenario(
+        name="valid_gaps",
+        cycles=2400,
+        seed=202,
+        theta=8.0,
+        phi=-30.0,
+        frequency=0.02,
+        noise=3.0,
+        gap_probability=0.3,
+        long_gaps=((500, 90), (1300, 300)),
+        checks=("no_slip", "gaps"),
+    ),
+    Scenario(
+        name="seed_jones_30",
+        cycles=1500,
+        seed=303,
+        keep_taps=False,
+        theta=30.0,
+        phi=0.0,
+        phase=10.0,
+        acquisition_length=1024,
+        checks=("seeded", "no_slip"),
+    ),
+    Scenario(
+        name="seed_zero_capture",
+        cycles=800,
+        seed=404,
+        keep_taps=False,
+        capture="zero",
+        checks=("fallback", "no_slip"),
+    ),
+    Scenario(
+        name="quadrant_wraps",
+        cycles=3000,
+        seed=505,
+        frequency=0.075,
+        noise=2.0,
+        acquisition_length=256,
+        checks=("no_errors", "wraps"),
+    ),
+    Scenario(
+        name="restart_window_change",
+        cycles=1040,
+        seed=606,
+        window=40,
+        frequency=0.02,
+        acquisition_length=256,
+        restart=700,
+        restart_window=24,
+        candidates=140,
+        checks=("no_slip",),
+    ),
+    Scenario(
+        name="window60_high_noise",
+        cycles=1200,
+        seed=707,
+        window=60,
+        theta=5.0,
+        phi=45.0,
+        noise=8.0,
+        silences=((500, 150),),
+        checks=("full_scale_sums",),
+    ),
+    Scenario(
+        name="minimum_every_quadrant",
+        cycles=1200,
+        seed=808,
+        frequency=0.1,
+        noise=3.0,
+        gain=1.25,
+        forced_minimum=4,
+        acquisition_length=0,
+        step_tracking=12,
+        checks=("minimum",),
+    ),
+    Scenario(
+        name="largest_step_code",
+        cycles=1000,
+        seed=909,
+        theta=6.0,
+        phi=70.0,
+        step_acquisition=15,
+        step_tracking=15,
+        acquisition_length=500,
+        checks=("taps_moved", "no_slip"),
+    ),
+    Scenario(
+        name="keep_taps_freeze",
+        cycles=600,
+        seed=1010,
+        theta=20.0,
+        phi=40.0,
+        freeze=True,
+        taps=jones_inverse_taps(20.0, 40.0, second=((0, 0), (0.03, -0.02)) * 4),
+        acquisition_length=100,
+        checks=("taps_held", "no_slip"),
+    ),
+]
