@@ -48,6 +48,9 @@ for seed in 2 3; do
     grep -E "passed" "tap_engine_$seed.log" || failures=$((failures + 1))
 done
 
+python3 "$units/tap_loop_cases.py" "$work/tap_loop.vec"
+run_bench tap_loop "$work/tap_loop.vec" --top-module tb_pdcr_tap_loop "$units/tb_pdcr_tap_loop.v" $engine_sources
+
 for phases in 8 9 10 11 12; do
     python3 "$units/phase_combiner_cases.py" "$work/phase_combiner_$phases.vec" "$phases"
     run_bench "phase_combiner_$phases" "$work/phase_combiner_$phases.vec" --top-module tb_pdcr_phase_combiner \
