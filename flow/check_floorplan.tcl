@@ -15,7 +15,7 @@ set targets {
   }
   pdcr_top {
     target_layer M7 target_utilization {} target_aspect {} target_chains 16
-    target_macros {*cap_x* 0 *cap_y* 0}
+    target_macros {*cap_x* {south spine} *cap_y* spine}
     target_sides {west {samp_* clk rst_n} east {sym_*} south {reg_* scan_* test_mode}}
   }
 }
@@ -150,24 +150,28 @@ judge [expr {[llength $faults] == 0}] "macros legal [join $faults {; }]"
 foreach inst [macro_insts $block] {
   judge [expr {[$inst getOrient] eq "R0"}] "[$inst getName] in [$inst getOrient]"
 }
-foreach {pattern rule} $target_macros {
+foreach {pattern rules} $target_macros {
   set found [lsearch -all -inline -glob [lmap inst [macro_insts $block] {$inst getName}] $pattern]
   if {[llength $found] != 1} {
     judge 0 "one macro matching $pattern, found [llength $found]"
     continue
   }
   set box [[$block findInst [lindex $found 0]] getBBox]
-  switch $rule {
-    south {
-      judge [expr {[$box yMin] == [$core yMin]}] [format "%s flush with the core's south edge (gap %.3f um)" $found [um [expr {[$box yMin] - [$core yMin]}]]]
-    }
-    north {
-      set gap [um [expr {[$core yMax] - [$box yMax]}]]
-      judge [expr {$gap >= 0 && $gap < $m4_pitch}] [format "%s flush with the core's north edge (gap %.3f um)" $found $gap]
-    }
-    default {
-      set gap [um [expr {[$core yMin] + $rule * $dbu - [$box yMin]}]]
-      judge [expr {abs($gap) < 0.5}] [format "%s at the south end of the core (%.2f um from plan)" $found $gap]
+  foreach rule $rules {
+    switch $rule {
+      south {
+        judge [expr {[$box yMin] == [$core yMin]}] [format "%s flush with the core's south edge (gap %.3f um)" $found [um [expr {[$box yMin] - [$core yMin]}]]]
+      }
+      north {
+        set gap [um [expr {[$core yMax] - [$box yMax]}]]
+        judge [expr {$gap >= 0 && $gap < $m4_pitch}] [format "%s flush with the core's north edge (gap %.3f um)" $found $gap]
+      }
+      spine {
+        set column [[$block findInst [lindex $slices 0]] getBBox]
+        set next [[$block findInst [lindex $slices 1]] getBBox]
+        judge [expr {[$box xMax] < [$column xMin] && [$box yMax] <= ([$next yMin] + [$next yMax]) / 2}] \
+          "$found in the spine, south of the middle of [lindex $slices 1]"
+      }
     }
   }
 }
@@ -211,8 +215,12 @@ foreach {side patterns} $target_sides {
         judge 0 "[$bterm getName] on [expr {$edges eq {} ? {no edge} : $edges}], planned $side"
         set placed_sides 0
       }
+      set allowed $pin_layers
+      if {$side eq "south"} {
+        set allowed $south_pin_layers
+      }
       foreach layer [pin_layers $bterm] {
-        if {$layer ni $pin_layers} {
+        if {$layer ni $allowed} {
           judge 0 "[$bterm getName] on $layer"
           set placed_sides 0
         }
@@ -226,7 +234,7 @@ foreach bterm [$block getBTerms] {
     set placed_sides 0
   }
 }
-judge $placed_sides "every port on its planned side, on [join $pin_layers { or }]"
+judge $placed_sides "every port on its planned side and layers"
 if {$design eq "pdcr_slice"} {
   set order {}
   set index 0
@@ -336,10 +344,8 @@ for {set port 0} {[$block findBTerm "scan_in\[$port\]"] ne "NULL"} {incr port} {
   }
 }
 set planned_chains [tcl::mathop::+ {*}[dict values $scan_chains]]
-if {[info exists scan_block_chains]} {
-  foreach {instance count first} $scan_block_chains {
-    incr planned_chains $count
-  }
+if {[info exists slices]} {
+  incr planned_chains [expr {[llength $slices] * $slice_chains}]
 }
 judge [expr {$chains == $target_chains && $planned_chains == $target_chains}] "scan chains $chains, set $planned_chains, target $target_chains"
 set plain 0

@@ -43,18 +43,12 @@ dict for {clock count} $scan_chains {
 if {[dict size $domains] > 0} {
   error "scan flops on clocks without chains: [dict keys $domains]"
 }
-if {[info exists scan_block_chains]} {
-  foreach {instance count first} $scan_block_chains {
-    for {set k 0} {$k < $count} {incr k} {
-      join_block_chain $block $instance $k [expr {$first + $k}]
-    }
-  }
-}
 report_scan_chains $block $chain_ports
 
-# buffering, then legal rows
+# buffering and setup repair on placed wires, then legal rows
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -34,7 +34,7 @@ proc report_timing_summary {report title} {
   puts $file "$title"
   puts $file [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $wns $tns $hold]
   close $file
-  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $title $wns $tns $hold]
   return [list $wns $tns $hold]

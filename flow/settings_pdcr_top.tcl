@@ -1,0 +1,62 @@
+# floorplan: a column of slices between the spine of shared logic and the strip of output registers
+set spine_width 40.0
+set strip_width 16.0
+set channel 8.0
+set core_margin 2.16
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+set macro_halo {1.08 1.08}
+set tap_distance 25
+
+# slice pins on M4 and M6 land on the top's tracks when a slice's origin is on a common multiple
+# of both pitches
+set slice_grid 0.192
+
+# seed SRAMs stacked at the south end of the spine, pins facing a column of rows to their west
+set cap_macros {u_cap_x u_cap_y}
+set cap_west 15.12
+set m4_pitch 0.048
+
+# registers of the shared units held in the spine where the data flow wants them: the tap engine and
+# phase combiner between the middles of slices 1 and 2, the seed engine and register port beside
+# slice 0 and the lower half of slice 1
+set unit_regions {
+  middle {u_taps.* u_phase.*}
+  south {u_stokes.* u_regs.*}
+}
+
+# pins
+set pin_layers {M4 M6}
+set south_pin_layers {M5 M7}
+set middle_west_pins {clk rst_n samp_valid}
+set middle_east_pins {sym_valid}
+set south_pins {
+  {reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata*}
+  {reg_ack reg_rdata*}
+  {scan_en test_mode scan_in* scan_out*}
+}
+
+# power grid
+set supply_pin_layer M7
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.0}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0}
+set m7_strap {-width 0.544 -spacing 0.256 -pitch 10.8 -offset 3.0}
+set m6_m7_cut_pitch {0.34 0.08}
+
+# scan: the slices' chains run from ports 0 to 11, the top's own from 12
+set scan_enable scan_en
+set scan_chains {clk 3 reg_clk 1}
+set scan_first_port 12
+set slice_chains 3
+set scan_band 5.4
+
+# reset synchronizers keep their asynchronous flops, which have no scan twin
+set scan_exempt {u_*_reset.*}
+
+# placement and routing
+set place_density 0.5
+set min_routing_layer M2
+set max_routing_layer M7
+
+# the placed slice
+set block_abstracts [list $::env(SLICE_LEF)]
+set block_timing_views [list $::env(SLICE_LIB_SLOW)]
