@@ -13,6 +13,9 @@ $(SLICE_VIEWS)/$(SLICE)_%.lib: $(BUILD)/$(SLICE)/$(ABSTRACT_STAGE).odb flow/abst
 
 views-slice: $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST)
 
+# the top's floorplan reads the placed slice's abstract and slow view
+$(BUILD)/$(TOP)/2_floorplan.sha: $(SLICE_LEF) $(SLICE_LIB_SLOW)
+
 # pictures of the placed levels, drawn from the DEF by the open tool's viewer
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui
 

@@ -63,7 +63,18 @@ foreach net {VDD VSS} {
 estimate_parasitics -placement
 check_constraints $results/3_place_unconstrained.rpt
 report_timing_summary $results/3_place_timing.rpt "$design placed"
-report_design_area
+report_cell_mix $block $results/3_place_cells.rpt "$design placed"
 
 write_db $results/3_place.odb
 write_def $results/3_place.def
+
+# routability by a trial global route, which the database does not keep
+file delete $results/3_place_congestion.rpt
+global_route -allow_congestion -congestion_report_file $results/3_place_congestion.rpt
+set overflow 0
+if {[file exists $results/3_place_congestion.rpt]} {
+  set file [open $results/3_place_congestion.rpt]
+  set overflow [llength [lsearch -all -inline -not [split [read $file] "\n"] {}]]
+  close $file
+}
+puts "$design placed: congestion report lines $overflow"

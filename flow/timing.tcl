@@ -39,3 +39,28 @@ proc report_timing_summary {report title} {
   puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $title $wns $tns $hold]
   return [list $wns $tns $hold]
 }
+
+# cells by kind and flavour, without taps, and the share of the fastest flavour
+proc report_cell_mix {block report title} {
+  set counts [dict create L 0 R 0 SL 0]
+  set cells 0
+  set area 0.0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+      dict incr counts $flavour
+    }
+  }
+  set line [format "%s: %d cells, %.1f um2, LVT %d, RVT %d, SLVT %d (%.1f%%)" $title $cells $area \
+    [dict get $counts L] [dict get $counts R] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / max(1, $cells)}]]
+  set file [open $report w]
+  puts $file $line
+  close $file
+  puts $line
+}
