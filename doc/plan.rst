@@ -191,3 +191,236 @@ Slice inputs are driven by a ``BUFx4_ASAP7_75t_R`` and slice outputs carry
 4 fF, as at the top's ports. The timing views of the placed slice are
 written without the driving cells, since those would add the driver's delay
 to every arc.
+
+Floorplan
+---------
+
+Both levels are floorplanned by scripts that find every macro, block and port
+by name and compute every size from the netlist or from the placed slice, so
+a new synthesis gives a new floorplan without edits (flow/floorplan_pdcr_slice.tcl
+and flow/floorplan_pdcr_top.tcl, with their settings beside them).
+
+Slice
+~~~~~
+
+The slice core is a rectangle near 1.4:1 whose area is the synthesized
+standard-cell area, each flop counted as its scan twin, plus the two SRAMs
+(2 x 8.36 x 28 um = 468.2 um2), over 0.46. At the planned 25,000 cells of
+about 0.13 um2 this gives 106 x 76 um. The synthesis of the present RTL
+(15,371 cells, 2,335.7 um2 with scan flops) gives a core of 91.4 x 66.7 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - reason
+   * - core edge inside the die
+     - 2.16 um
+     - a common multiple of the row height (0.27 um) and the M4 pitch
+       (0.048 um), so the rows, the M4 tracks and the south SRAM's pins
+       line up
+   * - core height
+     - the row count nearest 1.4:1 that puts the north SRAM's origin on
+       an M4 track
+     - the SRAM is 28 um tall, which is no multiple of the M4 pitch; the
+       chosen count leaves it 2 nm below the core's north edge
+   * - ``u_hist_x``, ``u_hist_y``
+     - R0, flush with the south and north core edges, 20 um from the east
+       core edge
+     - their pins (all on the west edge, M4) face the test-phase array,
+       and the derotator, phase queue and output registers sit in the strip
+       to the east
+   * - keep-out around each SRAM
+     - 3.0 um east and west, 1.08 um north and south
+     - room on M4 for about 270 pins on 28 um and for their buffers
+   * - tap cells
+     - every 25 um, end caps at every row end
+     - the kit's limit is 30 um; row pieces under 14 um are dropped, since
+       they would get no tap
+   * - routing layers
+     - M2 to M6, rails on M1
+     - the slice's limit
+
+The ports are placed in the order of the data flow, south to north on the
+west edge, alternating between M4 and M6. A slot that would fall on an M6
+strap takes M4. One place is left free between the control group and the
+window sums for the control pin that the second stepping adds. The symbols
+leave on the east edge between the two SRAMs, beside the output registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge, from south
+     - ports
+   * - west
+     - ``samp_valid``, ``samp_data``
+   * - west
+     - ``tap_data``
+   * - west
+     - ``phase_valid``, ``phase_data``
+   * - west
+     - ``clk``, ``rst_n``, ``cr_start``, ``cfg_window``
+   * - west
+     - one free place
+   * - west
+     - ``wsum_valid``, ``wsum_data``
+   * - west
+     - ``eq_valid``, ``eq_data``
+   * - west
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - east
+     - ``sym_valid``, ``sym_data``
+
+Top
+~~~
+
+The four slices stand in one column in R0, ``u_slice0`` at the south, with
+the spine of shared logic to their west and a strip for the symbol output
+registers and port buffers to their east. The outline follows from the
+placed slice (width w, height h, both with the slice's own margins):
+
+- core width = 40 um (spine) + w + 16 um (strip)
+- core height = 4 h + 3 channels, each 8 um rounded up so that the slice
+  origins lie on a 0.192 um grid, a common multiple of the M4 and M6
+  pitches, which puts every slice pin on a top track
+
+With the planned slice core of 106 x 76 um (110.3 x 80.3 um with its
+margins) this gives a die of about 171 x 350 um. The channels stay between
+8.0 and 8.2 um, under the limit of 12 um. The strip keeps 14.9 um of rows
+beside the slices, enough for taps, and its clock, reset and scan nets come
+in through the channels.
+
+The two capture SRAMs of the seed engine are stacked at the south end of the
+spine, in R0, ``u_cap_x`` flush with the core's south edge. They stand
+15.12 um from the core's west edge, so their pins face a column of rows 14 um
+wide that holds the seed engine's logic and their pin buffers. The 6 um
+between them and the slice column holds no rows and serves as a routing
+channel to the pins of ``u_slice0``. The registers of the tap engine and the
+phase combiner are held in a region of the spine between the middles of
+slices 1 and 2, where the broadcast taps and the four window sums are
+shortest. Those of the seed engine and the register port are held in a region
+from the core's south edge to the middle of slice 1, beside the SRAMs and the
+register port's pins. The regions are inclusive, so other cells may also use
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - place
+   * - west
+     - ``samp_data`` slot s
+     - beside ``u_slice``\ s
+   * - west
+     - ``clk``, ``rst_n``, ``samp_valid``
+     - the channel between slices 1 and 2
+   * - east
+     - ``sym_data`` slot s
+     - beside ``u_slice``\ s
+   * - east
+     - ``sym_valid``
+     - the channel between slices 1 and 2
+   * - south, under the spine
+     - ``reg_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - on M5 and M7
+
+West and east pins are on M4 and M6. The top routes on M2 to M7, and only M7
+passes over the slices.
+
+Power grid
+----------
+
+Every level has rails on M1, doubled on M2, along the cell rows. In the slice,
+M5 straps (0.12 um wide, VDD and VSS 0.072 um apart) and M6 straps (0.288 um,
+0.096 um apart) repeat every 10.8 um, which is 40 rows. Vias join M1 to M2,
+M2 to M5 and M5 to M6. Over each SRAM a pair of M5 straps crosses its M4
+supply rails and joins them to the M6 straps. The M6 straps are the slice's
+supply pins.
+
+The top has the same rails and M5 and M6 straps in the spine, the channels
+and the strip, and M7 straps (0.544 um, 0.256 um apart, every 10.8 um) over
+the whole die. Where an M7 strap crosses a slice's M6 strap a via array joins
+them. Vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, since the
+default arrays break the kit's V6 spacing. The capture SRAMs get M5 straps
+as in the slice. The top's supply pins are its M7 straps.
+
+The static drop limit of 3% per rail is shared as 1.0% inside a slice and
+2.0% at the top, with 2.5 mW for each 64x64 and 3 mW for each 256x64 SRAM.
+Both are judged by sign-off on the routed layouts. Before that, the placement
+stage checks that every supply pin is on its net and that each net's shapes
+are connected.
+
+Clocking
+--------
+
+``clk`` enters the top at the middle of its west edge, in the channel between
+slices 1 and 2, so the tree reaches the four slices, the spine and the strip
+over paths of about equal length. Each slice takes ``clk`` on its west edge
+with its control pins, at about 57% of its height. ``reg_clk`` enters on the
+south edge beside the register port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget at SS, nominal
+     - top
+     - slice
+   * - insertion delay, clock pin to registers
+     - 280 ps to each slice's clock pin
+     - 240 ps
+   * - skew
+     - 25 ps
+     - 20 ps
+
+Derated by 5% with about 25 ps of port driver, the insertion adds to 571 ps,
+under the limit of 595 ps. No two registers have more than 500 ps of clock
+path that they do not share, so the derates add at most 50 ps to the skew,
+which keeps it under 100 ps. The SRAM clock pins hang on the register tree,
+not on a tree of their own. Clock gates are ``ICGx1_ASAP7_75t_L`` cells
+behind ``pdcr_clock_gate``, with their test enable on ``scan_en``. Placement
+runs with ideal clocks, and the tree is built by the next stage.
+
+Scan
+----
+
+Scan is mux-D with ``SDFH`` cells. After the floorplan every flop is swapped
+for its scan twin (``DFFHQNx1`` to ``SDFHx1`` and so on) in place, keeping its
+name and its D, CLK and QN nets, and its SE pin joins ``scan_en``. The four
+flops of the two reset synchronizers have an asynchronous reset, which no
+ASAP7 scan flop has, so they stay plain and stay off the chains. In scan test
+``test_mode`` replaces the synchronized resets by their pins, which leaves
+those flops out of every tested path.
+
+After the first global placement the flops of each clock are ordered in
+horizontal bands (2.7 um high in a slice, 5.4 um at the top), west to east
+and back, and the order is cut into chains of equal length. Each chain runs
+from ``scan_in[k]`` through SI and QN of its flops to ``scan_out[k]``, in
+place of the tie that the RTL puts on ``scan_out``. ``SDFH`` has only a QN
+output, so the data is inverted at every flop along a chain. A
+synchronizer's second stage follows its first stage on the chain, so no chain
+ends on a first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - chain
+     - clock
+   * - ``scan_in[3s+k]``, ``scan_out[3s+k]``
+     - chain k of ``u_slice``\ s, wired by the RTL
+     - ``clk``
+   * - ``scan_in[12]`` to ``[14]``
+     - the top's own flops
+     - ``clk``
+   * - ``scan_in[15]``
+     - the top's own flops
+     - ``reg_clk``
+
+The floorplan check (flow/check_floorplan.tcl) follows every chain from its
+port through buffers and slices, and fails unless each chain reaches its
+``scan_out`` on one clock and every scan flop is on exactly one chain. It
+also holds the placed layout to the utilization, aspect ratio, keep-outs,
+macro orientation and position, pin sides, routing layers and channel widths
+above.
