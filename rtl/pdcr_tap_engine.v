@@ -273,7 +273,7 @@ module pdcr_tap_engine (
     wire [17:0] seed_xy_i_negated;
     wire [287:0] seed_value;
 
-    assign seed_xy_i_negated = (seed_xy_i == 18'h20000) ? 18'h1ffff : -seed_xy_i;
+    assign seed_xy_i_negated = -seed_xy_i;
     assign seed_value = {
         54'd0, seed_cos,
         36'd0, seed_xy_q, seed_xy_i_negated,

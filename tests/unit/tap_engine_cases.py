@@ -13,7 +13,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
-from arithmetic import Slot, pack_slot, saturate18, to_signed, to_unsigned  # noqa: E402
+from arithmetic import Slot, pack_slot, to_signed, to_unsigned  # noqa: E402
 from tap_engine import accumulate, cma_error, phase_difference, radius_error, tap_gradients  # noqa: E402
 
 DIAGONAL = (0, 1, 6, 7)
@@ -24,7 +24,7 @@ def seed_words(cosine, cross_i, cross_q):
     words[0] = cosine
     words[4] = cross_i
     words[5] = cross_q
-    words[8] = saturate18(-cross_i)
+    words[8] = to_signed(-cross_i, 18)
     words[9] = cross_q
     words[12] = cosine
     return words
