@@ -452,9 +452,15 @@ module pdcr_regs_tb;
 
     // the reset follows the launch before the core can take the request
     task automatic wait_launch;
+        integer cycles;
         begin
-            @(posedge u_regs.u_port.request);
-            #100;
+            cycles = 0;
+            while (!u_regs.u_port.request && cycles < 40) begin
+                @(posedge reg_clk);
+                #1;
+                cycles = cycles + 1;
+            end
+            #99;
         end
     endtask
 
