@@ -374,7 +374,7 @@ foreach inst [$block getInsts] {
 }
 judge [expr {$plain == 0}] "flops without scan: $plain (reset synchronizer flops set aside: $exempt)"
 judge [expr {$missing == 0 && $twice == 0}] "scan flops on no chain: $missing, on two: $twice"
-set pairs [synchronizer_pairs $block]
+set pairs [synchronizer_pairs $block $synchronizer_stages]
 set ends_on_first 0
 foreach end $chain_ends {
   if {[dict exists $pairs $end]} {

@@ -25,15 +25,14 @@ global_placement -timing_driven -skip_io -density $place_density
 
 # scan chains by location, one clock to a chain
 set domains [scan_flops_by_clock $block]
-set pairs [synchronizer_pairs $block]
+set pairs [synchronizer_pairs $block $synchronizer_stages]
 set port $scan_first_port
 set chain_ports {}
 dict for {clock count} $scan_chains {
   if {![dict exists $domains $clock]} {
     error "no scan flops on clock $clock"
   }
-  foreach chain [scan_order [dict get $domains $clock] $count [expr {round($scan_band * [$block getDbUnitsPerMicron])}]] {
-    set chain [keep_synchronizers_together $chain $pairs]
+  foreach chain [scan_order [dict get $domains $clock] $count [expr {round($scan_band * [$block getDbUnitsPerMicron])}] $pairs] {
     scan_stitch $block "scan_in\[$port\]" "scan_out\[$port\]" $chain
     lappend chain_ports "scan_in\[$port\]" "scan_out\[$port\]"
     incr port

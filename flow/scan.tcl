@@ -127,58 +127,36 @@ proc scan_flops_by_clock {block} {
   return $domains
 }
 
-# the flop whose D is fed straight, or through one buffer or inverter, by this output
-proc flop_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master_name [[$inst getMaster] getName]
-    if {[is_flop $master_name] && [[$iterm getMTerm] getName] eq "D"} {
-      lappend loads $inst
-    } elseif {[regexp {^(BUF|INV)} $master_name]} {
-      set next [[$inst findITerm Y] getNet]
-      if {$next ne "NULL"} {
-        foreach deeper [$next getITerms] {
-          set load [$deeper getInst]
-          if {[is_flop [[$load getMaster] getName]] && [[$deeper getMTerm] getName] eq "D"} {
-            lappend loads $load
-          }
-        }
-      }
-    }
-  }
-  return $loads
-}
-
-# first stages of synchronizers: flops whose D comes from a flop of another clock
-proc synchronizer_pairs {block} {
+# first and second stages of the synchronizer wrappers, paired by their register names
+proc synchronizer_pairs {block stages} {
+  lassign $stages first second
   set pairs [dict create]
   foreach inst [$block getInsts] {
-    if {![is_flop [[$inst getMaster] getName]]} {
+    set name [$inst getName]
+    if {![is_flop [[$inst getMaster] getName]] || [string first ".$first" $name] < 0} {
       continue
     }
-    set root [clock_root [$inst findITerm CLK]]
-    set qn [[$inst findITerm QN] getNet]
-    if {$qn eq "NULL"} {
-      continue
-    }
-    foreach load [flop_loads $qn] {
-      if {[clock_root [$load findITerm CLK]] ne $root} {
-        set second [flop_loads [[$load findITerm QN] getNet]]
-        dict set pairs [$load getName] [lindex $second 0]
-      }
-    }
+    set at [string last ".$first" $name]
+    set partner [$block findInst [string replace $name $at [expr {$at + [string length $first]}] ".$second"]]
+    dict set pairs $name [expr {$partner eq "NULL" ? "" : $partner}]
   }
   return $pairs
 }
 
-# order flops in bands across the core, west to east and back, then cut into equal chains
-proc scan_order {flops chain_count band_height} {
+# order flops in bands across the core, west to east and back, put each synchronizer's second
+# stage right behind its first, then cut into chains of equal length, never just after a first stage
+proc scan_order {flops chain_count band_height pairs} {
   set keyed {}
+  set seconds {}
+  dict for {first second} $pairs {
+    if {$second ne ""} {
+      lappend seconds [$second getName]
+    }
+  }
   foreach inst $flops {
+    if {[$inst getName] in $seconds} {
+      continue
+    }
     lassign [$inst getLocation] x y
     set band [expr {int($y / $band_height)}]
     if {$band % 2} {
@@ -188,47 +166,30 @@ proc scan_order {flops chain_count band_height} {
   }
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+    set inst [lindex $item 2]
+    lappend ordered $inst
+    if {[dict exists $pairs [$inst getName]] && [dict get $pairs [$inst getName]] ne ""} {
+      lappend ordered [dict get $pairs [$inst getName]]
+    }
+  }
+  if {[llength $ordered] != [llength $flops]} {
+    error "a synchronizer's second stage is on another clock than its first"
   }
   set chains {}
   set total [llength $ordered]
-  for {set k 0} {$k < $chain_count} {incr k} {
-    set first [expr {$k * $total / $chain_count}]
-    set last [expr {($k + 1) * $total / $chain_count - 1}]
+  set first 0
+  for {set k 1} {$k <= $chain_count} {incr k} {
+    set last [expr {$k * $total / $chain_count - 1}]
+    while {$last < $total - 1 && [dict exists $pairs [[lindex $ordered $last] getName]]} {
+      incr last
+    }
     lappend chains [lrange $ordered $first $last]
+    set first [expr {$last + 1}]
+  }
+  if {[dict exists $pairs [[lindex $ordered end] getName]]} {
+    error "the last flop of a chain is a synchronizer's first stage"
   }
   return $chains
-}
-
-# keep each synchronizer's second stage right behind its first, so no chain ends on a first stage
-proc keep_synchronizers_together {chain pairs} {
-  set seconds {}
-  dict for {first second} $pairs {
-    if {$second ne ""} {
-      lappend seconds [$second getName]
-    }
-  }
-  set result {}
-  foreach inst $chain {
-    set name [$inst getName]
-    if {$name in $seconds} {
-      continue
-    }
-    lappend result $inst
-    if {[dict exists $pairs $name]} {
-      set second [dict get $pairs $name]
-      if {$second ne "" && [lsearch -exact $chain $second] >= 0} {
-        lappend result $second
-      }
-    }
-  }
-  if {[llength $result] != [llength $chain]} {
-    error "synchronizer stages span two chains"
-  }
-  if {[dict exists $pairs [[lindex $result end] getName]]} {
-    error "chain ends on the synchronizer stage [[lindex $result end] getName]"
-  }
-  return $result
 }
 
 # remove the cells that only drove a net now taken over, such as the tie of a scan output

@@ -38,6 +38,9 @@ set scan_chains {clk 3}
 set scan_first_port 0
 set scan_band 2.7
 
+# registers of the synchronizer wrappers, first and second stage
+set synchronizer_stages {stage1 stage2}
+
 # reset synchronizers keep their asynchronous flops, which have no scan twin
 set scan_exempt {}
 

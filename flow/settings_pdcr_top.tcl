@@ -49,6 +49,9 @@ set scan_first_port 12
 set slice_chains 3
 set scan_band 5.4
 
+# registers of the synchronizer wrappers, first and second stage
+set synchronizer_stages {stage1 stage2}
+
 # reset synchronizers keep their asynchronous flops, which have no scan twin
 set scan_exempt {u_*_reset.*}
 
