@@ -24,7 +24,7 @@ module pdcr_control (
     output reg  [15:0] acq_len,
     output reg  [15:0] trace_min,
     output reg  [7:0]  gap_min,
-    output reg  [5:0]  cfg_window,
+    output wire [5:0]  cfg_window,
     output reg         cr_start,
     output reg         acq_entry,
     output reg         stokes_start,
@@ -45,7 +45,8 @@ module pdcr_control (
 
     reg  [2:0] state;
     reg        keep_taps;
-    reg  [5:0] window;
+    reg  [4:0] window_half;
+    reg  [4:0] start_half;
     reg        fallback;
 
     // register writes
@@ -69,7 +70,7 @@ module pdcr_control (
         if (!rst_n) begin
             freeze    <= 1'b0;
             keep_taps <= 1'b0;
-            window    <= 6'd32;
+            window_half <= 5'd16;
             step_acq  <= 4'd4;
             step_trk  <= 4'd6;
             acq_len   <= 16'd2048;
@@ -83,7 +84,7 @@ module pdcr_control (
                 end
                 6'h01: begin
                     if (window_ok)
-                        window <= window_value;
+                        window_half <= window_value[5:1];
                 end
                 6'h02: begin
                     step_acq <= cmd_wdata[3:0];
@@ -99,7 +100,7 @@ module pdcr_control (
 
     // control events see the values written in the same cycle
     wire       keep_next   = write_ctrl ? cmd_wdata[3] : keep_taps;
-    wire [5:0] window_next = (write && cmd_addr == 6'h01 && window_ok) ? window_value : window;
+    wire [4:0] window_next = (write && cmd_addr == 6'h01 && window_ok) ? window_value[5:1] : window_half;
 
     wire active    = state == ACQUISITION || state == TRACKING;
     wire start     = write_ctrl && cmd_wdata[0];
@@ -115,7 +116,7 @@ module pdcr_control (
             acq_entry    <= 1'b0;
             stokes_start <= 1'b0;
             fallback     <= 1'b0;
-            cfg_window   <= 6'd32;
+            start_half   <= 5'd16;
         end else begin
             cr_start     <= start || seed_done || restart;
             acq_entry    <= (start && keep_next) || seed_done;
@@ -134,9 +135,12 @@ module pdcr_control (
                 fallback <= stokes_fallback;
 
             if (start || seed_done || restart)
-                cfg_window <= window_next;
+                start_half <= window_next;
         end
     end
+
+    // windows are even, so bit 0 is not stored
+    assign cfg_window = {start_half, 1'b0};
 
     assign state_acq = state == ACQUISITION;
     assign state_trk = state == TRACKING;
@@ -153,7 +157,7 @@ module pdcr_control (
         read_data = 18'd0;
         case (cmd_addr)
             6'h00: read_data[3:2] = {keep_taps, freeze};
-            6'h01: read_data[5:0] = window;
+            6'h01: read_data[5:1] = window_half;
             6'h02: read_data[7:0] = {step_trk, step_acq};
             6'h03: read_data[15:0] = acq_len;
             6'h04: read_data[15:0] = trace_min;
