@@ -118,7 +118,7 @@ module pdcr_phase_combiner #(
         end
     endgenerate
 
-    // smallest in groups of four, then of the groups; the lower index wins a tie
+    // smallest in groups of four, then of the groups, the lower index winning a tie
     reg [GROUPS * TOTAL_WIDTH - 1:0] group_total;
     reg [GROUPS * IW - 1:0]          group_index;
     reg [IW - 1:0]                   choice;

@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
-"""Per-cycle stimulus and expected outputs for the phase combiner unit bench.
+"""Stimulus and expected outputs of the phase combiner bench, one line per cycle.
 
-The smallest phase and the unwrap come from the reference model. The cycle
-behaviour around them (seven registers from the sums to the phase, discard on
-cr_start and while disabled, 15 ignored cycles after a start) is that of the
-unit and is modelled here register by register.
+The smallest phase and the unwrap are the reference model's, and the unit's
+cycle timing around them is modelled register by register.
 """
 
 import os

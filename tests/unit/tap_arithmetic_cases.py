@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
-"""Error and phase-difference vectors for the tap arithmetic unit bench.
+"""Error and phase-difference vectors of the tap arithmetic bench.
 
-Every value of X is taken against a set of Y values that includes real and
-imaginary ones, so that z = X * conj(Y) lands on every sector boundary, and
-random pairs are added. Expected values come from the reference model.
+Every X meets real and imaginary values of Y, so that z = X * conj(Y) lands on
+every sector boundary.
 """
 
 import os

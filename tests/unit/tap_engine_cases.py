@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
-"""Per-cycle stimulus and expected outputs for the tap engine unit bench.
+"""Stimulus and expected outputs of the tap engine bench, one line per cycle.
 
-The arithmetic comes from the reference model. The cycle behaviour around it
-(judge in the input register, taps read by the differential-phase term four
-cycles later, update at the end of the fifth, register loads taking priority)
-is that of the unit and is modelled here register by register.
+The arithmetic is the reference model's, and the unit's cycle timing around it
+is modelled register by register.
 """
 
 import os

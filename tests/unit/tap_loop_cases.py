@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Closed-loop vectors for the tap engine: the reference model's own tap engine
-and butterfly FIR on a rotated, noisy 16QAM channel.
+"""Closed-loop vectors of the tap engine from the reference model's tap engine
+and FIR on a rotated, noisy 16QAM channel.
 
-Each line is one input cycle of slot 1: the sample valid bit, the slot's 56
-sample bits and the 288 accumulator bits that the model holds after that cycle.
+A line holds the slot 1 valid bit and samples of one cycle and the
+accumulators that the model holds after it.
 """
 
 import os
