@@ -36,6 +36,8 @@ def multiply_conjugate(a, b):
 # bus packing
 
 def pack_complex(value, width):
+    limit = 1 << (width - 1)
+    assert -limit <= value[0] < limit and -limit <= value[1] < limit
     return to_unsigned(value[0], width) | to_unsigned(value[1], width) << width
 
 

@@ -70,7 +70,7 @@ class Channel:
         key = polarization + sample
         value = list(samples[key])
         value[part] = -64
-        other = abs(value[1 - part]) or 16
+        other = min(63, abs(value[1 - part])) or 16
         if (choice // len(FORCED_COMPONENTS)) % 2:
             other = -other
         value[1 - part] = other
