@@ -376,6 +376,11 @@ applied at the end of cycle ``c + 12``. Acquisition judges ``ACQ_LEN``
 symbols with the CMA error and the acquisition step; the state then becomes
 tracking, and later symbols use the radius-directed error and the tracking
 step. With ``ACQ_LEN`` = 0 the first judged symbol is already a tracking one.
+If ``ACQ_LEN`` is written during acquisition with a value at or below the
+number of symbols already judged, acquisition ends at once. The error type of
+a symbol is fixed when it is judged, and its step code is read in cycle
+``c + 11``, so ``STEP`` is meant to be written while the taps are frozen or
+idle.
 
 Stokes seed
 -----------
@@ -514,8 +519,8 @@ ignore writes, and reserved addresses read 0 and ignore writes.
      - [3:0] fine index, [5:4] quadrant, 8 valid
      - RO
      - 0
-     - last decided phase; bit 8 is set once a phase has been decided since
-       the last start
+     - last decided phase, kept across a start until the next decision;
+       bit 8 is set once a phase has been decided since the last start
    * - 0x10 + 2i
      - ``TAP_I`` i
      - [17:0]
@@ -530,8 +535,9 @@ ignore writes, and reserved addresses read 0 and ignore writes.
      - Q part of tap accumulator i
 
 Tap index i is 0 ``hxx0``, 1 ``hxx1``, 2 ``hxy0``, 3 ``hxy1``, 4 ``hyx0``,
-5 ``hyx1``, 6 ``hyy0``, 7 ``hyy1``. A tap write replaces the accumulator in
-the cycle that the core executes it; an update due in the same cycle is lost.
+5 ``hyx1``, 6 ``hyy0``, 7 ``hyy1``. A tap write or a seed load replaces its
+accumulators in the cycle that the core executes it, and the update due in
+that cycle is lost for all eight taps.
 Writes are meant for frozen or idle taps. ``START``, ``CR_RESTART``, the
 seed and the end of acquisition can meet a register write in one cycle: the
 register write is executed first and the control event sees the new value.
