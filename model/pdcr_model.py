@@ -28,8 +28,8 @@ class Settings:
     acquisition_length: int = 2048
     freeze: bool = False
     keep_taps: bool = False
-    trace_min: int = 0
-    gap_min: int = 0
+    trace_min: int = 32
+    gap_min: int = 72
     test_phases: int = 10
 
     def step_register(self):

@@ -2,6 +2,8 @@ import cmath
 import math
 from dataclasses import dataclass, field
 
+from pdcr_model import Settings
+
 
 # register words of taps that undo the channel's Jones rotation, angles in degrees
 def jones_inverse_taps(theta, phi, second=((0, 0),) * 8):
@@ -35,8 +37,8 @@ class Scenario:
     keep_taps: bool = True
     freeze: bool = False
     taps: tuple = None
-    trace_min: int = 32
-    gap_min: int = 72
+    trace_min: int = Settings.trace_min
+    gap_min: int = Settings.gap_min
 
     # channel
     capture: str = "channel"

@@ -136,12 +136,6 @@ class TapEngine:
     def pending(self):
         return bool(self.judged or self.gradients)
 
-    def write(self, index, value):
-        assert not self.pending()
-        tap = list(self.accumulators[index // 2])
-        tap[index % 2] = value
-        self.accumulators[index // 2] = tuple(tap)
-
     def registers(self):
         words = []
         for tap in self.accumulators:
