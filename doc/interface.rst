@@ -757,3 +757,12 @@ leaves exchanged, each polarization with its own phase, because the sign of
 the axis cannot be told from the covariance. The estimate from 1,024
 symbols carries a statistical error of a few degrees, and clipping at the
 7-bit limits biases it when the rotation mixes the polarizations strongly.
+
+Seed timing
+~~~~~~~~~~~
+
+The engine runs a fixed schedule, so every seed takes the same time, a
+fallback included. It finishes 3,582 cycles after the cycle in which the
+last capture sample is presented at the port. ``SEED_TRACE_MIN`` and
+``SEED_GAP_MIN`` are taken when ``START`` is executed, so a write during
+capture or seed applies from the next seed on.
