@@ -267,10 +267,10 @@ so ``sym_valid`` marks four symbols of one earlier input cycle, in slot order.
 Once output has begun, every valid input cycle gives exactly one valid output
 cycle, in order, so the sustained rate is four symbols per cycle.
 
-``sym_valid`` is low after reset, from a ``START`` until the first decided
-phase of the acquisition that follows, and from a carrier-recovery restart
-until the first symbol of the new windows. Output data is 0 while
-``sym_valid`` is low.
+``sym_valid`` is low after reset, and from a ``START`` or a carrier-recovery
+restart until the first output symbol of the new start (index ``W/2 - 1``),
+which appears 15 cycles after symbol ``3W/2 - 1`` of the start is presented.
+Output data is 0 while ``sym_valid`` is low.
 
 Carrier-recovery start
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -281,10 +281,12 @@ state and the queue of decided phases, and begins a new count of symbols.
 Decided phases that were in flight at the start are discarded, and no
 decision is made until every slice has seen ``W`` symbols of the new start.
 
-For a restart with samples flowing, the first symbol of the new windows is
-the one presented 11 cycles before the first cycle in which ``sym_valid``
-reads 0. Symbols presented earlier belong to the old windows, and the last
-ones among them are never output.
+Let ``f`` be the cycle, fixed by the register port, from which the new
+windows begin. They begin with the first valid symbol presented in cycle
+``f`` or later. The old windows give no output for symbols presented from
+cycle ``f - 4`` on, and ``sym_valid`` is 0 from cycle ``f + 11`` until the
+first output of the new start. With samples flowing without a gap,
+``f + 11`` is the first cycle in which ``sym_valid`` reads 0.
 
 Tap update engine
 -----------------
@@ -362,7 +364,8 @@ With the step code ``k`` of the tap group (0 to 16)::
     h   = sat18(h - ((g >>> k) + rnd))
 
 This is one step of size ``2^-(6+k)`` with a rounded shift, so the update has
-no bias toward negative taps. The diagonal taps (hxx, hyy) use the diagonal
+no bias toward negative taps. Codes below 7 make the 13-cycle loop unstable
+with the CMA error on the nominal grid. The diagonal taps (hxx, hyy) use the diagonal
 code and the cross taps (hxy, hyx) the cross code. In this stepping both codes
 equal ``STEP.ACQ`` during acquisition and ``STEP.TRK`` during tracking. The
 shifter accepts codes up to 16, one above the largest register value.
@@ -488,7 +491,7 @@ ignore writes, and reserved addresses read 0 and ignore writes.
      - ``STEP``
      - [3:0] ``ACQ``, [7:4] ``TRK``
      - RW
-     - 4, 6
+     - 8, 8
      - step codes of acquisition and tracking
    * - 0x03
      - ``ACQ_LEN``
