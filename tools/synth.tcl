@@ -48,8 +48,11 @@ set counts [dict create logic 0 buffers 0 ties 0 registers 0 gates 0 macros 0 L 
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     incr total
-    set area [expr {$area + [get_property $cell area]}]
-    if {[get_property $cell is_macro]} {
+    set cell_area [get_property $cell area]
+    if {$cell_area ne ""} {
+        set area [expr {$area + $cell_area}]
+    }
+    if {[get_property $cell is_macro] || $cell_area eq ""} {
         dict incr counts macros
         continue
     }
