@@ -706,8 +706,8 @@ block fails both tests.
      - reason
    * - ``SEED_TRACE_MIN``
      - 32
-     - a nominal 16QAM block passes with a margin of 17 dB in trace (9 dB in
-       amplitude)
+     - a nominal 16QAM block passes with a margin of at least 16 dB in trace
+       (8 dB in amplitude)
    * - ``SEED_GAP_MIN``
      - 72
      - above Gaussian noise (below 70) and below 16QAM at 11 dB
