@@ -71,8 +71,8 @@ module pdcr_control (
             freeze    <= 1'b0;
             keep_taps <= 1'b0;
             window_half <= 5'd16;
-            step_acq  <= 4'd4;
-            step_trk  <= 4'd6;
+            step_acq  <= 4'd8;
+            step_trk  <= 4'd8;
             acq_len   <= 16'd2048;
             trace_min <= TRACE_MIN_RESET;
             gap_min   <= GAP_MIN_RESET;

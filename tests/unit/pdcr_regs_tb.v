@@ -498,7 +498,7 @@ module pdcr_regs_tb;
         // defaults
         expect_read(DEFAULTS, 6'h00, 32'd0);
         expect_read(DEFAULTS, 6'h01, 32'd32);
-        expect_read(DEFAULTS, 6'h02, 32'h64);
+        expect_read(DEFAULTS, 6'h02, 32'h88);
         expect_read(DEFAULTS, 6'h03, 32'd2048);
         expect_read(DEFAULTS, 6'h04, 32'd32);
         expect_read(DEFAULTS, 6'h05, 32'd72);
