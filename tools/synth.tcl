@@ -23,6 +23,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# price of the leakiest flavour, which bounds the share of SLVT cells
+if {[info exists ::env(SYNTH_LEAK_PRICE)]} {
+    set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+}
+
 # constraints of the functional mode
 set ::env(SIGNOFF_MODE) func
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
