@@ -74,7 +74,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(f for f in j
 synth_env = SYNTH_TOP=$* SYNTH_OUT=$(BUILD)/$* SYNTH_FILES="$(call design_files,$(design_$*))" \
 	SYNTH_LIBS="$(CELL_LIBS) $(MACRO_LIBS) $(views_$*)" SYNTH_DONT_USE="$(DONT_USE)" \
 	SYNTH_BLACKBOXES="$(blackboxes_$*)" SYNTH_PARAMETERS="$(PARAMETERS_$*)" SYNTH_SDC=$(CONSTRAINTS)/$*.sdc \
-	SYNTH_EFFORT=$(SYNTH_EFFORT) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) THREADS=$(THREADS)
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) THREADS=$(THREADS) $(SYNTH_SETTINGS_$*)
 
 $(BUILD)/%/1_synth.sha: FORCE
 	$(call stamp,$(design_$*) $(call design_files,$(design_$*)) tools/synth.tcl $(CONSTRAINTS)/$*.sdc $(views_$*),$(synth_env) $(SYNTH_VERSION))

@@ -51,3 +51,14 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test_mode takes both resets straight from their pins during scan test"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_port.request", "u_regs.u_port.u_handshake.clear", "u_regs.u_port.u_handshake.clear_ack", "u_regs.u_link.core_ack", "u_regs.u_link.u_handshake.clear", "u_regs.u_link.u_handshake.clear_ack"]
+reason = "request, acknowledge and the reset handshake's clear and acknowledge are levels that change once a transfer, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_port.request_we", "u_regs.u_port.request_addr", "u_regs.u_port.request_wdata", "u_regs.u_link.core_rdata"]
+reason = "held while the request or acknowledge that enables their capture passes its synchronizer"
