@@ -762,8 +762,10 @@ module pdcr_regs_tb;
                 total_failed = total_failed + 1;
             end
         end
-        $display("FIGURE reg_ack_latency %0d", worst_latency);
-        $display("FIGURE reg_ack_latency_after_reset %0d", worst_latency_after_reset);
+        if (clk_ps <= 2000) begin
+            $display("FIGURE reg_ack_latency %0d", worst_latency);
+            $display("FIGURE reg_ack_latency_after_reset %0d", worst_latency_after_reset);
+        end
         $display("FIGURE reg_ack_edges_into_core_reset %0d", worst_ack_in_core_reset);
         $display("%0d passed, %0d failed", total_passed, total_failed);
         if (total_failed != 0)
