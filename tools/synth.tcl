@@ -49,18 +49,20 @@ report_checks -path_count 20 > $out/synth/paths.txt
 # cell counts by kind and flavour
 set total 0
 set area 0.0
+set macro_area 0.0
 set counts [dict create logic 0 buffers 0 ties 0 registers 0 gates 0 macros 0 L 0 R 0 SL 0]
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     incr total
     set cell_area [get_property $cell area]
-    if {$cell_area ne ""} {
-        set area [expr {$area + $cell_area}]
-    }
     if {[get_property $cell is_macro] || $cell_area eq ""} {
         dict incr counts macros
+        if {$cell_area ne ""} {
+            set macro_area [expr {$macro_area + $cell_area}]
+        }
         continue
     }
+    set area [expr {$area + $cell_area}]
     if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
         dict incr counts $flavour
     }
@@ -78,13 +80,14 @@ foreach cell [get_cells *] {
 }
 set summary [open $out/synth/summary.txt w]
 puts $summary "level $top"
-puts $summary "cells $total"
-puts $summary "logic_cells [expr {$total - [dict get $counts buffers] - [dict get $counts ties]}]"
+puts $summary "cells [expr {$total - [dict get $counts macros]}]"
+puts $summary "logic_cells [expr {$total - [dict get $counts macros] - [dict get $counts buffers] - [dict get $counts ties]}]"
 dict for {name value} $counts {
     puts $summary "$name $value"
 }
 puts $summary [format "slvt_share_pct %.1f" [expr {100.0 * [dict get $counts SL] / max(1, $total - [dict get $counts macros])}]]
-puts $summary [format "area_um2 %.1f" $area]
+puts $summary [format "cell_area_um2 %.1f" $area]
+puts $summary [format "macro_area_um2 %.1f" $macro_area]
 puts $summary [format "wns_ps %.1f" [worst_slack -max]]
 puts $summary [format "tns_ps %.1f" [total_negative_slack -max]]
 close $summary
