@@ -513,7 +513,7 @@ module pdcr_regs_tb;
         // writes and reads
         write(6'h01, 32'd40);
         expect_read(WRITE_READ, 6'h01, 32'd40);
-        write(6'h01, 32'd41);
+        write(6'h01, 32'd43);
         write(6'h01, 32'd22);
         write(6'h01, 32'd62);
         expect_read(WRITE_READ, 6'h01, 32'd40);
