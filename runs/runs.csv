@@ -1,3 +1,8 @@
 run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cells,notes
 slice-place-1,2026-12-21,340fc83,pdcr_slice,3_place,-196.2,-9309.3,-6.8,0,,2350.6,15584,placement without setup repair; RTL of the slice as it stood (15371 synthesized cells); see slice-place-setup-repair.rst
 slice-place-2,2026-12-21,340fc83,pdcr_slice,3_place,21.9,0.0,-6.8,0,,2382.9,15933,setup repair after placement; SLVT 19.1%; see slice-place-setup-repair.rst
+synth-1,2026-12-21,a1a2e28,pdcr_slice,1_synth,2,,,,,2168.3,15371,TEST_PHASES 10; slack by synthesis's estimate of the placed design; 2296 registers; SLVT 14.6%; see synthesis-count.rst
+synth-2,2026-12-21,a1a2e28,pdcr_slice,1_synth,3,,,,,2019.3,14345,TEST_PHASES 8 for the sizing count; SLVT 15.5%; see synthesis-count.rst
+synth-3,2026-12-21,a1a2e28,pdcr_slice,1_synth,2,,,,,2321.2,16646,TEST_PHASES 12 for the sizing count; SLVT 15.2%; see synthesis-count.rst
+synth-4,2026-12-21,a1a2e28,pdcr_top,1_synth,-5,,,,,5292.1,39262,slice as a black box without views; the miss is the scan_out path through the box and the top's own paths meet by 9.6 ps; SLVT 16.1%; see synthesis-count.rst
+slice-place-p12,2026-12-21,a1a2e28,pdcr_slice,3_place,20.5,0.0,-6.8,0,,2553.9,17312,TEST_PHASES 12 for the sizing count; SLVT 17.3%; see synthesis-count.rst
