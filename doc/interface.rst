@@ -112,7 +112,9 @@ Ports
      - ``clk``
      - scan chain outputs
 
-Every top port is registered in the top beside its pin. ``scan_in`` and
+Every data and register-port pin is registered in the top beside its pin.
+Clocks, resets, ``scan_en``, ``test_mode`` and the scan chains are not, and
+``reg_wdata[31:18]``, which no register uses, is not stored. ``scan_in`` and
 ``scan_out`` are declared in the RTL, where ``scan_out`` is tied low. The
 chains are stitched after synthesis.
 
@@ -485,8 +487,8 @@ ignore writes, and reserved addresses read 0 and ignore writes.
      - [5:0]
      - RW
      - 32
-     - window length W; a write of an odd value or one outside 24 to 60 is
-       ignored
+     - window length W; a write whose bits [5:0] are odd or outside 24 to
+       60 is ignored; bits 31 to 6 are reserved
    * - 0x02
      - ``STEP``
      - [3:0] ``ACQ``, [7:4] ``TRK``
@@ -543,7 +545,10 @@ accumulators in the cycle that the core executes it, and the update due in
 that cycle is lost for all eight taps.
 Writes are meant for frozen or idle taps. ``START``, ``CR_RESTART``, the
 seed and the end of acquisition can meet a register write in one cycle: the
-register write is executed first and the control event sees the new value.
+register write is executed first and the control event sees the new value. A
+``START`` in the same cycle as the end of the seed or of acquisition wins, and
+the seed load or the change to tracking is dropped. A tap write in the same
+cycle as the seed load is overwritten by the seed.
 
 Register port
 -------------
@@ -560,15 +565,27 @@ The port uses a four-phase request and acknowledge on ``reg_clk``:
 3. The master lowers ``reg_req``. The port then lowers ``reg_ack``, and the
    master raises the next ``reg_req`` only after ``reg_ack`` is low.
 
-With both clocks running, ``reg_ack`` rises at most 12 ``reg_clk`` cycles after
-``reg_req``. Accesses execute in the order that they are acknowledged.
+With ``clk`` at its functional frequency, ``reg_ack`` rises at most 12
+``reg_clk`` cycles after ``reg_req``, also for a request raised in the first
+cycle after either reset ends. ``reg_rdata`` is 0 for a write. Accesses
+execute in the order that they are acknowledged.
+
+Both halves of the port use a four-phase level handshake with two-flop
+synchronizers, and the address and data are held while the request is open.
+A toggle handshake was not used because it repeats a transfer after a reset
+of one side.
+
+A ``CTRL`` write that restarts carrier recovery fixes the cycle ``f`` of the
+Windows section as 6 cycles before the ``clk`` cycle in which the core
+executes the write.
 
 Resets
 ~~~~~~
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own clock. ``test_mode`` replaces each synchronized reset
-by its pin. Each reset is also passed into the other domain, and a reset seen
+Each reset is asserted asynchronously at its synchronizer and released
+through two flops in its own clock. The logic of its domain is in reset from
+the second rising edge of its clock. ``test_mode`` replaces each synchronized
+reset by its pin. Each reset is also passed into the other domain, and a reset seen
 on either side holds both halves of the register-port handshake in reset until
 both halves have cleared.
 
@@ -583,14 +600,22 @@ both halves have cleared.
        ``START`` are ignored
    * - request open when ``rst_n`` is asserted, or raised while the core is
        in reset
-     - no ``reg_ack`` while the core is in reset; a request that had reached
-       the core is then acknowledged once with no effect (a read returns 0);
-       one that had not is executed after the core leaves reset
+     - ``reg_ack`` does not rise from the fifth rising edge of ``reg_clk``
+       after ``rst_n`` is asserted until the core has left reset. An earlier
+       acknowledge belongs to an access that the core completed before its
+       reset: its read data are valid, and a write's effect is cleared by the
+       reset. A request that the port had passed to the core but the core
+       had not completed is acknowledged once after the core leaves reset,
+       with no effect and read data 0. One not yet passed is executed after
+       the core leaves reset.
    * - ``reg_rst_n`` low alone
-     - the core keeps running with its registers; the port drops
-       ``reg_ack``; a write that the core executed before the reset stands,
-       and a request not yet executed is dropped; no request is ever executed
-       twice or without being asked
+     - the core keeps running with its registers. ``reg_ack`` and
+       ``reg_rdata`` are 0 from the second rising edge of ``reg_clk`` after
+       ``reg_rst_n`` is asserted. A write that the core executed before the
+       reset stands, a request not executed when the reset reaches the core
+       is dropped, and a request still held high after ``reg_rst_n`` ends is
+       a new request. No request is ever executed twice or without being
+       asked.
    * - request in the first cycle after either reset ends
      - handled normally, acknowledged once the port is ready
    * - short reset pulses
