@@ -128,9 +128,10 @@ Clocks, resets and modes
 
 Each reset is asserted asynchronously, released through a two-flop
 synchronizer in its own clock and then distributed as a registered
-synchronous reset. Register data crosses between the clocks through a toggle
-handshake with two-flop synchronizers, with address and data held stable
-while the handshake is open. Scan is mux-D with sixteen chains: three in each
+synchronous reset. Register data crosses between the clocks through a four-phase
+level handshake with two-flop synchronizers, with address and data held
+stable while the request is open. A toggle handshake repeats a transfer after
+a reset of one side, so it was not used. Scan is mux-D with sixteen chains: three in each
 slice, three in the top's ``clk`` domain and one in ``reg_clk``. Clock gates
 are ``ICG`` cells whose test enable comes from ``scan_en``.
 
