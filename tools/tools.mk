@@ -26,3 +26,6 @@ NETLIST_RUN = $(ROUTER) tools/write_netlist.tcl
 
 # the synthesis log's line on cells, area and slack by its estimate of the layout
 SYNTH_ESTIMATE = grep -h 'FLOW-040' $(@D)/synth/log.txt
+
+# four-state simulation of a check's bench: $(FOUR_STATE_SIM) TOP LOG [--netlist] FILES
+FOUR_STATE_SIM = tools/four_state_sim.sh
