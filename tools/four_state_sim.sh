@@ -7,7 +7,7 @@ set -uo pipefail
 top=$1
 log=$2
 shift 2
-options=(--timescale 1ps/1ps --seed 1)
+options=(--timescale 1ps/1ps --seed 1 --threads "${THREADS:-4}" --build-threads "${THREADS:-4}")
 if [ "${1:-}" = "--netlist" ]; then
     # cell models run without their specify blocks, from unknown register contents
     options+=(-nospecify)
