@@ -315,7 +315,7 @@ for {set port 0} {[$block findBTerm "scan_in\[$port\]"] ne "NULL"} {incr port} {
   set reaches 0
   set end ""
   for {set steps 0} {$net ne "NULL" && $steps < 100000} {incr steps} {
-    set step [chain_step $net 6]
+    set step [chain_step $net 64]
     set net "NULL"
     switch [lindex $step 0] {
       flop {

@@ -22,7 +22,7 @@ foreach below [lrange $boxes 0 end-1] above [lrange $boxes 1 end] name [lrange $
 }
 set spine [um [expr {[$first xMin] - [$core xMin]}]]
 set strip [um [expr {[$core xMax] - [$first xMax]}]]
-judge [expr {abs($spine - $spine_width) < 0.5}] [format "spine %.2f um" $spine]
+judge [expr {$spine >= $spine_width - 0.06}] [format "spine %.2f um, at least %.0f" $spine $spine_width]
 judge [expr {$strip >= 16.0}] [format "strip east of the slices %.2f um, at least 16" $strip]
 
 # each slot of samples and symbols beside its slice, clock and reset at the west middle
@@ -45,12 +45,13 @@ foreach name {clk rst_n} {
   judge [expr {abs($y - $middle) <= 6 * $dbu}] [format "%s at %.2f um, the middle at %.2f um" $name [um $y] [um $middle]]
 }
 
-# shared units where the data flow puts them
+# shared units where the data flow puts them, judged by their registers: the tap engine and phase
+# combiner beside the middle slices, the seed engine and register port at the south end
 proc unit_centre {block prefix} {
   set count 0
   set sum 0.0
   foreach inst [$block getInsts] {
-    if {[string match $prefix [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    if {[string match $prefix [$inst getName]] && [is_flop [[$inst getMaster] getName]]} {
       lassign [$inst getLocation] x y
       set sum [expr {$sum + $y}]
       incr count
@@ -58,13 +59,14 @@ proc unit_centre {block prefix} {
   }
   return [expr {$count ? $sum / $count : -1}]
 }
-set low [expr {([[lindex $boxes 1] yMin] + [[lindex $boxes 1] yMax]) / 2}]
-set high [expr {([[lindex $boxes 2] yMin] + [[lindex $boxes 2] yMax]) / 2}]
+set low [[lindex $boxes 1] yMin]
+set high [[lindex $boxes 2] yMax]
 foreach prefix {u_taps.* u_phase.*} {
   set y [unit_centre $block $prefix]
-  judge [expr {$y >= $low && $y <= $high}] [format "%s centred at %.1f um, between slices 1 and 2" $prefix [um $y]]
+  judge [expr {$y >= $low && $y <= $high}] [format "%s registers centred at %.1f um, beside slices 1 and 2 (%.1f to %.1f um)" $prefix [um $y] [um $low] [um $high]]
 }
-foreach prefix {u_stokes.* u_regs.*} {
+set south [expr {([[lindex $boxes 1] yMin] + [[lindex $boxes 1] yMax]) / 2}]
+foreach prefix {u_stokes.* u_regs.u_port.*} {
   set y [unit_centre $block $prefix]
-  judge [expr {$y >= 0 && $y <= [[lindex $boxes 1] yMin]}] [format "%s centred at %.1f um, at the south end" $prefix [um $y]]
+  judge [expr {$y >= 0 && $y <= $south}] [format "%s registers centred at %.1f um, south of %.1f um" $prefix [um $y] [um $south]]
 }

@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# outline from the placed slice
+# outline from the placed slice and the top's own cells, flops counted as their scan twins
 set slice [$db findMaster pdcr_slice]
 set slice_width [expr {[$slice getWidth] / double($dbu)}]
 set slice_height [expr {[$slice getHeight] / double($dbu)}]
@@ -29,9 +29,33 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set slice_pitch [expr {ceil(($slice_height + $channel) / $slice_grid) * $slice_grid}]
 set slice_bottom [expr {ceil($core_margin / $slice_grid) * $slice_grid}]
-set core_width [expr {ceil(($spine_width + $slice_width + $strip_width) / $site_width) * $site_width}]
 set core_top [expr {$slice_bottom + 3 * $slice_pitch + $slice_height}]
 set core_height [expr {ceil(($core_top - $core_margin) / $row_height) * $row_height}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "pdcr_slice"} {
+    continue
+  }
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [$db findMaster $twin]
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set width [expr {[$master getWidth] / double($dbu) + 2 * [lindex $macro_halo 0]}]
+    set height [expr {[$master getHeight] / double($dbu) + 2 * [lindex $macro_halo 1]}]
+    set macro_area [expr {$macro_area + $width * $height}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set needed [expr {($cell_area / $spine_utilization + $macro_area) / $core_height}]
+set spine [expr {ceil(max($spine_width, $needed) / $site_width) * $site_width}]
+set core_width [expr {ceil(($spine + $slice_width + $strip_width) / $site_width) * $site_width}]
+puts [format "top cells %.1f um2 with scan flops, SRAMs with keep-outs %.1f um2, spine %.2f um (%.2f needed)" \
+  $cell_area $macro_area $spine $needed]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
@@ -45,7 +69,7 @@ puts [format "slice %.2f x %.2f um, core %.2f x %.2f um, channels %.2f um" $slic
   $core_width $core_height [expr {$slice_pitch - $slice_height}]]
 
 # slices in one column, slice 0 at the south
-set slice_left [expr {$core_left + round($spine_width / $site_width) * $site_width}]
+set slice_left [expr {$core_left + $spine}]
 set index 0
 foreach name $slices {
   set inst [$block findInst $name]
@@ -69,37 +93,6 @@ foreach inst [macro_insts $block] {
   puts [format "%s at %.3f %.3f" [$inst getName] {*}[lmap value [$inst getOrigin] {expr {$value / double($dbu)}}]]
 }
 fail_on "macro placement" [macro_faults $block]
-
-# spine regions for the shared units' registers
-set spine_right [expr {round(($slice_left - [lindex $macro_halo 0]) * $dbu)}]
-set slice_middles [lmap name $slices {
-  set box [[$block findInst $name] getBBox]
-  expr {([$box yMin] + [$box yMax]) / 2}
-}]
-set region_spans [dict create \
-  middle [list [lindex $slice_middles 1] [lindex $slice_middles 2]] \
-  south [list [$core yMin] [lindex $slice_middles 1]]]
-dict for {name patterns} $unit_regions {
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  lassign [dict get $region_spans $name] low high
-  odb::dbBox_create $region [$core xMin] $low $spine_right $high
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
-  }
-  puts "region $name: $members cells"
-}
 
 # rows, taps and keep-outs; rows beside the SRAMs too short for taps are dropped
 tapcell -distance $tap_distance \

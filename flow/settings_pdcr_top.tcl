@@ -1,5 +1,7 @@
-# floorplan: a column of slices between the spine of shared logic and the strip of output registers
+# floorplan: a column of slices between the spine of shared logic and the strip of output registers;
+# the spine is 40 um or, if the top's own cells need more, as wide as holds them at the given share
 set spine_width 40.0
+set spine_utilization 0.4
 set strip_width 16.0
 set channel 8.0
 set core_margin 2.16
@@ -13,16 +15,8 @@ set slice_grid 0.192
 
 # seed SRAMs stacked at the south end of the spine, pins facing a column of rows to their west
 set cap_macros {u_cap_x u_cap_y}
-set cap_west 15.12
+set cap_west 15.66
 set m4_pitch 0.048
-
-# registers of the shared units held in the spine where the data flow wants them: the tap engine and
-# phase combiner between the middles of slices 1 and 2, the seed engine and register port beside
-# slice 0 and the lower half of slice 1
-set unit_regions {
-  middle {u_taps.* u_phase.*}
-  south {u_stokes.* u_regs.*}
-}
 
 # pins
 set pin_layers {M4 M6}
@@ -56,7 +50,7 @@ set synchronizer_stages {stage1 stage2}
 set scan_exempt {u_*_reset.*}
 
 # placement and routing
-set place_density 0.5
+set place_density 0.6
 set min_routing_layer M2
 set max_routing_layer M7
 
