@@ -73,7 +73,7 @@ global_route -allow_congestion -congestion_report_file $results/3_place_congesti
 set overflow 0
 if {[file exists $results/3_place_congestion.rpt]} {
   set file [open $results/3_place_congestion.rpt]
-  set overflow [llength [lsearch -all -inline -not [split [read $file] "\n"] {}]]
+  set overflow [llength [regexp -all -inline -line {^violation type} [read $file]]]
   close $file
 }
-puts "$design placed: congestion report lines $overflow"
+puts "$design placed: congested places $overflow"

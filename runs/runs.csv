@@ -6,6 +6,6 @@ synth-2,2026-12-21,a1a2e28,pdcr_slice,1_synth,3,,,,,2019.3,14345,TEST_PHASES 8 f
 synth-3,2026-12-21,a1a2e28,pdcr_slice,1_synth,2,,,,,2321.2,16646,TEST_PHASES 12 for the sizing count; SLVT 15.2%; see synthesis-count.rst
 synth-4,2026-12-21,a1a2e28,pdcr_top,1_synth,-5,,,,,5292.1,39262,slice as a black box without views; the miss is the scan_out path through the box and the top's own paths meet by 9.6 ps; SLVT 16.1%; see synthesis-count.rst
 slice-place-p12,2026-12-21,a1a2e28,pdcr_slice,3_place,20.5,0.0,-6.8,0,,2553.9,17312,TEST_PHASES 12 for the sizing count; SLVT 17.3%; see synthesis-count.rst
-top-place-1,2026-12-21,7613a49,pdcr_top,3_place,-118.9,-17601.5,-6.8,3216,,6672.8,50404,spine held at 40 um; top RTL as it stood (38803 synthesized cells) over the placed slice of slice-place-2; see top-place-spine.rst
-top-place-2,2026-12-21,7613a49,pdcr_top,3_place,-1304.7,-377683.5,-6.8,80000,,7604.3,59611,spine 50.87 um with the shared units' registers held in spine regions; see top-place-spine.rst
+top-place-1,2026-12-21,7613a49,pdcr_top,3_place,-118.9,-17601.5,-6.8,804,,6672.8,50404,spine held at 40 um; top RTL as it stood (38803 synthesized cells) over the placed slice of slice-place-2; see top-place-spine.rst
+top-place-2,2026-12-21,7613a49,pdcr_top,3_place,-1304.7,-377683.5,-6.8,20000,,7604.3,59611,spine 50.87 um with the shared units' registers held in spine regions; congested places 20000 or more; see top-place-spine.rst
 top-place-3,2026-12-21,7613a49,pdcr_top,3_place,-26.8,-1637.8,-6.8,0,,6570.7,49119,spine 50.87 um sized from the top's cells, no regions; SLVT 21.4%; see top-place-spine.rst

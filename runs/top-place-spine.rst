@@ -9,14 +9,14 @@ about 1,060 um2. Timing is at SS with the top's constraints, 5% derates and
 27 ps of setup uncertainty, with ideal clocks and the slice timed by its
 slow view.
 
-With the planned 40 um spine (top-place-1) the spine's rows are 57% full
+With the planned 40 um spine (top-place-1) the spine's rows are 52% full
 before repair, and the placer, which spreads cells to its target density,
 pushed logic through the channels into the east strip. Three of every four
-congestion markers lay in the channels and over the slices, where only M7 is
-free::
+congested places of the trial global route (629 of 804) lay in the channels
+and over the slices, where only M7 is free::
 
     pdcr_top placed: setup WNS -118.9 ps, TNS -17601.5 ps, hold WNS -6.8 ps
-    pdcr_top placed: congestion report lines 3216
+    pdcr_top placed: congested places 804
     u_taps.u_error_x.error_q[6]$_DFF_P_ -> u_taps.g_tap[2].u_gradient.product_q[26]$_DFF_P_
 
 The spine is now sized from the netlist: 40 um, or as wide as holds the
@@ -49,7 +49,7 @@ holds the placement to these bands.
      - regions
      - setup WNS (ps)
      - TNS (ps)
-     - congestion lines
+     - congested places
      - cells
      - area (um2)
    * - top-place-1
@@ -57,7 +57,7 @@ holds the placement to these bands.
      - none
      - -118.9
      - -17,601.5
-     - 3,216
+     - 804
      - 50,404
      - 6,672.8
    * - top-place-2
@@ -65,7 +65,7 @@ holds the placement to these bands.
      - registers of four units
      - -1,304.7
      - -377,683.5
-     - 80,000
+     - 20,000 or more
      - 59,611
      - 7,604.3
    * - top-place-3
