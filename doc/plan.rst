@@ -279,31 +279,39 @@ Top
 The four slices stand in one column in R0, ``u_slice0`` at the south, with
 the spine of shared logic to their west and a strip for the symbol output
 registers and port buffers to their east. The outline follows from the
-placed slice (width w, height h, both with the slice's own margins):
+placed slice (width w, height h, both with the slice's own margins) and from
+the top's own cells:
 
-- core width = 40 um (spine) + w + 16 um (strip)
 - core height = 4 h + 3 channels, each 8 um rounded up so that the slice
   origins lie on a 0.192 um grid, a common multiple of the M4 and M6
   pitches, which puts every slice pin on a top track
+- spine width = 40 um, or (A / 0.4 + S) / core height where that is wider,
+  with A the top's own cell area (flops counted as their scan twins) and S
+  the area of the capture SRAMs with their keep-outs
+- core width = spine + w + 16 um (strip)
 
 With the planned slice core of 106 x 76 um (110.3 x 80.3 um with its
-margins) this gives a die of about 171 x 350 um. The channels stay between
-8.0 and 8.2 um, under the limit of 12 um. The strip keeps 14.9 um of rows
-beside the slices, enough for taps, and its clock, reset and scan nets come
-in through the channels.
+margins) and the planned 16,000 cells of the top, the spine stays at 40 um
+and the die is about 171 x 350 um. The present top RTL has about 2.4 times
+those cells (5,608 um2), which widens the spine to 50.9 um. At 40 um its rows
+were 52% full, and the placer spilled logic into the channels and the strip,
+as the run record "Top placement: spine width and unit regions" shows. The channels stay between 8.0 and 8.2 um, under
+the limit of 12 um. The strip keeps 14.9 um of rows beside the slices,
+enough for taps, and its clock, reset and scan nets come in through the
+channels.
 
 The two capture SRAMs of the seed engine are stacked at the south end of the
 spine, in R0, ``u_cap_x`` flush with the core's south edge. They stand
-15.12 um from the core's west edge, so their pins face a column of rows 14 um
-wide that holds the seed engine's logic and their pin buffers. The 6 um
-between them and the slice column holds no rows and serves as a routing
-channel to the pins of ``u_slice0``. The registers of the tap engine and the
-phase combiner are held in a region of the spine between the middles of
-slices 1 and 2, where the broadcast taps and the four window sums are
-shortest. Those of the seed engine and the register port are held in a region
-from the core's south edge to the middle of slice 1, beside the SRAMs and the
-register port's pins. The regions are inclusive, so other cells may also use
-them.
+15.66 um from the core's west edge, so their pins face a column of rows at
+least 14 um wide that holds the seed engine's logic and their pin buffers.
+Rows between them and the slice column are kept only where they are 14 um
+wide or more. The shared units are placed by timing-driven placement, which
+puts the tap engine and the phase combiner beside slices 1 and 2, where the
+broadcast taps and the four window sums are shortest, and the seed engine and
+the register port south of the middle of slice 1. Regions that held the
+units' registers were tried and dropped, since the placer then kept the
+units' logic, which has no module names after synthesis, out of them. The
+floorplan check holds each unit's registers to its band.
 
 .. list-table::
    :header-rows: 1
