@@ -148,7 +148,9 @@ $(BUILD)/%/equiv_place.pass: $(BUILD)/%/3_place.v
 	$(equiv_env) EQUIV_NETLIST=$< EQUIV_OUT=$(BUILD)/$*/equiv_place EQUIV_SCAN=1 $(EQUIV_RUN)
 	@touch $@
 
-equiv-slice: $(BUILD)/$(SLICE)/equiv_synth.pass $(BUILD)/$(SLICE)/equiv_place.pass
+equiv-synth-%: $(BUILD)/%/equiv_synth.pass ;
+equiv-place-%: $(BUILD)/%/equiv_place.pass ;
+equiv-slice: equiv-synth-$(SLICE) equiv-place-$(SLICE)
 
 # sign-off runs: every run has its own folder, and a check that failed or could not run fails the target
 define signoff_verdict
@@ -175,9 +177,8 @@ check-floorplan-$(SLICE): $(BUILD)/$(SLICE)/3_place.odb FORCE
 	DESIGN=$(SLICE) RESULTS_DIR=$(BUILD)/$(SLICE) SDC_FILE=$(CONSTRAINTS)/$(SLICE).sdc $(FLOORPLAN_CHECK_RUN)
 
 # what CI runs
-CHECK_STEPS := validate signoff-function-$(SLICE) signoff-function-$(TOP) $(BUILD)/$(SLICE)/equiv_synth.pass \
-	$(BUILD)/$(SLICE)/3_place.def $(BUILD)/$(SLICE)/equiv_place.pass signoff-early-$(SLICE) signoff-early-$(TOP) \
-	check-floorplan-$(SLICE)
+CHECK_STEPS := validate signoff-function-$(SLICE) signoff-function-$(TOP) equiv-synth-$(SLICE) place-slice \
+	equiv-place-$(SLICE) signoff-early-$(SLICE) signoff-early-$(TOP) check-floorplan-$(SLICE)
 
 validate: FORCE
 	signoff validate signoff/$(SLICE).toml
