@@ -4,6 +4,9 @@ CELL_MODELS := $(CHECKS)/cells/models.f
 MACRO_MODELS := rtl/sram/fakeregfile_64x64.v rtl/sram/fakeram_256x64.v
 SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
 
+# layout stage of the netlists that the scan and reset checks simulate, 5_route once both levels are routed
+SCAN_STAGE ?= 3_place
+
 # kit cell models under all three flavours' names
 $(CELL_MODELS): flow/checks/cell_models.py
 	python3 $< $(PLATFORM_DIR)/verilog/stdcell $(@D)
@@ -33,6 +36,11 @@ check-reset-netlist: $(CELL_MODELS) FORCE
 	$(FOUR_STATE_SIM) reset_xcheck_tb $(CHECKS)/reset/netlist.log --netlist -f $(CELL_MODELS) $(MACRO_MODELS) \
 		$(RESET_NETLISTS) $(RESET_BENCH)
 
+# the same on the netlists of the placed, later routed, levels, where the scan chains drive scan_out
+check-reset-placed: $(CHECKS)/netlists/$(SLICE)_$(SCAN_STAGE).v $(CHECKS)/netlists/$(TOP)_$(SCAN_STAGE).v $(CELL_MODELS) FORCE
+	$(FOUR_STATE_SIM) reset_xcheck_tb $(CHECKS)/reset/$(SCAN_STAGE).log --netlist -f $(CELL_MODELS) $(MACRO_MODELS) \
+		$(word 1,$^) $(word 2,$^) $(RESET_BENCH)
+
 check-reset: check-reset-rtl FORCE
 	@if ls $(RESET_NETLISTS) > /dev/null 2>&1; then \
 		$(MAKE) --no-print-directory check-reset-netlist; \
@@ -42,7 +50,6 @@ check-reset: check-reset-rtl FORCE
 
 # scan shift through every chain of the placed, later routed, levels; chains are traced in the layout
 # and the simulation must see the pattern after exactly that many shifts, with the traced polarity
-SCAN_STAGE ?= 3_place
 SCAN_BENCH := flow/checks/scan_shift_tb.sv
 SCAN_SLICE_NETLIST := $(CHECKS)/netlists/$(SLICE)_$(SCAN_STAGE).v
 SCAN_TOP_NETLIST := $(CHECKS)/netlists/$(TOP)_$(SCAN_STAGE).v
@@ -110,12 +117,12 @@ CELL_STAGE ?= 3_place
 check-cells: $(BUILD)/$(SLICE)/$(CELL_STAGE).def $(BUILD)/$(TOP)/$(CELL_STAGE).def FORCE
 	python3 flow/checks/cell_mix.py $(word 1,$^) $(word 2,$^)
 
-# each check shown to fail on a bad input
+# each check shown to fail on a bad input, or on a missing one where a bad one would take a whole layout
 check-negative: $(CELL_MODELS) FORCE
 	@mkdir -p $(CHECKS)/negative
 	! $(FOUR_STATE_SIM) reset_xcheck_tb $(CHECKS)/negative/reset.log tests/checks/reset_x_top.v $(RESET_BENCH) \
 		> $(CHECKS)/negative/reset.txt
-	grep -q '^FAIL  in and after reset: [1-9][0-9]* of [0-9]* clk cycles' $(CHECKS)/negative/reset.txt
+	grep -q '^FAIL  in and after reset: [1-9][0-9]* of [0-9]* clk cycles with an unknown sym_valid' $(CHECKS)/negative/reset.txt
 	! $(FOUR_STATE_SIM) scan_shift_tb $(CHECKS)/negative/scan.log --netlist -f $(CELL_MODELS) \
 		tests/checks/scan_broken_slice.v flow/checks/scan_shift_slice.sv $(SCAN_BENCH) -f tests/checks/scan_broken_slice.chains \
 		> $(CHECKS)/negative/scan.txt
@@ -125,10 +132,19 @@ check-negative: $(CELL_MODELS) FORCE
 	! python3 flow/checks/cell_mix.py tests/checks/cell_mix_slice.def tests/checks/cell_mix_top.def > $(CHECKS)/negative/cells.txt
 	grep -q '^FAIL  pdcr_slice SLVT' $(CHECKS)/negative/cells.txt
 	grep -q '^FAIL  pdcr_top places 3 slices' $(CHECKS)/negative/cells.txt
-	@echo "PASS  the reset, scan and cell checks fail on their bad inputs"
+	! DESIGN=$(SLICE) LAYOUT=$(CHECKS)/negative/missing.odb CHAIN_FILE=$(CHECKS)/negative/missing.chains \
+		$(ROUTER) flow/checks/scan_chains.tcl > $(CHECKS)/negative/trace.txt
+	grep -q '^FAIL  scan chains of $(SLICE): no layout' $(CHECKS)/negative/trace.txt
+	! $(call flat_env,missing) CORNER=slow MODE=func REPORT=$(CHECKS)/negative/flat.rpt TOP_SPEF= SLICE_SPEF= \
+		$(ROUTER) flow/checks/flat_timing.tcl > $(CHECKS)/negative/flat.txt
+	grep -q '^FAIL  flat func slow: no netlist' $(CHECKS)/negative/flat.txt
+	! $(call flat_env,missing) CORNER=slow MODE=func REPORT=$(CHECKS)/negative/clock.rpt TOP_SPEF= SLICE_SPEF= \
+		$(ROUTER) flow/checks/clock_tree.tcl > $(CHECKS)/negative/clock.txt
+	grep -q '^FAIL  flat func slow: no netlist' $(CHECKS)/negative/clock.txt
+	@echo "PASS  every check fails on its bad or missing input"
 
 # all of them, on after a failure, with the floorplan check of both levels
-CHECK_SCRIPTS := check-negative check-reset check-scan-$(SLICE) check-scan-$(TOP) check-flat-timing check-clock-tree \
+CHECK_SCRIPTS := check-negative check-reset check-reset-placed check-scan-$(SLICE) check-scan-$(TOP) check-flat-timing check-clock-tree \
 	check-cells check-floorplan-$(SLICE) check-floorplan-$(TOP)
 
 checks:
@@ -143,5 +159,5 @@ checks:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: check-reset check-reset-rtl check-reset-netlist check-scan-$(SLICE) check-scan-$(TOP) check-flat-timing \
+.PHONY: check-reset check-reset-rtl check-reset-netlist check-reset-placed check-scan-$(SLICE) check-scan-$(TOP) check-flat-timing \
 	check-clock-tree check-cells check-negative checks

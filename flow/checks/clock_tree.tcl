@@ -9,12 +9,20 @@ if {!$::clock_tree_built} {
 
 # insertion at every sink of the core clock, registers and macros, late and early; clock gates are part of the tree
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-set sinks {}
+set sinks [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
   if {![string match ICG* [get_property [get_property $pin instance] ref_name]]} {
-    lappend sinks $pin
+    dict set sinks [get_full_name $pin] $pin
   }
 }
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      dict set sinks [get_full_name $pin] $pin
+    }
+  }
+}
+set sinks [dict values $sinks]
 if {[llength $sinks] == 0} {
   puts "FAIL  $title: no register on clk"
   exit 1

@@ -45,4 +45,4 @@ if {$::env(TOP_SPEF) ne "" || $::env(SLICE_SPEF) ne ""} {
   }
   set parasitics "parasitics of both levels"
 }
-puts "$title: [llength [get_cells -hierarchical *]] instances, $parasitics, clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
+puts "$title: pdcr_top with [llength $slices] slices, $parasitics, clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"

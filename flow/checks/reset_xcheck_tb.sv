@@ -53,19 +53,27 @@ module reset_xcheck_tb;
     reg watching_port = 1'b0;
     integer core_cycles = 0;
     integer port_cycles = 0;
-    integer core_unknown = 0;
+    integer symbol_unknown = 0;
+    integer scan_unknown = 0;
     integer port_unknown = 0;
-    integer first_unknown = -1;
+    reg [15:0] scan_unknown_bits = 16'd0;
+    integer bit_index;
 
     always @(negedge clk) begin
         if (watching_core) begin
             core_cycles = core_cycles + 1;
-            if ($isunknown({sym_valid, sym_data, scan_out})) begin
-                core_unknown = core_unknown + 1;
-                if (first_unknown < 0) begin
-                    first_unknown = core_cycles;
-                    $display("unknown core output in cycle %0d: sym_valid %b scan_out %b sym_data %h",
-                             core_cycles, sym_valid, scan_out, sym_data);
+            if ($isunknown({sym_valid, sym_data})) begin
+                symbol_unknown = symbol_unknown + 1;
+                if (symbol_unknown == 1) begin
+                    $display("unknown symbol output in clk cycle %0d: sym_valid %b sym_data %h", core_cycles, sym_valid, sym_data);
+                end
+            end
+            if ($isunknown(scan_out)) begin
+                scan_unknown = scan_unknown + 1;
+                for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin
+                    if ($isunknown(scan_out[bit_index])) begin
+                        scan_unknown_bits[bit_index] = 1'b1;
+                    end
                 end
             end
         end
@@ -94,6 +102,17 @@ module reset_xcheck_tb;
                 $display("FAIL  %0s", text);
                 failures = failures + 1;
             end
+        end
+    endtask
+
+    task automatic judge_outputs(input string when);
+        begin
+            judge(symbol_unknown == 0 && core_cycles > 0,
+                  $sformatf("%0s: %0d of %0d clk cycles with an unknown sym_valid or sym_data", when, symbol_unknown, core_cycles));
+            judge(scan_unknown == 0 && core_cycles > 0,
+                  $sformatf("%0s: %0d of %0d clk cycles with an unknown scan_out (bits %b)", when, scan_unknown, core_cycles, scan_unknown_bits));
+            judge(port_unknown == 0 && port_cycles > 0,
+                  $sformatf("%0s: %0d of %0d reg_clk cycles with an unknown reg_ack or reg_rdata", when, port_unknown, port_cycles));
         end
     endtask
 
@@ -154,10 +173,7 @@ module reset_xcheck_tb;
 
         // idle after reset with no start
         repeat (300) @(negedge clk);
-        judge(core_unknown == 0 && core_cycles > 0,
-              $sformatf("in and after reset: %0d of %0d clk cycles with an unknown sym_valid, sym_data or scan_out", core_unknown, core_cycles));
-        judge(port_unknown == 0 && port_cycles > 0,
-              $sformatf("in and after reset: %0d of %0d reg_clk cycles with an unknown reg_ack or reg_rdata", port_unknown, port_cycles));
+        judge_outputs("in and after reset");
 
         // a few accesses, none of which starts the block
         read_word(6'h08, 32'd0);
@@ -170,10 +186,7 @@ module reset_xcheck_tb;
         read_word(6'h16, 32'hffff_ffff);
         read_word(6'h3f, 32'd0);
         repeat (100) @(negedge clk);
-        judge(core_unknown == 0,
-              $sformatf("after register accesses: %0d of %0d clk cycles with an unknown sym_valid, sym_data or scan_out", core_unknown, core_cycles));
-        judge(port_unknown == 0,
-              $sformatf("after register accesses: %0d of %0d reg_clk cycles with an unknown reg_ack or reg_rdata", port_unknown, port_cycles));
+        judge_outputs("after register accesses");
         judge(sym_valid === 1'b0 && sym_data === 112'd0, "sym_valid and sym_data low without a start");
 
         if (failures > 0) begin
