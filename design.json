@@ -58,7 +58,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "pdcr_tb",
+    "files": [
+      "tb/pdcr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=valid_gaps",
+      "+test=seed_jones_30",
+      "+test=seed_zero_capture",
+      "+test=quadrant_wraps",
+      "+test=restart_window_change",
+      "+test=window60_high_noise",
+      "+test=minimum_every_quadrant",
+      "+test=largest_step_code",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=port_reset"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/pdcr_model.py",
   "macros": [

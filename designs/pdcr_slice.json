@@ -24,7 +24,56 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "pdcr_tb",
+    "files": [
+      "rtl/pdcr_sync.v",
+      "rtl/pdcr_reset_sync.v",
+      "rtl/pdcr_dpc_angle.v",
+      "rtl/pdcr_tap_error.v",
+      "rtl/pdcr_tap_gradient.v",
+      "rtl/pdcr_tap_accumulate.v",
+      "rtl/pdcr_tap_engine.v",
+      "rtl/pdcr_phase_unwrap.v",
+      "rtl/pdcr_phase_combiner.v",
+      "rtl/pdcr_cap_ram.v",
+      "rtl/pdcr_stokes_vector.v",
+      "rtl/pdcr_seed_multiply.v",
+      "rtl/pdcr_power_iteration.v",
+      "rtl/pdcr_cordic.v",
+      "rtl/pdcr_stokes_seed.v",
+      "rtl/pdcr_reset_handshake.v",
+      "rtl/pdcr_regs_port.v",
+      "rtl/pdcr_regs_link.v",
+      "rtl/pdcr_control.v",
+      "rtl/pdcr_regs.v",
+      "rtl/pdcr_io.v",
+      "rtl/pdcr_top.v",
+      "rtl/sram/fakeram_256x64.v",
+      "tb/pdcr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 10,
+    "instance": "dut.u_slice1",
+    "plusargs": [
+      "+test=workload",
+      "+test=valid_gaps",
+      "+test=seed_jones_30",
+      "+test=seed_zero_capture",
+      "+test=quadrant_wraps",
+      "+test=restart_window_change",
+      "+test=window60_high_noise",
+      "+test=minimum_every_quadrant",
+      "+test=largest_step_code",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=port_reset"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/pdcr_model.py",
   "macros": [

@@ -1,0 +1,171 @@
+PDCR test plan
+==============
+
+The top-level testbench ``pdcr_tb`` (``tb/pdcr_tb.sv``) is written from the
+interface specification alone and checks ``pdcr_top`` at its ports. It plays
+the generated cases in ``tests/cases`` (stimulus, capture block, expected
+outputs, taps, registers and status, all from the reference model) and adds
+register and reset sequences of its own. Every run is selected by
+``+test=NAME``, takes the clock period from ``+period_ns`` (``reg_clk`` runs
+at 10 ns on a phase off the ``clk`` grid), ends with ``BENCH PASS`` or
+``BENCH FAIL``, and has a watchdog. The bench does not reach inside the
+design, so the same runs serve the RTL and the netlists.
+
+Case runs
+---------
+
+A case run follows the start order of the specification (Control). With
+``samp_valid`` low, the bench writes ``WINDOW``, ``STEP``, ``ACQ_LEN``, the
+seed thresholds, the taps when the case keeps them, and ``CTRL``, then
+``START``. It waits for capture, presents the 1,024 capture cycles, and polls
+``STATUS`` through the seed. It then reads the 16 tap registers and compares
+them with the seed (or with the written taps), plays the stream cycle by
+cycle, and compares every valid output cycle with the model in order. After
+the stream it holds the samples for 60 cycles and compares the taps,
+``PHASE``, ``STATUS`` and the number of output cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - run
+     - what it checks
+     - specification
+   * - ``workload``
+     - case ``workload_tracking``: 3,000 cycles of continuous input through
+       acquisition into tracking. Prints ``FIGURE symbols_per_cycle``, output
+       symbols over the cycles from the first to the last output after
+       ``STATUS`` first shows tracking, and fails below 4.0. Its activity
+       gives the power figure.
+     - Output order and latency
+   * - ``valid_gaps``
+     - random idle cycles and two long gaps, with the output latency counted
+       in valid symbols
+     - Output order and latency
+   * - ``seed_jones_30``
+     - the seed of a 30 degree Jones rotation, then acquisition and tracking
+     - Stokes seed, Seed algorithm
+   * - ``seed_zero_capture``
+     - a zero capture block: identity taps, ``STATUS.SEED_FALLBACK`` right
+       after the seed and at the end
+     - Stokes seed, Degenerate blocks
+   * - ``quadrant_wraps``
+     - carrier drift of about 2.5 turns, so the unwrap passes every quadrant
+     - Windows, Derotator
+   * - ``restart_window_change``
+     - ``CR_RESTART`` in tracking with samples flowing and ``WINDOW`` changed
+       from 40 to 24 during the stream (see below)
+     - Carrier-recovery start
+   * - ``window60_high_noise``
+     - W = 60 with high noise and a stretch of zero samples that drives every
+       window sum to full scale
+     - Windows
+   * - ``minimum_every_quadrant``
+     - inputs at -64 in every component and derotated values at -64 in every
+       quadrant, ``ACQ_LEN`` = 0
+     - Number formats, Derotator, Which symbols update
+   * - ``largest_step_code``
+     - step code 15 in acquisition and tracking
+     - Accumulate
+   * - ``registers``
+     - every address after reset, read-back of every field with all ones,
+       zeros and patterns, reserved bits and addresses, ignored ``WINDOW``
+       values, ``START`` and ``CR_RESTART`` reading 0, ``CR_RESTART`` ignored
+       in idle and capture, tap writes with sign extension, ``START`` with
+       ``KEEP_TAPS`` in the same write, ``ACQ_LEN`` = 0 giving tracking
+     - Registers, Control
+   * - ``core_reset``
+     - ``rst_n`` alone, with case ``keep_taps_freeze`` (see below), then the
+       whole case from a new start
+     - Resets
+   * - ``port_reset``
+     - ``reg_rst_n`` alone, with case ``seed_jones_30`` (see below), whose
+       stream must match the model throughout
+     - Resets, Seed timing
+
+Checks in every run
+-------------------
+
+The output monitor samples the ports on the falling edge of ``clk`` from ten
+cycles after ``rst_n`` is first asserted. In every cycle ``sym_valid`` must
+be 0 or 1, and ``sym_data`` must be 0 while ``sym_valid`` is low. A valid
+output outside a case stream, or beyond the expected count, fails. Output
+``n`` of a start must appear exactly 15 cycles after the valid input cycle
+of symbol ``W/2 - 1 + n + W`` of that start, so an early or late first output
+fails as well as a wrong one.
+
+The register master is four-phase, with the address and data held while
+``reg_req`` is high. Between transfers it leaves a ``START`` write on the
+bus, so that a transfer executed without a request shows. Each transfer must
+be acknowledged within 12 ``reg_clk`` cycles. Requests raised during a reset
+or within 20 cycles after one ends may wait for the port to become ready, up
+to 64 cycles. The monitor fails on ``reg_rdata`` other than 0 while
+``reg_ack`` is low, on ``reg_ack`` rising with no request or twice for one
+request, and on ``reg_ack`` high four ``reg_clk`` cycles into a core reset or
+three into a port reset.
+
+After a capture the seed must last exactly 3,582 cycles. A ``STATUS`` read
+acknowledged 2 or more cycles before the end must show the seed, and one
+raised 2 or more cycles after it must show acquisition or tracking.
+
+Restart alignment
+-----------------
+
+The bench raises the ``CR_RESTART`` write when the stream reaches cycle
+``r0`` of the case. The first stream cycle ``L`` at or after ``r0`` in which
+``sym_valid`` reads 0 fixes the cycle the port chose, ``f = L - 11``, and the
+restart candidate ``k = L - 3 - r0``. ``k`` must lie within the case's
+candidates, exactly ``N - K + 1 + k`` outputs of the old windows must come
+before ``L``, and the outputs from ``L`` on are compared with
+``restart_k.hex``, their latency counted from the first symbol presented in
+cycle ``f``.
+
+Reset sequences
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - event
+     - expected outcome
+   * - power-on, ``rst_n`` released last, write raised in the first
+       ``reg_clk`` cycle after
+     - executed once the core leaves reset (``core_reset``)
+   * - power-on, ``reg_rst_n`` released last, write raised in the first
+       cycle after
+     - executed (``port_reset``)
+   * - ``rst_n`` asserted for 200 cycles in mid-stream, 2 ns after a
+       ``STEP`` write is raised
+     - one acknowledge after the reset, ``STEP`` either the reset value or
+       the written one; every other register, the taps and ``STATUS`` at
+       reset values, and no output while samples keep coming
+   * - ``rst_n`` asserted 2 ns after a read of ``WINDOW`` is raised
+     - the read returns 0 or the reset value 32
+   * - write raised while ``rst_n`` is low
+     - no acknowledge during the reset, then executed
+   * - write raised in the first cycle after ``rst_n`` ends
+     - executed
+   * - ``rst_n`` pulses of one cycle and of 0.3 ns after an odd number of
+       transfers ending with ``START``
+     - core idle with reset values, not capturing, silent while samples come
+   * - ``reg_rst_n`` asserted in mid-stream 2 ns after a ``WINDOW`` write is
+       raised, and later during a read
+     - ``WINDOW`` holds the old or the written value on two reads, no
+       acknowledge comes without a request, and the stream matches the model
+   * - 2 ns ``reg_rst_n`` pulse in mid-stream after an odd number of transfers
+     - state unchanged, registers kept, stream matches the model
+   * - 1 ns ``reg_rst_n`` pulse halfway through a capture after an odd number
+       of transfers ending with ``START``
+     - the capture is not restarted, and the seed matches the model
+   * - seed thresholds written during capture with values that would force a
+       fallback
+     - no effect on the seed in progress
+
+Running the bench
+-----------------
+
+Sign-off builds the bench with Verilator (``--binary --timing``) and runs it
+from the project root once per entry of ``plusargs`` in ``design.json``. The
+same file runs unchanged in the four-state simulator. A run for a single case
+can be started with ``+test=CASE`` for any directory of ``tests/cases``.
