@@ -9,13 +9,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# cells, macros and the upper straps; the rails would hide the cells
+# macros, pins and the density of placed cells, which keeps the picture small
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Layers/M7" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Instances/StdCells/*" visible false
+gui::set_heatmap Placement GridX 2
+gui::set_heatmap Placement GridY 2
+gui::set_heatmap Placement rebuild
+gui::set_display_controls "Heat Maps/Placement Density" visible true
 set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
   [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-save_image -area $area -width 640 $::env(IMAGE)
+save_image -area $area -width 480 $::env(IMAGE)
 exit
