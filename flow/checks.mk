@@ -4,8 +4,13 @@ CELL_MODELS := $(CHECKS)/cells/models.f
 MACRO_MODELS := rtl/sram/fakeregfile_64x64.v rtl/sram/fakeram_256x64.v
 SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
 
-# layout stage of the netlists that the scan and reset checks simulate, 5_route once both levels are routed
-SCAN_STAGE ?= 3_place
+# layout stages that the checks read: the final ones once both levels have them, else placement and,
+# for the clock tree, the tree's own stage
+routed := $(and $(wildcard $(BUILD)/$(SLICE)/6_final.spef),$(wildcard $(BUILD)/$(TOP)/6_final.spef))
+SCAN_STAGE ?= $(if $(routed),6_final,3_place)
+FLAT_STAGE ?= $(if $(routed),6_final,3_place)
+CLOCK_STAGE ?= $(if $(routed),6_final,4_cts)
+CELL_STAGE ?= $(if $(routed),6_final,3_place)
 
 # kit cell models under all three flavours' names
 $(CELL_MODELS): flow/checks/cell_models.py
@@ -73,18 +78,17 @@ check-scan-$(TOP): $(CHECKS)/scan/$(TOP).chains $(SCAN_TOP_NETLIST) $(SCAN_SLICE
 		$(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) flow/checks/scan_shift_top.sv $(SCAN_BENCH) -f $<
 
 # flat timing of both levels at both corners in both modes, with the top's constraints; the placed netlists
-# stand in without parasitics and with ideal clocks until FLAT_STAGE=final takes sign-off's routed netlists and
-# each level's extracted parasitics, every slice's by its instance path
-FLAT_STAGE ?= 3_place
-CLOCK_STAGE ?= 4_cts
+# stand in without parasitics and with ideal clocks until both levels are routed, when each level's final
+# netlist and parasitics are read, every slice's by its instance path (FLAT_STAGE=signoff reads those of
+# the last sign-off runs instead, with parasitics by corner)
 SIGNOFF_OUT := $(BUILD)/signoff
 FLAT_CORNERS := slow:SS fast:FF
 FLAT_MODES := func shift
 
-# $(call level_netlist,LEVEL,STAGE), $(call level_spef,LEVEL,CORNER,STAGE)
-level_netlist = $(if $(filter final,$(2)),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(CHECKS)/netlists/$(1)_$(2).v)
-level_spef = $(if $(filter final,$(3)),$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef)
-flat_inputs = $(if $(filter final,$(1)),,$(call level_netlist,$(SLICE),$(1)) $(call level_netlist,$(TOP),$(1)))
+# $(call level_netlist,LEVEL,STAGE), $(call level_spef,LEVEL,CORNER,STAGE), $(call flat_inputs,STAGE)
+level_netlist = $(if $(filter signoff,$(2)),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(if $(filter 6_final,$(2)),$(BUILD)/$(1)/6_final.v,$(CHECKS)/netlists/$(1)_$(2).v))
+level_spef = $(if $(filter signoff,$(3)),$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef,$(if $(filter 6_final,$(3)),$(BUILD)/$(1)/6_final.spef))
+flat_inputs = $(if $(filter signoff,$(1)),,$(if $(filter 6_final,$(1)),$(BUILD)/$(SLICE)/6_final.def $(BUILD)/$(TOP)/6_final.def,$(call level_netlist,$(SLICE),$(1)) $(call level_netlist,$(TOP),$(1))))
 flat_env = SLICES="$(SLICE_INSTANCES)" SLICE_NETLIST=$(call level_netlist,$(SLICE),$(1)) \
 	TOP_NETLIST=$(call level_netlist,$(TOP),$(1)) CLOCKS_BUILT=$(if $(filter 1_synth 2_floorplan 3_place,$(1)),0,1)
 
@@ -112,7 +116,6 @@ check-clock-tree: $(call flat_inputs,$(CLOCK_STAGE)) FORCE
 
 # SLVT share of each level and of the block, and the block's placed cell count; utilization, aspect, channels
 # and pin sides are held by the floorplan check
-CELL_STAGE ?= 3_place
 
 check-cells: $(BUILD)/$(SLICE)/$(CELL_STAGE).def $(BUILD)/$(TOP)/$(CELL_STAGE).def FORCE
 	python3 flow/checks/cell_mix.py $(word 1,$^) $(word 2,$^)

@@ -53,7 +53,7 @@ if {[llength $gates] > 0} {
 }
 set skew [sta::worst_clock_skew max]
 
-set misses 0
+set misses $load_misses
 set verdict [expr {$latest <= $limit_insertion ? "PASS" : "FAIL"}]
 puts [format "%s  %s clk insertion %.1f ps at %s, at most %.0f ps (earliest sink %.1f ps, %d sinks)" \
   $verdict $title $latest $latest_pin $limit_insertion $earliest [llength $sinks]]

@@ -7,7 +7,7 @@ set report $::env(REPORT)
 report_checks -path_delay max -group_path_count 5 -digits 1 > $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 
-set misses 0
+set misses $load_misses
 foreach {kind slack} [list setup $setup hold $hold] {
   if {abs($slack) > 1e9} {
     puts "FAIL  $title $kind: no timed path"
