@@ -26,6 +26,6 @@ doc/images/%_place.png: $(BUILD)/%/3_place.def flow/picture.tcl
 pictures: doc/images/$(SLICE)_place.png doc/images/$(TOP)_place.png
 
 check-floorplan-$(TOP): $(BUILD)/$(TOP)/3_place.odb FORCE
-	DESIGN=$(TOP) RESULTS_DIR=$(BUILD)/$(TOP) SLICE_LEF=$(SLICE_LEF) $(FLOORPLAN_CHECK_RUN)
+	DESIGN=$(TOP) RESULTS_DIR=$(BUILD)/$(TOP) SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) $(FLOORPLAN_CHECK_RUN)
 
 .PHONY: views-slice pictures check-floorplan-$(TOP)
