@@ -1,4 +1,4 @@
-# the project's own checks beside sign-off; each prints PASS or FAIL for every item and fails on any miss
+# the project's own checks beside sign-off, each printing PASS or FAIL with its figure for every item
 CHECKS := $(BUILD)/checks
 CELL_MODELS := $(CHECKS)/cells/models.f
 MACRO_MODELS := rtl/sram/fakeregfile_64x64.v rtl/sram/fakeram_256x64.v
