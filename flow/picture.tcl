@@ -13,8 +13,9 @@ set die [$block getDieArea]
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible false
-gui::set_heatmap Placement GridX 2
-gui::set_heatmap Placement GridY 2
+set grid [expr {max(2, round([$die dx] / double($dbu) / 40))}]
+gui::set_heatmap Placement GridX $grid
+gui::set_heatmap Placement GridY $grid
 gui::set_heatmap Placement rebuild
 gui::set_display_controls "Heat Maps/Placement Density" visible true
 set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
