@@ -60,7 +60,7 @@ proc scan_swap_flops {block scan_enable exempt} {
     set connections {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         lappend connections [[$iterm getMTerm] getName] $net
       }
     }
