@@ -65,11 +65,6 @@ proc pin_y {bterm} {
   return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc pin_x {bterm} {
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  return [expr {([$box xMin] + [$box xMax]) / 2}]
-}
-
 # a database, or a DEF read over the kit's views and any block abstracts
 set layout $::env(RESULTS_DIR)/3_place.odb
 if {[info exists ::env(LAYOUT)]} {
@@ -89,7 +84,6 @@ if {[file extension $layout] eq ".def"} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set die [$block getDieArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 puts "$design from $layout"
@@ -308,6 +302,7 @@ proc chain_step {net depth} {
 }
 
 set chains 0
+set chain_ends {}
 set on_chain [dict create]
 for {set port 0} {[$block findBTerm "scan_in\[$port\]"] ne "NULL"} {incr port} {
   set net [[$block findBTerm "scan_in\[$port\]"] getNet]
