@@ -64,10 +64,10 @@ proc place_edge_pins {block edge groups layers from to {straps {}}} {
     }
     place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
   }
-  return [expr {[llength $slots]}]
+  return [llength $slots]
 }
 
-# bands a strap set covers, as {layer low high} in microns, widened by one pitch of signal tracks
+# bands that a set of straps covers, as {layer low high} in microns, with a clearance on each side
 proc strap_bands {layer strap first last} {
   set bands {}
   set width [dict get $strap -width]
