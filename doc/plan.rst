@@ -249,6 +249,13 @@ strap takes M4. One place is left free between the control group and the
 window sums for the control pin that the second stepping adds. The symbols
 leave on the east edge between the two SRAMs, beside the output registers.
 
+.. figure:: images/pdcr_slice_place.png
+   :width: 480
+
+   The placed slice: cell density from low (blue) to high (red), the two
+   history SRAMs with their keep-outs, and the pins on the west and east
+   edges.
+
 .. list-table::
    :header-rows: 1
 
@@ -339,6 +346,13 @@ floorplan check holds each unit's registers to its band.
 
 West and east pins are on M4 and M6. The top routes on M2 to M7, and only M7
 passes over the slices.
+
+.. figure:: images/pdcr_top_place.png
+   :width: 300
+
+   The placed top: the four slices, the capture SRAMs at the south end of the
+   spine, and the density of the top's own cells in the spine, the channels
+   and the strip.
 
 Power grid
 ----------
