@@ -29,7 +29,7 @@ module scan_shift_tb;
     integer cycles;
     integer failures = 0;
 
-    // matching bits of chain k when the response lags the pattern by a given number of shifts
+    // bits of chain k that differ when the response lags the pattern by a given number of shifts
     function automatic integer mismatches(input integer k, input integer lag);
         integer n;
         begin
