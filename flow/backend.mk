@@ -1,0 +1,59 @@
+# clock tree and routing run by the Makefile's stage rules (flow/cts.tcl, flow/route.tcl); routing
+# takes more threads, and the private setting keeps it out of the earlier stages' stamps
+ROUTE_THREADS ?= 8
+$(BUILD)/%/5_route.odb: private THREADS = $(ROUTE_THREADS)
+
+LEVELS := $(SLICE) $(TOP)
+PYTHON ?= python3
+
+# fill, final database, DEF, netlist and parasitics; these rules take the place of the Makefile's
+# pattern for the final stage
+$(LEVELS:%=$(BUILD)/%/6_final.def): $(BUILD)/%/6_final.def: $(BUILD)/%/6_final.sha
+	$(stage_env) $(ROUTER) -log $(@D)/6_final.log flow/finish.tcl
+
+# GDS from the final DEF and the cells' own layouts; the SRAM models have a LEF only and stay empty
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+GDS_CELLS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_EMPTY := fakeregfile_* fakeram_*
+gds_lefs_pdcr_slice := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+gds_lefs_pdcr_top := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_LEF)
+gds_cells_pdcr_top := $(BUILD)/$(SLICE)/6_final.gds
+
+$(LEVELS:%=$(BUILD)/%/6_final.gds): $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py --design $* --def $< --tech $(GDS_TECH) --lef $(GDS_LEFS) $(gds_lefs_$*) \
+		--gds $(GDS_CELLS) $(gds_cells_$*) --allow-empty $(foreach pattern,$(GDS_EMPTY),'$(pattern)') --out $@
+
+# views of a routed level, one corner a session, the abstract with the slow one
+define final_views
+$(BUILD)/$(1)/final_views/$(1).lef $(BUILD)/$(1)/final_views/$(1)_slow.lib &: $(BUILD)/$(1)/6_final.def flow/views.tcl
+	@mkdir -p $$(@D)
+	$$(call views_env,$(1)) CORNER=slow $$(ROUTER) -log $$(@D)/slow.log flow/views.tcl
+
+$(BUILD)/$(1)/final_views/$(1)_%.lib: $(BUILD)/$(1)/6_final.def flow/views.tcl
+	@mkdir -p $$(@D)
+	$$(call views_env,$(1)) CORNER=$$* $$(ROUTER) -log $$(@D)/$$*.log flow/views.tcl
+
+final-views-$(2): $(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(BUILD)/$(1)/final_views/$(1)$(view))
+endef
+views_env = DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) VIEWS_DIR=$(BUILD)/$(1)/final_views SDC_FILE=$(CONSTRAINTS)/$(1).sdc \
+	SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) SLICE_LIB_TYPICAL=$(SLICE_LIB_TYPICAL) SLICE_LIB_FAST=$(SLICE_LIB_FAST)
+$(eval $(call final_views,$(SLICE),slice))
+$(eval $(call final_views,$(TOP),top))
+
+# picture of the routed level, cut to 16 colours to keep it small
+doc/images/%_route.png: $(BUILD)/%/6_final.def flow/route_picture.tcl
+	@mkdir -p $(@D)
+	DESIGN=$* LAYOUT=$< IMAGE=$@ SLICE_LEF=$(SLICE_LEF) $(PICTURE) flow/route_picture.tcl > $(BUILD)/$*/picture_route.log
+	magick $@ -colors 16 $@
+
+cts-slice: $(BUILD)/$(SLICE)/4_cts.odb
+route-slice: $(BUILD)/$(SLICE)/5_route.odb
+final-slice: $(BUILD)/$(SLICE)/6_final.def
+gds-slice: $(BUILD)/$(SLICE)/6_final.gds
+cts-top: $(BUILD)/$(TOP)/4_cts.odb
+route-top: $(BUILD)/$(TOP)/5_route.odb
+final-top: $(BUILD)/$(TOP)/6_final.def
+gds-top: $(BUILD)/$(TOP)/6_final.gds
+
+.PHONY: cts-slice route-slice final-slice gds-slice final-views-slice cts-top route-top final-top gds-top final-views-top

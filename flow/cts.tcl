@@ -1,0 +1,63 @@
+set flow [file dirname [file normalize [info script]]]
+set design $::env(DESIGN)
+source $flow/platform.tcl
+source $flow/settings_${design}.tcl
+source $flow/checks.tcl
+source $flow/scan.tcl
+source $flow/timing.tcl
+source $flow/corners.tcl
+source $flow/clock_tree.tcl
+source $flow/ports.tcl
+set results $::env(RESULTS_DIR)
+
+# setup at the slow corner, hold at the slow and the fast one
+set corners {slow fast}
+read_corner_views $corners
+read_db $results/3_place.odb
+set block [ord::get_db_block]
+read_constraints $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# a buffer at each port that meets logic, so that no port drives or loads the logic itself
+buffer_bare_ports $block BUFx4_ASAP7_75t_L
+detailed_placement
+
+# the platform prices clock wires at 51 ohm/um, while the tree's trunks run on M5 at 19
+set_wire_rc -clock -layer M5
+
+# macros would get a tree of their own, clocked well before the registers: they are taken off the
+# clock for the build and hung on the register tree after it
+set macro_clocks [macro_clock_pins $block]
+disconnect_pins $macro_clocks
+set skew_budget [dict get {pdcr_slice 20 pdcr_top 25} $design]
+clock_tree_synthesis -max_skew $skew_budget
+hang_on_register_tree $block $macro_clocks BUFx12f_ASAP7_75t_R
+report_cts -out_file $results/4_cts_tree.rpt
+
+# port budgets now count from the tree's mean arrival
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+report_corner_timing $results/4_cts_unrepaired.rpt "$design clock tree, before repair" $corners
+
+# setup first, then hold at both corners without giving setup away
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+fail_on "macro placement" [macro_faults $block]
+global_connect
+fail_on "supply pins" [supply_faults $block]
+
+# timing and tree after repair
+estimate_parasitics -placement
+check_constraints $results/4_cts_unconstrained.rpt
+report_corner_timing $results/4_cts_timing.rpt "$design clock tree" $corners
+report_clock_tree $results/4_cts_clock.rpt clk $corners
+report_cell_mix $block $results/4_cts_cells.rpt "$design clock tree"
+
+write_db $results/4_cts.odb

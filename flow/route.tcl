@@ -1,0 +1,91 @@
+set flow [file dirname [file normalize [info script]]]
+set design $::env(DESIGN)
+source $flow/platform.tcl
+source $flow/settings_${design}.tcl
+source $flow/checks.tcl
+source $flow/timing.tcl
+source $flow/corners.tcl
+source $flow/clock_tree.tcl
+set results $::env(RESULTS_DIR)
+
+set corners {slow fast}
+read_corner_views $corners
+read_db $results/4_cts.odb
+set block [ord::get_db_block]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+read_tree_constraints $::env(SDC_FILE)
+set_dont_use $dont_use_cells
+
+# signals up to the level's top layer, clock trunks on M4 and above as the tree's estimate assumed
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# congested places and routing violations, one marker each in the router's reports
+proc marker_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [llength [regexp -all -inline -line {^violation type} [read $file]]]
+  close $file
+  return $count
+}
+
+# global route, judged before any detailed routing
+file delete $results/5_route_congestion.rpt
+global_route -allow_congestion -congestion_report_file $results/5_route_congestion.rpt
+set overflow [marker_count $results/5_route_congestion.rpt]
+puts "$design global route: congested places $overflow"
+if {$overflow > 0} {
+  error "global route overflows, see $results/5_route_congestion.rpt"
+}
+estimate_parasitics -global_routing
+set global [report_corner_timing $results/5_route_global.rpt "$design global route" $corners]
+
+# repair on the global routes where any corner misses setup or comes near a hold miss, with the
+# routes of the changed nets redone; detailed routing took about 5 ps of hold from this estimate
+set hold_floor 10.0
+set missed 0
+foreach corner $corners {
+  lassign [dict get $global $corner] setup - hold -
+  if {$setup < 0 || $hold < $hold_floor} {
+    set missed 1
+  }
+}
+if {$missed} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin [expr {$hold_floor + 2}]
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $results/5_route_congestion.rpt
+  set overflow [marker_count $results/5_route_congestion.rpt]
+  if {$overflow > 0} {
+    error "global route overflows after repair, see $results/5_route_congestion.rpt"
+  }
+  estimate_parasitics -global_routing
+  set global [report_corner_timing $results/5_route_repaired.rpt "$design global route, repaired" $corners]
+}
+
+# detailed routing only from a route that nearly meets setup; it usually gains some
+set setup_floor -10.0
+lassign [dict get $global slow] setup
+if {$setup < $setup_floor} {
+  error [format "setup WNS %.1f ps at global route is below %.1f ps, detailed routing not started" $setup $setup_floor]
+}
+global_connect
+fail_on "supply pins" [supply_faults $block]
+detailed_route -output_drc $results/5_route_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -verbose 1
+set violations [marker_count $results/5_route_drc.rpt]
+write_db $results/5_route.odb
+
+# routed timing from extracted wires, after the database is written
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_route.spef
+read_spef $results/5_route.spef
+report_corner_timing $results/5_route_timing.rpt "$design routed" $corners
+if {$violations > 0} {
+  error "detailed routing left violations, see $results/5_route_drc.rpt"
+}
