@@ -47,6 +47,7 @@ SIGNOFF_JOBS ?= 4
 
 # the layout stages may add their own rules and settings
 -include flow/layout.mk
+-include flow/backend.mk
 -include flow/checks.mk
 
 .PHONY: help synth-slice synth-top floorplan-slice place-slice floorplan-top place-top equiv-slice check signoff FORCE
