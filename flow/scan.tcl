@@ -225,8 +225,11 @@ proc remove_dead_drivers {net} {
   }
 }
 
-# wire one chain: scan_in port, SI through QN from flop to flop, last QN to the scan_out port
-proc scan_stitch {block scan_in scan_out chain} {
+# wire one chain: scan_in port, SI through QN from flop to flop, and the last QN through an AND
+# with the scan enable to the scan_out port, in place of the RTL's tie; the gate holds scan_out at 0
+# in operation, as the RTL does, where the last flop may have no reset and would show its unknown
+# start value
+proc scan_stitch {block scan_in scan_out chain enable gate_name} {
   set previous [port_net $block $scan_in]
   foreach inst $chain {
     set si [$inst findITerm SI]
@@ -236,6 +239,11 @@ proc scan_stitch {block scan_in scan_out chain} {
     $si connect $previous
     set previous [output_net $inst QN]
   }
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] $gate_name]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [port_net $block $enable]
+  $gate setLocation {*}[[lindex $chain end] getLocation]
+  $gate setPlacementStatus PLACED
   set bterm [$block findBTerm $scan_out]
   set old [$bterm getNet]
   $bterm disconnect
@@ -245,7 +253,9 @@ proc scan_stitch {block scan_in scan_out chain} {
       odb::dbNet_destroy $old
     }
   }
-  $bterm connect $previous
+  set net [odb::dbNet_create $block "${gate_name}_out"]
+  [$gate findITerm Y] connect $net
+  $bterm connect $net
 }
 
 # chain lengths and ends, for the log
@@ -269,6 +279,11 @@ proc report_scan_chains {block ports} {
       set net $next
       if {$length > 100000} {
         error "scan chain from $scan_in does not end"
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[string match scan_gate_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+        set net [[[$iterm getInst] findITerm Y] getNet]
       }
     }
     set ends [expr {$net ne "NULL" && [lsearch -exact [lmap b [$net getBTerms] {$b getName}] $scan_out] >= 0}]
