@@ -8,7 +8,7 @@ reached ``scan_out`` through QN, while the RTL ties ``scan_out`` to 0.
 
 The stitching now puts an ``AND2x2_ASAP7_75t_L`` behind the last flop of
 each chain, with ``scan_en`` on its other input, so ``scan_out`` is 0 in
-operation whatever the flop holds. The slice got its three gates with 0.4 um2
+operation whatever the flop holds. The slice got its three gates with 0.26 um2
 and no loss of slack beyond the run-to-run spread of placement (21.9 ps before,
 17.8 ps after).
 
