@@ -56,6 +56,7 @@ set spine [expr {ceil(max($spine_width, $needed) / $site_width) * $site_width}]
 set core_width [expr {ceil(($spine + $slice_width + $strip_width) / $site_width) * $site_width}]
 puts [format "top cells %.1f um2 with scan flops, SRAMs with keep-outs %.1f um2, spine %.2f um (%.2f needed)" \
   $cell_area $macro_area $spine $needed]
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
