@@ -159,7 +159,7 @@ Reset sequences
        of transfers ending with ``START``
      - the capture is not restarted, and the seed matches the model
    * - seed thresholds written during capture with values that would force a
-       fallback
+       fallback, and valid samples during the seed
      - no effect on the seed in progress
 
 Running the bench

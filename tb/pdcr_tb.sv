@@ -1118,6 +1118,13 @@ module pdcr_tb;
           join_none
       end
       last_capture_cycle = cycle;
+
+      // samples during the seed are ignored; they stop well before it ends
+      for (int i = 0; i < SEED_CYCLES - 200; i++) begin
+        @(negedge clk);
+        samp_valid = 1'b1;
+        samp_data = stim_mem[i % stream_len][223:0];
+      end
       @(negedge clk);
       samp_valid = 1'b0;
       wait_seed();
