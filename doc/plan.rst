@@ -299,15 +299,15 @@ the top's own cells:
 
 With the planned slice core of 106 x 76 um (110.3 x 80.3 um with its
 margins) and the planned 16,000 cells of the top, the spine stays at 40 um
-and the die is about 171 x 350 um. The present top RTL synthesizes to about 2.6
-times those cells (41,512, or 5,853 um2 with scan flops), which widens the spine to 52.9 um
-and gives a die of 169 x 313 um over the present slice. At 40 um the spine's
-rows were 52% full, and the placer spilled logic into the channels and the
-strip, as the run record "Top placement: spine width and unit regions"
-shows. The channels stay between 8.0 and 8.2 um, under
-the limit of 12 um. The strip keeps 14.9 um of rows beside the slices,
-enough for taps, and its clock, reset and scan nets come in through the
-channels.
+and the die is about 171 x 350 um. The present top RTL synthesizes to about
+2.5 times those cells (near 40,000, or 5,700 um2 with scan flops), which
+widens the spine to about 52 um and gives a die of about 168 x 313 um over
+the present slice. At 40 um the spine's rows were 52% full, and the placer
+spilled logic into the channels and the strip, as the run record "Top
+placement: spine width and unit regions" shows. The channels stay between
+8.0 and 8.2 um, under the limit of 12 um. The strip keeps 14.9 um of rows
+beside the slices, enough for taps, and its clock, reset and scan nets come
+in through the channels.
 
 The two capture SRAMs of the seed engine are stacked at the south end of the
 spine, in R0, ``u_cap_x`` flush with the core's south edge. They stand
