@@ -88,6 +88,7 @@ proc hang_on_register_tree {block pins buffer} {
     error "no register is clocked ungated"
   }
   set dbu [$block getDbUnitsPerMicron]
+  set parents {}
   foreach inst [lsort -unique [lmap item $pins {lindex $item 0}]] {
     set iterms {}
     foreach item $pins {
@@ -120,6 +121,25 @@ proc hang_on_register_tree {block pins buffer} {
       -buffer_name ${name}_buffer -net_name $name
     puts [format "%s clocked from %s beside %s, %.1f um away" [$inst getName] [$parent getName] [$driver getName] \
       [expr {$best / double($dbu)}]]
+    dict set parents [$parent getName] $parent
+  }
+
+  # the new buffer's input slows the other leaves of its net, which a driver one size up restores
+  set sizes {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  dict for {name parent} $parents {
+    set output [$parent getFirstOutput]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set upper [$output getInst]
+    if {[regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_\w+)$} [[$upper getMaster] getName] -> size flavour]} {
+      set next [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]
+      set master [[ord::get_db] findMaster ${next}_$flavour]
+      if {[lsearch -exact $sizes $size] >= 0 && $next ne "" && $master ne "NULL"} {
+        $upper swapMaster $master
+        puts "[$upper getName] driving $name: $size to $next"
+      }
+    }
   }
 }
 
@@ -167,10 +187,13 @@ proc report_clock_tree {report clock corners} {
 }
 
 # the constraints of a built tree: read with ideal clocks first, which builds the timing graph, and
-# again with the tree, since the port delays then follow its mean arrival
-proc read_tree_constraints {sdc} {
+# again with the tree and the wires, since the port delays then follow its mean arrival
+proc read_tree_constraints {sdc {spef ""}} {
   read_constraints $sdc
   estimate_parasitics -placement
+  if {$spef ne ""} {
+    read_spef $spef
+  }
   set ::clock_tree_built 1
   read_constraints $sdc
 }

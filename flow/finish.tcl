@@ -14,8 +14,6 @@ read_corner_views $corners
 read_db $results/5_route.odb
 set block [ord::get_db_block]
 source $platform/setRC.tcl
-read_tree_constraints $::env(SDC_FILE)
-
 report_cell_mix $block $results/6_final_cells.rpt "$design final"
 
 # fill every gap in the rows, in the flavour of its neighbours; decap cells are left out, since after
@@ -31,12 +29,12 @@ foreach net {VDD VSS} {
 write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $results/6_final.v
-write_sdc $results/6_final.sdc
 
 # final timing from extracted wires, after the database is written
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+read_tree_constraints $::env(SDC_FILE) $results/6_final.spef
+write_sdc $results/6_final.sdc
 check_constraints $results/6_final_unconstrained.rpt
 report_corner_timing $results/6_final_timing.rpt "$design final" $corners
 report_clock_tree $results/6_final_clock.rpt clk $corners

@@ -44,7 +44,7 @@ set global [report_corner_timing $results/5_route_global.rpt "$design global rou
 
 # repair on the global routes where any corner misses setup or comes near a hold miss, with the
 # routes of the changed nets redone; detailed routing took about 5 ps of hold from this estimate
-set hold_floor 10.0
+set hold_floor 15.0
 set missed 0
 foreach corner $corners {
   lassign [dict get $global $corner] setup - hold -

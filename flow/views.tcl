@@ -3,6 +3,7 @@ set design $::env(DESIGN)
 source $flow/platform.tcl
 source $flow/settings_${design}.tcl
 source $flow/timing.tcl
+source $flow/clock_tree.tcl
 set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
 set corner $::env(CORNER)
@@ -13,14 +14,11 @@ if {[info exists block_timing_views]} {
   read_liberty $::env(SLICE_LIB_[string toupper $corner])
 }
 read_db $results/6_final.odb
+source $platform/setRC.tcl
 
-# the port driver would be counted into every arc of the model, so the constraints are read without
-# it; the second reading, with the routed wires, sets the port delays from the tree's mean arrival
+# the port driver would be counted into every arc of the model, so the constraints are read without it
 set ::no_port_drivers 1
-read_constraints $::env(SDC_FILE)
-read_spef $results/6_final.spef
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+read_tree_constraints $::env(SDC_FILE) $results/6_final.spef
 
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "slow"} {
