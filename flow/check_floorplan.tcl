@@ -287,7 +287,7 @@ proc chain_step {net depth} {
   if {$depth > 0} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && ([regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [string match scan_gate_* [$inst getName]])} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           set found [chain_step $out [expr {$depth - 1}]]
@@ -369,31 +369,6 @@ foreach inst [$block getInsts] {
 }
 judge [expr {$plain == 0}] "flops without scan: $plain (reset synchronizer flops set aside: $exempt)"
 judge [expr {$missing == 0 && $twice == 0}] "scan flops on no chain: $missing, on two: $twice"
-# every scan output held at 0 in operation by its gate, or by the slice that drives it
-proc output_driver {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return "NULL"
-}
-set ungated {}
-for {set port 0} {[$block findBTerm "scan_out\[$port\]"] ne "NULL"} {incr port} {
-  set driver [output_driver [[$block findBTerm "scan_out\[$port\]"] getNet]]
-  if {$driver eq "NULL" || !([string match scan_gate_* [$driver getName]] || [[$driver getMaster] isBlock])} {
-    lappend ungated $port
-  }
-}
-judge [expr {[llength $ungated] == 0}] "scan outputs without their gate: [llength $ungated] [join $ungated {, }]"
-
 set pairs [synchronizer_pairs $block $synchronizer_stages]
 set ends_on_first 0
 foreach end $chain_ends {
@@ -402,6 +377,8 @@ foreach end $chain_ends {
   }
 }
 judge [expr {$ends_on_first == 0}] "chains that end on a synchronizer's first stage: $ends_on_first"
+set unreset [llength [lsearch -all -not [lmap end $chain_ends {expr {$end eq "" || [string match $reset_registers $end]}}] 1]]
+judge [expr {$unreset == 0}] "chains that end on a register without a reset: $unreset"
 
 if {$design eq "pdcr_top"} {
   source $flow/check_top_floorplan.tcl

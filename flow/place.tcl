@@ -33,7 +33,8 @@ dict for {clock count} $scan_chains {
     error "no scan flops on clock $clock"
   }
   foreach chain [scan_order [dict get $domains $clock] $count [expr {round($scan_band * [$block getDbUnitsPerMicron])}] $pairs] {
-    scan_stitch $block "scan_in\[$port\]" "scan_out\[$port\]" $chain $scan_enable scan_gate_$port
+    set chain [end_on_reset $chain $reset_registers $pairs]
+    scan_stitch $block "scan_in\[$port\]" "scan_out\[$port\]" $chain
     lappend chain_ports "scan_in\[$port\]" "scan_out\[$port\]"
     incr port
   }

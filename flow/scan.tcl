@@ -186,10 +186,25 @@ proc scan_order {flops chain_count band_height pairs} {
     lappend chains [lrange $ordered $first $last]
     set first [expr {$last + 1}]
   }
-  if {[dict exists $pairs [[lindex $ordered end] getName]]} {
-    error "the last flop of a chain is a synchronizer's first stage"
-  }
   return $chains
+}
+
+# end a chain on the register with a reset nearest its end, so that scan_out is known after reset
+# as the RTL's tie is; synchronizer stages stay where they are
+proc end_on_reset {chain reset_pattern pairs} {
+  set seconds {}
+  dict for {first second} $pairs {
+    if {$second ne ""} {
+      lappend seconds [$second getName]
+    }
+  }
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    set name [[lindex $chain $index] getName]
+    if {[string match $reset_pattern $name] && ![dict exists $pairs $name] && $name ni $seconds} {
+      return [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
+    }
+  }
+  error "no register with a reset on the chain that ends at [[lindex $chain end] getName]"
 }
 
 # remove the cells that only drove a net now taken over, such as the tie of a scan output
@@ -225,11 +240,9 @@ proc remove_dead_drivers {net} {
   }
 }
 
-# wire one chain: scan_in port, SI through QN from flop to flop, and the last QN through an AND
-# with the scan enable to the scan_out port, in place of the RTL's tie; the gate holds scan_out at 0
-# in operation, as the RTL does, where the last flop may have no reset and would show its unknown
-# start value
-proc scan_stitch {block scan_in scan_out chain enable gate_name} {
+# wire one chain: scan_in port, SI through QN from flop to flop, last QN to the scan_out port, in
+# place of the RTL's tie
+proc scan_stitch {block scan_in scan_out chain} {
   set previous [port_net $block $scan_in]
   foreach inst $chain {
     set si [$inst findITerm SI]
@@ -239,11 +252,6 @@ proc scan_stitch {block scan_in scan_out chain enable gate_name} {
     $si connect $previous
     set previous [output_net $inst QN]
   }
-  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] $gate_name]
-  [$gate findITerm A] connect $previous
-  [$gate findITerm B] connect [port_net $block $enable]
-  $gate setLocation {*}[[lindex $chain end] getLocation]
-  $gate setPlacementStatus PLACED
   set bterm [$block findBTerm $scan_out]
   set old [$bterm getNet]
   $bterm disconnect
@@ -253,9 +261,7 @@ proc scan_stitch {block scan_in scan_out chain enable gate_name} {
       odb::dbNet_destroy $old
     }
   }
-  set net [odb::dbNet_create $block "${gate_name}_out"]
-  [$gate findITerm Y] connect $net
-  $bterm connect $net
+  $bterm connect $previous
 }
 
 # chain lengths and ends, for the log
@@ -279,11 +285,6 @@ proc report_scan_chains {block ports} {
       set net $next
       if {$length > 100000} {
         error "scan chain from $scan_in does not end"
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {[string match scan_gate_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
-        set net [[[$iterm getInst] findITerm Y] getNet]
       }
     }
     set ends [expr {$net ne "NULL" && [lsearch -exact [lmap b [$net getBTerms] {$b getName}] $scan_out] >= 0}]

@@ -38,6 +38,9 @@ set scan_chains {clk 3}
 set scan_first_port 0
 set scan_band 2.7
 
+# registers with a synchronous reset, as synthesis names them, one of which ends each chain
+set reset_registers {*$_SDFF*}
+
 # registers of the synchronizer wrappers, first and second stage
 set synchronizer_stages {stage1 stage2}
 

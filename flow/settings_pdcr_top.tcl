@@ -43,6 +43,9 @@ set scan_first_port 12
 set slice_chains 3
 set scan_band 5.4
 
+# registers with a synchronous reset, as synthesis names them, one of which ends each chain
+set reset_registers {*$_SDFF*}
+
 # registers of the synchronizer wrappers, first and second stage
 set synchronizer_stages {stage1 stage2}
 
