@@ -10,5 +10,7 @@ top-place-1,2026-12-21,7613a49,pdcr_top,3_place,-118.9,-17601.5,-6.8,804,,6672.8
 top-place-2,2026-12-21,7613a49,pdcr_top,3_place,-1304.7,-377683.5,-6.8,20000,,7604.3,59611,spine 50.87 um with the shared units' registers held in spine regions; congested places 20000 or more; see top-place-spine.rst
 top-place-3,2026-12-21,7613a49,pdcr_top,3_place,-26.8,-1637.8,-6.8,0,,6570.7,49119,spine 50.87 um sized from the top's cells, no regions; SLVT 21.4%; see top-place-spine.rst
 top-place-4,2026-12-21,d925996,pdcr_top,3_place,-32.1,-3194.2,-6.8,0,,6723.2,51009,make place-top; top RTL as it stood (41512 synthesized cells); spine 52.87 um; SLVT 17.6%; floorplan check clean
-slice-place-3,2026-12-21,d832fef,pdcr_slice,3_place,17.8,0.0,-6.8,0,,2378.6,15893,make place-slice; each scan output behind an AND with scan_en; SLVT 16.6%; floorplan check clean
-top-place-5,2026-12-21,d832fef,pdcr_top,3_place,-10.9,-78.5,-6.8,0,,6593.1,49576,make place-top over the views of slice-place-3 written with the test modes free; top RTL as it stood (39893 synthesized cells); spine 51.57 um; SLVT 21.8%; floorplan check clean
+slice-place-3,2026-12-21,d832fef,pdcr_slice,3_place,17.8,0.0,-6.8,0,,2378.6,15893,make place-slice; each scan output behind an AND with scan_en; SLVT 16.6%; floorplan check clean; see scan-output-after-reset.rst
+top-place-5,2026-12-21,d832fef,pdcr_top,3_place,-10.9,-78.5,-6.8,0,,6593.1,49576,make place-top over the views of slice-place-3 written with the test modes free; top RTL as it stood (39893 synthesized cells); spine 51.57 um; SLVT 21.8%; floorplan check clean; see scan-output-after-reset.rst
+slice-place-4,2026-12-21,241247b,pdcr_slice,3_place,22.5,0.0,-6.8,0,,2382.3,15911,make place-slice; each chain ends on a register with a reset; SLVT 19.8%; floorplan and scan shift checks clean; see scan-output-after-reset.rst
+top-place-6,2026-12-21,241247b,pdcr_top,3_place,-5.8,-18.0,-6.8,0,,6682.9,50546,make place-top; top RTL as it stood (40419 synthesized cells); spine 51.95 um; SLVT 27.2%; floorplan and scan shift and four-state checks clean; see scan-output-after-reset.rst
