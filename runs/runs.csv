@@ -8,7 +8,7 @@ synth-4,2026-12-21,a1a2e28,pdcr_top,1_synth,-5,,,,,5292.1,39262,slice as a black
 slice-place-p12,2026-12-21,a1a2e28,pdcr_slice,3_place,20.5,0.0,-6.8,0,,2553.9,17312,TEST_PHASES 12 for the sizing count; SLVT 17.3%; see synthesis-count.rst
 top-place-1,2026-12-21,7613a49,pdcr_top,3_place,-118.9,-17601.5,-6.8,804,,6672.8,50404,spine held at 40 um; top RTL as it stood (38803 synthesized cells) over the placed slice of slice-place-2; see top-place-spine.rst
 top-place-2,2026-12-21,7613a49,pdcr_top,3_place,-1304.7,-377683.5,-6.8,20000,,7604.3,59611,spine 50.87 um with the shared units' registers held in spine regions; congested places 20000 or more; see top-place-spine.rst
-top-place-3,2026-12-21,7613a49,pdcr_top,3_place,-26.8,-1637.8,-6.8,0,,6570.7,49119,spine 50.87 um sized from the top's cells, no regions; SLVT 21.4%; see top-place-spine.rst
+top-place-3,2026-12-21,7613a49,pdcr_top,3_place,-26.8,-1637.8,-6.8,0,,6570.7,49119,spine 50.87 um sized from the top's cells and no regions; SLVT 21.4%; see top-place-spine.rst
 top-place-4,2026-12-21,d925996,pdcr_top,3_place,-32.1,-3194.2,-6.8,0,,6723.2,51009,make place-top; top RTL as it stood (41512 synthesized cells); spine 52.87 um; SLVT 17.6%; floorplan check clean
 slice-place-3,2026-12-21,d832fef,pdcr_slice,3_place,17.8,0.0,-6.8,0,,2378.6,15893,make place-slice; each scan output behind an AND with scan_en; SLVT 16.6%; floorplan check clean; see scan-output-after-reset.rst
 top-place-5,2026-12-21,d832fef,pdcr_top,3_place,-10.9,-78.5,-6.8,0,,6593.1,49576,make place-top over the views of slice-place-3 written with the test modes free; top RTL as it stood (39893 synthesized cells); spine 51.57 um; SLVT 21.8%; floorplan check clean; see scan-output-after-reset.rst
