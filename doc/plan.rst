@@ -421,12 +421,13 @@ those flops out of every tested path.
 After the first global placement the flops of each clock are ordered in
 horizontal bands (2.7 um high in a slice, 5.4 um at the top), west to east
 and back, and the order is cut into chains of equal length. Each chain runs
-from ``scan_in[k]`` through SI and QN of its flops and an AND with
-``scan_en`` to ``scan_out[k]``, in place of the tie that the RTL puts on
-``scan_out``. The gate keeps ``scan_out`` at 0 in operation, as the RTL has
-it, whatever the last flop holds after reset. The slice's timing views are
-written with ``scan_en`` and ``test_mode`` free, so that they carry the arcs
-of ``scan_in`` and ``scan_out`` that the top times in shift mode. ``SDFH`` has only a QN
+from ``scan_in[k]`` through SI and QN of its flops to ``scan_out[k]``, in
+place of the tie that the RTL puts on ``scan_out``. The register with a
+synchronous reset nearest the end of each chain is moved to its end, so that
+``scan_out`` is known from the first cycles of reset, as it is in the RTL.
+The slice's timing views are written with ``scan_en`` and ``test_mode``
+free, so that they carry the arcs of ``scan_in`` and ``scan_out`` that the
+top times in shift mode. ``SDFH`` has only a QN
 output, so the data is inverted at every flop along a chain. A
 synchronizer's second stage follows its first stage on the chain, so no chain
 ends on a first stage.
