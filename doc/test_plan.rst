@@ -70,7 +70,7 @@ the stream it holds the samples for 60 cycles and compares the taps,
    * - ``registers``
      - every address after reset, read-back of every field with all ones,
        zeros and patterns, reserved bits and addresses, ignored ``WINDOW``
-       values, ``START`` and ``CR_RESTART`` reading 0, ``CR_RESTART`` ignored
+       values (judged on bits 5 to 0 only), ``START`` and ``CR_RESTART`` reading 0, ``CR_RESTART`` ignored
        in idle and capture, tap writes with sign extension, ``START`` with
        ``KEEP_TAPS`` in the same write, ``ACQ_LEN`` = 0 giving tracking
      - Registers, Control
@@ -86,8 +86,10 @@ the stream it holds the samples for 60 cycles and compares the taps,
 Checks in every run
 -------------------
 
-The output monitor samples the ports on the falling edge of ``clk`` from ten
-cycles after ``rst_n`` is first asserted. In every cycle ``sym_valid`` must
+The output monitor samples the ports on the falling edge of ``clk``. It
+starts when ``rst_n`` has been low for six ``reg_clk`` cycles, and after any
+later assertion of ``rst_n`` it skips the cycles up to the second rising edge
+of ``clk``, from which the core is in reset. In every cycle ``sym_valid`` must
 be 0 or 1, and ``sym_data`` must be 0 while ``sym_valid`` is low. A valid
 output outside a case stream, or beyond the expected count, fails. Output
 ``n`` of a start must appear exactly 15 cycles after the valid input cycle
@@ -97,12 +99,13 @@ fails as well as a wrong one.
 The register master is four-phase, with the address and data held while
 ``reg_req`` is high. Between transfers it leaves a ``START`` write on the
 bus, so that a transfer executed without a request shows. Each transfer must
-be acknowledged within 12 ``reg_clk`` cycles. Requests raised during a reset
-or within 20 cycles after one ends may wait for the port to become ready, up
-to 64 cycles. The monitor fails on ``reg_rdata`` other than 0 while
-``reg_ack`` is low, on ``reg_ack`` rising with no request or twice for one
-request, and on ``reg_ack`` high four ``reg_clk`` cycles into a core reset or
-three into a port reset.
+be acknowledged within 12 ``reg_clk`` cycles, also in the first cycle after a
+reset ends. Only a request open while a reset pin is low may wait longer, up
+to 64 cycles. A write must return ``reg_rdata`` 0. The monitor fails on
+``reg_rdata`` other than 0 while ``reg_ack`` is low, on ``reg_ack`` rising with
+no request or twice for one request, on ``reg_ack`` rising from the fifth
+rising edge of ``reg_clk`` of a core reset, and on ``reg_ack`` high from the
+second rising edge of a port reset.
 
 After a capture the seed must last exactly 3,582 cycles. A ``STATUS`` read
 acknowledged 2 or more cycles before the end must show the seed, and one
@@ -118,7 +121,9 @@ restart candidate ``k = L - 3 - r0``. ``k`` must lie within the case's
 candidates, exactly ``N - K + 1 + k`` outputs of the old windows must come
 before ``L``, and the outputs from ``L`` on are compared with
 ``restart_k.hex``, their latency counted from the first symbol presented in
-cycle ``f``.
+cycle ``f``. Because ``f`` is 6 cycles before the cycle in which the core
+executes the write, ``L`` must lie at least 6 cycles after the request was
+raised and at most 5 cycles after the acknowledge was seen.
 
 Reset sequences
 ---------------

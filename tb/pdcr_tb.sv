@@ -7,7 +7,9 @@ module pdcr_tb;
   localparam int CAPTURE_CYCLES = 1024;
   localparam int ACK_CYCLES = 12;
   localparam int READY_CYCLES = 64;
-  localparam int RESET_GRACE_CYCLES = 10;
+  localparam int RESET_GRACE_CYCLES = 2;
+  localparam int CORE_RESET_ACK_EDGES = 5;
+  localparam int PORT_RESET_ACK_EDGES = 2;
   localparam int SEED_CYCLES = 3582;
   localparam int MAX_REPORTS = 20;
 
@@ -153,7 +155,6 @@ module pdcr_tb;
   int sym_grace_until = 0;
   int core_reset_reg_cycles = 0;
   int port_reset_reg_cycles = 0;
-  real ready_until_ns = 0.0;
   bit master_reset = 1'b0;
 
   always @(posedge reg_clk) begin
@@ -171,7 +172,6 @@ module pdcr_tb;
   task automatic release_core_reset;
     rst_n = 1'b1;
     xfer_count = 0;
-    ready_until_ns = $realtime + 20 * 10.0;
   endtask
 
   task automatic assert_port_reset;
@@ -183,7 +183,6 @@ module pdcr_tb;
     reg_rst_n = 1'b1;
     master_reset = 1'b0;
     xfer_count = 0;
-    ready_until_ns = $realtime + 20 * 10.0;
   endtask
 
   task automatic wait_cycles(input int count);
@@ -239,7 +238,7 @@ module pdcr_tb;
     while (master_reset)
       @(negedge reg_clk);
 
-    relaxed = ($realtime < ready_until_ns) || (rst_n !== 1'b1);
+    relaxed = (rst_n !== 1'b1) || (reg_rst_n !== 1'b1);
     reg_we = we;
     reg_addr = addr;
     reg_wdata = wdata;
@@ -263,6 +262,8 @@ module pdcr_tb;
       rdata = reg_rdata;
       ack_cycle = cycle;
       xfer_count++;
+      if (we && rdata !== 32'h0)
+        fail($sformatf("reg_rdata is %0h for a write to address %0h", rdata, addr));
       if (relaxed) begin
         if (count > max_ready_cycles)
           max_ready_cycles = count;
@@ -359,11 +360,11 @@ module pdcr_tb;
             fail("reg_ack rose with no request open");
           else if (acked_this_request)
             fail("reg_ack rose twice for one request");
+          if (core_reset_reg_cycles >= CORE_RESET_ACK_EDGES)
+            fail($sformatf("reg_ack rose %0d reg_clk edges into a core reset", core_reset_reg_cycles));
           acked_this_request = 1'b1;
         end
-        if (reg_ack === 1'b1 && core_reset_reg_cycles >= 4)
-          fail("reg_ack high while the core is in reset");
-        if (reg_ack === 1'b1 && port_reset_reg_cycles >= 3)
+        if (reg_ack === 1'b1 && port_reset_reg_cycles >= PORT_RESET_ACK_EDGES)
           fail("reg_ack high while the register port is in reset");
       end
     end
@@ -505,6 +506,7 @@ module pdcr_tb;
     int first_line;
     restart_pending = 1'b0;
     restart_seen = 1'b1;
+    restart_low_cycle = cycle;
     restart_k = low_line - 3 - restart_line;
     $display("restart: sym_valid first low at stream cycle %0d, candidate k = %0d", low_line, restart_k);
     if (restart_k < 0 || restart_k >= restart_candidates) begin
@@ -587,8 +589,14 @@ module pdcr_tb;
   // stream player
   bit stream_done = 1'b0;
 
+  int restart_raise_cycle = 0;
+  int restart_ack_cycle = 0;
+  int restart_low_cycle = 0;
+
   task automatic issue_restart;
     reg_write(CTRL, RESTART_BIT | (case_keep ? KEEP_BIT : 32'h0) | (case_freeze ? FREEZE_BIT : 32'h0));
+    restart_raise_cycle = raise_cycle;
+    restart_ack_cycle = ack_cycle;
   endtask
 
   task automatic play_stream;
@@ -733,6 +741,11 @@ module pdcr_tb;
     reg_check(STATUS, expect_status, "STATUS at the end");
     if (restart_line > 0 && !restart_seen)
       fail("sym_valid never fell after CR_RESTART");
+
+    // the write executes between its request and its acknowledge, and f + 11 is 5 cycles after that
+    if (restart_seen && (restart_low_cycle < restart_raise_cycle + 6 || restart_low_cycle > restart_ack_cycle + 5))
+      fail($sformatf("sym_valid fell at clk cycle %0d for a CR_RESTART write requested at %0d and acknowledged at %0d",
+                     restart_low_cycle, restart_raise_cycle, restart_ack_cycle));
     check("valid output cycles", expect_total, out_index);
     $display("case %s: %0d output cycles checked", case_name, out_index);
     out_enable = 1'b0;
@@ -815,7 +828,7 @@ module pdcr_tb;
     reg_write(addr, data);
     case (addr)
       CTRL: shadow[addr] = data & (FREEZE_BIT | KEEP_BIT);
-      WINDOW: if (data[0] == 1'b0 && data[5:0] >= 24 && data[5:0] <= 60 && data[31:6] == '0) shadow[addr] = data[5:0];
+      WINDOW: if (data[0] == 1'b0 && data[5:0] >= 24 && data[5:0] <= 60) shadow[addr] = data[5:0];
       STEP: shadow[addr] = data & 32'hff;
       ACQ_LEN: shadow[addr] = data & 32'hffff;
       TRACE_MIN: shadow[addr] = data & 32'hffff;
@@ -829,7 +842,7 @@ module pdcr_tb;
     int state;
     bit fallback;
     logic [31:0] value;
-    int window_values [0:12];
+    logic [31:0] window_values [0:15];
 
     check_reset_values("after power-on");
 
@@ -856,7 +869,7 @@ module pdcr_tb;
     reg_check(STATUS, 32'h0, "STATUS after CR_RESTART in idle");
 
     // window values
-    window_values = '{23, 25, 61, 62, 63, 0, 22, 24, 60, 26, 59, 58, 40};
+    window_values = '{23, 25, 61, 62, 63, 0, 22, 24, 60, 26, 59, 58, 32'hffffffea, 32'hffffffe9, 32'h00000100, 40};
     foreach (window_values[i])
       write_shadow(WINDOW, window_values[i]);
 
@@ -1082,7 +1095,6 @@ module pdcr_tb;
         #2.0;
         reg_rst_n = 1'b1;
         xfer_count = 0;
-        ready_until_ns = $realtime + 200.0;
         read_status(state, fallback);
         if (state != ACQUISITION && state != TRACKING)
           fail($sformatf("STATUS.STATE %0d after a short reg_rst_n pulse in mid-traffic", state));
@@ -1113,7 +1125,6 @@ module pdcr_tb;
               #1.0;
               reg_rst_n = 1'b1;
               xfer_count = 0;
-              ready_until_ns = $realtime + 200.0;
             end
           join_none
       end
@@ -1178,7 +1189,7 @@ module pdcr_tb;
 
     wait_cycles(20);
     if (max_ready_cycles > 0)
-      $display("longest reg_ack wait after a reset: %0d reg_clk cycles", max_ready_cycles);
+      $display("longest reg_ack wait for a request open during a reset: %0d reg_clk cycles", max_ready_cycles);
     $display("FIGURE cycles %0d", cycle);
     finish_run();
   end
