@@ -41,8 +41,10 @@ SLICE_LIB_TYPICAL := $(SLICE_VIEWS)/$(SLICE)_typical.lib
 SLICE_LIB_FAST := $(SLICE_VIEWS)/$(SLICE)_fast.lib
 views_pdcr_top = $(wildcard $(SLICE_LIB_SLOW))
 
-# checks that CI asks of sign-off at every level; mutants join once the bench passes
-CI_CHECKS ?= lock,design,bench
+# checks that CI asks of sign-off at each level. The top's mutants wait until its seed run also passes on the
+# RTL as the mutant check reads it.
+CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS_pdcr_top ?= lock,design,bench
 SIGNOFF_JOBS ?= 4
 
 # the layout stages may add their own rules and settings
@@ -159,7 +161,7 @@ python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); bad = [name
 endef
 
 signoff-function-%: FORCE
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/$*.function
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(or $(CI_CHECKS_$*),$(CI_CHECKS)) --out $(BUILD)/signoff/$*.function
 	@$(call signoff_verdict,$(BUILD)/signoff/$*.function)
 
 signoff-early-$(SLICE): $(BUILD)/$(SLICE)/3_place.def FORCE
