@@ -23,10 +23,11 @@ First review
    * - 1
      - At 10 phases and W = 60 a slice sum reaches 2 x 60 x 31 = 3,720,
        beyond an 11-bit field, so a running sum would wrap and a wrong
-       phase would read as the smallest.
+       phase would read as the smallest. (The design now has 12 phases and
+       4-bit distances, where the sum reaches 1,800 in 11 bits.)
      - high
      - Slice sums are D + 7 bits and four-slice sums D + 9 bits.
-     - TBD
+     - bench run ``window60_high_noise`` (every sum at full scale, compared with the model); slice unit bench ``tests/unit/slice_test.py`` at W = 60
    * - 2
      - Running sums and the phase queue start from unwritten or stale
        history after reset or a restart.
@@ -34,7 +35,7 @@ First review
      - ``cr_start`` latches W, clears sums and queue, forces the subtracted
        term to zero for W symbols and holds ``wsum_valid`` low; output
        starts with the first symbol that has a decided phase.
-     - TBD
+     - bench run ``restart_window_change``; four-state reset check ``make check-reset``; gate-level runs from random start states in sign-off
    * - 3
      - The register-port handshake breaks when one domain resets alone:
        a held write replays, or a transfer runs that nobody issued.
@@ -42,14 +43,14 @@ First review
      - Each reset is synchronized into the other domain, either reset
        clears both halves of the handshake, ``reg_ack`` is withheld while
        the core is in reset, and the outcome of each case is specified.
-     - TBD
+     - bench runs ``core_reset`` and ``port_reset``; register-port unit bench ``tests/unit/run_regs_unit.sh``
    * - 4
      - Power iteration on the Stokes covariance C converges to the axis of
        largest variance, and a zero block gives 0/0.
      - high
      - Iterate on tr(C) I - C; a trace or eigenvalue gap below its
        threshold loads identity taps and sets a status bit.
-     - TBD
+     - bench runs ``seed_jones_30`` (seed taps against the model) and ``seed_zero_capture``; ``tests/unit/stokes_seed_model_check.py``
    * - 5
      - The step shift sat outside the one-cycle accumulate and one shift
        code served all taps, so the first change after freeze could not be
@@ -57,31 +58,31 @@ First review
      - medium
      - The shift sits inside the accumulate, with separate diagonal and
        cross codes and a shifter built for one code above the largest.
-     - TBD
+     - bench run ``largest_step_code``; the first change's cell count against 2% of the top is measured when the change is made
    * - 6
      - The tracking rule was cited from the gain-adaptation section.
      - medium
      - The citation is section IV only; the radius-directed error is
        specified in the interface specification.
-     - TBD
+     - bench run ``workload`` through the change from acquisition to tracking, compared with the model symbol by symbol
    * - 7
      - Negating -64 in 7 bits gives -64.
      - medium
      - Symmetric saturation to -63 to 63 after the FIR and the derotator;
        negations and conjugates at 8 bits.
-     - TBD
+     - bench run ``minimum_every_quadrant``
    * - 8
      - Clock insertion and skew budgets left no room for OCV and the port
        driver.
      - high
      - 280 ps top and 240 ps slice nominal insertion, 20 ps and 25 ps
        nominal skew, at most 500 ps of unshared clock path.
-     - TBD
+     - flat insertion and skew check ``make check-clock-tree`` after the clock trees of both levels
    * - 9
      - A 14 um east strip gets no tap cells.
      - medium
      - The east strip is 16 um inside the core.
-     - TBD
+     - top floorplan check ``make check-floorplan-pdcr_top`` (strip width) and the tap rule of the early sign-off
    * - 10
      - Choosing the phase count to reach a cell count would be logic added
        to reach a size.
@@ -110,7 +111,7 @@ Second review
      - Each slice ignores ``phase_valid`` from ``cr_start`` until its fill
        count of W symbols ends, which is longer than the return loop, and
        the combiner discards sums in flight.
-     - TBD
+     - bench run ``restart_window_change`` (restart with samples flowing, each output against the model); slice unit bench restarts
    * - S2
      - A short core reset makes the toggle handshake repeat the last
        register write.
@@ -118,21 +119,21 @@ Second review
      - Each reset is stretched until both halves of the handshake have
        cleared, and the core half stays in reset until the register half
        confirms.
-     - TBD
+     - bench runs ``core_reset`` and ``port_reset`` (one-cycle and sub-cycle pulses after an odd number of transfers); ``tests/unit/run_regs_unit.sh``
    * - S3
      - The truncating shift in the tap accumulate pulls every tap about
        half an accumulator step negative per update.
      - medium
      - The shift is rounded: bit k-1 of the gradient is the carry into the
        accumulate.
-     - TBD
+     - ``model/test_model.py`` (rounded shift); tap accumulate unit bench ``tests/unit/run_tap_phase_units.sh``; bench run ``largest_step_code``
    * - S4
      - The top's IR-drop check would carry no current for the four slices.
      - medium
      - The sign-off loads each hardened slice with the power of its own
        workload run, its two SRAMs included, so the top's M7 straps carry
        the whole block; the straps are sized for that load.
-     - TBD
+     - the top's static IR-drop check in its full sign-off run, with each slice's power from its own run
    * - S5
      - A register transfer interrupted by a reset cannot complete with no
        effect as planned.
@@ -140,4 +141,4 @@ Second review
      - A write that the core executed before ``reg_rst_n`` stands; a
        request open at ``rst_n`` is acknowledged once after the core leaves
        reset, with no effect and read data 0.
-     - TBD
+     - bench runs ``core_reset`` and ``port_reset``

@@ -189,15 +189,15 @@ the adaptation loop of 13 cycles.
 Test phases
 ~~~~~~~~~~~
 
-``P = TEST_PHASES`` (10 in this design; the RTL accepts 8 to 12) and
-``D = floor(50 / P)`` (5 at P = 10). Test phase ``p`` (0 to P-1) is the angle
+``P = TEST_PHASES`` (12 in this design; the RTL accepts 8 to 12) and
+``D = floor(50 / P)`` (4 at P = 12). Test phase ``p`` (0 to P-1) is the angle
 ``p * 90 / P`` degrees. Its table entries are::
 
     c[p] = floor(128 * cos(p * pi / (2 * P)) + 0.5)
     s[p] = floor(128 * sin(p * pi / (2 * P)) + 0.5)
 
-At P = 10 the pairs are (128, 0), (126, 20), (122, 40), (114, 58), (104, 75),
-(91, 91), (75, 104), (58, 114), (40, 122), (20, 126).
+At P = 12 the pairs are (128, 0), (127, 17), (124, 33), (118, 49), (111, 64),
+(102, 78), (91, 91), (78, 102), (64, 111), (49, 118), (33, 124), (17, 127).
 
 A value ``z`` is rotated by test phase ``p`` as::
 

@@ -180,8 +180,8 @@ def check_minimum(scenario, stream, result):
     phases = test_phases()
     quadrants = set()
     for output in result.outputs:
-        fine = output.turn % 10
-        quadrant = output.turn // 10
+        fine = output.turn % phases.count
+        quadrant = output.turn // phases.count
         for symbol in output.equalized:
             for value in symbol:
                 rotated = phases.rotate(value, fine)
@@ -212,7 +212,7 @@ def run_checks(scenario, channel, capture, stream, result):
                 raise CaseError(f"{scenario.name}: no fallback")
             notes.append("fallback to identity")
         elif check == "full_scale_sums":
-            full_scale = 2 * scenario.window * 31
+            full_scale = 2 * scenario.window * ((1 << test_phases().width) - 1)
             if result.largest_sum != full_scale:
                 raise CaseError(f"{scenario.name}: largest window sum {result.largest_sum}, not {full_scale}")
             notes.append(f"largest slice sum {result.largest_sum}")

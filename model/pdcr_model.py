@@ -30,7 +30,7 @@ class Settings:
     keep_taps: bool = False
     trace_min: int = 32
     gap_min: int = 72
-    test_phases: int = 10
+    test_phases: int = 12
 
     def step_register(self):
         return self.step_acquisition | self.step_tracking << 4

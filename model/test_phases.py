@@ -5,7 +5,7 @@ from arithmetic import saturate
 
 
 class TestPhases:
-    def __init__(self, count=10):
+    def __init__(self, count=12):
         assert 8 <= count <= 12
         self.count = count
         self.width = 50 // count
@@ -57,5 +57,5 @@ class TestPhases:
 
 
 @functools.lru_cache(maxsize=None)
-def test_phases(count=10):
+def test_phases(count=12):
     return TestPhases(count)

@@ -1,5 +1,5 @@
 module pdcr_derotator #(
-    parameter TEST_PHASES = 10,
+    parameter TEST_PHASES = 12,
     parameter INDEX_BITS = $clog2(TEST_PHASES),
     parameter [8*TEST_PHASES-1:0] COSINE = {8*TEST_PHASES{1'b0}},
     parameter [8*TEST_PHASES-1:0] SINE = {8*TEST_PHASES{1'b0}}

@@ -1,5 +1,5 @@
 module pdcr_phase_combiner #(
-    parameter TEST_PHASES = 10
+    parameter TEST_PHASES = 12
 ) (
     input  wire                                              clk,
     input  wire                                              rst_n,

@@ -20,7 +20,7 @@ module pdcr_top (
 );
 
     // must match the default of pdcr_slice
-    localparam TEST_PHASES = 10;
+    localparam TEST_PHASES = 12;
     localparam INDEX_BITS  = $clog2(TEST_PHASES);
     localparam PHASE_BITS  = INDEX_BITS + 2;
     localparam WSUM_BITS   = TEST_PHASES * (50 / TEST_PHASES + 7);

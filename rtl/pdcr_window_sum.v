@@ -1,5 +1,5 @@
 module pdcr_window_sum #(
-    parameter TEST_PHASES = 10,
+    parameter TEST_PHASES = 12,
     parameter DISTANCE_BITS = 50 / TEST_PHASES
 ) (
     input  wire                                     clk,
