@@ -14,3 +14,10 @@ slice-place-3,2026-12-21,d832fef,pdcr_slice,3_place,17.8,0.0,-6.8,0,,2378.6,1589
 top-place-5,2026-12-21,d832fef,pdcr_top,3_place,-10.9,-78.5,-6.8,0,,6593.1,49576,make place-top over the views of slice-place-3 written with the test modes free; top RTL as it stood (39893 synthesized cells); spine 51.57 um; SLVT 21.8%; floorplan check clean; see scan-output-after-reset.rst
 slice-place-4,2026-12-21,241247b,pdcr_slice,3_place,22.5,0.0,-6.8,0,,2382.3,15911,make place-slice; each chain ends on a register with a reset; SLVT 19.8%; floorplan and scan shift checks clean; see scan-output-after-reset.rst
 top-place-6,2026-12-21,241247b,pdcr_top,3_place,-5.8,-18.0,-6.8,0,,6682.9,50546,make place-top; top RTL as it stood (40419 synthesized cells); spine 51.95 um; SLVT 27.2%; floorplan and scan shift and four-state checks clean; see scan-output-after-reset.rst
+slice-cts-1,2026-12-21,30ca652,pdcr_slice,4_cts,24.7,0.0,5.5,,,2589.5,18222,draft of the clock tree stage; SRAM clock pins straight on a leaf net (SRAM clock 329 ps against 212 to 246 ps); 1768 hold buffers; see slice-clock-tree-sram-clocks.rst
+slice-cts-2,2026-12-21,30ca652,pdcr_slice,4_cts,25.6,0.0,10.0,,,2548.4,17785,draft; a BUFx12f for each SRAM beside a leaf buffer; registers 231.8 to 249.4 ps at SS; see slice-clock-tree-sram-clocks.rst
+slice-route-1,2026-12-21,30ca652,pdcr_slice,6_final,35.5,0.0,0.6,0,0,2548.4,17785,draft; sign-off slack and clocks pass (hold 1.9 ps) and port_buffers fails on rst_n samp_valid scan_out[2]; see slice-route-signoff.rst
+slice-route-2,2026-12-21,30ca652,pdcr_slice,6_final,25.8,0.0,15.0,0,0,2712.2,19640,draft; port buffers and 20 ps hold margin at the tree (2852 hold buffers); not kept; see slice-route-signoff.rst
+slice-route-3,2026-12-21,30ca652,pdcr_slice,6_final,27.6,0.0,9.2,0,0,2582.4,18029,draft; hold floor 10 ps at global route; sign-off hold fails by 7.1 ps where port buffers shared their net's name; see slice-route-signoff.rst
+slice-route-4,2026-12-21,30ca652,pdcr_slice,6_final,27.6,0.0,9.2,0,0,2582.4,18029,names apart; sign-off slack clocks and electrical pass (setup 32.0 ps; hold 8.7 ps; skew 18.0 ps); see slice-route-signoff.rst
+slice-route-5,2026-12-21,d0542e5,pdcr_slice,6_final,26.9,0.0,14.1,0,0,2672.3,19194,make gds-slice from the placement of slice-place-4; driver above each SRAM buffer one size up; hold floor 15 ps; SLVT 20.2%; full sign-off 25 pass and ir gatesim record fail; see slice-route-signoff.rst
