@@ -104,12 +104,12 @@ Ports
    * - ``scan_in``
      - in
      - 16
-     - ``clk``
+     - ``clk``, bit 15 ``reg_clk``
      - scan chain inputs
    * - ``scan_out``
      - out
      - 16
-     - ``clk``
+     - ``clk``, bit 15 ``reg_clk``
      - scan chain outputs
 
 Every data and register-port pin is registered in the top beside its pin.
@@ -285,10 +285,16 @@ decision is made until every slice has seen ``W`` symbols of the new start.
 
 Let ``f`` be the cycle, fixed by the register port, from which the new
 windows begin. They begin with the first valid symbol presented in cycle
-``f`` or later. The old windows give no output for symbols presented from
-cycle ``f - 4`` on, and ``sym_valid`` is 0 from cycle ``f + 11`` until the
-first output of the new start. With samples flowing without a gap,
-``f + 11`` is the first cycle in which ``sym_valid`` reads 0.
+``f`` or later. The old windows give no output from cycle ``f + 11`` on,
+and ``sym_valid`` is 0 from then until the first output of the new start. With samples flowing without a gap,
+``f + 11`` is the first cycle in which ``sym_valid`` reads 0, and a restart
+loses the symbols presented from cycle ``f - 4 - W`` to ``f - 1`` together
+with symbols 0 to ``W/2 - 2`` of the new start, 3W/2 + 3 cycles in all.
+
+For the start on entry to acquisition the specification assumes the start
+order of the Control section: samples presented in the seed state are
+ignored, and the new windows begin with the first valid symbol presented
+after ``STATUS`` shows acquisition.
 
 Tap update engine
 -----------------
@@ -604,18 +610,21 @@ both halves have cleared.
        after ``rst_n`` is asserted until the core has left reset. An earlier
        acknowledge belongs to an access that the core completed before its
        reset: its read data are valid, and a write's effect is cleared by the
-       reset. A request that the port had passed to the core but the core
-       had not completed is acknowledged once after the core leaves reset,
-       with no effect and read data 0. One not yet passed is executed after
-       the core leaves reset.
+       reset. Any other request open at the reset is acknowledged once after
+       the core leaves reset, within 12 ``reg_clk`` cycles of ``rst_n``
+       rising. Its outcome is one of two, and which one is free, since it
+       depends on where the request stood within one ``reg_clk`` cycle: no
+       effect with read data 0 (the port had passed it to the core), or
+       executed after the reset (it had not been passed yet).
    * - ``reg_rst_n`` low alone
      - the core keeps running with its registers. ``reg_ack`` and
        ``reg_rdata`` are 0 from the second rising edge of ``reg_clk`` after
        ``reg_rst_n`` is asserted. A write that the core executed before the
-       reset stands, a request not executed when the reset reaches the core
-       is dropped, and a request still held high after ``reg_rst_n`` ends is
-       a new request. No request is ever executed twice or without being
-       asked.
+       reset stands, and a request not executed when the reset reaches the
+       core is dropped. The master of the port shares ``reg_rst_n``, so
+       ``reg_req`` is low while ``reg_rst_n`` is low; a request held high
+       across the reset would be taken as a new one. No request is ever
+       executed twice or without being asked.
    * - request in the first cycle after either reset ends
      - handled normally, acknowledged once the port is ready
    * - short reset pulses

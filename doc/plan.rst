@@ -102,7 +102,19 @@ Sizing
 The number of test phases ``TEST_PHASES`` sets the size of the slice. It may
 be 8 to 12 and is fixed from the first synthesis count to bring the block
 nearest 116,000 placed cells. The count and the choice are recorded in the
-runs (runs/synthesis-count.rst).
+runs (runs/synthesis-count.rst). ``TEST_PHASES`` is 12.
+
+The split between the levels differs from the first estimate of 25,000 cells
+in each slice and 16,000 in the top. A slice synthesizes to about 16,600
+cells at 12 phases and the top to about 40,000 of its own. The top is the
+larger because its tap engine holds eight complex 20 x 8 bit gradient
+products and sixteen differential-phase products (about 27,000 cells) and
+its seed engine about 8,400. The block as a whole stays near 116,000 placed
+cells. The limit of 2% of a level's cells for each later change is about 330
+cells in a slice and about 800 in the top, which both planned changes fit.
+The slice's 46% utilization is set at the floorplan from the synthesized cell
+area with scan flops, and the placed figure, with tap cells and buffers, is
+reported beside it.
 
 Clocks, resets and modes
 ------------------------
@@ -126,6 +138,12 @@ Clocks, resets and modes
      - mode
      - ``scan_en`` = 1, ``test_mode`` = 1
 
+Capture (``test_mode`` = 1, ``scan_en`` = 0) has no timing mode of its own.
+It runs at the shift clock of 10 ns over logic that ``func`` times at
+888.8 ps, and the only paths that it adds are those from each reset pin
+through its test multiplexer to the first register of its reset
+distribution, one short path in each domain.
+
 Each reset is asserted asynchronously, released through a two-flop
 synchronizer in its own clock and then distributed as a registered
 synchronous reset. Register data crosses between the clocks through a four-phase
@@ -138,8 +156,8 @@ are ``ICG`` cells whose test enable comes from ``scan_en``.
 Partition budgets
 -----------------
 
-Every slice port except ``clk`` is registered on both sides of the slice
-edge, so each path across it runs from a register of one level to a register
+Every functional slice port except ``clk`` is registered on both sides of
+the slice edge (the scan ports and ``test_mode`` are not), so each path across it runs from a register of one level to a register
 of the other within one period of ``clk`` (T = 888.8 ps). The period is split
 at 0.6 T outside the slice and 0.4 T inside it, in both directions, and the
 split is written into the slice's constraints as port delays against the
@@ -176,10 +194,11 @@ about 50 ps at the slow corner, and crosses the spine and a channel to the
 slice's west edge. The broadcast taps travel farthest, from the middle of the
 spine to slice 0 or slice 3, about one and a half slice heights plus the
 spine. Of the 533 ps, up to 100 ps go to the skew between the top's register
-and the slice's mean arrival, which leaves about 380 ps for that wire and its
+and the slice's mean arrival, which leaves (533 - 100) / 1.05 - 50, about
+362 ps at nominal delay after the 5% derate, for that wire and its
 repeaters. Inside the slice, an input needs only a pin buffer, the wire to
-its register and about 16 ps of setup, so the 328 ps left there let the
-placer move input registers toward their logic. The outputs mirror this: the
+its register and about 16 ps of setup, so the 328 ps left there (312 ps at
+nominal delay) let the placer move input registers toward their logic. The outputs mirror this: the
 slice's output register and the wire to its pin stay within 0.4 T, and the
 top's wire to its capturing register (the tap engine and phase combiner in
 the spine, the output registers in the east strip) takes the rest.
@@ -382,7 +401,11 @@ Clocking
 
 ``clk`` enters the top at the middle of its west edge, in the channel between
 slices 1 and 2, so the tree reaches the four slices, the spine and the strip
-over paths of about equal length. Each slice takes ``clk`` on its west edge
+over paths of about equal length. The top's own registers are balanced to
+the slices' registers, not to the slices' clock pins: their target is the
+280 ps to a slice pin plus the slice's own 240 ps, 520 ps nominal within
+25 ps, which the top's tree learns from the slice's timing views written
+after the slice's clock tree. Each slice takes ``clk`` on its west edge
 with its control pins, at about 57% of its height. ``reg_clk`` enters on the
 south edge beside the register port.
 
