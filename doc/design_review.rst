@@ -142,3 +142,80 @@ Second review
        request open at ``rst_n`` is acknowledged once after the core leaves
        reset, with no effect and read data 0.
      - bench runs ``core_reset`` and ``port_reset``
+
+Review of the changed plan
+--------------------------
+
+The plan changed after the first synthesis: twelve test phases, a smaller
+slice and a larger top, a spine sized from the top's cells, and a four-phase
+level handshake on the register port. A review that read only the
+requirements, the plan and the specification checked these changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - A tree that reaches the top's registers as early as the slices' clock
+       pins leaves 240 ps of skew on every path across the slice edge.
+     - high
+     - The top's own registers are balanced to the slices' registers
+       (520 ps nominal), learned from slice views written after the slice's
+       clock tree.
+     - ``make check-clock-tree``; open while the top's tree is balanced to
+       placed slice views (``flat_clock_skew_ps`` in signoff/pending)
+   * - C2
+     - A master that is not reset by ``reg_rst_n`` and holds ``reg_req``
+       across the reset has its write executed twice.
+     - medium
+     - The master shares ``reg_rst_n``, which the integration notes require;
+       a held request is then impossible.
+     - doc/integration.rst; bench run ``port_reset``
+   * - C3
+     - The outcome of a request open at ``rst_n`` depended on a state that
+       the ports do not show.
+     - medium
+     - The specification gives the two possible outcomes and leaves the
+       choice free.
+     - bench run ``core_reset``, which accepts exactly those two
+   * - C4
+     - The slice is about 16,600 cells and the top about 40,000, far from
+       the planned 25,000 and 16,000.
+     - medium
+     - The plan states the split, its cause in the top's gradient and seed
+       logic, and the change limits at the new sizes.
+     - runs/synthesis-count.rst
+   * - C5
+     - The partition budget left out the 5% derate of the data path.
+     - low
+     - Budget restated at nominal delay.
+     - placed timing of both levels (runs/runs.csv)
+   * - C6
+     - The restart rule understated the symbols that a restart loses.
+     - low
+     - The specification gives the lost span, 3W/2 + 3 cycles.
+     - bench run ``restart_window_change`` (counts the old outputs)
+   * - C7
+     - The start of the windows on entry to acquisition had no cycle
+       ``f``.
+     - low
+     - It follows the specified start order, in which samples are held
+       through the seed.
+     - bench runs ``seed_jones_30`` and ``seed_zero_capture``
+   * - C8
+     - Chain 15 was listed on ``clk``, and no mode timed capture.
+     - low
+     - Ports table corrected; capture runs at the shift clock, and its only
+       new paths are one short reset path in each domain, as the plan says.
+     - scan shift check ``make check-scan-pdcr_top``
+   * - C9
+     - The slice's 46% utilization holds only before tap cells and buffers.
+     - low
+     - The plan says it is set at the floorplan, with the placed figure
+       reported beside it.
+     - ``make check-floorplan-pdcr_slice``
