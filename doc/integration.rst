@@ -1,0 +1,91 @@
+PDCR integration notes
+======================
+
+These notes are for the team that places ``pdcr_top`` in the module DSP,
+which carries 32 of these blocks, one per digital subcarrier on four optical
+lanes. The behaviour at the ports is given in the interface specification
+(doc/interface.rst), and the floorplan and clocking in the implementation
+plan (doc/plan.rst).
+
+Hand-off views
+--------------
+
+``make`` builds each view from the committed files into ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - partition ``pdcr_slice``
+     - top ``pdcr_top``
+   * - layout
+     - ``build/pdcr_slice/6_final.gds``
+     - ``build/pdcr_top/6_final.gds``
+   * - abstract
+     - ``build/pdcr_slice/final_views/pdcr_slice.lef``
+     - ``build/pdcr_top/final_views/pdcr_top.lef``
+   * - timing models
+     - ``build/pdcr_slice/final_views/pdcr_slice_{slow,typical,fast}.lib``
+     - ``build/pdcr_top/final_views/pdcr_top_{slow,typical,fast}.lib``
+   * - netlist, parasitics
+     - ``build/pdcr_slice/6_final.v``, ``6_final.spef``
+     - ``build/pdcr_top/6_final.v``, ``6_final.spef``
+   * - constraints
+     - ``flow/constraints/pdcr_slice.sdc``
+     - ``flow/constraints/pdcr_top.sdc``
+
+The SRAM macros (``fakeregfile_64x64`` and ``fakeram_256x64``) have typical
+timing views only, so every figure that rests on them is an estimate and
+carries a 10% derate.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.125 GHz) enters at the middle of the west edge and ``reg_clk``
+(100 MHz, asynchronous) on the south edge. The block's clock insertion delay
+is at most 595 ps at SS with 5% OCV and a ``BUFx4_ASAP7_75t_R`` driver, the
+figure to which both neighbours balance, since there is no retiming between
+them. ``rst_n`` and ``reg_rst_n`` may be asserted asynchronously and for any
+length. Each is synchronized inside the block.
+
+The master of the register port must share ``reg_rst_n``, so that
+``reg_req`` is low while ``reg_rst_n`` is low. A request held high across a
+reset of the port would be taken as a new one.
+
+Ports
+-----
+
+Samples enter on the west edge, each 56-bit slot beside the slice that takes
+it, with 350 ps of input delay from the subcarrier demultiplexer. Symbols
+leave on the east edge, each slot beside its slice, with 400 ps of output
+delay to the FEC and a 4 fF load. The register port, ``scan_*`` and
+``test_mode`` are on the south edge. Port delays count from the mean clock
+arrival at the block's port registers.
+
+Starting the block
+------------------
+
+After both resets, software writes ``WINDOW``, ``STEP``, ``ACQ_LEN`` and the
+seed thresholds, then ``CTRL.START``. For a result that repeats exactly,
+samples are held while ``START`` executes and again through the seed, as the
+specification's Control section describes. In the field the samples may keep
+flowing: the block then captures the first 1,024 valid cycles after
+``START`` executes and ignores those that arrive during the seed.
+
+Test
+----
+
+Scan is mux-D with sixteen chains on ``scan_in[15:0]`` and
+``scan_out[15:0]``: three in each slice, three in the top's ``clk`` domain
+and one (chain 15) in ``reg_clk``. Shift runs at 100 MHz with
+``scan_en`` = 1 and ``test_mode`` = 1. Every ``scan_out`` bit reads 0 while
+``scan_en`` is 0. The two flops of each reset synchronizer stay off the
+chains, and ``test_mode`` bypasses them.
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS``. The top's straps are on M7 and join the
+slices' M6 supply pins. The static IR-drop limit of 3% per rail is shared as
+1.0% inside a slice and 2.0% at the top, with 2.5 mW for each 64x64 and 3 mW
+for each 256x64 macro.
