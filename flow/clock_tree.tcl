@@ -58,10 +58,24 @@ proc pin_location {iterm} {
   return [list $x $y]
 }
 
-# hang each macro on the register tree: a buffer of its own beside the nearest leaf buffer whose
-# registers the clock reaches ungated, driven by that leaf buffer's input, since a macro clock pin
-# loads a leaf net as much as twenty registers; standing beside the leaf buffer, it leaves the wire
-# to the macro off the net above
+# the input net of a buffer, or nothing for any other cell, which might invert the clock
+proc buffer_input {inst} {
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# hang each macro on the register tree: a buffer of its own near the nearest leaf buffer whose
+# registers the clock reaches ungated, driven from two buffers above the registers, beside the
+# second; a macro clock pin loads a net as much as twenty registers, so a buffer on the leaf's own
+# level clocked the macros 20 to 45 ps late and slowed its neighbours, where one level up the
+# larger drivers carry the new input and the macros come near the registers
 proc hang_on_register_tree {block pins buffer} {
   set leaves {}
   foreach inst [$block getInsts] {
@@ -88,7 +102,6 @@ proc hang_on_register_tree {block pins buffer} {
     error "no register is clocked ungated"
   }
   set dbu [$block getDbUnitsPerMicron]
-  set parents {}
   foreach inst [lsort -unique [lmap item $pins {lindex $item 0}]] {
     set iterms {}
     foreach item $pins {
@@ -103,43 +116,39 @@ proc hang_on_register_tree {block pins buffer} {
       set distance [expr {abs($dx - $x) + abs($dy - $y)}]
       if {$best eq "" || $distance < $best} {
         set best $distance
-        set driver $candidate
+        set leaf $candidate
       }
     }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set parent [$iterm getNet]
+
+    # climb through buffers only, so that the macro sees the registers' edge
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getNet]
       }
+    }
+    set beside $leaf
+    foreach level {1 2} {
+      set input [buffer_input $beside]
+      if {$input eq ""} {
+        break
+      }
+      set source $input
+      set upper [$input getFirstOutput]
+      if {$upper eq "NULL" || $level == 2} {
+        break
+      }
+      set beside [$upper getInst]
     }
     foreach iterm $iterms {
-      $iterm connect $parent
+      $iterm connect $source
     }
     set name [string map {. _} [$inst getName]]_clock
     set load_pins [lmap iterm $iterms {get_pins "[$inst getName]/[[$iterm getMTerm] getName]"}]
-    lassign [$driver getLocation] dx dy
-    insert_buffer -buffer_cell $buffer -load_pins $load_pins -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] \
+    lassign [$beside getLocation] bx by
+    insert_buffer -buffer_cell $buffer -load_pins $load_pins -location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] \
       -buffer_name ${name}_buffer -net_name $name
-    puts [format "%s clocked from %s beside %s, %.1f um away" [$inst getName] [$parent getName] [$driver getName] \
-      [expr {$best / double($dbu)}]]
-    dict set parents [$parent getName] $parent
-  }
-
-  # the new buffer's input slows the other leaves of its net, which a driver one size up restores
-  set sizes {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
-  dict for {name parent} $parents {
-    set output [$parent getFirstOutput]
-    if {$output eq "NULL"} {
-      continue
-    }
-    set upper [$output getInst]
-    if {[regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_\w+)$} [[$upper getMaster] getName] -> size flavour]} {
-      set next [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]
-      set master [[ord::get_db] findMaster ${next}_$flavour]
-      if {[lsearch -exact $sizes $size] >= 0 && $next ne "" && $master ne "NULL"} {
-        $upper swapMaster $master
-        puts "[$upper getName] driving $name: $size to $next"
-      }
-    }
+    puts [format "%s clocked from %s beside %s, its nearest ungated leaf buffer %s %.1f um away" [$inst getName] \
+      [$source getName] [$beside getName] [$leaf getName] [expr {$best / double($dbu)}]]
   }
 }
 
