@@ -200,9 +200,10 @@ check:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# full rebuild and sign-off of both levels, outside CI
+# full rebuild and sign-off of both levels, outside CI: the partition to GDS, its views from the final layout, its
+# sign-off, the top to GDS and its sign-off, then the project's own checks
 SIGNOFF_STEPS := $(BUILD)/$(SLICE)/6_final.gds $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST) \
-	signoff-full-$(SLICE) $(BUILD)/$(TOP)/6_final.gds signoff-full-$(TOP)
+	signoff-full-$(SLICE) $(BUILD)/$(TOP)/6_final.gds signoff-full-$(TOP) checks
 
 signoff-full-%: FORCE
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
@@ -211,5 +212,5 @@ signoff:
 	@echo "full rebuild and sign-off: $(SIGNOFF_STEPS)"
 	@for step in $(SIGNOFF_STEPS); do \
 		echo "== $$step"; \
-		$(MAKE) --no-print-directory $$step || { echo "signoff stopped at $$step"; exit 1; }; \
+		$(MAKE) --no-print-directory ABSTRACT_STAGE=6_final $$step || { echo "signoff stopped at $$step"; exit 1; }; \
 	done
