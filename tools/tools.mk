@@ -7,8 +7,9 @@ SYNTH_EFFORT ?= medium
 SYNTH_RUN = gatesyn --run-record $(@D)/synth/run.json tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
-# settings by level: at the top the default price of SLVT left 30 to 33% of the cells in SLVT, 0.1 leaves about 19%
-SYNTH_SETTINGS_pdcr_top = SYNTH_LEAK_PRICE=0.1
+# settings by level: the top's placement raised its SLVT share from 23% at synthesis to 27% with a price of 0.1
+# (the default left 30 to 33%), so 0.15 starts it near 11% for 3 ps of estimated slack
+SYNTH_SETTINGS_pdcr_top = SYNTH_LEAK_PRICE=0.15
 
 # layout: the router runs a Tcl script with OpenROAD's commands and exits
 ROUTER = laypnr -exit -no_init -no_splash -threads $(THREADS)
