@@ -21,3 +21,5 @@ slice-route-2,2026-12-21,30ca652,pdcr_slice,6_final,25.8,0.0,15.0,0,0,2712.2,196
 slice-route-3,2026-12-21,30ca652,pdcr_slice,6_final,27.6,0.0,9.2,0,0,2582.4,18029,draft; hold floor 10 ps at global route; sign-off hold fails by 7.1 ps where port buffers shared their net's name; see slice-route-signoff.rst
 slice-route-4,2026-12-21,30ca652,pdcr_slice,6_final,27.6,0.0,9.2,0,0,2582.4,18029,names apart; sign-off slack clocks and electrical pass (setup 32.0 ps; hold 8.7 ps; skew 18.0 ps); see slice-route-signoff.rst
 slice-route-5,2026-12-21,d0542e5,pdcr_slice,6_final,26.9,0.0,14.1,0,0,2672.3,19194,make gds-slice from the placement of slice-place-4; driver above each SRAM buffer one size up; hold floor 15 ps; SLVT 20.2%; full sign-off 25 pass and ir gatesim record fail; see slice-route-signoff.rst
+synth-5,2026-12-21,08674db,pdcr_slice,1_synth,2,,,,,2321.2,16646,TEST_PHASES 12 as adopted; SLVT 15.2%; four slices and the top of synth-6 make 106104 synthesized cells
+synth-6,2026-12-21,08674db,pdcr_top,1_synth,-5,,,,,5330.1,39520,slice as a black box without views; SLVT price 0.15 gives SLVT 11.4%; the miss is the scan_out path through the box and the top's own paths miss by 2.7 ps in the estimate
