@@ -83,6 +83,9 @@ synth_env = SYNTH_TOP=$* SYNTH_OUT=$(BUILD)/$* SYNTH_FILES="$(call design_files,
 $(BUILD)/%/1_synth.sha: FORCE
 	$(call stamp,$(design_$*) $(call design_files,$(design_$*)) tools/synth.tcl $(CONSTRAINTS)/$*.sdc $(views_$*),$(synth_env) $(SYNTH_VERSION))
 
+# views that exist are brought up to date with the partition before the top reads them
+$(BUILD)/$(TOP)/1_synth.sha: $(views_pdcr_top)
+
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.sha
 	@mkdir -p $(@D)/synth
 	@echo "synthesis of $*"
