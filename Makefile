@@ -171,10 +171,9 @@ signoff-early-$(SLICE): $(BUILD)/$(SLICE)/3_place.def FORCE
 	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) --early $< --out $(BUILD)/signoff/$(SLICE).early
 	@$(call signoff_verdict,$(BUILD)/signoff/$(SLICE).early)
 
-# the top is not placed in CI: its synthesized netlist stands in, or its placed layout where one exists
-early_top = $(firstword $(wildcard $(BUILD)/$(TOP)/3_place.def) $(BUILD)/$(TOP)/1_synth.v)
+# the top is not placed in CI, so its synthesized netlist stands in
 signoff-early-$(TOP): $(BUILD)/$(TOP)/1_synth.v FORCE
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --early $(early_top) --out $(BUILD)/signoff/$(TOP).early
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --early $< --out $(BUILD)/signoff/$(TOP).early
 	@$(call signoff_verdict,$(BUILD)/signoff/$(TOP).early)
 
 # floorplan and scan targets of the placed partition
