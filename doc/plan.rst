@@ -179,10 +179,14 @@ slice that has no timing views yet.
      - out
      - 0.6 T = 533 ps
      - 355 ps less 27 ps of uncertainty
-   * - ``scan_*``, ``test_mode``
-     - in and out
+   * - ``scan_en``, ``scan_in``, ``test_mode``
+     - in
      - 0.5 T, as at the top's ports
      - 0.5 T
+   * - ``scan_out``
+     - out
+     - 0.8 T = 711 ps
+     - 178 ps less 27 ps of uncertainty
    * - every port (shift)
      - in and out
      - 5 ns of the 10 ns shift clock
@@ -202,6 +206,17 @@ nominal delay) let the placer move input registers toward their logic. The outpu
 slice's output register and the wire to its pin stay within 0.4 T, and the
 top's wire to its capturing register (the tap engine and phase combiner in
 the spine, the output registers in the east strip) takes the rest.
+
+The chains of the slices leave the block through the top's ``scan_out``
+ports on the south edge with no register on the way, and the specification
+gives those ports half the period outside the top. In the functional mode the
+last flop of a chain also drives ``scan_out``, so that path is timed at the
+full clock. The slice therefore gets 0.2 T from its clock to its
+``scan_out`` pins, which holds the end of each chain near the west edge, and
+the top keeps T - 27 - 0.5 T - 0.2 T, about 240 ps, for the wire from a
+slice pin to the south edge. In the first placement of the top, with the
+slice's chains ending anywhere in the slice, the path from slice 3 took
+201 ps inside the slice and 220 ps of repeated wire, and missed by 4 ps.
 
 The hold budget is 0 ps in both directions, so each level keeps its own
 register-to-pin hold margin. What the skew between the levels takes from it

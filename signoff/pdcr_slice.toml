@@ -40,11 +40,15 @@ output_pct = [0.0, 60.0]
 load_ff = 4.0
 
 [[timing.port]]
-name = ["scan_*", "test_mode"]
+name = ["scan_en", "scan_in*", "test_mode"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0.0, 80.0]
 load_ff = 4.0
 
 [[timing.port]]

@@ -52,7 +52,8 @@ if {$mode eq "func"} {
     set_input_delay {*}$reference -max [expr {0.6 * $period}] $data_inputs
     set_output_delay {*}$reference -max [expr {0.6 * $period}] $data_outputs
     set_input_delay {*}$reference -max [expr {0.5 * $period}] $test_inputs
-    set_output_delay {*}$reference -max [expr {0.5 * $period}] $test_outputs
+    # the chains leave through the top to its south edge with no register, so the slice keeps only a fifth
+    set_output_delay {*}$reference -max [expr {0.8 * $period}] $test_outputs
 } else {
     set_input_delay {*}$reference -max 5000 [concat $data_inputs $test_inputs]
     set_output_delay {*}$reference -max 5000 [concat $data_outputs $test_outputs]
