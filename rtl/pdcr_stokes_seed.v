@@ -109,6 +109,7 @@ module pdcr_stokes_seed (
     // capture words: the fourth sample goes straight from the input register to the macro
     reg  [41:0] word_x;
     reg  [41:0] word_y;
+    wire        capture_sample;
     wire        capture_write;
     wire        stats_read;
     wire        ram_enable;
@@ -116,14 +117,26 @@ module pdcr_stokes_seed (
     wire [63:0] ram_x_read;
     wire [63:0] ram_y_read;
 
+    assign capture_sample = state == STATE_CAPTURE && cap_valid;
+
+    // each slot is written through a constant select, because a flattened netlist turns a variable
+    // part-select write into a select that starts below bit 0, which two-state simulation reads as zero
     always @(posedge gclk) begin
-        if (state == STATE_CAPTURE && cap_valid && capture_count[1:0] != 2'd3) begin
-            word_x[14 * capture_count[1:0] +: 14] <= cap_x;
-            word_y[14 * capture_count[1:0] +: 14] <= cap_y;
+        if (capture_sample && capture_count[1:0] == 2'd0) begin
+            word_x[13:0] <= cap_x;
+            word_y[13:0] <= cap_y;
+        end
+        if (capture_sample && capture_count[1:0] == 2'd1) begin
+            word_x[27:14] <= cap_x;
+            word_y[27:14] <= cap_y;
+        end
+        if (capture_sample && capture_count[1:0] == 2'd2) begin
+            word_x[41:28] <= cap_x;
+            word_y[41:28] <= cap_y;
         end
     end
 
-    assign capture_write = state == STATE_CAPTURE && cap_valid && capture_count[1:0] == 2'd3;
+    assign capture_write = capture_sample && capture_count[1:0] == 2'd3;
     assign stats_read = stats_active && third == 2'd0 && sample[1:0] == 2'd0 && !sample[10];
     assign ram_enable = capture_write || stats_read;
     assign ram_address = capture_write ? capture_count[9:2] : sample[9:2];
