@@ -23,3 +23,7 @@ slice-route-4,2026-12-21,30ca652,pdcr_slice,6_final,27.6,0.0,9.2,0,0,2582.4,1802
 slice-route-5,2026-12-21,d0542e5,pdcr_slice,6_final,26.9,0.0,14.1,0,0,2672.3,19194,make gds-slice from the placement of slice-place-4; driver above each SRAM buffer one size up; hold floor 15 ps; SLVT 20.2%; full sign-off 25 pass and ir gatesim record fail; see slice-route-signoff.rst
 synth-5,2026-12-21,08674db,pdcr_slice,1_synth,2,,,,,2321.2,16646,TEST_PHASES 12 as adopted; SLVT 15.2%; four slices and the top of synth-6 make 106104 synthesized cells
 synth-6,2026-12-21,08674db,pdcr_top,1_synth,-5,,,,,5330.1,39520,slice as a black box without views; SLVT price 0.15 gives SLVT 11.4%; the miss is the scan_out path through the box and the top's own paths miss by 2.7 ps in the estimate
+slice-cts-3,2026-12-21,d0542e5,pdcr_slice,4_cts,18.0,0.0,10.0,,,2588.8,18162,driver above each SRAM buffer one size up; registers 260.7 to 271.0 ps and SRAMs 286 and 309 ps at SS; see slice-clock-tree-sram-clocks.rst
+slice-route-6,2026-12-21,d0542e5,pdcr_slice,6_final,29.6,0.0,5.1,0,0,2873.0,20871,twelve test phases (16646 synthesized cells); hold repair at global route held at 6.6 ps by the late u_hist_y clock; see slice-route-signoff.rst
+slice-cts-4,2026-12-21,b735e7e,pdcr_slice,4_cts,7.9,0.0,10.1,,,2738.8,19177,twelve test phases; SRAM buffers two buffers above the registers; registers 271.1 to 285.8 ps and SRAMs 275 and 298 ps at SS; see slice-clock-tree-sram-clocks.rst
+slice-route-7,2026-12-21,b735e7e,pdcr_slice,6_final,21.3,0.0,13.4,0,0,2827.7,20405,make gds-slice at twelve test phases; full sign-off 26 pass and ir (4.40%) and record fail; setup 29.2 ps; hold 11.2 ps; latency 252.8 ps; skew 24.8 ps; see slice-route-signoff.rst

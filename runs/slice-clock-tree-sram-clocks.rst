@@ -43,9 +43,33 @@ placement the registers reached 248.7 ps with the SRAM buffers, against
 Third run: the driver above one size up
 ---------------------------------------
 
-The driver of each net that takes an SRAM buffer is now raised one size,
-which brings those leaves back. On the placement above it went from
-``BUFx2`` to ``BUFx3``, and the registers reached 242.4 ps.
+The driver of each net that takes an SRAM buffer was then raised one size,
+which brought those leaves back. On the placement above it went from
+``BUFx2`` to ``BUFx3``, and the registers reached 242.4 ps. The SRAMs,
+however, stayed 22 and 45 ps late (third row below), since a buffer that
+drives two 25 fF pins is slower than a leaf buffer, and ``u_hist_y`` has its
+nearest ungated leaf buffer 27 um away. With twelve test phases the late
+clock of ``u_hist_y`` bounded hold repair at global route: its read
+address, behind an adder, kept only 6.6 ps of hold at FF against the 17 ps
+asked for, and 5.1 ps once routed::
+
+    180.7 ^ u_hist_y.u_macro/rclk (fakeregfile_64x64)
+     50.0  230.7   library hold time
+    -237.4   data arrival time
+      6.6   slack (MET)
+
+Fourth run: two buffers above the registers
+-------------------------------------------
+
+The SRAM buffer is now driven from the net two buffers above the registers
+(the input of the leaf buffer's own driver) and stands beside that driver,
+with no resizing. The drivers at that level are larger and carry the new
+input with little loss. On the twelve-phase placement the SRAMs came from
+296 and 321 ps to 275 and 298 ps at SS, against a register mean of
+276.3 ps, while the registers' spread stayed as with the third run (271.1 to
+285.8 ps, and 271.1 to 280.4 ps for the tree alone). A buffer halfway to the
+SRAM, one at the SRAM, and one buffer for each pin were also tried and gave
+later SRAM clocks or a wider spread.
 
 .. list-table::
    :header-rows: 1
@@ -74,19 +98,20 @@ which brings those leaves back. On the placement above it went from
      - -34.4
      - -62.2
      - 1,633
+   * - slice-cts-4, two buffers up, twelve phases
+     - 271.1 to 285.8
+     - 275, 298
+     - -15.0
+     - -42.1
+     - 1,451
 
 Arrivals are taken midway between the early and the late arrival with the 5%
 derates, which is close to nominal, and hold is the worse of the two
-corners. The third run was made on a later placement with 224 port buffers
-and a longer tree (263.8 ps mean), so its figures are not directly
-comparable with the first two. In that run the SRAMs see their clock 22 and
-45 ps after the registers' mean, since a buffer that drives two 25 fF pins
-is slower than a leaf buffer, and ``u_hist_y`` has its nearest ungated leaf
-buffer 27 um away. Hanging the buffer one level higher, halfway to the SRAM
-or at the SRAM, and one buffer for each pin were tried on the same
-placement. None brought the SRAMs within 20 ps of the registers without
-widening the registers' spread to 17 ps or more, so the buffer stays beside
-the leaf buffer. The late SRAM clock costs the read path the same amount,
-and the routed slice still meets setup with 27 ps to spare. The SRAM figures
-rest on the typical-only SRAM view with its 10% derate, so they are
-estimates.
+corners. Each run was made on the placement of its day (the third on 224
+port buffers, the fourth on the twelve-phase netlist with 229), so the
+repair figures are not directly comparable. The routed tree of the fourth
+run spreads wider than its estimate, from 236.3 to 261.2 ps (24.9 ps), with
+two leaves in the strip east of the SRAMs early and the two beside the
+``u_hist_x`` buffer late. A skew bound of 10 ps instead of 20 ps built the
+same tree. The SRAM figures rest on the typical-only SRAM view with its 10%
+derate, so they are estimates.

@@ -89,25 +89,84 @@ net apart, and the same layout passed with 8.7 ps of hold.
      - 2,667
      - 2,672.3
      - full run, see below
+   * - slice-route-6, twelve phases
+     - 29.6
+     - 5.1
+     - 2,894
+     - 2,873.0
+     - not run
+   * - slice-route-7, twelve phases, SRAM clocks two buffers up
+     - 21.3
+     - 13.4
+     - 2,679
+     - 2,827.7
+     - full run, see below
+
+Twelve test phases
+------------------
+
+With the slice at twelve test phases (16,646 synthesized cells) the flow
+routed as before, but hold repair at global route stopped at 6.6 ps at FF,
+5.1 ps once routed. The limiting path was the read address of
+``u_hist_y``, whose clock came 45 ps after the registers. Moving the SRAM
+buffers two levels up the tree (see the record of the slice clock tree)
+removed that limit, and the floor of 15 ps was met.
 
 Full sign-off
 -------------
 
-The full run on slice-route-5 (about 25 minutes) passed 25 checks,
-among them slack (setup 34.4 ps at SS, hold 15.0 ps at FF), clocks
-(latency 241.4 ps and skew 11.3 ps at SS, clock slew 25.6 ps), routing,
-DRC, LVS, equivalence and the bench. Three failed:
+The full run on slice-route-5 (ten phases, about 25 minutes) passed 25
+checks and failed ``ir``, ``gatesim`` (the test ``port_reset`` on the
+synthesized and the final netlist alike, while the RTL passed) and
+``record``. The full run on slice-route-7 (twelve phases, 25.5 minutes)
+passed 26 checks, among them slack, clocks, electrical, routing, DRC, LVS,
+equivalence, gate simulation and the bench:
 
-- ``ir``: 5.59% on VDD and 5.93% on VSS against 1%, at ``u_hist_y.u_macro``.
-  The standard cells see at most 0.64% (0.6955 V). The SRAMs' current
-  enters through the single M5 strap pair over each SRAM (up to 6.2 mA in
-  one M5 to M6 via at x = 66.37 um) and along the SRAM's M4 rails, which the
-  floorplan's SRAM grid sets.
-- ``gatesim``: the test ``port_reset`` fails on the synthesized and the final
-  netlist alike, with every start state, while the RTL passes, so the cause
-  is not in the layout.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-route-5
+     - slice-route-7
+   * - setup slack, SS (ps)
+     - 34.4
+     - 29.2
+   * - hold slack, FF (ps)
+     - 15.0
+     - 11.2
+   * - clock latency, SS (ps)
+     - 241.4
+     - 252.8
+   * - clock skew, SS (ps)
+     - 11.3
+     - 24.8
+   * - clock slew (ps)
+     - 25.6
+     - 25.5
+   * - utilization (%)
+     - 52.1
+     - 51.6
+   * - power (mW)
+     - 22.1
+     - 22.4
+   * - static drop (%)
+     - 5.93
+     - 4.40
+
+Two checks fail on slice-route-7:
+
+- ``ir``: 4.40% on VDD and 4.25% on VSS against 1%, at the SRAMs. The
+  standard cells see at most 0.78% (0.6945 V). Sign-off gives each SRAM
+  8.7 mW, the 6.2 mW of its Liberty view and the 2.5 mW that the
+  configuration adds, where the specification's share of the drop assumes
+  2.5 mW. That current enters through the single M5 strap pair over each
+  SRAM, up to 4.5 mA in one M5 to M6 via at x = 68.69 um, and runs along the
+  SRAM's M4 rails, which the floorplan's SRAM grid sets.
 - ``record``: sign-off finds no recorded row for the slice.
 
-The figures of the SRAM paths rest on the typical-only SRAM view, so they
-are estimates. Antenna rules do not exist for the kit, and the DRC deck ran
-on 36 of the die's 80 windows.
+The skew of slice-route-7 is over the 20 ps of the plan: the tree was
+balanced to 9.7 ps, the SRAM buffers added about 5 ps, and routing the
+rest (see the record of the slice clock tree). The figures of the SRAM
+paths rest on the typical-only SRAM view, so they are estimates. Antenna
+rules do not exist for the kit, and the DRC deck ran on 36 of the die's
+windows.
