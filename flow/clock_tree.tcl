@@ -71,11 +71,9 @@ proc buffer_input {inst} {
   return ""
 }
 
-# hang each macro on the register tree: a buffer of its own near the nearest leaf buffer whose
-# registers the clock reaches ungated, driven from two buffers above the registers, beside the
-# second; a macro clock pin loads a net as much as twenty registers, so a buffer on the leaf's own
-# level clocked the macros 20 to 45 ps late and slowed its neighbours, where one level up the
-# larger drivers carry the new input and the macros come near the registers
+# hang each macro on the register tree by a buffer of its own, driven from two buffers above the
+# nearest registers that the clock reaches ungated and placed beside the second; a macro clock pin
+# loads a net like twenty registers, and on the leaves' own level the macros came 20 to 45 ps late
 proc hang_on_register_tree {block pins buffer} {
   set leaves {}
   foreach inst [$block getInsts] {
