@@ -33,8 +33,8 @@ blackboxes_pdcr_top := $(SLICE)
 PARAMETERS_pdcr_slice ?=
 PARAMETERS_pdcr_top ?=
 
-# views of the placed partition, which the top reads once they exist
-SLICE_VIEWS := $(BUILD)/$(SLICE)/views
+# views of the routed partition, which the top reads once they exist
+SLICE_VIEWS := $(BUILD)/$(SLICE)/final_views
 SLICE_LEF := $(SLICE_VIEWS)/$(SLICE).lef
 SLICE_LIB_SLOW := $(SLICE_VIEWS)/$(SLICE)_slow.lib
 SLICE_LIB_TYPICAL := $(SLICE_VIEWS)/$(SLICE)_typical.lib
@@ -214,5 +214,5 @@ signoff:
 	@echo "full rebuild and sign-off: $(SIGNOFF_STEPS)"
 	@for step in $(SIGNOFF_STEPS); do \
 		echo "== $$step"; \
-		$(MAKE) --no-print-directory ABSTRACT_STAGE=6_final $$step || { echo "signoff stopped at $$step"; exit 1; }; \
+		$(MAKE) --no-print-directory $$step || { echo "signoff stopped at $$step"; exit 1; }; \
 	done

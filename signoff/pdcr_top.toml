@@ -16,9 +16,9 @@ sdc = ["flow/constraints/pdcr_top.sdc"]
 
 [[macro]]
 name = "pdcr_slice"
-lef = "build/pdcr_slice/views/pdcr_slice.lef"
+lef = "build/pdcr_slice/final_views/pdcr_slice.lef"
 gds = "build/pdcr_slice/6_final.gds"
-lib = { slow = "build/pdcr_slice/views/pdcr_slice_slow.lib", typical = "build/pdcr_slice/views/pdcr_slice_typical.lib", fast = "build/pdcr_slice/views/pdcr_slice_fast.lib" }
+lib = { slow = "build/pdcr_slice/final_views/pdcr_slice_slow.lib", typical = "build/pdcr_slice/final_views/pdcr_slice_typical.lib", fast = "build/pdcr_slice/final_views/pdcr_slice_fast.lib" }
 report = "build/signoff/pdcr_slice/report.json"
 
 [[macro]]
