@@ -20,6 +20,10 @@ source $platform/setRC.tcl
 set ::no_port_drivers 1
 read_tree_constraints $::env(SDC_FILE) $results/6_final.spef
 
+# one model serves both modes, so the scan enable and test mode are left free: held at 0 they
+# would leave the model without arcs on those pins
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
