@@ -131,9 +131,6 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sha
 $(BUILD)/%/6_final.sha: $(BUILD)/%/5_route.odb FORCE
 	$(layout_stamp)
 
-$(BUILD)/%/6_final.def $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.sha
-	$(stage_env) $(ROUTER) -log $(@D)/6_final.log flow/final.tcl
-
 $(BUILD)/%/3_place.v: $(BUILD)/%/3_place.odb
 	NETLIST_DB=$< NETLIST_OUT=$@ $(NETLIST_RUN) > $(@D)/3_place_netlist.log
 

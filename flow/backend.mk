@@ -6,8 +6,7 @@ $(BUILD)/%/5_route.odb: private THREADS = $(ROUTE_THREADS)
 LEVELS := $(SLICE) $(TOP)
 PYTHON ?= python3
 
-# fill, final database, DEF, netlist and parasitics; these rules take the place of the Makefile's
-# pattern for the final stage
+# fill, final database, DEF, netlist and parasitics
 $(LEVELS:%=$(BUILD)/%/6_final.def): $(BUILD)/%/6_final.def: $(BUILD)/%/6_final.sha
 	$(stage_env) $(ROUTER) -log $(@D)/6_final.log flow/finish.tcl
 
