@@ -56,3 +56,15 @@ final-top: $(BUILD)/$(TOP)/6_final.def
 gds-top: $(BUILD)/$(TOP)/6_final.gds
 
 .PHONY: cts-slice route-slice final-slice gds-slice final-views-slice cts-top route-top final-top gds-top final-views-top
+
+# the SRAMs' Liberty views without their own power, for sign-off, which adds the specification's power
+# for each macro instance on top of what a view gives
+MACRO_SIGNOFF_LIBS := $(BUILD)/macros/fakeregfile_64x64.lib $(BUILD)/macros/fakeram_256x64.lib
+
+$(BUILD)/macros/%.lib: $(LIB_DIR)/%.lib flow/macro_power_free.py
+	$(PYTHON) flow/macro_power_free.py $< $@
+
+$(foreach level,$(LEVELS),signoff-function-$(level) signoff-early-$(level) signoff-full-$(level)): $(MACRO_SIGNOFF_LIBS)
+macro-libs: $(MACRO_SIGNOFF_LIBS)
+
+.PHONY: macro-libs

@@ -17,7 +17,7 @@ sdc = ["flow/constraints/pdcr_slice.sdc"]
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+lib = { typical = "build/macros/fakeregfile_64x64.lib" }
 model = ["rtl/sram/fakeregfile_64x64.v"]
 
 [[inserted]]

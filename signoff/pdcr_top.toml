@@ -24,13 +24,13 @@ report = "build/signoff/pdcr_slice/report.json"
 [[macro]]
 name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+lib = { typical = "build/macros/fakeram_256x64.lib" }
 model = ["rtl/sram/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+lib = { typical = "build/macros/fakeregfile_64x64.lib" }
 model = ["rtl/sram/fakeregfile_64x64.v"]
 
 [[inserted]]
