@@ -98,7 +98,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name sram -macro -cells fakeregfile_64x64 -halo $macro_halo
-add_pdn_stripe -grid sram -layer M5 {*}$m5_strap
+add_pdn_stripe -grid sram -layer M5 {*}$sram_m5_strap
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 pdngen

@@ -31,6 +31,9 @@ set east_pins {
 set supply_pin_layer M6
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.0}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0}
+# over each SRAM, M5 straps dense enough to spread its current over all of its M4 rails; with one
+# pair an SRAM, its current crowded into a single M5 to M6 via
+set sram_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5}
 
 # scan
 set scan_enable scan_en
