@@ -5,8 +5,9 @@ from dataclasses import dataclass, field
 from pdcr_model import Settings
 
 
-# register words of taps that undo the channel's Jones rotation, angles in degrees
-def jones_inverse_taps(theta, phi, second=((0, 0),) * 8):
+# register words of taps that undo the channel's Jones rotation, angles in degrees;
+# the x filter is then turned by turn - difference / 2 and the y filter by turn + difference / 2
+def jones_inverse_taps(theta, phi, second=((0, 0),) * 8, turn=0.0, difference=0.0):
     theta = math.radians(theta)
     phi = math.radians(phi)
     cosine = math.cos(theta)
@@ -15,11 +16,13 @@ def jones_inverse_taps(theta, phi, second=((0, 0),) * 8):
     words = []
     for index in range(8):
         if index % 2 == 0:
-            value = centre[index // 2]
+            value = complex(*centre[index // 2])
         else:
-            value = second[index]
-        words.append(round(value[0] * 65536))
-        words.append(round(value[1] * 65536))
+            value = complex(*second[index])
+        angle = turn - difference / 2 if index < 4 else turn + difference / 2
+        value *= cmath.exp(1j * math.radians(angle))
+        words.append(round(value.real * 65536))
+        words.append(round(value.imag * 65536))
     return tuple(words)
 
 
@@ -164,12 +167,14 @@ SCENARIOS = [
     ),
     Scenario(
         name="keep_taps_freeze",
-        cycles=600,
+        cycles=3000,
         seed=1010,
         theta=20.0,
         phi=40.0,
         freeze=True,
-        taps=jones_inverse_taps(20.0, 40.0, second=((0, 0), (0.03, -0.02)) * 4),
+        # hxx0 gets a negative real part, and with y turned 16 degrees past x the decided phase
+        # moves between test phases 9 and 10, some decisions won by a window-sum margin of one or two
+        taps=jones_inverse_taps(20.0, 40.0, second=((0, 0), (0.03, -0.02)) * 4, turn=161.5, difference=16.0),
         acquisition_length=100,
         checks=("taps_held", "no_slip"),
     ),
