@@ -41,10 +41,8 @@ SLICE_LIB_TYPICAL := $(SLICE_VIEWS)/$(SLICE)_typical.lib
 SLICE_LIB_FAST := $(SLICE_VIEWS)/$(SLICE)_fast.lib
 views_pdcr_top = $(wildcard $(SLICE_LIB_SLOW))
 
-# checks that CI asks of sign-off at each level. The top's mutants wait until its seed run also passes on the
-# RTL as the mutant check reads it.
+# checks that CI asks of sign-off at each level
 CI_CHECKS ?= lock,design,bench,mutants
-CI_CHECKS_pdcr_top ?= lock,design,bench
 SIGNOFF_JOBS ?= 4
 
 # the layout stages may add their own rules and settings
