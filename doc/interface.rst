@@ -116,7 +116,10 @@ Every data and register-port pin is registered in the top beside its pin.
 Clocks, resets, ``scan_en``, ``test_mode`` and the scan chains are not, and
 ``reg_wdata[31:18]``, which no register uses, is not stored. ``scan_in`` and
 ``scan_out`` are declared in the RTL, where ``scan_out`` is tied low. The
-chains are stitched after synthesis.
+chains are stitched after synthesis and join the scan ports with no
+register, so in ``func`` the path from the last flop of a chain to its
+``scan_out`` port fits in half the clock period. Each chain ends on a
+register with a reset, so every ``scan_out`` bit is known after reset.
 
 Number formats
 --------------

@@ -218,6 +218,10 @@ slice pin to the south edge. In the first placement of the top, with the
 slice's chains ending anywhere in the slice, the path from slice 3 took
 201 ps inside the slice and 220 ps of repeated wire, and missed by 4 ps.
 
+Crossings between ``clk`` and ``reg_clk``, and both reset inputs, are bounded
+to one period of ``clk`` (888.8 ps in ``func``, 10 ns in ``shift``) with no
+hold check.
+
 The hold budget is 0 ps in both directions, so each level keeps its own
 register-to-pin hold margin. What the skew between the levels takes from it
 is checked by flat timing of the whole block, not by either level alone.
