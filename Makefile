@@ -177,8 +177,14 @@ check-floorplan-$(SLICE): $(BUILD)/$(SLICE)/3_place.odb FORCE
 	DESIGN=$(SLICE) RESULTS_DIR=$(BUILD)/$(SLICE) SDC_FILE=$(CONSTRAINTS)/$(SLICE).sdc $(FLOORPLAN_CHECK_RUN)
 
 # what CI runs
-CHECK_STEPS := validate signoff-function-$(SLICE) signoff-function-$(TOP) equiv-synth-$(SLICE) place-slice \
-	equiv-place-$(SLICE) signoff-early-$(SLICE) signoff-early-$(TOP) check-floorplan-$(SLICE)
+CHECK_STEPS := validate model-check signoff-function-$(SLICE) signoff-function-$(TOP) equiv-synth-$(SLICE) place-slice \
+	equiv-place-$(SLICE) signoff-early-$(SLICE) signoff-early-$(TOP) check-floorplan-$(SLICE) check-reset-rtl \
+	check-scan-$(SLICE) check-negative
+
+# the reference model's own checks, and the committed cases against a fresh generation
+model-check: FORCE
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
 
 validate: FORCE
 	signoff validate signoff/$(SLICE).toml
