@@ -1,7 +1,11 @@
-# clock pins of macros, as {instance pin net}
+# clock pins of the SRAMs, as {instance pin net}; hardened blocks stay sinks of the tree, which
+# counts their own insertion from their timing views
 proc macro_clock_pins {block} {
   set found {}
   foreach inst [macro_insts $block] {
+    if {[[$inst getMaster] getName] ni $::macros} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -23,29 +27,21 @@ proc disconnect_pins {pins} {
   }
 }
 
-# a clock net that reaches its port through buffers and inverters alone
-proc ungated_clock_net {net} {
+# a clock net and the nets above it through buffers, up to its port or gate
+proc clock_ancestors {net} {
+  set found [list $net]
   for {set depth 0} {$depth < 64} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return 0
+      break
     }
-    set inst [$driver getInst]
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [$iterm getNet]
-      }
+    set net [buffer_input [$driver getInst]]
+    if {$net eq ""} {
+      break
     }
-    if {[llength $inputs] != 1} {
-      return 0
-    }
-    set net [lindex $inputs 0]
+    lappend found $net
   }
-  return 0
+  return $found
 }
 
 proc pin_location {iterm} {
@@ -72,8 +68,9 @@ proc buffer_input {inst} {
 }
 
 # hang each macro on the register tree by a buffer of its own, driven from two buffers above the
-# nearest registers that the clock reaches ungated and placed beside the second; a macro clock pin
-# loads a net like twenty registers, and on the leaves' own level the macros came 20 to 45 ps late
+# nearest registers that share its clock net and placed beside the second; a macro clock pin loads a
+# net like twenty registers, and on the leaves' own level the macros came 20 to 45 ps late. A gated
+# macro keeps its gate, since only registers behind the same gate qualify
 proc hang_on_register_tree {block pins buffer} {
   set leaves {}
   foreach inst [$block getInsts] {
@@ -85,19 +82,10 @@ proc hang_on_register_tree {block pins buffer} {
       continue
     }
     set net [$clock getNet]
-    if {![dict exists $leaves $net]} {
-      dict set leaves $net [ungated_clock_net $net]
-    }
-  }
-  set drivers {}
-  dict for {net ungated} $leaves {
     set output [$net getFirstOutput]
-    if {$ungated && $output ne "NULL"} {
-      lappend drivers [$output getInst]
+    if {![dict exists $leaves $net] && $output ne "NULL"} {
+      dict set leaves $net [list [$output getInst] [clock_ancestors $net]]
     }
-  }
-  if {[llength $drivers] == 0} {
-    error "no register is clocked ungated"
   }
   set dbu [$block getDbUnitsPerMicron]
   foreach inst [lsort -unique [lmap item $pins {lindex $item 0}]] {
@@ -106,6 +94,17 @@ proc hang_on_register_tree {block pins buffer} {
       if {[lindex $item 0] eq $inst} {
         lappend iterms [$inst findITerm [lindex $item 1]]
       }
+    }
+    set clock_net [lindex [lsearch -inline -index 0 $pins $inst] 2]
+    set drivers {}
+    dict for {net leaf} $leaves {
+      lassign $leaf driver ancestors
+      if {$clock_net in $ancestors} {
+        lappend drivers $driver
+      }
+    }
+    if {[llength $drivers] == 0} {
+      error "no register shares the clock net of [$inst getName]"
     }
     lassign [pin_location [lindex $iterms 0]] x y
     set best ""
@@ -145,7 +144,7 @@ proc hang_on_register_tree {block pins buffer} {
     lassign [$beside getLocation] bx by
     insert_buffer -buffer_cell $buffer -load_pins $load_pins -location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] \
       -buffer_name ${name}_buffer -net_name $name
-    puts [format "%s clocked from %s beside %s, its nearest ungated leaf buffer %s %.1f um away" [$inst getName] \
+    puts [format "%s clocked from %s beside %s, its nearest leaf buffer on that clock %s %.1f um away" [$inst getName] \
       [$source getName] [$beside getName] [$leaf getName] [expr {$best / double($dbu)}]]
   }
 }
