@@ -49,8 +49,15 @@ set sample_inputs [get_ports {samp_valid samp_data*}]
 set symbol_outputs [get_ports {sym_valid sym_data*}]
 set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata*}]
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
-set test_outputs [get_ports scan_out*]
+# chain 15 runs on reg_clk, the others on clk
+set test_inputs [get_ports {scan_en test_mode}]
+set test_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend test_inputs [get_ports "scan_in\[$chain\]"]
+    lappend test_outputs [get_ports "scan_out\[$chain\]"]
+}
+set register_test_input [get_ports {scan_in[15]}]
+set register_test_output [get_ports {scan_out[15]}]
 set resets [get_ports {rst_n reg_rst_n}]
 if {$mode eq "func"} {
     set_input_delay {*}$core -max 350 $sample_inputs
@@ -59,16 +66,18 @@ if {$mode eq "func"} {
     set_output_delay {*}$port -max 5000 $register_outputs
     set_input_delay {*}$core -max [expr {0.5 * $period}] $test_inputs
     set_output_delay {*}$core -max [expr {0.5 * $period}] $test_outputs
+    set_input_delay {*}$port -max [expr {0.5 * $reg_period}] $register_test_input
+    set_output_delay {*}$port -max [expr {0.5 * $reg_period}] $register_test_output
 } else {
     set_input_delay {*}$core -max 5000 [concat $sample_inputs $test_inputs [get_ports rst_n]]
     set_output_delay {*}$core -max 5000 [concat $symbol_outputs $test_outputs]
-    set_input_delay {*}$port -max 5000 [concat $register_inputs [get_ports reg_rst_n]]
-    set_output_delay {*}$port -max 5000 $register_outputs
+    set_input_delay {*}$port -max 5000 [concat $register_inputs $register_test_input [get_ports reg_rst_n]]
+    set_output_delay {*}$port -max 5000 [concat $register_outputs $register_test_output]
 }
 set_input_delay {*}$core -min 0 [concat $sample_inputs $test_inputs]
 set_output_delay {*}$core -min 0 [concat $symbol_outputs $test_outputs]
-set_input_delay {*}$port -min 0 $register_inputs
-set_output_delay {*}$port -min 0 $register_outputs
+set_input_delay {*}$port -min 0 [concat $register_inputs $register_test_input]
+set_output_delay {*}$port -min 0 [concat $register_outputs $register_test_output]
 
 # resets
 if {$mode eq "func"} {
