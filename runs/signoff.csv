@@ -1,0 +1,17 @@
+name,figure,value
+pdcr_slice,bench_cycles,10001
+pdcr_slice,bench_symbols_per_cycle,4
+pdcr_slice,bench_workload_end_ns,7030.3
+pdcr_slice,bench_workload_start_ns,5353.8
+pdcr_slice,cell_area_um2,2819.12
+pdcr_slice,core_area_um2,6454.27
+pdcr_slice,die_area_um2,7175.34
+pdcr_slice,excepted_endpoints,0
+pdcr_slice,exceptions,4
+pdcr_slice,hold_slack_ns,0.011421
+pdcr_slice,period_ns,0.8888
+pdcr_slice,power_mw,9.84417
+pdcr_slice,setup_slack_ns,0.020953
+pdcr_slice,synth_cells,16646
+pdcr_slice,timed_endpoints,10506
+pdcr_slice,wire_length_um,85897
