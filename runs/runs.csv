@@ -27,3 +27,4 @@ slice-cts-3,2026-12-21,d0542e5,pdcr_slice,4_cts,18.0,0.0,10.0,,,2588.8,18162,dri
 slice-route-6,2026-12-21,d0542e5,pdcr_slice,6_final,29.6,0.0,5.1,0,0,2873.0,20871,twelve test phases (16646 synthesized cells); hold repair at global route held at 6.6 ps by the late u_hist_y clock; see slice-route-signoff.rst
 slice-cts-4,2026-12-21,b735e7e,pdcr_slice,4_cts,7.9,0.0,10.1,,,2738.8,19177,twelve test phases; SRAM buffers two buffers above the registers; registers 271.1 to 285.8 ps and SRAMs 275 and 298 ps at SS; see slice-clock-tree-sram-clocks.rst
 slice-route-7,2026-12-21,b735e7e,pdcr_slice,6_final,21.3,0.0,13.4,0,0,2827.7,20405,make gds-slice at twelve test phases; full sign-off 26 pass and ir (4.40%) and record fail; setup 29.2 ps; hold 11.2 ps; latency 252.8 ps; skew 24.8 ps; see slice-route-signoff.rst
+slice-route-8,2026-12-21,6832bf0,pdcr_slice,6_final,4.9,0.0,11.9,0,0,2819.1,20354,make gds-slice with M5 pairs at 2.16 um over each SRAM; SLVT 14.9%; full sign-off passes 27 checks with ir 0.78% on VSS and setup 21.0 ps and hold 11.4 ps; see slice-sram-grid-ir.rst
