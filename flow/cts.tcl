@@ -18,6 +18,7 @@ set block [ord::get_db_block]
 read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
+set_opt_config -keep_sizing_vt $keep_sizing_vt
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # a buffer at each port that meets logic, so that no port drives or loads the logic itself

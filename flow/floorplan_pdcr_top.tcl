@@ -80,6 +80,14 @@ foreach name $slices {
   incr index
 }
 
+# global placement keeps out of the channels between slices, so that their mouths stay free for the
+# wires to the slices' corners; filled by the placer, they left the router's last violations there.
+# The blockages are soft, since the channels' taps stand in them and repair may still add buffers
+for {set index 1} {$index < [llength $slices]} {incr index} {
+  set top [expr {$slice_bottom + $index * $slice_pitch}]
+  create_blockage -region [list $slice_left [expr {$top - $channel}] [expr {$slice_left + $slice_width}] $top] -soft
+}
+
 # seed SRAMs at the south end of the spine, stacked
 set y $core_bottom
 foreach pattern $cap_macros {

@@ -17,6 +17,9 @@ set_wire_rc -clock -layer M5
 read_tree_constraints $::env(SDC_FILE)
 set_dont_use $dont_use_cells
 
+# repair on global routes may swap threshold voltages again, which the clock tree stage may have held
+set_opt_config -keep_sizing_vt 0
+
 # signals up to the level's top layer, clock trunks on M4 and above as the tree's estimate assumed
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 

@@ -51,6 +51,7 @@ set synchronizer_stages {stage1 stage2}
 set scan_exempt {}
 
 # placement and routing
+set keep_sizing_vt 0
 set place_density 0.62
 set min_routing_layer M2
 set max_routing_layer M6

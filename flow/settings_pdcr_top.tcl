@@ -53,6 +53,9 @@ set synchronizer_stages {stage1 stage2}
 set scan_exempt {u_*_reset.*}
 
 # placement and routing
+# repair at the clock tree sizes cells within their threshold voltage, which holds the top's SLVT
+# share near 29% before routing
+set keep_sizing_vt 1
 set place_density 0.6
 set min_routing_layer M2
 set max_routing_layer M7
