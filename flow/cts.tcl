@@ -61,4 +61,19 @@ report_corner_timing $results/4_cts_timing.rpt "$design clock tree" $corners
 report_clock_tree $results/4_cts_clock.rpt clk $corners
 report_cell_mix $block $results/4_cts_cells.rpt "$design clock tree"
 
+# shift mode times the resets' removal from their pins, which func mode takes out; its hold is
+# repaired last, on a second reading of the constraints with the ports' own exceptions dropped, and
+# with 20 ps in hand, since routing took 11 ps of the 10 ps first kept at the reset's fanout
+if {$repair_shift_hold} {
+  set ::env(SIGNOFF_MODE) shift
+  unset_path_exceptions -from [all_inputs]
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 20
+  detailed_placement
+  global_connect
+  fail_on "supply pins" [supply_faults $block]
+  report_corner_timing $results/4_cts_shift.rpt "$design clock tree, shift mode" $corners
+}
+
 write_db $results/4_cts.odb

@@ -52,6 +52,7 @@ set scan_exempt {}
 
 # placement and routing
 set keep_sizing_vt 0
+set repair_shift_hold 0
 set place_density 0.62
 set min_routing_layer M2
 set max_routing_layer M6

@@ -56,6 +56,8 @@ set scan_exempt {u_*_reset.*}
 # repair at the clock tree sizes cells within their threshold voltage, which holds the top's SLVT
 # share near 29% before routing
 set keep_sizing_vt 1
+# the reset synchronizers' removal in shift mode, from rst_n straight to their flops, missed by 56 ps
+set repair_shift_hold 1
 set place_density 0.6
 set min_routing_layer M2
 set max_routing_layer M7
