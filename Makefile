@@ -177,9 +177,17 @@ check-floorplan-$(SLICE): $(BUILD)/$(SLICE)/3_place.odb FORCE
 	DESIGN=$(SLICE) RESULTS_DIR=$(BUILD)/$(SLICE) SDC_FILE=$(CONSTRAINTS)/$(SLICE).sdc $(FLOORPLAN_CHECK_RUN)
 
 # what CI runs
-CHECK_STEPS := validate model-check signoff-function-$(SLICE) signoff-function-$(TOP) equiv-synth-$(SLICE) place-slice \
+CHECK_STEPS := validate model-check unit signoff-function-$(SLICE) signoff-function-$(TOP) equiv-synth-$(SLICE) place-slice \
 	equiv-place-$(SLICE) signoff-early-$(SLICE) signoff-early-$(TOP) check-floorplan-$(SLICE) check-reset-rtl \
 	check-scan-$(SLICE) check-negative
+
+# unit benches of the register port, tap engine, phase combiner, seed engine and slice, each against the model
+unit: FORCE
+	bash tests/unit/run_regs_unit.sh $(BUILD)/unit/regs
+	bash tests/unit/run_tap_phase_units.sh $(BUILD)/unit/tap_phase
+	bash tests/unit/run_stokes_seed_units.sh $(BUILD)/unit/stokes
+	python3 tests/unit/stokes_seed_model_check.py
+	python3 tests/unit/slice_test.py --build $(BUILD)/unit/slice
 
 # the reference model's own checks, and the committed cases against a fresh generation
 model-check: FORCE
