@@ -28,3 +28,9 @@ slice-route-6,2026-12-21,d0542e5,pdcr_slice,6_final,29.6,0.0,5.1,0,0,2873.0,2087
 slice-cts-4,2026-12-21,b735e7e,pdcr_slice,4_cts,7.9,0.0,10.1,,,2738.8,19177,twelve test phases; SRAM buffers two buffers above the registers; registers 271.1 to 285.8 ps and SRAMs 275 and 298 ps at SS; see slice-clock-tree-sram-clocks.rst
 slice-route-7,2026-12-21,b735e7e,pdcr_slice,6_final,21.3,0.0,13.4,0,0,2827.7,20405,make gds-slice at twelve test phases; full sign-off 26 pass and ir (4.40%) and record fail; setup 29.2 ps; hold 11.2 ps; latency 252.8 ps; skew 24.8 ps; see slice-route-signoff.rst
 slice-route-8,2026-12-21,6832bf0,pdcr_slice,6_final,4.9,0.0,11.9,0,0,2819.1,20354,make gds-slice with M5 pairs at 2.16 um over each SRAM; SLVT 14.9%; full sign-off passes 27 checks with ir 0.78% on VSS and setup 21.0 ps and hold 11.4 ps; see slice-sram-grid-ir.rst
+top-place-7,2026-12-21,6832bf0,pdcr_top,3_place,21.6,0.0,-6.8,0,,6683.3,49990,make place-top over the final views of slice-route-8; top RTL as it stood (41177 synthesized cells); SLVT 28.9%
+top-cts-1,2026-12-21,6832bf0,pdcr_top,4_cts,-3.0,-4.8,10.1,,,6839.8,51311,first tree over the final views; registers at 384.2 ps mean at SS with 11.0 ps skew; SLVT 42.4% from repair on scan_in[15] timed against clk; u_cap_y hung on a reg_clk leaf; see top-route.rst
+top-route-1,2026-12-21,644635e,pdcr_top,5_route,8.9,0.0,17.0,0,43,,63638,draft with chain 15 on reg_clk and threshold voltages kept at the tree; slacks at global route; 43 routing violations at the channels' mouths and extraction refused the layout; see top-route.rst
+top-route-2,2026-12-21,3eb177c,pdcr_top,6_final,28.4,0.0,13.9,0,0,7899.8,63991,make gds-top with soft blockages in the channels; SLVT 28.7%; flat skew 72.1 ps; flat shift hold -56.5 ps and sign-off removal/shift -45.6 ps on rst_n; see top-route.rst
+top-route-3,2026-12-21,3eb177c,pdcr_top,6_final,33.7,0.0,14.6,0,0,7918.6,63946,draft; hold repair in shift mode with 10 ps at the tree (23 buffers); flat shift hold -1.2 ps at FF; not kept
+top-route-4,2026-12-21,558abfd,pdcr_top,6_final,28.0,0.0,15.9,0,0,7965.7,64593,make gds-top; hold repair in shift mode with 20 ps; SLVT 28.5%; flat check passes with setup 14.9 ps and hold 8.8 ps and skew 72.7 ps and insertion 439.0 ps; see top-route.rst
