@@ -33,6 +33,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "build/macros/fakeregfile_64x64.lib" }
 model = ["rtl/sram/fakeregfile_64x64.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has bits 31 to 18 of a written word, so the specification leaves them unstored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
