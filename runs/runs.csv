@@ -33,4 +33,4 @@ top-cts-1,2026-12-21,6832bf0,pdcr_top,4_cts,-3.0,-4.8,10.1,,,6839.8,51311,first 
 top-route-1,2026-12-21,644635e,pdcr_top,5_route,8.9,0.0,17.0,0,43,,63638,draft with chain 15 on reg_clk and threshold voltages kept at the tree; slacks at global route; 43 routing violations at the channels' mouths and extraction refused the layout; see top-route.rst
 top-route-2,2026-12-21,3eb177c,pdcr_top,6_final,28.4,0.0,13.9,0,0,7899.8,63991,make gds-top with soft blockages in the channels; SLVT 28.7%; flat skew 72.1 ps; flat shift hold -56.5 ps and sign-off removal/shift -45.6 ps on rst_n; see top-route.rst
 top-route-3,2026-12-21,3eb177c,pdcr_top,6_final,33.7,0.0,14.6,0,0,7918.6,63946,draft; hold repair in shift mode with 10 ps at the tree (23 buffers); flat shift hold -1.2 ps at FF; not kept
-top-route-4,2026-12-21,558abfd,pdcr_top,6_final,28.0,0.0,15.9,0,0,7965.7,64593,make gds-top; hold repair in shift mode with 20 ps; SLVT 28.5%; flat check passes with setup 14.9 ps and hold 8.8 ps and skew 72.7 ps and insertion 439.0 ps; see top-route.rst
+top-route-4,2026-12-21,558abfd,pdcr_top,6_final,28.0,0.0,15.9,0,0,7965.7,64593,make gds-top; hold repair in shift mode with 20 ps; SLVT 28.5%; flat check passes with setup 14.9 ps and hold 8.8 ps and skew 72.7 ps and insertion 439.0 ps; full sign-off 28 pass and structure fails on reg_wdata[31:18] (since allowed); ir 0.80%; see top-route.rst

@@ -140,16 +140,18 @@ SS, hold slack 8.2 ps at FF in shift mode (15.8 ps in func mode), clock
 latency 400 ps and skew 33.4 ps at SS, clock slew 28.9 ps. On top-route-2 the
 same run had failed only ``removal/shift`` (-45.6 ps at SS).
 
-The full run on top-route-4 (``--out build/signoff/top-full``) passed every
-check that had finished after 52 minutes but ``structure``: slack, clocks,
-electrical, sdc, constrained, exceptions, corners, parasitics, equivalence,
-rtl, crossings, bench, coverage, gate simulation, placement, macros, grid,
-routing, lvs, power and ir. The static drop is 0.73% on VDD and 0.80% on VSS
-against the top's 2.0%, with each slice at the 9.84 mW of its own run and
-each capture SRAM at 3 mW. ``structure`` failed on the unused write data
+The full run on top-route-4 (``--out build/signoff/top-full``, 65 minutes)
+passed 28 checks and failed ``structure`` alone. Among those passed are
+slack, clocks, electrical, sdc, constrained, exceptions, equivalence, rtl,
+crossings, bench, coverage, mutants, gate simulation, placement, macros,
+grid, routing, drc, lvs, power, ir, levels and goals, and its figures are
+recorded in ``runs/signoff.csv``. Power is 57.1 mW, and the static drop is
+0.73% on VDD and 0.80% on VSS against the top's 2.0%, with each slice at the
+9.84 mW of its own run and each capture SRAM at 3 mW. ``structure`` failed on the unused write data
 bits::
 
     fail unread_input: 14 unread inputs not listed under [[allow]] what = "unread_input": reg_wdata[18], ...
 
 These bits are now listed with their reason, and ``--only structure`` passes.
-
+The DRC deck ran on 113 of the die's 561 windows, and the capture SRAMs
+have no layout in the GDS, so DRC there rests on their LEF pins.
