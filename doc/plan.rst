@@ -411,6 +411,9 @@ as in the slice. The top's supply pins are its M7 straps.
 
 The static drop limit of 3% per rail is shared as 1.0% inside a slice and
 2.0% at the top, with 2.5 mW for each 64x64 and 3 mW for each 256x64 SRAM.
+The drop counts each SRAM at exactly that power, in place of the power in
+the kit's Liberty view, which sign-off reads from a copy without its power
+groups written under ``build/`` by ``flow/macro_power_free.py``.
 Both are judged by sign-off on the routed layouts. Before that, the placement
 stage checks that every supply pin is on its net and that each net's shapes
 are connected.
@@ -422,9 +425,11 @@ Clocking
 slices 1 and 2, so the tree reaches the four slices, the spine and the strip
 over paths of about equal length. The top's own registers are balanced to
 the slices' registers, not to the slices' clock pins: their target is the
-280 ps to a slice pin plus the slice's own 240 ps, 520 ps nominal within
-25 ps, which the top's tree learns from the slice's timing views written
-after the slice's clock tree. Each slice takes ``clk`` on its west edge
+arrival at a slice's clock pin plus the slice's own insertion from its
+timing views written after the slice's clock tree, at most 520 ps nominal.
+The 25 ps of skew at the top is the tree builder's target, and the binding
+limit is 100 ps flat at SS with OCV. The routed top reaches a slice's pin at
+about 200 ps, so its own registers sit at about 393 ps. Each slice takes ``clk`` on its west edge
 with its control pins, at about 57% of its height. ``reg_clk`` enters on the
 south edge beside the register port.
 

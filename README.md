@@ -13,19 +13,24 @@ SRAMs, and the register port.
 
 ![Routed pdcr_top with its four slices](doc/images/pdcr_top_route.png)
 
-**Status: not signed off.** The partition `pdcr_slice` gives SIGNOFF PASS (run
-slice-route-8 at commit 6832bf0). The top `pdcr_top` is routed to GDS
-(top-route-4 at commit 558abfd) and its full sign-off is open. The project's
-own checks pass except the block's cell count, which is listed in
-`signoff/pending`. Figures below name the run that made them; runs are
-listed in `runs/runs.csv`.
+**Status: not signed off.** The partition `pdcr_slice` gives SIGNOFF PASS
+(run slice-route-8 at commit 6832bf0). The top `pdcr_top` is routed to GDS
+(top-route-4 at commit 558abfd); its full sign-off passed 28 checks,
+among them slack, clocks, DRC, LVS, IR drop and levels, and failed only
+`structure`, on the unread write-data bits 31 to 18. Those bits are now
+listed with their reason (commit 2753f9d) and `--only structure` passes,
+but the whole top run has not been repeated, so the top has no SIGNOFF PASS
+yet. The project's own checks pass except the block's cell count, which is
+listed in `signoff/pending`. Figures below name the run that made them
+(`runs/runs.csv`, `runs/signoff.csv`, and a record per deciding run in
+`runs/`), and the text describes commit 054ddd7.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.8 ps) at SS 0.63 V 100 C with 5% OCV | slice setup slack +21.0 ps (sign-off); top +28.0 ps (flow); flat block +14.9 ps | slice-route-8, top-route-4 |
-| hold, SS and FF | 8 ps uncertainty | slice +11.4 ps (sign-off); top +15.9 ps (flow); flat +8.8 ps func, +6.6 ps shift, FF | slice-route-8, top-route-4 |
+| core clock | 1.125 GHz (888.8 ps) at SS 0.63 V 100 C with 5% OCV | setup slack: slice +21.0 ps, top +34.3 ps (sign-off); flat block +14.9 ps | slice-route-8, top-route-4 |
+| hold, SS and FF | 8 ps uncertainty | slice +11.4 ps, top +8.2 ps (sign-off); flat +8.8 ps func, +6.6 ps shift, FF | slice-route-8, top-route-4 |
 | throughput | 4 symbols per cycle, 4.5 GBd | 4.0 symbols per cycle, 4.5 GBd (bench run `workload`) | slice-route-8 sign-off |
 | clock insertion | at most 595 ps at SS with OCV | 439.0 ps flat | top-route-4, `make check-clock-tree` |
 | clock skew | at most 100 ps | 72.7 ps flat; slice alone 26.4 ps | top-route-4, slice-route-8 |
@@ -37,9 +42,9 @@ listed in `runs/runs.csv`.
 | window sums to phase | at most 10 cycles | 9 | RTL, phase combiner unit bench |
 | partition outline | near 1.4:1, 46% utilization, M1 to M6 | 91.4 x 66.7 um core (1.37:1), 46.0% at the floorplan, 51.5% placed with taps and buffers | slice-route-8 |
 | top | M1 to M7, channels at most 12 um, samples west, symbols east, register port south | 168.0 x 312.9 um die, channels 8.09 um, pin sides checked | top-route-4, `make check-floorplan-pdcr_top` |
-| static IR drop | 3% per rail: 1.0% in a slice, 2.0% at the top | slice 0.78% | slice-route-8; top open |
+| static IR drop | 3% per rail: 1.0% in a slice, 2.0% at the top | slice 0.78%, top 0.80% (each slice at its own run's 9.84 mW) | slice-route-8, top-route-4 |
 | scan | full scan, 16 chains, clock gating | 3 chains in each slice, 4 at the top, shift simulation through every chain passes | `make check-scan-pdcr_slice check-scan-pdcr_top` |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | slice 100% lines, 98.3% branches; mutants slice 29/30 and 18/20, top 30/30 and 20/20 | slice-route-8 sign-off, runs/mutants.rst |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | coverage passes at both levels (slice 100% lines, 98.3% branches); mutants slice 29/30 and 18/20, top 30/30 and 20/20 | slice-route-8, top-route-4, runs/mutants.rst |
 
 SRAM timing rests on typical-only views with a 10% derate, so figures on
 paths through the SRAMs are estimates.
@@ -98,7 +103,9 @@ views of both levels, and the project's own checks.
 
 Open:
 
-- The top's full sign-off has not yet given a verdict (TOP_VERDICT).
+- The top's full sign-off must be run again for its verdict after the
+  `structure` fix. Its DRC ran on 113 of the die's 561 windows, as the
+  sign-off command reports.
 - The routed block has 146,009 cells against about 116,000 (`signoff/pending`,
   `block_cells`). Most of the excess is hold buffers on the scan chains.
 - The spare gates that each level should carry for later changes (about 1%
@@ -108,5 +115,6 @@ Open:
   stages were run one by one.
 - The top's own registers have 34.5 ps of skew against the plan's 25 ps, and
   the slice 26.4 ps against 20 ps; the flat skew of 72.7 ps is within the
-  100 ps limit.
+  100 ps limit. The 20 ps hold margin in shift mode at the top added 2,093
+  buffers, mostly on the scan chains, where the reset paths alone needed it.
 - The two functional changes after netlist freeze are not started.
