@@ -23,7 +23,7 @@ but the whole top run has not been repeated, so the top has no SIGNOFF PASS
 yet. The project's own checks pass except the block's cell count, which is
 listed in `signoff/pending`. Figures below name the run that made them
 (`runs/runs.csv`, `runs/signoff.csv`, and a record per deciding run in
-`runs/`), and the text describes commit 054ddd7.
+`runs/`).
 
 ## Targets and results
 
