@@ -47,7 +47,7 @@ report_corner_timing $results/4_cts_unrepaired.rpt "$design clock tree, before r
 # setup first, then hold at both corners without giving setup away
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 check_placement -verbose
 fail_on "macro placement" [macro_faults $block]
@@ -69,7 +69,7 @@ if {$repair_shift_hold} {
   unset_path_exceptions -from [all_inputs]
   read_sdc $::env(SDC_FILE)
   estimate_parasitics -placement
-  repair_timing -hold -hold_margin 20
+  repair_hold 20
   detailed_placement
   global_connect
   fail_on "supply pins" [supply_faults $block]

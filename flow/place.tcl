@@ -5,6 +5,7 @@ source $flow/settings_${design}.tcl
 source $flow/checks.tcl
 source $flow/scan.tcl
 source $flow/timing.tcl
+source $flow/spares.tcl
 set results $::env(RESULTS_DIR)
 
 read_timing_views
@@ -44,6 +45,9 @@ if {[dict size $domains] > 0} {
   error "scan flops on clocks without chains: [dict keys $domains]"
 }
 report_scan_chains $block $chain_ports
+
+# spare gates for later metal changes, about 1% of the level's cells
+add_spare_gates $block $spare_share $spare_halo
 
 # buffering and setup repair on placed wires, then legal rows
 estimate_parasitics -placement

@@ -59,7 +59,7 @@ if {$missed} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin [expr {$hold_floor + 2}]
+  repair_hold [expr {$hold_floor + 2}]
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $results/5_route_congestion.rpt

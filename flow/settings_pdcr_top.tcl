@@ -60,6 +60,9 @@ set keep_sizing_vt 1
 set repair_shift_hold 1
 set place_density 0.6
 set min_routing_layer M2
+# spare gates: share of the level's cells, and distance kept from macros in um
+set spare_share 0.01
+set spare_halo 4.0
 set max_routing_layer M7
 
 # the placed slice

@@ -58,5 +58,9 @@ if {$mode eq "func"} {
     set_input_delay {*}$reference -max 5000 [concat $data_inputs $test_inputs]
     set_output_delay {*}$reference -max 5000 [concat $data_outputs $test_outputs]
 }
-set_input_delay {*}$reference -min 0 [concat $data_inputs $test_inputs]
+# the top's registers reach the data inputs through its long tap and sample distribution, which the flat
+# timing of the routed top measured at 60 to 110 ps after a slice's mean clock arrival at FF; the slice
+# counts on 40 ps of it, and the top's flat timing holds it to that; the test inputs get no such credit
+set_input_delay {*}$reference -min 40 $data_inputs
+set_input_delay {*}$reference -min 0 $test_inputs
 set_output_delay {*}$reference -min 0 [concat $data_outputs $test_outputs]
