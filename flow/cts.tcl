@@ -62,14 +62,18 @@ report_clock_tree $results/4_cts_clock.rpt clk $corners
 report_cell_mix $block $results/4_cts_cells.rpt "$design clock tree"
 
 # shift mode times the resets' removal from their pins, which func mode takes out; its hold is
-# repaired last, on a second reading of the constraints with the ports' own exceptions dropped, and
-# with 20 ps in hand, since routing took 11 ps of the 10 ps first kept at the reset's fanout
+# repaired last, on a second reading of the constraints with the ports' own exceptions dropped. The
+# reset pins get 20 ps in hand, since routing took 11 ps of the 10 ps first kept at their fanout; the
+# other paths keep the 10 ps of func mode, since 20 ps there put a buffer on nearly every scan path
 if {$repair_shift_hold} {
   set ::env(SIGNOFF_MODE) shift
   unset_path_exceptions -from [all_inputs]
   read_sdc $::env(SDC_FILE)
+  foreach {port clock} $shift_reset_ports {
+    set_input_delay {*}[at_mean_arrival $clock] -min -10 [get_ports $port]
+  }
   estimate_parasitics -placement
-  repair_hold 20
+  repair_hold 10
   detailed_placement
   global_connect
   fail_on "supply pins" [supply_faults $block]

@@ -46,8 +46,10 @@ estimate_parasitics -global_routing
 set global [report_corner_timing $results/5_route_global.rpt "$design global route" $corners]
 
 # repair on the global routes where any corner misses setup or comes near a hold miss, with the
-# routes of the changed nets redone; detailed routing took about 5 ps of hold from this estimate
-set hold_floor 15.0
+# routes of the changed nets redone; detailed routing took about 5 ps of hold from this estimate. A scan
+# path between neighbouring flops has 14 to 18 ps of hold here, so a floor of 15 ps put a buffer on
+# most of them (1,100 in a slice); 11 ps leaves them be
+set hold_floor 11.0
 set missed 0
 foreach corner $corners {
   lassign [dict get $global $corner] setup - hold -

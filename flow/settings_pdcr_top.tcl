@@ -58,6 +58,8 @@ set scan_exempt {u_*_reset.*}
 set keep_sizing_vt 1
 # the reset synchronizers' removal in shift mode, from rst_n straight to their flops, missed by 56 ps
 set repair_shift_hold 1
+# reset ports with the clock of their budget, whose paths keep more hold in hand in shift mode
+set shift_reset_ports {rst_n clk reg_rst_n reg_clk}
 set place_density 0.6
 set min_routing_layer M2
 # spare gates: share of the level's cells, and distance kept from macros in um
