@@ -14,6 +14,8 @@ SYNTH_SETTINGS_pdcr_top = SYNTH_LEAK_PRICE=0.15
 # layout: the router runs a Tcl script with OpenROAD's commands and exits
 ROUTER = laypnr -exit -no_init -no_splash -threads $(THREADS)
 ROUTER_VERSION := $(shell laypnr --version 2>/dev/null)
+# the layout tool's own steps, which the stages call through flow/hooks.tcl
+LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # simulation
 SIMULATOR = poppy sim

@@ -1,0 +1,14 @@
+# Steps that use the layout tool's own commands, beside OpenROAD's. The stages under flow/ source
+# this file through flow/hooks.tcl and call each procedure by its name.
+
+# settings of every stage that repairs: no buffering against switching neighbours, since sign-off
+# times no coupling; over the top's slices that buffering added about 6,200 buffers at global route
+proc layout_hook_settings {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# the clock tree evened out again on the global routes: they spread the top's registers from 13 ps
+# of skew at the tree to 50 ps, and a trial of this step brought that back to 33 ps
+proc layout_hook_even_clock_tree {max_skew} {
+  repair_clock_tree -max_skew $max_skew
+}
