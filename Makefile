@@ -94,40 +94,41 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.sha
 synth-slice: $(BUILD)/$(SLICE)/1_synth.v
 synth-top: $(BUILD)/$(TOP)/1_synth.v
 
-# layout stages, one script each under flow/, run by the router with the level's names in the environment
-LAYOUT_SCRIPTS = $(wildcard flow/*.tcl flow/*.py)
+# layout stages, one script each under flow/, run by the router with the level's names in the environment;
+# a stage's stamp holds its script, the flow scripts that it sources and the tool set's hooks
+stage_inputs = $(shell python3 flow/stage_inputs.py $(1) $(2)) $(LAYOUT_HOOKS)
 layout_inputs_pdcr_top = $(wildcard $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST))
 stage_env = DESIGN=$* RESULTS_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/1_synth.v SDC_FILE=$(CONSTRAINTS)/$*.sdc \
 	SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) SLICE_LIB_TYPICAL=$(SLICE_LIB_TYPICAL) \
-	SLICE_LIB_FAST=$(SLICE_LIB_FAST) THREADS=$(THREADS)
-layout_stamp = $(call stamp,$< $(LAYOUT_SCRIPTS) $(CONSTRAINTS)/$*.sdc $(layout_inputs_$*),$(stage_env) $(ROUTER_VERSION))
+	SLICE_LIB_FAST=$(SLICE_LIB_FAST) LAYOUT_HOOKS=$(LAYOUT_HOOKS) THREADS=$(THREADS)
+layout_stamp = $(call stamp,$< $(call stage_inputs,$(1),$*) $(CONSTRAINTS)/$*.sdc $(layout_inputs_$*),$(stage_env) $(ROUTER_VERSION))
 
 $(BUILD)/%/2_floorplan.sha: $(BUILD)/%/1_synth.v FORCE
-	$(layout_stamp)
+	$(call layout_stamp,flow/floorplan.tcl)
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.sha
 	$(stage_env) $(ROUTER) -log $(@D)/2_floorplan.log flow/floorplan.tcl
 
 $(BUILD)/%/3_place.sha: $(BUILD)/%/2_floorplan.odb FORCE
-	$(layout_stamp)
+	$(call layout_stamp,flow/place.tcl)
 
 $(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.sha
 	$(stage_env) $(ROUTER) -log $(@D)/3_place.log flow/place.tcl
 
 $(BUILD)/%/4_cts.sha: $(BUILD)/%/3_place.odb FORCE
-	$(layout_stamp)
+	$(call layout_stamp,flow/cts.tcl)
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sha
 	$(stage_env) $(ROUTER) -log $(@D)/4_cts.log flow/cts.tcl
 
 $(BUILD)/%/5_route.sha: $(BUILD)/%/4_cts.odb FORCE
-	$(layout_stamp)
+	$(call layout_stamp,flow/route.tcl)
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sha
 	$(stage_env) $(ROUTER) -log $(@D)/5_route.log flow/route.tcl
 
 $(BUILD)/%/6_final.sha: $(BUILD)/%/5_route.odb FORCE
-	$(layout_stamp)
+	$(call layout_stamp,flow/finish.tcl)
 
 $(BUILD)/%/3_place.v: $(BUILD)/%/3_place.odb
 	NETLIST_DB=$< NETLIST_OUT=$@ $(NETLIST_RUN) > $(@D)/3_place_netlist.log

@@ -35,7 +35,7 @@ $(BUILD)/$(1)/final_views/$(1)_%.lib: $(BUILD)/$(1)/6_final.def flow/views.tcl
 
 final-views-$(2): $(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(BUILD)/$(1)/final_views/$(1)$(view))
 endef
-views_env = DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) VIEWS_DIR=$(BUILD)/$(1)/final_views SDC_FILE=$(CONSTRAINTS)/$(1).sdc \
+views_env = DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) VIEWS_DIR=$(BUILD)/$(1)/final_views SDC_FILE=$(CONSTRAINTS)/$(1).sdc SLICE_LEF=$(SLICE_LEF) \
 	SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) SLICE_LIB_TYPICAL=$(SLICE_LIB_TYPICAL) SLICE_LIB_FAST=$(SLICE_LIB_FAST)
 $(eval $(call final_views,$(SLICE),slice))
 $(eval $(call final_views,$(TOP),top))

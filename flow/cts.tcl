@@ -8,6 +8,7 @@ source $flow/timing.tcl
 source $flow/corners.tcl
 source $flow/clock_tree.tcl
 source $flow/ports.tcl
+source $flow/hooks.tcl
 set results $::env(RESULTS_DIR)
 
 # setup at the slow corner, hold at the slow and the fast one
@@ -18,6 +19,7 @@ set block [ord::get_db_block]
 read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
+layout_hook_settings
 set_opt_config -keep_sizing_vt $keep_sizing_vt
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
@@ -32,10 +34,13 @@ set_wire_rc -clock -layer M5
 # clock for the build and hung on the register tree after it
 set macro_clocks [macro_clock_pins $block]
 disconnect_pins $macro_clocks
-set skew_budget [dict get {pdcr_slice 20 pdcr_top 25} $design]
 clock_tree_synthesis -max_skew $skew_budget
 hang_on_register_tree $block $macro_clocks BUFx12f_ASAP7_75t_R
 report_cts -out_file $results/4_cts_tree.rpt
+
+# neighbours on a scan chain under different clock nets see the tree's skew, which hold repair would
+# pay for with a buffer on most such links: the chains are stitched again with each net's flops together
+scan_restitch_by_clock_net $block [synchronizer_pairs $block $synchronizer_stages]
 
 # port budgets now count from the tree's mean arrival
 estimate_parasitics -placement

@@ -6,6 +6,7 @@ source $flow/checks.tcl
 source $flow/scan.tcl
 source $flow/timing.tcl
 source $flow/spares.tcl
+source $flow/hooks.tcl
 set results $::env(RESULTS_DIR)
 
 read_timing_views
@@ -19,6 +20,7 @@ set block [ord::get_db_block]
 read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
+layout_hook_settings
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # first placement

@@ -3,9 +3,11 @@ set design $::env(DESIGN)
 source $flow/platform.tcl
 source $flow/settings_${design}.tcl
 source $flow/checks.tcl
+source $flow/scan.tcl
 source $flow/timing.tcl
 source $flow/corners.tcl
 source $flow/clock_tree.tcl
+source $flow/hooks.tcl
 set results $::env(RESULTS_DIR)
 
 set corners {slow fast}
@@ -16,6 +18,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 read_tree_constraints $::env(SDC_FILE)
 set_dont_use $dont_use_cells
+layout_hook_settings
 
 # repair on global routes may swap threshold voltages again, which the clock tree stage may have held
 set_opt_config -keep_sizing_vt 0
@@ -43,6 +46,12 @@ if {$overflow > 0} {
   error "global route overflows, see $results/5_route_congestion.rpt"
 }
 estimate_parasitics -global_routing
+
+# the tree evened out again on the global routes, whose wires spread the registers' arrivals
+report_clock_tree $results/5_route_clock_global.rpt clk $corners
+layout_hook_even_clock_tree $skew_budget
+estimate_parasitics -global_routing
+report_clock_tree $results/5_route_clock_evened.rpt clk $corners
 set global [report_corner_timing $results/5_route_global.rpt "$design global route" $corners]
 
 # repair on the global routes where any corner misses setup or comes near a hold miss, with the

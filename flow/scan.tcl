@@ -291,3 +291,160 @@ proc report_scan_chains {block ports} {
     puts [format "scan chain %-14s %6d flops  reaches %s: %s" $scan_in $length $scan_out [expr {$ends ? "yes" : "no"}]]
   }
 }
+
+# the flop whose QN reaches a scan flop's SI through buffers, or "" where a port drives it
+proc scan_source {si} {
+  set net [$si getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      error "scan input [[$si getInst] getName]/SI is not connected"
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan input [[$si getInst] getName]/SI has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_scan_flop $master]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      error "scan input [[$si getInst] getName]/SI is driven through $master"
+    }
+    set net [buffer_input_net $inst]
+  }
+  error "scan input [[$si getInst] getName]/SI is behind too many buffers"
+}
+
+proc buffer_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# the chains as lists of flops from the scan inputs, traced through buffers
+proc scan_chains {block} {
+  set next [dict create]
+  set starts {}
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr flops
+    set source [scan_source [$inst findITerm SI]]
+    if {$source eq ""} {
+      lappend starts $inst
+    } elseif {[dict exists $next [$source getName]]} {
+      error "[$source getName] feeds two scan inputs"
+    } else {
+      dict set next [$source getName] $inst
+    }
+  }
+  set chains {}
+  set count 0
+  foreach inst $starts {
+    set chain [list $inst]
+    while {[dict exists $next [$inst getName]]} {
+      set inst [dict get $next [$inst getName]]
+      lappend chain $inst
+    }
+    incr count [llength $chain]
+    lappend chains $chain
+  }
+  if {$count != $flops} {
+    error "scan chains hold $count of $flops scan flops"
+  }
+  return $chains
+}
+
+# a chain's flops grouped by the clock net at their pins, the nets in the order in which the chain
+# first reaches them and the flops of a net in their order on the chain; a synchronizer's second
+# stage stays right behind its first, and the first and last flops stay where they are
+proc order_by_clock_net {chain pairs} {
+  set seconds {}
+  dict for {first second} $pairs {
+    if {$second ne ""} {
+      lappend seconds [$second getName]
+    }
+  }
+  set last [lindex $chain end]
+  set groups [dict create]
+  foreach inst [lrange $chain 0 end-1] {
+    set name [$inst getName]
+    if {$name in $seconds} {
+      continue
+    }
+    set unit [list $inst]
+    if {[dict exists $pairs $name] && [dict get $pairs $name] ne ""} {
+      lappend unit [dict get $pairs $name]
+    }
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] {*}$unit
+  }
+  set ordered [concat {*}[dict values $groups] [list $last]]
+  if {[llength $ordered] != [llength $chain]} {
+    error "a synchronizer stage of the chain from [[lindex $chain 0] getName] is not beside its partner"
+  }
+  return $ordered
+}
+
+# take out buffers that drive nothing any more, up to the first cell that is not a buffer
+proc remove_unloaded_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      return
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return
+    }
+    set input [buffer_input_net $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# after the clock tree, neighbours on a chain that hang on different clock nets differ by the tree's
+# skew, which hold repair pays for with buffers: each chain is stitched again in the order of
+# order_by_clock_net, from each flop's QN straight to the next SI; returns the number of changed links
+proc scan_restitch_by_clock_net {block pairs} {
+  set changed 0
+  set links 0
+  foreach chain [scan_chains $block] {
+    set ordered [order_by_clock_net $chain $pairs]
+    set previous [lindex $ordered 0]
+    foreach inst [lrange $ordered 1 end] {
+      incr links
+      set si [$inst findITerm SI]
+      if {[scan_source $si] ne $previous} {
+        set old [$si getNet]
+        $si disconnect
+        $si connect [output_net $previous QN]
+        remove_unloaded_buffers $old
+        incr changed
+      }
+      set previous $inst
+    }
+  }
+  set after [scan_chains $block]
+  puts "scan chains stitched again by clock net: $changed of $links links changed, [llength $after] chains"
+  return $changed
+}

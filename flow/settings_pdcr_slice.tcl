@@ -54,6 +54,8 @@ set scan_exempt {}
 set keep_sizing_vt 0
 set repair_shift_hold 0
 set place_density 0.62
+# skew of the clock tree at the tree and again on the global routes, in ps
+set skew_budget 20
 set min_routing_layer M2
 # spare gates: share of the level's cells, and distance kept from macros in um
 set spare_share 0.01

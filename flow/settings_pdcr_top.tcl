@@ -61,6 +61,8 @@ set repair_shift_hold 1
 # reset ports with the clock of their budget, whose paths keep more hold in hand in shift mode
 set shift_reset_ports {rst_n clk reg_rst_n reg_clk}
 set place_density 0.6
+# skew of the clock tree at the tree and again on the global routes, in ps
+set skew_budget 25
 set min_routing_layer M2
 # spare gates: share of the level's cells, and distance kept from macros in um
 set spare_share 0.01
