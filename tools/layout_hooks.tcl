@@ -12,3 +12,10 @@ proc layout_hook_settings {} {
 proc layout_hook_even_clock_tree {max_skew} {
   repair_clock_tree -max_skew $max_skew
 }
+
+# setup repair on the cells of failing paths alone (-few_cells): without it the repair on global routes
+# sized every cell for slack and area, 24,249 of the top's cells of which 16,461 changed threshold
+# voltage, and the top's SLVT share rose from 25.5% to 36.2%
+proc layout_hook_repair_failing_setup {margin} {
+  repair_timing -setup -setup_margin $margin -few_cells
+}
