@@ -59,17 +59,25 @@ set global [report_corner_timing $results/5_route_global.rpt "$design global rou
 # path between neighbouring flops has 14 to 18 ps of hold here, so a floor of 15 ps put a buffer on
 # most of them (1,100 in a slice); 11 ps leaves them be
 set hold_floor 11.0
-set missed 0
+set setup_missed 0
+set hold_missed 0
 foreach corner $corners {
   lassign [dict get $global $corner] setup - hold -
-  if {$setup < 0 || $hold < $hold_floor} {
-    set missed 1
+  if {$setup < 0} {
+    set setup_missed 1
+  }
+  if {$hold < $hold_floor} {
+    set hold_missed 1
   }
 }
-if {$missed} {
+if {$setup_missed || $hold_missed} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 5
+  # setup only where it is missed, and on the failing paths alone: a repair of every cell for slack and
+  # area swapped 16,461 of the top's cells to other threshold voltages and took its SLVT share to 36%
+  if {$setup_missed} {
+    layout_hook_repair_failing_setup 5
+  }
   repair_hold [expr {$hold_floor + 2}]
   detailed_placement
   check_placement -verbose

@@ -292,7 +292,7 @@ proc report_scan_chains {block ports} {
   }
 }
 
-# the flop whose QN reaches a scan flop's SI through buffers, or "" where a port drives it
+# the flop whose QN reaches a scan flop's SI through buffers and inverters, or "" where a port drives it
 proc scan_source {si} {
   set net [$si getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -311,7 +311,7 @@ proc scan_source {si} {
     if {[is_scan_flop $master]} {
       return $inst
     }
-    if {![regexp {^(BUF|HB)} $master]} {
+    if {![regexp {^(BUF|HB|INV)} $master]} {
       error "scan input [[$si getInst] getName]/SI is driven through $master"
     }
     set net [buffer_input_net $inst]
@@ -328,7 +328,7 @@ proc buffer_input_net {inst} {
   return "NULL"
 }
 
-# the chains as lists of flops from the scan inputs, traced through buffers
+# the chains as lists of flops from the scan inputs, traced through buffers and inverters
 proc scan_chains {block} {
   set next [dict create]
   set starts {}
@@ -394,7 +394,7 @@ proc order_by_clock_net {chain pairs} {
   return $ordered
 }
 
-# take out buffers that drive nothing any more, up to the first cell that is not a buffer
+# take out buffers and inverters that drive nothing any more, up to the first other cell
 proc remove_unloaded_buffers {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set loads 0
@@ -412,7 +412,7 @@ proc remove_unloaded_buffers {net} {
       return
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
       return
     }
     set input [buffer_input_net $inst]
