@@ -222,8 +222,13 @@ Crossings between ``clk`` and ``reg_clk``, and both reset inputs, are bounded
 to one period of ``clk`` (888.8 ps in ``func``, 10 ns in ``shift``) with no
 hold check.
 
-The hold budget is 0 ps in both directions, so each level keeps its own
-register-to-pin hold margin. What the skew between the levels takes from it
+The hold budget gives the slice's data inputs 40 ps: the top's registers
+reach them through the spine's tap and sample distribution, which the flat
+timing of the routed top measured at 60 to 110 ps after a slice's mean clock
+arrival at FF (run top-route-4, hold slack +76 to +157 ps on the crossing
+registers). At a budget of 0 ps the slice had padded those paths with about
+830 hold buffers of its own. The scan and test inputs and every output keep
+a budget of 0 ps. What the skew between the levels takes from these margins
 is checked by flat timing of the whole block, not by either level alone.
 
 Slice inputs are driven by a ``BUFx4_ASAP7_75t_R`` and slice outputs carry
@@ -495,9 +500,57 @@ ends on a first stage.
      - the top's own flops
      - ``reg_clk``
 
+Once the clock tree is built, each chain is stitched again so that the flops
+under one clock net follow each other: the chain keeps its flops, its first
+and last flop and its synchronizer pairs, and takes the clock nets in the
+order in which it first reached them. Neighbours under different nets had
+carried the tree's skew into a hold check with no logic in it, and hold
+repair put a buffer on most such links (586 in a slice, about 1,100 at the
+top). In a slice 281 of the 2,441 links now join flops under different
+nets, against 931 before (run slice-route-9).
+
 The floorplan check (flow/check_floorplan.tcl) follows every chain from its
 port through buffers and slices, and fails unless each chain reaches its
 ``scan_out`` on one clock and every scan flop is on exactly one chain. It
 also holds the placed layout to the utilization, aspect ratio, keep-outs,
 macro orientation and position, pin sides, routing layers and channel widths
 above.
+
+Spare gates
+-----------
+
+Each level carries spare gates for later metal changes, about 1% of its
+cells: clusters of ten small LVT gates (two each of ``INVx1``, ``NAND2x1``
+and ``NOR2x1``, and one each of ``AOI22x1``, ``OAI21x1``, ``XOR2x1`` and
+``BUFx2``) whose inputs hang on a tie-low cell of their own. The clusters
+stand on a regular grid over the level's free core, at least 4 um from any
+macro, and are created after the first global placement, marked
+do-not-touch so that repair neither removes nor resizes them, and legalized
+with the other cells (flow/spares.tcl). Their names begin with ``spare_``.
+There are no spare flops: a register that a later change needs is added on
+an existing clock leaf and scan chain.
+
+Hold margins
+------------
+
+Hold is repaired at both corners with 10 ps in hand after the clock tree,
+and again on the global routes where any corner comes within 11 ps, with
+13 ps in hand, since detailed routing took about 5 ps from the global
+routes' estimate. A scan link between two flops under one clock net has 14
+to 18 ps of hold there, so these floors leave it unpadded. In shift mode the
+top's reset pins, which reach the reset synchronizers directly, get 20 ps in
+hand, since routing took 11 ps of the first 10 ps there. Hold repair may use
+the kit's hold delay cells (``HB1xp67`` to ``HB4xp67``), which are barred
+from every other step with the other weak cells.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ece1d78, its last change, from which both
+levels were built, routed and signed off. After the freeze an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit and in a record under ``runs/``. The two functional changes after
+netlist freeze are not RTL changes of this kind: each is a script on the
+routed database, with its RTL change as a patch under ``eco/`` that the
+build applies to a copy.
+

@@ -27,5 +27,8 @@ proc read_timing_views {{corner slow}} {
   }
 }
 
-# cells that crowd the pins, flops without a scan twin, and cells kept for the scan and clock-gate steps
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*}
+# cells that crowd the pins, flops without a scan twin, falling-edge scan flops and clock gates, which
+# only the scan and clock-gate steps place; the rising-edge scan flops may be resized once placed, since
+# a register that drives a wide fanout, such as the tap engine's sample errors into eight multipliers,
+# took 117 ps from its clock as an SDFHx1 with 9 fF of load
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDFL* ICG*}
