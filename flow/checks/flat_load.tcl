@@ -61,7 +61,16 @@ set load_misses 0
 if {$parasitics ne "no parasitics"} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
-  set unannotated [lrange [split [sta::redirect_string_end] "\n"] 1 end]
+  set listed [lrange [split [sta::redirect_string_end] "\n"] 1 end]
+  # a driver on no net, such as a spare gate's output or an adder's unused carry, has nothing to annotate
+  set unannotated {}
+  foreach line $listed {
+    set pin [get_pins -quiet [string trim $line]]
+    if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+      continue
+    }
+    lappend unannotated $line
+  }
   foreach part [concat $slices top] {
     set pattern [expr {$part eq "top" ? {^ [^/]+(/[^/]+)?$} : "^ $part/"}]
     set count [llength [lsearch -all -regexp $unannotated $pattern]]
