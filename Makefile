@@ -41,8 +41,8 @@ SLICE_LIB_TYPICAL := $(SLICE_VIEWS)/$(SLICE)_typical.lib
 SLICE_LIB_FAST := $(SLICE_VIEWS)/$(SLICE)_fast.lib
 views_pdcr_top = $(wildcard $(SLICE_LIB_SLOW))
 
-# checks that CI asks of sign-off at each level
-CI_CHECKS ?= lock,design,bench,mutants
+# checks that CI asks of sign-off at each level; coverage since the RTL freeze
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_JOBS ?= 4
 
 # the layout stages may add their own rules and settings
