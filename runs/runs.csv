@@ -34,3 +34,13 @@ top-route-1,2026-12-21,644635e,pdcr_top,5_route,8.9,0.0,17.0,0,43,,63638,draft w
 top-route-2,2026-12-21,3eb177c,pdcr_top,6_final,28.4,0.0,13.9,0,0,7899.8,63991,make gds-top with soft blockages in the channels; SLVT 28.7%; flat skew 72.1 ps; flat shift hold -56.5 ps and sign-off removal/shift -45.6 ps on rst_n; see top-route.rst
 top-route-3,2026-12-21,3eb177c,pdcr_top,6_final,33.7,0.0,14.6,0,0,7918.6,63946,draft; hold repair in shift mode with 10 ps at the tree (23 buffers); flat shift hold -1.2 ps at FF; not kept
 top-route-4,2026-12-21,558abfd,pdcr_top,6_final,28.0,0.0,15.9,0,0,7965.7,64593,make gds-top; hold repair in shift mode with 20 ps; SLVT 28.5%; flat check passes with setup 14.9 ps and hold 8.8 ps and skew 72.7 ps and insertion 439.0 ps; full sign-off 28 pass and structure fails on reg_wdata[31:18] (since allowed); ir 0.80%; see top-route.rst
+slice-route-9,2026-12-21,598f295,pdcr_slice,6_final,-7.4,-7.4,10.7,0,0,2720.7,19540,make gds-slice; spare gates; hold delay cells; 40 ps minimum on data inputs; slacks of the routed report; see block-cell-count.rst
+slice-route-10,2026-12-21,f17dfa2,pdcr_slice,6_final,-8.1,-8.1,10.7,0,0,2689.7,19010,global-route hold floor 11 ps; sign-off slack and clocks pass (setup 17.0 ps; hold 10.7 ps); see block-cell-count.rst
+top-route-5,2026-12-21,f17dfa2,pdcr_top,6_final,17.7,0.0,8.9,0,0,7537.7,61223,over slice-route-10; spare gates; shift-mode hold margin on the reset pins alone; 6180 crosstalk buffers on global routes; skew 50.5 ps; see block-cell-count.rst
+top-route-6,2026-12-21,f17dfa2,pdcr_top,5_route,25.8,0.0,6.4,0,0,,55109,trial route stage on the tree of top-route-5 with crosstalk buffering off and the tree evened on global routes (skew 50.3 to 32.7 ps); slacks of the routed report; see block-cell-count.rst
+slice-route-11,2026-12-21,2e12a75,pdcr_slice,6_final,-4.7,-4.7,12.2,0,0,2653.5,18394,chains stitched by clock net after the tree; tree evened on global routes; see block-cell-count.rst
+top-route-7,2026-12-21,2e12a75,pdcr_top,6_final,28.9,0.0,5.7,0,0,6667.2,49991,over slice-route-11; SLVT 36.2% from a setup repair of every cell on global routes; see block-cell-count.rst
+slice-route-12,2026-12-21,a3a1300,pdcr_slice,6_final,-5.2,-5.2,12.4,0,0,2654.4,18399,setup repair on global routes only where missed and on failing paths; see block-cell-count.rst
+top-route-8,2026-12-21,a3a1300,pdcr_top,5_route,-23.9,-545.7,13.1,0,,,,over slice-route-12; stopped before detailed routing (setup -41.9 ps after the tree from SDFHx1 sample-error registers); see block-cell-count.rst
+slice-route-13,2026-12-21,1650af3,pdcr_slice,6_final,28.1,0.0,12.4,0,0,2627.0,17867,scan flops may be resized; SLVT 14.7%; see block-cell-count.rst
+top-route-9,2026-12-21,1650af3,pdcr_top,6_final,20.6,0.0,5.3,0,0,6419.5,47234,over slice-route-13; SLVT 18.2%; block 118702 cells; flat setup 20.6 ps and hold 5.8 ps and skew 74.1 ps and insertion 411.8 ps; see block-cell-count.rst
