@@ -217,8 +217,10 @@ check:
 SIGNOFF_STEPS := $(BUILD)/$(SLICE)/6_final.gds $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST) \
 	signoff-full-$(SLICE) $(BUILD)/$(TOP)/6_final.gds signoff-full-$(TOP) checks
 
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from the run, after a change that moves its figures
+SIGNOFF_RECORD ?=
 signoff-full-%: FORCE
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 signoff:
 	@echo "full rebuild and sign-off: $(SIGNOFF_STEPS)"
