@@ -52,6 +52,8 @@ proc buffer_bare_ports {block buffer} {
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    # setup repair takes out buffers that do not pay, which left samp_valid with no buffer at its pin
+    $inst setDoNotTouch 1
   }
   puts "port buffers added: [llength $ports]"
 }

@@ -27,10 +27,12 @@ stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement, and the RTL ties scan_out low"
 
 # port budgets of the partition, derived in the implementation plan (Partition budgets)
+# the data inputs' hold budget (plan, Partition budgets): the top delivers them at least 60 ps after the
+# slice's mean clock arrival at FF, and the slice's constraints count on 40 ps of that
 [[timing.port]]
 name = ["rst_n", "samp_*", "tap_*", "phase_*", "cr_start", "cfg_*"]
 modes = ["func"]
-input_pct = [0.0, 60.0]
+input_pct = [4.6, 60.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -54,6 +56,12 @@ load_ff = 4.0
 [[timing.port]]
 name = ["clk"]
 modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rst_n", "samp_*", "tap_*", "phase_*", "cr_start", "cfg_*"]
+modes = ["shift"]
+input_ns = [0.041, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
