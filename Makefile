@@ -17,6 +17,8 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 CELL_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 	$(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib.gz)))
 MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram_256x64.lib
+# flops of the other flavours, which the layout's repair may choose for a scan flop
+LAYOUT_SEQ_LIBS := $(foreach flavour,RVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib)
 
 # cells that the platform bars, flops without a scan twin, scan flops (swapped in after the floorplan), latches and
 # clock gates, which the RTL instantiates itself
@@ -140,7 +142,7 @@ place-top: $(BUILD)/$(TOP)/3_place.def
 
 # equivalence with the RTL, of the synthesized netlist and of the placed one with its scan chains
 equiv_env = EQUIV_TOP=$* EQUIV_FILES="$(call design_files,$(design_$*))" EQUIV_PARAMETERS="$(PARAMETERS_$*)" \
-	EQUIV_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" EQUIV_STAGES=$(BUILD)/$*/synth/stages THREADS=$(THREADS)
+	EQUIV_LIBS="$(CELL_LIBS) $(LAYOUT_SEQ_LIBS) $(MACRO_LIBS)" EQUIV_STAGES=$(BUILD)/$*/synth/stages THREADS=$(THREADS)
 
 $(BUILD)/%/equiv_synth.pass: $(BUILD)/%/1_synth.v
 	$(equiv_env) EQUIV_NETLIST=$< EQUIV_OUT=$(BUILD)/$*/equiv_synth EQUIV_SCAN=0 $(EQUIV_RUN)
