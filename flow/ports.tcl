@@ -41,7 +41,10 @@ proc buffer_bare_ports {block buffer} {
       [$inst findITerm A] connect $net
       [$inst findITerm Y] connect $inside
     } else {
+      # the logic's net leaves the port and drops the port's name, which a netlist would otherwise
+      # read as the port itself, driven from both sides of the buffer
       $bterm disconnect
+      $net rename "${name}_logic"
       $bterm connect $inside
       [$inst findITerm A] connect $net
       [$inst findITerm Y] connect $inside
