@@ -433,8 +433,13 @@ the slices' registers, not to the slices' clock pins: their target is the
 arrival at a slice's clock pin plus the slice's own insertion from its
 timing views written after the slice's clock tree, at most 520 ps nominal.
 The 25 ps of skew at the top is the tree builder's target, and the binding
-limit is 100 ps flat at SS with OCV. The routed top reaches a slice's pin at
-about 200 ps, so its own registers sit at about 393 ps. Each slice takes ``clk`` on its west edge
+limit is 100 ps flat at SS with OCV. The flat check (``make
+check-clock-tree``) takes the skew between registers that exchange data, with
+their common clock path credited and without the uncertainty; the spread of
+all registers' latencies, without that credit, is reported beside it. In
+top-route-10 the top's own registers sit at a mean of 381 ps and spread over
+49 ps once routed, although the tree left them within 12 ps and within 30 ps
+once evened on the global routes. Each slice takes ``clk`` on its west edge
 with its control pins, at about 57% of its height. ``reg_clk`` enters on the
 south edge beside the register port.
 
@@ -506,8 +511,8 @@ and last flop and its synchronizer pairs, and takes the clock nets in the
 order in which it first reached them. Neighbours under different nets had
 carried the tree's skew into a hold check with no logic in it, and hold
 repair put a buffer on most such links (586 in a slice, about 1,100 at the
-top). In a slice 281 of the 2,441 links now join flops under different
-nets, against 931 before (run slice-route-9).
+top). In the slice of slice-route-14, 257 of the 2,441 links join flops
+under different nets, against 931 in slice-route-8; at the top 280 of 4,882.
 
 The floorplan check (flow/check_floorplan.tcl) follows every chain from its
 port through buffers and slices, and fails unless each chain reaches its

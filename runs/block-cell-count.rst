@@ -56,7 +56,8 @@ detailed routing took about 5 ps from the estimate (slice hold at sign-off
 +10.7 ps with the lower floor, against +11.4 ps before). After the tree
 the chains are stitched again so that flops under one clock net follow each
 other: in the slice of slice-route-13, 165 of 2,441 links now join two clock
-nets, against 931 in slice-route-8 (329 of 4,882 at the top).
+nets, against 931 in slice-route-8 (329 of 4,882 at the top; 257 and 280 in
+slice-route-14 and top-route-10).
 
 Shift mode at the top. The repair in shift mode kept 20 ps in hand on every
 path, since the reset pins had lost 11 ps of a first 10 ps in routing. It
@@ -217,3 +218,45 @@ The flat check's count of drivers without parasitics had failed first
 (1.54% of a slice's cells), on the spare gates' outputs, which stand on no
 net; it now counts connected drivers only, and still fails on a slice's
 parasitics from an older layout (2.94%).
+
+Sign-off of the final layout
+----------------------------
+
+The first full sign-off of slice-route-13 failed two checks, and a trial of
+the top's checks on top-route-10 failed two more; each was mended at its
+cause and both levels were built again:
+
+- electrical, slice: the setup repair after the tree had taken out the
+  buffer at ``samp_valid``. Port buffers are now marked do-not-touch.
+- sdc, slice: the data inputs' minimum delay of 40 ps (the hold budget
+  above) stood against a budget of 0 in the slice's sign-off
+  configuration. The configuration now states the plan's budget for these
+  ports in both modes.
+- structure and equiv, top: the net between the logic and an output port's
+  buffer kept the port's name, and the routed netlist read it as the port
+  itself, driven from both sides of the buffer, once hold buffers stood in
+  front of nine ``scan_out`` buffers. That net is now renamed.
+- CI's equivalence of the placed slice stopped on an SLVT scan flop, which
+  the check's libraries lacked; it now reads the flops of every flavour.
+
+One ``make signoff SIGNOFF_RECORD=--record`` at commit c90e988 then gave
+SIGNOFF PASS at both levels, on slice-route-14 (18,082 cells, 500 hold
+buffers) and top-route-10 (46,991 cells, 2,680 hold buffers), and passed all
+ten of the project's own checks::
+
+    SIGNOFF PASS pdcr_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS pdcr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  block 119319 placed cells (4 x 18082 in the slices, 46991 in the top), +2.9% from about 116000, within 10%
+    PASS  block SLVT 20614 of 119319 cells, 17.3%, at most 32%
+    PASS  flat func slow setup slack 14.8 ps, TNS 0.0 ps
+    PASS  flat func fast hold slack 3.3 ps
+    PASS  flat shift fast hold slack 3.3 ps
+    PASS  flat func slow clk insertion 430.5 ps at u_slice1/u_test_x.g_phase[3].error_q[6]$_DFF_P_/CLK, at most 595 ps (earliest sink 328.1 ps, 14567 sinks)
+    PASS  flat func slow clk skew 90.4 ps, at most 100 ps
+    10 passed, 0 failed
+
+Sign-off figures: slice setup +29.8 ps and hold +11.8 ps, IR drop 0.80%;
+top setup +22.9 ps and hold +5.7 ps, IR drop 0.76%. The block's cell count
+meets the specification's about 116,000 within 2.9%, and the ``block_cells``
+row has left ``signoff/pending``.
+

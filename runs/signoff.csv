@@ -3,33 +3,33 @@ pdcr_slice,bench_cycles,10001
 pdcr_slice,bench_symbols_per_cycle,4
 pdcr_slice,bench_workload_end_ns,7030.3
 pdcr_slice,bench_workload_start_ns,5353.8
-pdcr_slice,cell_area_um2,2819.12
+pdcr_slice,cell_area_um2,2650.63
 pdcr_slice,core_area_um2,6454.27
 pdcr_slice,die_area_um2,7175.34
 pdcr_slice,excepted_endpoints,0
 pdcr_slice,exceptions,4
-pdcr_slice,hold_slack_ns,0.011421
+pdcr_slice,hold_slack_ns,0.011842
 pdcr_slice,period_ns,0.8888
-pdcr_slice,power_mw,9.84417
-pdcr_slice,setup_slack_ns,0.020953
+pdcr_slice,power_mw,9.64068
+pdcr_slice,setup_slack_ns,0.02983
 pdcr_slice,synth_cells,16646
 pdcr_slice,timed_endpoints,10506
-pdcr_slice,wire_length_um,85897
+pdcr_slice,wire_length_um,82644.1
 pdcr_top,bench_cycles,10001
 pdcr_top,bench_symbols_per_cycle,4
 pdcr_top,bench_workload_end_ns,7030.3
 pdcr_top,bench_workload_start_ns,5353.8
-pdcr_top,cell_area_um2,7965.67
-pdcr_top,core_area_um2,52429.1
-pdcr_top,die_area_um2,54531.7
+pdcr_top,cell_area_um2,6390.79
+pdcr_top,core_area_um2,52326.4
+pdcr_top,die_area_um2,54427.6
 pdcr_top,excepted_endpoints,212
 pdcr_top,exceptions,10
-pdcr_top,hold_slack_ns,0.008185
+pdcr_top,hold_slack_ns,0.005666
 pdcr_top,max_delays_ns,10.8888
 pdcr_top,period_ns,0.8888
-pdcr_top,power_mw,57.0976
-pdcr_top,setup_slack_ns,0.0343
-pdcr_top,synth_cells,41171
+pdcr_top,power_mw,54.2341
+pdcr_top,setup_slack_ns,0.022876
+pdcr_top,synth_cells,40732
 pdcr_top,throughput_gbd,4.50045
 pdcr_top,timed_endpoints,22023
-pdcr_top,wire_length_um,398233
+pdcr_top,wire_length_um,370324
