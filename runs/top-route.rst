@@ -155,3 +155,11 @@ bits::
 These bits are now listed with their reason, and ``--only structure`` passes.
 The DRC deck ran on 113 of the die's 561 windows, and the capture SRAMs
 have no layout in the GDS, so DRC there rests on their LEF pins.
+
+The whole run was then repeated on the same layout at commit 07ae105, with
+the unread bits listed, and gave::
+
+    SIGNOFF PASS pdcr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The layout of top-route-4 has since been replaced by that of top-route-10
+(runs/block-cell-count.rst).
