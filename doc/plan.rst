@@ -559,3 +559,9 @@ netlist freeze are not RTL changes of this kind: each is a script on the
 routed database, with its RTL change as a patch under ``eco/`` that the
 build applies to a copy.
 
+The outlines are frozen with the RTL. The limits of each level carry them as
+goals on the die area: at most 7,200 um\ :sup:`2` for the slice (7,175.3
+um\ :sup:`2` at 46% utilization) and at most 54,500 um\ :sup:`2` for the top
+(54,427.6 um\ :sup:`2`). A change to the floorplan settings that moves
+either outline is a change of the frozen design.
+

@@ -86,3 +86,8 @@ min = 4.0
 figure = "throughput_gbd"
 value = "bench_symbols_per_cycle / period_clk_ns"
 min = 4.5
+
+# outline from the slices, the 8 um channels and the spine, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 54500
