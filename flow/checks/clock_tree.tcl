@@ -30,6 +30,7 @@ if {[llength $sinks] == 0} {
 set latest 0.0
 set earliest 1e9
 set latest_pin ""
+set earliest_pin ""
 foreach pin $sinks {
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
@@ -41,8 +42,15 @@ foreach pin $sinks {
     set latest $late
     set latest_pin [get_full_name $pin]
   }
-  set earliest [expr {min($earliest, $early)}]
+  if {$early < $earliest} {
+    set earliest $early
+    set earliest_pin [get_full_name $pin]
+  }
 }
+
+# the spread over every sink, early against late with no common path credited: the chip aligns the
+# block's clock pin to one insertion figure, so a port register anywhere in the block counts against it
+set spread [expr {$latest - $earliest}]
 
 # skew between registers that exchange data, with the common clock path credited and without the uncertainty;
 # the gates' own checks are taken out here, so that no gate counts as a sink
@@ -60,8 +68,14 @@ puts [format "%s  %s clk insertion %.1f ps at %s, at most %.0f ps (earliest sink
 if {$verdict eq "FAIL"} {
   incr misses
 }
+set verdict [expr {$spread <= $limit_skew ? "PASS" : "FAIL"}]
+puts [format "%s  %s clk spread %.1f ps over all %d sinks, %.1f ps early at %s to %.1f ps late at %s, no common path credited, at most %.0f ps" \
+  $verdict $title $spread [llength $sinks] $earliest $earliest_pin $latest $latest_pin $limit_skew]
+if {$verdict eq "FAIL"} {
+  incr misses
+}
 set verdict [expr {$skew <= $limit_skew ? "PASS" : "FAIL"}]
-puts [format "%s  %s clk skew %.1f ps, at most %.0f ps" $verdict $title $skew $limit_skew]
+puts [format "%s  %s clk skew %.1f ps between registers that exchange data, common path credited, at most %.0f ps" $verdict $title $skew $limit_skew]
 if {$verdict eq "FAIL"} {
   incr misses
 }
