@@ -377,9 +377,11 @@ With the step code ``k`` of the tap group (0 to 16)::
 This is one step of size ``2^-(6+k)`` with a rounded shift, so the update has
 no bias toward negative taps. Codes below 7 make the 13-cycle loop unstable
 with the CMA error on the nominal grid. The diagonal taps (hxx, hyy) use the diagonal
-code and the cross taps (hxy, hyx) the cross code. In this stepping both codes
-equal ``STEP.ACQ`` during acquisition and ``STEP.TRK`` during tracking. The
-shifter accepts codes up to 16, one above the largest register value.
+code and the cross taps (hxy, hyx) the cross code. In stepping A both codes
+equal ``STEP.ACQ`` during acquisition and ``STEP.TRK`` during tracking.
+Stepping B uses a larger cross code in tracking, as the section Stepping B
+gives. The shifter accepts codes up to 16, one above the largest register
+value.
 
 Which symbols update
 ~~~~~~~~~~~~~~~~~~~~
@@ -487,10 +489,11 @@ ignore writes, and reserved addresses read 0 and ignore writes.
      - ``START`` skips capture and seed
    * -
      -
-     - 8
-     - reserved
+     - 8 ``PRE_DEROT``
+     - RW
      - 0
-     - kept free for the output select of the next stepping
+     - stepping B: ``sym_data`` carries the symbols before derotation (see
+       Stepping B); stepping A: reserved, reads 0 and ignores writes
    * - 0x01
      - ``WINDOW``
      - [5:0]
@@ -806,3 +809,98 @@ fallback included. It finishes 3,582 cycles after the cycle in which the
 last capture sample is presented at the port. ``SEED_TRACE_MIN`` and
 ``SEED_GAP_MIN`` are taken when ``START`` is executed, so a write during
 capture or seed applies from the next seed on.
+
+Stepping B
+----------
+
+Stepping B is stepping A with two changes: the cross taps take half the
+step in tracking, and ``CTRL.PRE_DEROT`` sends the symbols out before
+derotation. Every other rule of this specification holds for both
+steppings. The reference model selects the stepping with its ``stepping``
+option, ``"A"`` by default.
+
+Cross step in tracking
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Step codes
+   :header-rows: 1
+
+   * - state
+     - diagonal taps (``hxx0``, ``hxx1``, ``hyy0``, ``hyy1``)
+     - cross taps (``hxy0``, ``hxy1``, ``hyx0``, ``hyx1``)
+   * - acquisition, both steppings
+     - ``STEP.ACQ``
+     - ``STEP.ACQ``
+   * - tracking, stepping A
+     - ``STEP.TRK``
+     - ``STEP.TRK``
+   * - tracking, stepping B
+     - ``STEP.TRK``
+     - ``STEP.TRK + 1``
+
+Each tap is updated by the rule of the Accumulate section with its group's
+code as ``k``. For a cross tap in tracking ``k = STEP.TRK + 1`` (1 to 16),
+so::
+
+    rnd = bit k-1 of g
+    h   = sat18(h - ((g >>> k) + rnd))
+
+A cross tap in tracking therefore takes a step of ``2^-(7+STEP.TRK)``, half
+the step that stepping A gives it from the same state and gradient, with the
+same rounded shift. ``STEP.TRK`` = 15 gives the largest cross code, 16, with
+``rnd`` taken from bit 15 of ``g``. The code is read in cycle ``c + 11`` as
+the section Which symbols update gives, and the error type, the loop timing
+and the acquisition are the same as in stepping A.
+
+Symbols before derotation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``CTRL.PRE_DEROT`` clear, ``sym_data`` carries the derotated symbols
+of the Derotator section. With the bit set, the derotator uses phase 0
+(fine index 0 and quadrant 0, whose table entry is ``c = 128``,
+``s = 0``) in place of the decided phase, so a symbol with equalized value
+``u`` leaves the block as::
+
+    out = sat(rot(u, 0), 63) = sat(u, 63)      (I and Q separately)
+
+The output saturation maps -64 to -63 and leaves every other value as it
+is. Because the butterfly FIR already limits ``u`` to -63 to 63,
+``sym_data`` carries exactly the equalized values ``x_out`` and ``y_out``
+of each symbol. ``sym_valid``, the symbol order, the output latency of 15
+cycles, the phase decisions, the ``PHASE`` register and the tap updates
+are the same with the bit set or clear, and ``sym_data`` is 0 while
+``sym_valid`` is low in both cases.
+
+Every ``CTRL`` write sets ``PRE_DEROT`` to bit 8 of its data, as it does
+``FREEZE`` and ``KEEP_TAPS``. This holds for a write that carries ``START``
+or ``CR_RESTART`` too, while the start and the restart themselves leave
+the bit unchanged. Let the core execute the write in ``clk`` cycle ``w``.
+The symbols of every output cycle (``sym_valid`` high) from cycle ``w + 7``
+on carry the new setting, and those of every earlier output cycle the old
+one. The setting is
+taken as a symbol enters the derotator, so a symbol is never mixed, and the
+four symbols of one output cycle are always in the same form. The core
+executes a write in a cycle after ``reg_req`` rises and no later than the
+cycle in which ``reg_ack`` rises, which bounds ``w``.
+
+.. list-table:: ``PRE_DEROT`` across resets and commands
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_n`` low
+     - the bit is cleared, also when it was set, and reads 0, so the symbols
+       are derotated until a ``CTRL`` write sets it again
+   * - ``reg_rst_n`` low alone
+     - the bit keeps its value; a write executed before the reset stands,
+       and one not yet executed is dropped
+   * - ``START``, ``CR_RESTART``
+     - the command leaves the bit as it is, and the ``CTRL`` write that
+       carries it sets the bit to its bit 8 like any other write
+   * - a change of state (capture, seed, acquisition, tracking)
+     - the bit keeps its value
+   * - ``CTRL`` write open when ``rst_n`` is asserted
+     - as the Resets table gives for any write: a write acknowledged
+       before the reset is cleared by it, and any other write has either no
+       effect, so the bit reads 0, or is executed after the reset and sets
+       the bit to its bit 8

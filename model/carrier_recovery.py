@@ -2,7 +2,7 @@ from collections import namedtuple
 
 from arithmetic import pack_symbols
 
-Output = namedtuple("Output", "cycle word source turn equalized")
+Output = namedtuple("Output", "cycle word pre_word source turn equalized")
 
 OUTPUT_LATENCY = 15
 
@@ -83,9 +83,14 @@ class CarrierRecovery:
             (self.phases.derotate(x, fine, quadrant), self.phases.derotate(y, fine, quadrant))
             for x, y in self.equalized[source]
         ]
+        pre_derotated = [
+            (self.phases.pre_derotation(x), self.phases.pre_derotation(y))
+            for x, y in self.equalized[source]
+        ]
         return Output(
             cycle=cycle + OUTPUT_LATENCY,
             word=pack_symbols(derotated),
+            pre_word=pack_symbols(pre_derotated),
             source=self.cycles[source],
             turn=turn,
             equalized=self.equalized[source],

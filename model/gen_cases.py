@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import dataclasses
 import filecmp
 import os
 import random
@@ -7,9 +8,18 @@ import sys
 import tempfile
 import time
 
-from arithmetic import to_unsigned, unpack_samples, unpack_symbols, pack_samples
+from arithmetic import pack_symbols, to_unsigned, unpack_samples, unpack_symbols, pack_samples
 from channel import Channel, ZeroChannel
-from pdcr_model import CAPTURE_LENGTH, Settings, identity_taps, recover_carrier, run, taps_from_registers
+from pdcr_model import (
+    CAPTURE_LENGTH,
+    PRE_DEROT_LATENCY,
+    Settings,
+    identity_taps,
+    port_words,
+    recover_carrier,
+    run,
+    taps_from_registers,
+)
 from scenarios import SCENARIOS
 from test_phases import test_phases
 
@@ -18,6 +28,15 @@ CASES = os.path.join(HERE, "..", "tests", "cases")
 
 DRAIN = 40
 RESTART_FIRST_LOW = 3
+STEPPING_B_WORD = 0xB
+PRE_DEROT_WRITES = 2
+
+# clk cycles from the stream line of a write's request to the latest cycle in which the core can execute it;
+# 12 reg_clk cycles to the acknowledge and one before the request is raised are 147, so 200 leaves a margin
+WRITE_SPAN = 200
+
+# register words of the cross taps hxy0 to hyx1
+CROSS_WORDS = range(4, 12)
 
 
 class CaseError(Exception):
@@ -34,6 +53,8 @@ def settings_of(scenario):
         keep_taps=scenario.keep_taps,
         trace_min=scenario.trace_min,
         gap_min=scenario.gap_min,
+        stepping=scenario.stepping,
+        pre_derotation=scenario.pre_derotation,
     )
 
 
@@ -192,7 +213,59 @@ def check_minimum(scenario, stream, result):
     return "-64 in every input component and in the derotator of every quadrant"
 
 
-def run_checks(scenario, channel, capture, stream, result):
+def check_cross_half_step(scenario, settings, capture, stream, taps, result):
+    # the same case in stepping A must end with other cross taps, so it fails on stepping A's RTL
+    other = run(dataclasses.replace(settings, stepping="A"), stream, capture=capture, taps=taps, drain=DRAIN)
+    cross = [i for i in CROSS_WORDS if other.taps_end[i] != result.taps_end[i]]
+    if len(cross) < len(CROSS_WORDS):
+        raise CaseError(f"{scenario.name}: only {len(cross)} cross tap registers end apart from stepping A")
+    moved = [i for i in CROSS_WORDS if result.taps_end[i] != result.taps_seed[i]]
+    if len(moved) < len(CROSS_WORDS):
+        raise CaseError(f"{scenario.name}: only {len(moved)} cross tap registers moved")
+    lines = sum(1 for a, b in zip(other.outputs, result.outputs) if a.word != b.word)
+    return f"every cross tap register ends apart from stepping A, {lines} output lines differ"
+
+
+def check_pre_derotation(scenario, result):
+    for output in result.outputs:
+        if output.pre_word != pack_symbols(output.equalized):
+            raise CaseError(f"{scenario.name}: output at cycle {output.cycle} before derotation is not equalized")
+    same = sum(1 for output in result.outputs if output.pre_word == output.word)
+    if same:
+        raise CaseError(f"{scenario.name}: {same} output lines read the same in both forms")
+    return f"both forms differ in every one of {len(result.outputs)} lines"
+
+
+def check_switch(scenario, settings, result):
+    writes = scenario.pre_derotation_writes
+    lines = [line for line, _ in writes]
+    if not 1 <= len(writes) <= PRE_DEROT_WRITES or lines != sorted(lines) or lines[0] <= 0:
+        raise CaseError(f"{scenario.name}: writes {writes} are not one or two in stream order")
+    if any(later - earlier <= WRITE_SPAN + PRE_DEROT_LATENCY for earlier, later in zip(lines, lines[1:])):
+        raise CaseError(f"{scenario.name}: the writes are closer than the span of one write")
+
+    # whichever cycle the core executes a write in, the switch must fall between two output lines
+    cycles = {output.cycle for output in result.outputs}
+    value = settings.pre_derotation
+    for line, bit in writes:
+        if bool(bit) == value:
+            raise CaseError(f"{scenario.name}: the write at stream line {line} does not change PRE_DEROT")
+        value = bool(bit)
+        window = range(line + PRE_DEROT_LATENCY - 1, line + WRITE_SPAN + PRE_DEROT_LATENCY + 1)
+        missing = [cycle for cycle in window if cycle not in cycles]
+        if missing:
+            raise CaseError(f"{scenario.name}: no output in cycle {missing[0]} near the write at stream line {line}")
+
+    earliest = port_words(settings, result.outputs, writes)
+    latest = port_words(settings, result.outputs, [(line + WRITE_SPAN, bit) for line, bit in writes])
+    shifted = sum(1 for a, b in zip(earliest, latest) if a != b)
+    if shifted != len(writes) * WRITE_SPAN:
+        raise CaseError(f"{scenario.name}: {shifted} lines change form over the span of the writes")
+    pre = sum(1 for word, output in zip(earliest, result.outputs) if word == output.pre_word)
+    return f"writes at stream lines {', '.join(map(str, lines))}, {pre} lines before derotation at the earliest"
+
+
+def run_checks(scenario, settings, channel, capture, stream, taps, result):
     notes = []
     for check in scenario.checks:
         if check == "no_slip":
@@ -224,6 +297,8 @@ def run_checks(scenario, channel, capture, stream, result):
             if result.taps_end != result.taps_seed:
                 raise CaseError(f"{scenario.name}: frozen taps moved")
             notes.append("taps held")
+        elif check == "cross_half_step":
+            notes.append(check_cross_half_step(scenario, settings, capture, stream, taps, result))
         elif check == "gaps":
             idle = sum(1 for valid, _ in stream if not valid)
             notes.append(f"{idle} idle cycles")
@@ -273,10 +348,21 @@ def restart_outputs(scenario, settings, channel, capture, stream, result):
 
 def generate(scenario, root):
     settings = settings_of(scenario)
+    stepping_b = scenario.stepping == "B"
+    if stepping_b != scenario.name.startswith("b_"):
+        raise CaseError(f"{scenario.name}: only a stepping B case has a name that begins with b_")
+    uses_pre_derotation = scenario.pre_derotation or any(bit for _, bit in scenario.pre_derotation_writes)
+    if uses_pre_derotation and not stepping_b:
+        raise CaseError(f"{scenario.name}: PRE_DEROT is reserved in stepping A")
+
     channel, capture, stream = build_stream(scenario)
     taps = taps_from_registers(scenario.taps) if scenario.taps else None
-    result = run(settings, stream, capture=capture, taps=taps, drain=DRAIN)
-    notes = run_checks(scenario, channel, capture, stream, result)
+    result = run(settings, stream, capture=capture, taps=taps, writes=scenario.pre_derotation_writes, drain=DRAIN)
+    notes = run_checks(scenario, settings, channel, capture, stream, taps, result)
+    if uses_pre_derotation:
+        notes.append(check_pre_derotation(scenario, result))
+    if scenario.pre_derotation_writes:
+        notes.append(check_switch(scenario, settings, result))
 
     expect = result.outputs
     restarts = []
@@ -297,6 +383,8 @@ def generate(scenario, root):
     if capture is not None:
         write_lines(os.path.join(directory, "capture.hex"), [f"{pack_samples(slots):056x}" for slots in capture])
     write_lines(os.path.join(directory, "expect.hex"), output_lines(expect))
+    if uses_pre_derotation:
+        write_lines(os.path.join(directory, "expect_pre.hex"), [f"{output.pre_word:028x}" for output in expect])
     write_lines(os.path.join(directory, "taps_seed.hex"), word_lines(result.taps_seed, 5, 18))
     write_lines(os.path.join(directory, "taps_end.hex"), word_lines(result.taps_end, 5, 18))
     for k, outputs in enumerate(restarts):
@@ -320,6 +408,12 @@ def generate(scenario, root):
     ]
     if scenario.keep_taps:
         config.extend(result.taps_seed)
+    if stepping_b:
+        writes = list(scenario.pre_derotation_writes)
+        writes += [(0, 0)] * (PRE_DEROT_WRITES - len(writes))
+        config.extend([STEPPING_B_WORD, int(scenario.pre_derotation)])
+        for line, bit in writes:
+            config.extend([line, int(bit)])
     write_lines(os.path.join(directory, "config.hex"), word_lines(config, 8, 32))
 
     size = sum(os.path.getsize(os.path.join(directory, name)) for name in os.listdir(directory))

@@ -13,10 +13,11 @@ STATE_TRACKING = 4
 CAPTURE_LENGTH = 1024
 RESTART_FIRST_SYMBOL = 8
 RESTART_LAST_OUTPUT = 13
+PRE_DEROT_LATENCY = 7
 
 Result = namedtuple(
     "Result",
-    "outputs taps_seed taps_end phase_register status fallback equalized largest_sum",
+    "outputs words taps_seed taps_end phase_register status fallback equalized largest_sum",
 )
 
 
@@ -31,6 +32,8 @@ class Settings:
     trace_min: int = 32
     gap_min: int = 72
     test_phases: int = 12
+    stepping: str = "A"
+    pre_derotation: bool = False
 
     def step_register(self):
         return self.step_acquisition | self.step_tracking << 4
@@ -76,6 +79,7 @@ def equalize_stream(settings, stream, initial, drain):
         settings.step_tracking,
         settings.acquisition_length,
         settings.freeze,
+        settings.stepping,
     )
     taps_seed = engine.registers()
     equalized = {}
@@ -130,8 +134,26 @@ def recover_carrier(settings, stream, equalized, restarts):
     return outputs, phase_register, largest_sum
 
 
-def run(settings, stream, capture=None, taps=None, restarts=(), drain=40):
-    # a restart is (cycle of cr_start at the slices, new window)
+def pre_derotation_at(settings, writes, cycle):
+    # writes are (cycle in which the core executes the CTRL write, its bit 8); stepping A keeps bit 8 reserved
+    if settings.stepping != "B":
+        return False
+    value = settings.pre_derotation
+    for executed, bit in sorted(writes):
+        if cycle >= executed + PRE_DEROT_LATENCY:
+            value = bool(bit)
+    return value
+
+
+def port_words(settings, outputs, writes=()):
+    return [
+        output.pre_word if pre_derotation_at(settings, writes, output.cycle) else output.word
+        for output in outputs
+    ]
+
+
+def run(settings, stream, capture=None, taps=None, restarts=(), writes=(), drain=40):
+    # a restart is (cycle of cr_start at the slices, new window), a write is as in pre_derotation_at
     if settings.keep_taps:
         fallback = False
         initial = list(taps) if taps is not None else identity_taps()
@@ -144,6 +166,7 @@ def run(settings, stream, capture=None, taps=None, restarts=(), drain=40):
     state = STATE_TRACKING if engine.tracking() else STATE_ACQUISITION
     return Result(
         outputs=outputs,
+        words=port_words(settings, outputs, writes),
         taps_seed=taps_seed,
         taps_end=engine.registers(),
         phase_register=phase_register,

@@ -63,6 +63,11 @@ class Scenario:
     restart_window: int = 0
     candidates: int = 0
 
+    # stepping B, with PRE_DEROT as written with START and then (stream line of the request, bit 8) writes
+    stepping: str = "A"
+    pre_derotation: bool = False
+    pre_derotation_writes: tuple = ()
+
     checks: tuple = field(default_factory=tuple)
 
 
@@ -177,5 +182,59 @@ SCENARIOS = [
         taps=jones_inverse_taps(20.0, 40.0, second=((0, 0), (0.03, -0.02)) * 4, turn=161.5, difference=16.0),
         acquisition_length=100,
         checks=("taps_held", "no_slip"),
+    ),
+    Scenario(
+        name="b_cross_half_step",
+        cycles=2000,
+        seed=1111,
+        stepping="B",
+        theta=12.0,
+        phi=20.0,
+        frequency=0.01,
+        phase=20.0,
+        noise=3.0,
+        # taps written for a smaller rotation than the channel's, so the cross taps adapt in tracking
+        taps=jones_inverse_taps(4.0, 20.0),
+        acquisition_length=128,
+        checks=("no_slip", "cross_half_step"),
+    ),
+    Scenario(
+        name="b_cross_largest_code",
+        cycles=1500,
+        seed=1212,
+        stepping="B",
+        theta=10.0,
+        phi=60.0,
+        noise=3.0,
+        taps=jones_inverse_taps(6.0, 60.0),
+        step_tracking=15,
+        acquisition_length=64,
+        checks=("no_slip", "cross_half_step"),
+    ),
+    Scenario(
+        name="b_pre_derotation",
+        cycles=1200,
+        seed=1313,
+        stepping="B",
+        theta=8.0,
+        phi=30.0,
+        frequency=0.02,
+        phase=40.0,
+        noise=3.0,
+        pre_derotation=True,
+        checks=("no_slip",),
+    ),
+    Scenario(
+        name="b_pre_derotation_switch",
+        cycles=1800,
+        seed=1414,
+        stepping="B",
+        theta=8.0,
+        phi=-20.0,
+        frequency=0.01,
+        phase=40.0,
+        noise=3.0,
+        pre_derotation_writes=((600, 1), (1100, 0)),
+        checks=("no_slip",),
     ),
 ]

@@ -5,6 +5,8 @@ THRESHOLDS = (50, 152, 256, 366, 484, 614, 759, 928)
 
 # input sample of each tap: x0, x1, y0, y1 for both filters
 SAMPLE_OF_TAP = ("x0", "x1", "y0", "y1", "x0", "x1", "y0", "y1")
+CROSS_TAPS = (2, 3, 4, 5)
+STEPPINGS = ("A", "B")
 
 
 def scaled_error(value, radius):
@@ -69,6 +71,19 @@ def accumulate(accumulator, gradient, shift):
     return (real, imaginary)
 
 
+def step_codes(acquisition, step_acquisition, step_tracking, stepping="A"):
+    # diagonal and cross codes of one judged symbol
+    if acquisition:
+        return (step_acquisition, step_acquisition)
+    if stepping == "B":
+        return (step_tracking, step_tracking + 1)
+    return (step_tracking, step_tracking)
+
+
+def tap_shifts(codes):
+    return [codes[1] if index in CROSS_TAPS else codes[0] for index in range(8)]
+
+
 def tap_gradients(error_x, error_y, slot, taps, difference):
     gradients = []
     for index, tap in enumerate(taps):
@@ -87,7 +102,9 @@ def tap_gradients(error_x, error_y, slot, taps, difference):
 
 
 class TapEngine:
-    def __init__(self, accumulators, step_acquisition, step_tracking, acquisition_length, freeze):
+    def __init__(self, accumulators, step_acquisition, step_tracking, acquisition_length, freeze, stepping="A"):
+        assert stepping in STEPPINGS
+        self.stepping = stepping
         self.accumulators = list(accumulators)
         self.step_acquisition = step_acquisition
         self.step_tracking = step_tracking
@@ -110,27 +127,26 @@ class TapEngine:
         if acquisition:
             self.judged_count += 1
             errors = (cma_error(symbol[0]), cma_error(symbol[1]))
-            shift = self.step_acquisition
         else:
             errors = (radius_error(symbol[0]), radius_error(symbol[1]))
-            shift = self.step_tracking
+        codes = step_codes(acquisition, self.step_acquisition, self.step_tracking, self.stepping)
         difference = phase_difference(symbol[0], symbol[1])
-        self.judged[cycle + 11] = (errors, slot, difference, shift)
+        self.judged[cycle + 11] = (errors, slot, difference, tap_shifts(codes))
 
     def clock(self, cycle):
         # gradient of the symbol of cycle c in c + 11, before the accumulate of c + 12 in this cycle
         judged = self.judged.pop(cycle, None)
         if judged is not None:
-            errors, slot, difference, shift = judged
+            errors, slot, difference, shifts = judged
             gradients = tap_gradients(errors[0], errors[1], slot, self.taps(), difference)
-            self.gradients[cycle + 1] = (gradients, shift)
+            self.gradients[cycle + 1] = (gradients, shifts)
 
         update = self.gradients.pop(cycle, None)
         if update is not None:
-            gradients, shift = update
+            gradients, shifts = update
             self.accumulators = [
                 accumulate(tap, gradient, shift)
-                for tap, gradient in zip(self.accumulators, gradients)
+                for tap, gradient, shift in zip(self.accumulators, gradients, shifts)
             ]
 
     def pending(self):

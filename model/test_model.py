@@ -4,6 +4,7 @@ import traceback
 
 from arithmetic import Slot, pack_slot, pack_symbols, unpack_samples, pack_samples
 from carrier_recovery import CarrierRecovery, PhaseUnwrap, smallest
+from channel import Channel
 from fir import broadcast, equalize
 from pdcr_model import Settings, run
 from tap_engine import (
@@ -247,6 +248,94 @@ def check_restart_definition():
     assert result.phase_register == 0x100
 
 
+def one_update(accumulators, symbol, slot, step_acquisition, step_tracking, acquisition_length, stepping):
+    engine = TapEngine(accumulators, step_acquisition, step_tracking, acquisition_length, False, stepping)
+    engine.judge(0, symbol, slot)
+    for cycle in range(13):
+        engine.clock(cycle)
+    assert not engine.pending()
+    return engine.accumulators
+
+
+def check_cross_step_stepping_b():
+    accumulators = [(65536, 0), (0, 0), (9000, -3000), (0, 0), (-9000, -3000), (0, 0), (65536, 0), (0, 0)]
+    assert Settings().stepping == "A"
+
+    # tracking at code 6: cross taps take the rounded step of code 7 in stepping B
+    symbol = ((27, 5), (-9, 44))
+    slot = Slot(x0=(30, 3), x1=(12, -20), y0=(-7, 41), y1=(5, 9))
+    gradients = tap_gradients(
+        radius_error(symbol[0]), radius_error(symbol[1]), slot, broadcast(accumulators), phase_difference(*symbol)
+    )
+    assert gradients[2] == (61, -4318) and gradients[0] == (3120, 261)
+    stepping_a = one_update(accumulators, symbol, slot, 4, 6, 0, "A")
+    stepping_b = one_update(accumulators, symbol, slot, 4, 6, 0, "B")
+    for index in range(8):
+        assert stepping_a[index] == accumulate(accumulators[index], gradients[index], 6)
+        cross = index in (2, 3, 4, 5)
+        assert stepping_b[index] == accumulate(accumulators[index], gradients[index], 7 if cross else 6)
+        assert (stepping_a[index] != stepping_b[index]) == cross
+    assert stepping_a[2] == (8999, -2933) and stepping_b[2] == (9000, -2966)
+    assert stepping_a[0] == stepping_b[0] == (65487, -4)
+
+    # tracking at code 15 gives the largest cross code, 16, where only the rounding bit 15 remains
+    symbol = ((63, 20), (-55, 45))
+    slot = Slot(x0=(60, 20), x1=(12, -20), y0=(-60, 50), y1=(5, 9))
+    gradients = tap_gradients(
+        radius_error(symbol[0]), radius_error(symbol[1]), slot, broadcast(accumulators), phase_difference(*symbol)
+    )
+    assert gradients[4] == (-16561, 26201)
+    stepping_a = one_update(accumulators, symbol, slot, 4, 15, 0, "A")
+    stepping_b = one_update(accumulators, symbol, slot, 4, 15, 0, "B")
+    for index in range(8):
+        shift = 16 if index in (2, 3, 4, 5) else 15
+        assert stepping_b[index] == accumulate(accumulators[index], gradients[index], shift)
+    assert stepping_a[4] == (-8999, -3001) and stepping_b[4] == (-9000, -3000)
+    assert stepping_a[6] == stepping_b[6] == (65535, 0)
+
+    # acquisition is the same in both steppings
+    acquisition_a = one_update(accumulators, symbol, slot, 7, 15, 1, "A")
+    acquisition_b = one_update(accumulators, symbol, slot, 7, 15, 1, "B")
+    cma = tap_gradients(
+        cma_error(symbol[0]), cma_error(symbol[1]), slot, broadcast(accumulators), phase_difference(*symbol)
+    )
+    assert acquisition_a == acquisition_b == [accumulate(tap, g, 7) for tap, g in zip(accumulators, cma)]
+
+
+def check_pre_derotation():
+    phases = TestPhases(12)
+    assert phases.pre_derotation((-64, 5)) == (-63, 5)
+    assert phases.pre_derotation((5, -64)) == (5, -63)
+    assert all(phases.pre_derotation((i, q)) == (i, q) for i in range(-63, 64) for q in range(-63, 64))
+
+    channel = Channel(2024, phase=40.0, noise=1.0)
+    stream = [(True, channel.cycle()) for _ in range(400)]
+    settings_a = Settings(keep_taps=True, freeze=True)
+    settings_b = Settings(keep_taps=True, freeze=True, stepping="B")
+    writes = [(150, 1), (250, 0)]
+    result_a = run(settings_a, stream, writes=writes)
+    result_b = run(settings_b, stream, writes=writes)
+
+    # only sym_data differs, from cycle w + 7 of each write
+    assert [o.cycle for o in result_a.outputs] == [o.cycle for o in result_b.outputs]
+    assert [o.word for o in result_a.outputs] == [o.word for o in result_b.outputs]
+    assert result_a.words == [o.word for o in result_a.outputs]
+    switched = 0
+    for output, word in zip(result_b.outputs, result_b.words):
+        assert output.pre_word == pack_symbols(output.equalized)
+        if 157 <= output.cycle < 257:
+            assert word == output.pre_word
+            switched += output.word != output.pre_word
+        else:
+            assert word == output.word
+    assert switched == 100
+
+    # set with START: every output before derotation
+    result = run(Settings(keep_taps=True, freeze=True, stepping="B", pre_derotation=True), stream)
+    assert result.words == [o.pre_word for o in result.outputs]
+    assert result.taps_end == result_a.taps_end and result.phase_register == result_a.phase_register
+
+
 CHECKS = [
     check_bus_formats,
     check_fir_rounding,
@@ -262,6 +351,8 @@ CHECKS = [
     check_gradient,
     check_loop_timing,
     check_restart_definition,
+    check_cross_step_stepping_b,
+    check_pre_derotation,
 ]
 
 

@@ -55,6 +55,10 @@ class TestPhases:
             real, imaginary = -imaginary, real
         return (saturate(real, 63), saturate(imaginary, 63))
 
+    def pre_derotation(self, value):
+        # stepping B's PRE_DEROT gives the derotator phase 0 (cos 128, sin 0, quadrant 0)
+        return self.derotate(value, 0, 0)
+
 
 @functools.lru_cache(maxsize=None)
 def test_phases(count=12):
