@@ -565,3 +565,50 @@ um\ :sup:`2` at 46% utilization) and at most 54,500 um\ :sup:`2` for the top
 (54,427.6 um\ :sup:`2`). A change to the floorplan settings that moves
 either outline is a change of the frozen design.
 
+
+Stepping B
+----------
+
+Stepping B is stepping A with two functional changes made after netlist
+freeze. Stepping A's RTL, scripts and routed databases stay as they are, so
+that the build still gives stepping A exactly. Each change is a script that
+starts from stepping A's routed database of a level, and its RTL change is a
+patch under ``eco/`` that the build applies to a copy of the RTL. Floorplan,
+macros, power grid and clock tree are frozen; each change adds or moves at
+most 2% of a level's cells (about 360 in a slice and 940 at the top).
+
+The first change halves the cross taps' step in tracking. The tap engine at
+the top computes the cross taps' step code as ``STEP.TRK + 1`` in tracking
+and keeps ``STEP.ACQ`` for both groups in acquisition. The cross code
+register ``shift_cross`` and the shifter already take five-bit codes up to
+16, so the change is a four-bit incrementer and a multiplexer in front of
+one register, about 15 gates at the top and none in the slices.
+
+The second change lets each slice output its symbols before derotation.
+``CTRL`` bit 8 (``PRE_DEROT``) is a new register in the control unit at the
+top, reset by ``rst_n``. It drives one new input pin of each slice,
+``cfg_pre_derot``, placed in the free place between the control pins and the
+window sums, and the slice registers it on arrival (``pre_derot_q``) like
+``cfg_window``, so the signal is registered on both sides of the slice edge
+and has a whole cycle across the channel. While ``pre_derot_q`` is set, the
+derotator's phase input is forced to 0, whose table entry is cos 128 and sin
+0, so the symbol passes the derotator unrotated and meets the same output
+saturation. The symbol stream, its latency and ``sym_valid`` are the same
+in both settings. A write takes effect at one symbol, seven cycles after the
+core executes it at the top's ports, and every symbol is wholly in one form.
+The change adds one flop and about six gates to each slice, and one flop and
+its read-back multiplexer to the top.
+
+The new flops join existing clock leaves (the leaf of the nearest register
+of the same clock gate) and existing scan chains (between two neighbouring
+flops of one chain under that leaf), and the scan shift check runs over the
+new chains. Logic is taken from the spare gates where a spare of the right
+function lies within reach, and new cells otherwise. Each change is
+synthesized from the patched RTL, its changed registers' fan-in cones are
+copied into the routed database, and the result is proved equal to the
+patched RTL. The routes of the changed nets alone are redone.
+
+Stepping B gets its own sign-off configuration per level with the same
+locked limits, a ``[frozen]`` table whose start is stepping A's routed
+database, and goals on ``cells_added`` and ``cells_moved``. The top of
+stepping B is signed off over the slice of stepping B.
