@@ -129,7 +129,11 @@ $(BUILD)/%/5_route.sha: $(BUILD)/%/4_cts.odb FORCE
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sha
 	$(stage_env) $(ROUTER) -log $(@D)/5_route.log flow/route.tcl
 
-$(BUILD)/%/6_final.sha: $(BUILD)/%/5_route.odb FORCE
+# the slice is finished from its routed database, the top from its clock-balanced one
+$(BUILD)/$(SLICE)/6_final.sha: $(BUILD)/%/6_final.sha: $(BUILD)/%/5_route.odb FORCE
+	$(call layout_stamp,flow/finish.tcl)
+
+$(BUILD)/$(TOP)/6_final.sha: $(BUILD)/%/6_final.sha: $(BUILD)/%/5_2_balance.odb FORCE
 	$(call layout_stamp,flow/finish.tcl)
 
 $(BUILD)/%/3_place.v: $(BUILD)/%/3_place.odb

@@ -6,9 +6,35 @@ $(BUILD)/%/5_route.odb: private THREADS = $(ROUTE_THREADS)
 LEVELS := $(SLICE) $(TOP)
 PYTHON ?= python3
 
+# the top's clock branches balanced on its routed database against the flat timing of the whole block, read
+# from the top's routed netlist and the routed slice, in two rounds, since a delayed branch can leave an early
+# one beside it; each round's plan lists the early branches and their delays
+$(BUILD)/$(TOP)/5_2_balance.odb: private THREADS = $(ROUTE_THREADS)
+balance_flat_env = SLICES="$(SLICE_INSTANCES)" SLICE_NETLIST=$(BUILD)/$(SLICE)/6_final.v \
+	SLICE_SPEF=$(BUILD)/$(SLICE)/6_final.spef CLOCKS_BUILT=1 CORNER=slow MODE=func
+
+$(BUILD)/$(TOP)/5_2_balance.sha: $(BUILD)/%/5_2_balance.sha: $(BUILD)/%/5_route.odb $(BUILD)/$(SLICE)/6_final.v \
+		$(BUILD)/$(SLICE)/6_final.spef FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(call stage_inputs,flow/balance.tcl,$*) $(call stage_inputs,flow/clock_plan.tcl,$*) \
+		flow/checks/flat_load.tcl $(CONSTRAINTS)/$*.sdc $(layout_inputs_$*),$(stage_env) $(ROUTER_VERSION))
+
+$(BUILD)/$(TOP)/5_2_balance.odb: $(BUILD)/%/5_2_balance.odb: $(BUILD)/%/5_2_balance.sha
+	$(call balance_round,5_route,5_2_balance_1)
+	$(call balance_round,5_2_balance_1,5_2_balance)
+
+# $(call balance_round,FROM,TO): the plan from FROM's netlist and parasitics, and its delays in FROM's database
+define balance_round
+NETLIST_DB=$(@D)/$(1).odb NETLIST_OUT=$(@D)/$(1).v $(NETLIST_RUN) > $(@D)/$(1)_netlist.log
+$(stage_env) $(balance_flat_env) TOP_NETLIST=$(@D)/$(1).v TOP_SPEF=$(@D)/$(1).spef PLAN=$(@D)/$(2).plan \
+	$(ROUTER) -log $(@D)/$(2)_plan.log flow/clock_plan.tcl
+$(stage_env) BALANCE_FROM=$(1) BALANCE_TO=$(2) PLAN=$(@D)/$(2).plan $(ROUTER) -log $(@D)/$(2).log flow/balance.tcl
+endef
+
 # fill, final database, DEF, netlist and parasitics
 $(LEVELS:%=$(BUILD)/%/6_final.def): $(BUILD)/%/6_final.def: $(BUILD)/%/6_final.sha
-	$(stage_env) $(ROUTER) -log $(@D)/6_final.log flow/finish.tcl
+	$(stage_env) ROUTED_DB=$(routed_db_$*) $(ROUTER) -log $(@D)/6_final.log flow/finish.tcl
+routed_db_$(SLICE) := 5_route.odb
+routed_db_$(TOP) := 5_2_balance.odb
 
 # GDS from the final DEF and the cells' own layouts; the SRAM models have a LEF only and stay empty
 GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt

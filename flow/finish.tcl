@@ -11,7 +11,7 @@ set results $::env(RESULTS_DIR)
 
 set corners {slow fast}
 read_corner_views $corners
-read_db $results/5_route.odb
+read_db $results/$::env(ROUTED_DB)
 set block [ord::get_db_block]
 source $platform/setRC.tcl
 report_cell_mix $block $results/6_final_cells.rpt "$design final"

@@ -72,3 +72,10 @@ set max_routing_layer M7
 # the placed slice
 set block_abstracts [list $::env(SLICE_LEF)]
 set block_timing_views [list $::env(SLICE_LIB_SLOW)]
+
+# clock balancing on the routed database: every clk sink of the block at SS within this spread of the
+# latest one, early against late; delays under the minimum are left out, and no branch comes within the
+# guard of the latest sink (all in ps)
+set balance_spread 80.0
+set balance_guard 3.0
+set balance_minimum 8.0
