@@ -219,3 +219,137 @@ requirements, the plan and the specification checked these changes.
      - The plan says it is set at the floorplan, with the placed figure
        reported beside it.
      - ``make check-floorplan-pdcr_slice``
+
+Reading of the signed-off block
+-------------------------------
+
+A reading of the first signed-off layouts (slice-route-14, top-route-10)
+found one fault in the clock plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - L1
+     - The chip aligns the block's clock pin to one insertion figure, so
+       every ``clk`` register counts against the 100 ps skew limit with no
+       common-path credit. In top-route-10 a phase combiner register is
+       clocked at 328.1 ps early and a slice register at 430.5 ps late at SS,
+       a spread of 102.4 ps; the credited pairwise figure of 90.4 ps hid it.
+     - medium
+     - The flat clock tree check judges the spread over every sink without
+       credit. A stage after routing reads the flat timing of the block and
+       delays each top branch and slice clock pin that arrives early, in two
+       rounds, with hold repaired on the extracted wires.
+     - ``make check-clock-tree`` (fails on top-route-10, passes on the
+       balanced top); runs/top-clock-balance.rst
+
+Review of stepping B
+--------------------
+
+The plan for stepping B (plan, Stepping B) was reviewed by a reviewer who
+had no part in it and read the requirements, the plan, the specification,
+the RTL and stepping A's routed results. The review found no fault in the
+two functional changes themselves; its findings concern how they are
+applied to the routed databases and delivered. Each row gives the state of
+the fix at the commit that records it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - B1
+     - The top's database holds the slice master with 434 pins; adding a pin
+       to that master or swapping the instances to a 435-pin master is
+       refused, so the top's change cannot start from stepping A's top
+       database as read.
+     - medium
+     - The top's change starts from stepping A's final top DEF read over
+       stepping B's slice abstract, whose other pin shapes must equal
+       stepping A's. Open: the top's change script is not yet run.
+     - open
+   * - B2
+     - A ``[frozen]`` table that keeps ``clock_tree``, ``pins`` or
+       ``placement`` as named fails on the new flops, the new pin and the
+       fill; no item covers the power grid alone.
+     - medium
+     - The table keeps outline, placement, pin order and the clock tree,
+       with the new pin and flops under ``except`` and their reasons, and
+       starts from the database before fill. Open: the configurations are
+       not yet written.
+     - open
+   * - B3
+     - The new slice input gets no port buffer, and the new top net that
+       spans about 245 um to all four slices would be driven by an
+       unbuffered flop output, where stepping A's ``cfg_window`` needed an
+       inverter and two slew buffers.
+     - medium
+     - The change adds a port buffer at ``cfg_pre_derot`` and repairs slew
+       and hold on the new nets, counted in the cell budget. Open.
+     - open
+   * - B4
+     - Copying the fan-in cones of the derotator's rotate registers replaces
+       159 repaired cells with unrepaired ones on a timed path.
+     - medium
+     - The slice change gates the nets that carry the six phase bits with
+       ``pre_derot_q`` and adds bit 8 to the existing read multiplexer;
+       synthesized logic is copied only for cones cut at named nets. Open.
+     - open
+   * - B5
+     - Each change must be proved and signed off on its own, since either
+       may be refused; applying both patches together proves neither alone.
+     - medium
+     - Each change gets its own patch, equivalence proof and sign-off
+       configuration per level, and stepping B is signed off as both
+       together. Open.
+     - open
+   * - B6
+     - Both steppings deliver views under the names ``pdcr_slice`` and
+       ``pdcr_top``, so a chip library that loads both has a name clash,
+       and software cannot tell them apart but by ``CTRL`` bit 8.
+     - medium
+     - Stepping B's hand-off views are written under their own folder and
+       the integration notes say how to tell the steppings apart. Renaming
+       the cells is left to the integrating team, since both steppings keep
+       one port list and one name in the module DSP. Open.
+     - open
+   * - B7
+     - The plan's budgets (360 and 940 cells) differ from the Sizing
+       section's, and separate goals on added and moved cells allow 4%
+       together.
+     - low
+     - One figure per level from the routed counts: 2% of 18,082 is 361
+       and of 46,991 is 939, as the sum of added and moved cells. Open.
+     - open
+   * - B8
+     - The floorplan check judges the free pin place, which the new pin
+       fills, and the pin group ``cfg_*`` already takes ``cfg_pre_derot``.
+     - low
+     - Stepping B's slice is not rebuilt by the floorplan scripts, so the
+       check stays a check of stepping A; stepping B's pins are held by the
+       ``[frozen]`` pin order. Open.
+     - open
+   * - B9
+     - The top's routes run within 0.4 um of the free pin place at slices 2
+       and 3.
+     - low
+     - The router may move the named neighbour nets, counted in
+       ``nets_rerouted``. Open.
+     - open
+   * - B10
+     - Every ``CTRL`` write loads bit 8, so software that writes
+       ``CR_RESTART`` after a cycle slip clears ``PRE_DEROT``.
+     - low
+     - As for ``FREEZE`` and ``KEEP_TAPS``, by design; the integration
+       notes tell software to carry bit 8 in every ``CTRL`` write.
+     - doc/integration.rst

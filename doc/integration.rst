@@ -42,10 +42,31 @@ Clocks and resets
 -----------------
 
 ``clk`` (1.125 GHz) enters at the middle of the west edge and ``reg_clk``
-(100 MHz, asynchronous) on the south edge. The block's clock insertion delay
-is at most 595 ps at SS with 5% OCV and a ``BUFx4_ASAP7_75t_R`` driver, the
-figure to which both neighbours balance, since there is no retiming between
-them. ``rst_n`` and ``reg_rst_n`` may be asserted asynchronously and for any
+(100 MHz, asynchronous) on the south edge. There is no retiming between the
+block and its neighbours, so both balance their clocks to the block's
+insertion figure. The limit is 595 ps at SS with 5% OCV and a
+``BUFx4_ASAP7_75t_R`` driver, and every ``clk`` sink of the block lies
+within 100 ps, early against late with no common-path credit.
+
+.. list-table:: Clock arrival at the block's registers, mean of early and late
+   :header-rows: 1
+
+   * - registers
+     - SS
+     - FF
+   * - sample input registers (224)
+     - 390.1 ps
+     - 209.3 ps
+   * - symbol output registers (113)
+     - 381.2 ps
+     - 205.8 ps
+   * - every ``clk`` register (14,559)
+     - 388.5 ps
+     - 210.6 ps
+
+The figure to balance to is 390 ps at SS and 210 ps at FF. At SS with OCV the
+sinks span 339.6 ps early to 430.5 ps late (run top-route-11 over
+slice-route-14, from flat timing of both levels). ``rst_n`` and ``reg_rst_n`` may be asserted asynchronously and for any
 length. Each is synchronized inside the block.
 
 The master of the register port must share ``reg_rst_n``, so that
@@ -71,6 +92,13 @@ samples are held while ``START`` executes and again through the seed, as the
 specification's Control section describes. In the field the samples may keep
 flowing: the block then captures the first 1,024 valid cycles after
 ``START`` executes and ignores those that arrive during the seed.
+
+Every ``CTRL`` write loads ``FREEZE``, ``KEEP_TAPS`` and, in stepping B,
+``PRE_DEROT`` from its data, also one that carries ``START`` or
+``CR_RESTART``. Software therefore keeps a copy of these bits and writes
+them with every command; a restart written as ``0x2`` alone clears them.
+Stepping A reads ``CTRL`` bit 8 as 0 whatever was written, so writing it set
+and reading it back tells the steppings apart.
 
 Test
 ----

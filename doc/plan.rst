@@ -433,13 +433,30 @@ the slices' registers, not to the slices' clock pins: their target is the
 arrival at a slice's clock pin plus the slice's own insertion from its
 timing views written after the slice's clock tree, at most 520 ps nominal.
 The 25 ps of skew at the top is the tree builder's target, and the binding
-limit is 100 ps flat at SS with OCV. The flat check (``make
-check-clock-tree``) takes the skew between registers that exchange data, with
-their common clock path credited and without the uncertainty; the spread of
-all registers' latencies, without that credit, is reported beside it. In
-top-route-10 the top's own registers sit at a mean of 381 ps and spread over
-49 ps once routed, although the tree left them within 12 ps and within 30 ps
-once evened on the global routes. Each slice takes ``clk`` on its west edge
+limit is 100 ps flat at SS with OCV. The chip aligns the block's clock pin
+to one insertion figure, so the limit holds for the spread of every ``clk``
+sink of the flat block, registers and SRAM clock pins, early against late
+with no common-path credit. The flat check (``make check-clock-tree``)
+judges that spread, and beside it the skew between registers that exchange
+data with their common path credited.
+
+Detailed routing moves the top's registers away from the balance that the
+tree builder reaches on estimated wires: in top-route-10 they were within
+12 ps after the tree, within 30 ps once evened on the global routes, and
+spread over 49 ps once routed, with the phase combiner's and the seed
+engine's gated branches and slice 3's clock pin early. A stage after
+routing therefore balances the top on its extracted wires against the flat
+timing of the whole block. It finds every top clock buffer whose branch
+arrives earlier than 80 ps before the block's latest sink, and puts one to
+three ``BUFx2`` cells in front of the highest such buffer whose branch can
+take the delay without passing the latest sink. A second round catches
+branches that lay beside a delayed one, and hold is repaired on the
+extracted wires where it comes within 6 ps. The top's own registers then
+spread over 38 ps nominal at SS, not 25 ps: the seed engine's remaining
+early branch would need less delay than the smallest buffer adds without
+moving its latest register past the block's latest sink. The block's
+spread is 90.8 ps.
+Each slice takes ``clk`` on its west edge
 with its control pins, at about 57% of its height. ``reg_clk`` enters on the
 south edge beside the register port.
 

@@ -46,3 +46,4 @@ slice-route-13,2026-12-21,1650af3,pdcr_slice,6_final,28.1,0.0,12.4,0,0,2627.0,17
 top-route-9,2026-12-21,1650af3,pdcr_top,6_final,20.6,0.0,5.3,0,0,6419.5,47234,over slice-route-13; SLVT 18.2%; block 118702 cells; flat setup 20.6 ps and hold 5.8 ps and skew 74.1 ps and insertion 411.8 ps; see block-cell-count.rst
 slice-route-14,2026-12-21,c90e988,pdcr_slice,6_final,16.3,0.0,12.0,0,0,2650.6,18082,make signoff; port buffers kept; hold budget in the sign-off configuration; SIGNOFF PASS with setup 29.8 ps and hold 11.8 ps and ir 0.80%; SLVT 15.3%; see block-cell-count.rst
 top-route-10,2026-12-21,c90e988,pdcr_top,6_final,14.8,0.0,3.3,0,0,6390.8,46991,make signoff over slice-route-14; output port nets renamed; SIGNOFF PASS with setup 22.9 ps and hold 5.7 ps and ir 0.76%; block 119319 cells; flat setup 14.8 ps and hold 3.3 ps and skew 90.4 ps and insertion 430.5 ps; see block-cell-count.rst
+top-route-11,2026-12-21,86b2d91,pdcr_top,6_final,17.8,0.0,12.0,0,0,6413.6,47375,over slice-route-14; clock balanced on the routed database in two rounds (7 delay buffers and 377 hold buffers at the seed SRAMs' inputs); SLVT 20.1%; block 119703 cells; flat setup 17.8 ps and hold 12.0 ps; spread 90.8 ps uncredited and skew 72.6 ps credited; insertion 430.5 ps; see top-clock-balance.rst
