@@ -22,6 +22,8 @@ SIMULATOR = poppy sim
 
 # equivalence: tools/equiv.sh reads the EQUIV_* variables
 EQUIV_RUN = tools/equiv.sh
+# a level that holds black boxes of its own RTL and several clocks, such as the top over its partitions
+EQUIV_BOXES_RUN = tools/equiv_boxes.sh
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 # a netlist written from a layout database
