@@ -51,6 +51,7 @@ SIGNOFF_JOBS ?= 4
 -include flow/layout.mk
 -include flow/backend.mk
 -include flow/checks.mk
+include flow/eco.mk
 
 .PHONY: help synth-slice synth-top floorplan-slice place-slice floorplan-top place-top equiv-slice check signoff FORCE
 FORCE:
