@@ -167,6 +167,109 @@ Reset sequences
        fallback, and valid samples during the seed
      - no effect on the seed in progress
 
+Stepping B runs
+---------------
+
+Stepping B has a run list of its own, so that stepping A's list stays as it
+is. A stepping B case (name beginning with ``b_``) carries its stepping and
+its ``PRE_DEROT`` settings in ``config.hex``, and the bench follows them: the
+``CTRL`` writes before and with ``START`` carry the case's bit 8, ``CTRL``
+must read back that value after ``START`` and the last written value at the
+end, and the writes while symbols flow are raised when the stream reaches
+the case's lines. ``+stepping=B`` makes the register runs expect ``CTRL`` bit
+8 to read back as written. Without it, the ``registers`` run writes all ones
+to ``CTRL`` and expects bit 8 to read 0, as stepping A requires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - run
+     - what it checks
+     - specification
+   * - ``b_cross_half_step``
+     - case ``b_cross_half_step``: tracking at ``STEP.TRK`` = 8 with cross
+       taps that move, every output and the taps at the end against the model
+       of stepping B. Fails on stepping A, whose cross taps take the full step
+     - Stepping B, Cross step in tracking
+   * - ``b_cross_largest_code``
+     - case ``b_cross_largest_code``: ``STEP.TRK`` = 15, so the cross code is
+       16, checked as above
+     - Stepping B, Cross step in tracking
+   * - ``b_pre_derotation``
+     - case ``b_pre_derotation``: ``PRE_DEROT`` set before ``START``, every
+       output equal to the model's symbols before derotation, ``CTRL``
+       reading ``0x108`` after ``START`` and at the end
+     - Stepping B, Symbols before derotation
+   * - ``b_pre_derotation_switch``
+     - case ``b_pre_derotation_switch``: ``PRE_DEROT`` written to 1 and later
+       to 0 while symbols flow. Every output matches one form as a whole, the
+       form changes exactly once per write, and the change lies where the
+       specification puts it (see below)
+     - Stepping B, Symbols before derotation
+   * - ``b_ctrl_bit8_reset``
+     - the bit across resets, commands and state changes (see below), with
+       case ``b_pre_derotation`` played once with the bit set and once, after
+       ``rst_n``, with it clear
+     - Stepping B, ``PRE_DEROT`` across resets and commands
+   * - ``workload`` with ``+case=b_cross_half_step``
+     - the throughput figure of stepping B, as the ``workload`` run
+     - Output order and latency
+   * - ``registers`` with ``+stepping=B``
+     - the ``registers`` run with ``CTRL`` bit 8 read and write
+     - Registers
+   * - ``core_reset`` with ``+stepping=B``
+     - the ``core_reset`` run unchanged. Its case freezes the taps, so it
+       gives the same results in both steppings
+     - Resets
+   * - ``port_reset`` with ``+case=b_cross_half_step``
+     - the ``port_reset`` run over a stepping B case. The case keeps its
+       taps, so the capture after ``START`` is not repeated
+     - Resets
+
+Each output line of a case with ``PRE_DEROT`` matches either ``expect.hex``
+(derotated) or ``expect_pre.hex`` (before derotation). A line that matches
+neither fails, and the message says when its parts follow both forms, since
+every symbol must be wholly in one form. A line in the new form before the
+bench issues the write fails at once. For each write the bench keeps the
+``clk`` cycle in which ``reg_req`` rose, the cycle in which ``reg_ack`` rose,
+and the last output cycle in the old form and the first in the new. The
+write executes in a cycle ``w`` after the request and no later than the
+acknowledge, and the outputs from ``w + 7`` on carry the new form, so the run
+fails unless some such ``w`` lies between the last old output minus 6 and the
+first new output minus 7.
+
+.. list-table:: ``b_ctrl_bit8_reset``
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event
+     - expected outcome
+   * - power-on
+     - every register at its reset value, ``CTRL`` 0
+   * - ``CTRL`` written with ``0x100``, 0, ``0x100``
+     - read back as written
+   * - ``reg_rst_n`` alone, then a write of 0 open at ``reg_rst_n``
+     - bit 8 kept through the reset. The open write stands or is dropped, and
+       two reads agree
+   * - ``START`` from idle with bit 8 set, capture and seed of case
+       ``seed_jones_30``
+     - ``CTRL`` reads ``0x100`` in capture and after the seed, and the seed
+       taps match the model
+   * - ``rst_n`` with the bit set
+     - every register at its reset value, ``CTRL`` 0
+   * - case ``b_pre_derotation``
+     - as the ``b_pre_derotation`` run
+   * - ``CR_RESTART`` in tracking, then ``START`` with ``KEEP_TAPS``, both
+       with bit 8 set
+     - ``CTRL`` reads ``0x108`` after each, ``PHASE`` keeps its phase with
+       bit 8 clear, ``STATUS`` shows tracking and then acquisition
+   * - ``rst_n`` asserted 2 ns after a ``CTRL`` write of ``0x100`` is raised
+     - acknowledged once, ``CTRL`` then reads 0 or ``0x100``, idle
+   * - ``rst_n`` with the bit set, then case ``b_pre_derotation`` started with
+       bit 8 clear
+     - ``CTRL`` reads 0 after the reset, and every output is derotated
+
 Running the bench
 -----------------
 
@@ -174,3 +277,8 @@ Sign-off builds the bench with Verilator (``--binary --timing``) and runs it
 from the project root once per entry of ``plusargs`` in ``design.json``. The
 same file runs unchanged in the four-state simulator. A run for a single case
 can be started with ``+test=CASE`` for any directory of ``tests/cases``.
+
+Stepping B's runs are listed in ``tb/stepping_b_runs.txt``, one ``plusargs``
+entry a line, and are run in the same way on the stepping B copy of the RTL
+that ``make stepping-b-rtl`` writes, with ``+period_ns`` added last. On
+stepping A's RTL every run of that list fails except ``core_reset``.

@@ -17,7 +17,7 @@ b_design_pdcr_top := $(B_BUILD)/design.json
 
 # patched copy
 $(B_BUILD)/rtl.sha: FORCE
-	$(call stamp,$(B_SOURCES) $(ECO_PATCHES) $(design_pdcr_slice) $(design_pdcr_top),$(PATCH) $(PATCH_FLAGS) $(PATCH_VERSION))
+	$(call stamp,$(B_SOURCES) $(ECO_PATCHES) $(design_pdcr_slice) $(design_pdcr_top) $(B_RUNS),$(PATCH) $(PATCH_FLAGS) $(PATCH_VERSION))
 
 $(B_BUILD)/rtl.log: $(B_BUILD)/rtl.sha
 	@rm -rf $(B_BUILD)/patched $@
@@ -34,9 +34,10 @@ $(B_BUILD)/rtl.log: $(B_BUILD)/rtl.sha
 	@mv $@.new $@
 	@cat $@
 
-# design descriptions of both levels with every RTL path moved into the copy
+# design descriptions of both levels with every RTL path moved into the copy, and the bench's runs of stepping B
+B_RUNS := tb/stepping_b_runs.txt
 define b_design_json
-python3 -c 'import json, sys; text = json.dumps(json.load(open(sys.argv[1])), indent=2); open(sys.argv[2], "w").write(text.replace("\"rtl/", "\"" + sys.argv[3] + "/") + "\n")' $(1) $(2) $(B_RTL)
+python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["bench"]["plusargs"] = [line.strip() for line in open(sys.argv[4]) if line.strip()]; text = json.dumps(design, indent=2); open(sys.argv[2], "w").write(text.replace("\"rtl/", "\"" + sys.argv[3] + "/") + "\n")' $(1) $(2) $(B_RTL) $(B_RUNS)
 endef
 
 $(b_design_pdcr_top) $(b_design_pdcr_slice) &: $(B_BUILD)/rtl.log

@@ -12,6 +12,7 @@ module pdcr_tb;
   localparam int PORT_RESET_ACK_EDGES = 2;
   localparam int SEED_CYCLES = 3582;
   localparam int MAX_REPORTS = 20;
+  localparam string SEED_CASE = "seed_jones_30";
 
   // register map
   localparam logic [5:0] CTRL = 6'h00;
@@ -28,6 +29,7 @@ module pdcr_tb;
   localparam logic [31:0] RESTART_BIT = 32'h2;
   localparam logic [31:0] FREEZE_BIT = 32'h4;
   localparam logic [31:0] KEEP_BIT = 32'h8;
+  localparam logic [31:0] PRE_BIT = 32'h100;
 
   localparam int IDLE = 0;
   localparam int CAPTURE = 1;
@@ -345,6 +347,11 @@ module pdcr_tb;
   endtask
 
   // register port monitor
+  int ack_rise_cycle = 0;
+
+  always @(posedge reg_ack)
+    ack_rise_cycle = cycle;
+
   always @(posedge reg_clk)
     req_seen = reg_req;
 
@@ -372,10 +379,11 @@ module pdcr_tb;
   end
 
   // case data
-  logic [31:0] config_mem [0:29];
+  logic [31:0] config_mem [0:35];
   logic [231:0] stim_mem [0:STIM_MAX-1];
   logic [223:0] capture_mem [0:CAPTURE_CYCLES-1];
   logic [127:0] expect_mem [0:OUT_MAX-1];
+  logic [127:0] expect_pre_mem [0:OUT_MAX-1];
   logic [17:0] taps_seed_mem [0:15];
   logic [17:0] taps_end_mem [0:15];
   logic [17:0] tap_expect [0:15];
@@ -398,6 +406,14 @@ module pdcr_tb;
   int restart_candidates;
   logic [31:0] expect_phase;
   logic [31:0] expect_status;
+
+  // stepping B: PRE_DEROT with START and the CTRL writes while symbols flow
+  bit stepping_b = 1'b0;
+  bit case_b = 1'b0;
+  bit case_pre = 1'b0;
+  bit pre_start = 1'b0;
+  int pre_line [0:1] = '{0, 0};
+  bit pre_value [0:1] = '{1'b0, 1'b0};
 
   function automatic bit file_exists(input string path);
     int fd;
@@ -428,8 +444,21 @@ module pdcr_tb;
     count = count_expect_lines();
   endtask
 
+  task automatic load_expect_pre(input string path);
+    int lines;
+    for (int i = 0; i < OUT_MAX; i++)
+      expect_pre_mem[i] = {16'hffff, 112'h0};
+    $readmemh(path, expect_pre_mem);
+    lines = 0;
+    while (lines < OUT_MAX && expect_pre_mem[lines][127:112] == 16'h0)
+      lines++;
+    if (lines != expect_total)
+      abort_run($sformatf("case %s: expect_pre.hex holds %0d lines, config gives %0d", case_name, lines, expect_total));
+  endtask
+
   task automatic load_case(input string name);
     int lines;
+    int base;
     case_name = name;
     case_dir = {"tests/cases/", name, "/"};
     need_file({case_dir, "config.hex"});
@@ -437,7 +466,7 @@ module pdcr_tb;
     need_file({case_dir, "expect.hex"});
     need_file({case_dir, "taps_end.hex"});
 
-    for (int i = 0; i < 30; i++)
+    for (int i = 0; i < 36; i++)
       config_mem[i] = '0;
     $readmemh({case_dir, "config.hex"}, config_mem);
     case_window = int'(config_mem[0]);
@@ -481,9 +510,37 @@ module pdcr_tb;
       $readmemh({case_dir, "taps_seed.hex"}, taps_seed_mem);
     end
 
+    // stepping B words follow the taps, or the end registers without KEEP_TAPS
+    base = case_keep ? 30 : 14;
+    case_b = (config_mem[base] == 32'hb);
+    pre_start = case_b && config_mem[base + 1][0];
+    for (int j = 0; j < 2; j++) begin
+      pre_line[j] = case_b ? int'(config_mem[base + 2 + 2 * j]) : 0;
+      pre_value[j] = case_b && config_mem[base + 3 + 2 * j][0];
+    end
+    case_pre = pre_start || (pre_line[0] > 0 && pre_value[0]) || (pre_line[1] > 0 && pre_value[1]);
+    if (case_b) begin
+      stepping_b = 1'b1;
+      if (pre_line[0] == 0 && pre_line[1] > 0)
+        abort_run($sformatf("case %s: second CTRL write without a first", name));
+      if (pre_line[0] > 0 && (pre_line[0] >= stream_len || pre_value[0] == pre_start))
+        abort_run($sformatf("case %s: first CTRL write at line %0d lies outside the stream or keeps PRE_DEROT", name, pre_line[0]));
+      if (pre_line[1] > 0 && (pre_line[1] <= pre_line[0] || pre_line[1] >= stream_len || pre_value[1] == pre_value[0]))
+        abort_run($sformatf("case %s: second CTRL write at line %0d lies outside the stream or keeps PRE_DEROT", name, pre_line[1]));
+      if (case_pre && restart_line > 0)
+        abort_run($sformatf("case %s: the bench takes no restart in a case with PRE_DEROT", name));
+    end
+    if (case_pre) begin
+      need_file({case_dir, "expect_pre.hex"});
+      load_expect_pre({case_dir, "expect_pre.hex"});
+    end
+
     deadline_ns = $realtime + 100000.0 + (stream_len + 3 * CAPTURE_CYCLES + 60000) * period_ns;
     $display("case %s: W %0d, STEP %0h, ACQ_LEN %0d, KEEP_TAPS %0d, FREEZE %0d, %0d stream cycles, %0d outputs",
              name, case_window, case_step, case_acq_len, case_keep, case_freeze, stream_len, expect_total);
+    if (case_b)
+      $display("case %s: stepping B, PRE_DEROT %0d at START, CTRL writes at stream lines %0d (%0d) and %0d (%0d)",
+               name, pre_start, pre_line[0], pre_value[0], pre_line[1], pre_value[1]);
   endtask
 
   // output monitor
@@ -534,6 +591,65 @@ module pdcr_tb;
     symbol_base = valid_index[first_line];
   endtask
 
+  // PRE_DEROT form of the outputs
+  bit form_pre = 1'b0;
+  int form_last_cycle = -1;
+  int pre_next = 0;
+  bit pre_issued [0:1];
+  bit pre_done [0:1];
+  int pre_raise [0:1];
+  int pre_ack [0:1];
+  int pre_last_old [0:1];
+  int pre_first_new [0:1];
+  logic [31:0] ctrl_now = '0;
+
+  function automatic string form_name(input bit pre);
+    return pre ? "before derotation" : "derotated";
+  endfunction
+
+  task automatic check_form(input int line);
+    logic [111:0] derotated;
+    logic [111:0] pre_form;
+    logic [111:0] old_form;
+    logic [111:0] new_form;
+    int parts_derotated;
+    int parts_pre;
+    string mixed;
+
+    derotated = expect_mem[out_index][111:0];
+    pre_form = expect_pre_mem[out_index][111:0];
+    old_form = form_pre ? pre_form : derotated;
+    new_form = form_pre ? derotated : pre_form;
+
+    if (sym_data === old_form) begin
+      form_last_cycle = cycle;
+    end else if (sym_data === new_form && pre_next < 2 && pre_line[pre_next] > 0 && pre_issued[pre_next]) begin
+      pre_last_old[pre_next] = form_last_cycle;
+      pre_first_new[pre_next] = cycle;
+      $display("PRE_DEROT write %0d: first output %s is output %0d at clk cycle %0d", pre_next,
+               form_name(!form_pre), out_index, cycle);
+      form_pre = !form_pre;
+      form_last_cycle = cycle;
+      pre_next++;
+    end else if (sym_data === new_form) begin
+      fail($sformatf("output %0d at stream cycle %0d is %s, with no CTRL write to change the form",
+                     out_index, line, form_name(!form_pre)));
+    end else begin
+      // name a symbol split between the forms apart from a plain mismatch
+      parts_derotated = 0;
+      parts_pre = 0;
+      for (int part = 0; part < 8; part++) begin
+        if (sym_data[14 * part +: 14] === derotated[14 * part +: 14] && derotated[14 * part +: 14] !== pre_form[14 * part +: 14])
+          parts_derotated++;
+        if (sym_data[14 * part +: 14] === pre_form[14 * part +: 14] && derotated[14 * part +: 14] !== pre_form[14 * part +: 14])
+          parts_pre++;
+      end
+      mixed = (parts_derotated > 0 && parts_pre > 0) ? ", with parts in both forms" : "";
+      fail($sformatf("output %0d at stream cycle %0d: expected %028h (%s), got %028h%s", out_index, line, old_form,
+                     form_name(form_pre), sym_data, mixed));
+    end
+  endtask
+
   task automatic check_output;
     int line;
     int input_line;
@@ -558,7 +674,9 @@ module pdcr_tb;
       return;
     end
 
-    if (sym_data !== expect_mem[out_index][111:0])
+    if (case_pre)
+      check_form(line);
+    else if (sym_data !== expect_mem[out_index][111:0])
       fail($sformatf("output %0d at stream cycle %0d: expected %028h, got %028h",
                      out_index, line, expect_mem[out_index][111:0], sym_data));
 
@@ -594,9 +712,20 @@ module pdcr_tb;
   int restart_low_cycle = 0;
 
   task automatic issue_restart;
-    reg_write(CTRL, RESTART_BIT | (case_keep ? KEEP_BIT : 32'h0) | (case_freeze ? FREEZE_BIT : 32'h0));
+    reg_write(CTRL, RESTART_BIT | (case_keep ? KEEP_BIT : 32'h0) | (case_freeze ? FREEZE_BIT : 32'h0) | (ctrl_now & PRE_BIT));
     restart_raise_cycle = raise_cycle;
     restart_ack_cycle = ack_cycle;
+  endtask
+
+  task automatic issue_pre_write(input int index);
+    logic [31:0] data;
+    data = (ctrl_now & ~PRE_BIT) | (pre_value[index] ? PRE_BIT : 32'h0);
+    pre_issued[index] = 1'b1;
+    reg_write(CTRL, data);
+    pre_raise[index] = raise_cycle;
+    pre_ack[index] = ack_rise_cycle;
+    pre_done[index] = 1'b1;
+    ctrl_now = data;
   endtask
 
   task automatic play_stream;
@@ -620,6 +749,14 @@ module pdcr_tb;
           issue_restart();
         join_none
       end
+      if (pre_line[0] > 0 && i == pre_line[0])
+        fork
+          issue_pre_write(0);
+        join_none
+      if (pre_line[1] > 0 && i == pre_line[1])
+        fork
+          issue_pre_write(1);
+        join_none
     end
     @(negedge clk);
     samp_valid = 1'b0;
@@ -693,7 +830,7 @@ module pdcr_tb;
     if (case_keep)
       for (int i = 0; i < 16; i++)
         reg_write(TAP_BASE + 6'(i), config_mem[14 + i]);
-    control = (case_keep ? KEEP_BIT : 32'h0) | (case_freeze ? FREEZE_BIT : 32'h0);
+    control = (case_keep ? KEEP_BIT : 32'h0) | (case_freeze ? FREEZE_BIT : 32'h0) | (pre_start ? PRE_BIT : 32'h0);
     reg_write(CTRL, control);
     reg_write(CTRL, control | START_BIT);
 
@@ -725,10 +862,47 @@ module pdcr_tb;
     reg_read(PHASE, value);
     check("PHASE valid bit before the first decision", 1'b0, value[8]);
 
+    if (case_b)
+      reg_check(CTRL, control, "CTRL after START");
+
+    ctrl_now = control;
+    form_pre = pre_start;
+    form_last_cycle = -1;
+    pre_next = 0;
+    for (int j = 0; j < 2; j++) begin
+      pre_issued[j] = 1'b0;
+      pre_done[j] = 1'b0;
+    end
     out_index = 0;
     symbol_base = 0;
     window_now = case_window;
     out_enable = 1'b1;
+  endtask
+
+  // the write executes in a cycle w after its request and no later than the rise of reg_ack; outputs from w + 7 on
+  // carry the new form and every earlier one the old
+  task automatic check_pre_writes;
+    int low;
+    int high;
+    for (int j = 0; j < 2; j++) begin
+      if (pre_line[j] == 0)
+        continue;
+      if (!pre_done[j]) begin
+        fail($sformatf("CTRL write %0d at stream line %0d not acknowledged by the end of the case", j, pre_line[j]));
+        continue;
+      end
+      if (j >= pre_next) begin
+        fail($sformatf("no output %s after CTRL write %0d at stream line %0d", form_name(pre_value[j]), j, pre_line[j]));
+        continue;
+      end
+      low = (pre_raise[j] + 1 > pre_last_old[j] - 6) ? pre_raise[j] + 1 : pre_last_old[j] - 6;
+      high = (pre_ack[j] < pre_first_new[j] - 7) ? pre_ack[j] : pre_first_new[j] - 7;
+      $display("PRE_DEROT write %0d: reg_req at clk cycle %0d, reg_ack at %0d, last old output at %0d, first new at %0d",
+               j, pre_raise[j], pre_ack[j], pre_last_old[j], pre_first_new[j]);
+      if (low > high)
+        fail($sformatf("PRE_DEROT write %0d changed the form between outputs at clk cycles %0d and %0d, which no execution cycle from %0d to %0d gives",
+                       j, pre_last_old[j], pre_first_new[j], pre_raise[j] + 1, pre_ack[j]));
+    end
   endtask
 
   task automatic finish_case;
@@ -747,6 +921,10 @@ module pdcr_tb;
       fail($sformatf("sym_valid fell at clk cycle %0d for a CR_RESTART write requested at %0d and acknowledged at %0d",
                      restart_low_cycle, restart_raise_cycle, restart_ack_cycle));
     check("valid output cycles", expect_total, out_index);
+    if (case_b)
+      reg_check(CTRL, ctrl_now, "CTRL at the end");
+    if (case_pre)
+      check_pre_writes();
     $display("case %s: %0d output cycles checked", case_name, out_index);
     out_enable = 1'b0;
   endtask
@@ -827,7 +1005,7 @@ module pdcr_tb;
   task automatic write_shadow(input logic [5:0] addr, input logic [31:0] data);
     reg_write(addr, data);
     case (addr)
-      CTRL: shadow[addr] = data & (FREEZE_BIT | KEEP_BIT);
+      CTRL: shadow[addr] = data & (FREEZE_BIT | KEEP_BIT | (stepping_b ? PRE_BIT : 32'h0));
       WINDOW: if (data[0] == 1'b0 && data[5:0] >= 24 && data[5:0] <= 60) shadow[addr] = data[5:0];
       STEP: shadow[addr] = data & 32'hff;
       ACQ_LEN: shadow[addr] = data & 32'hffff;
@@ -1146,8 +1324,130 @@ module pdcr_tb;
     end
   endtask
 
+  // PRE_DEROT across resets, commands and state changes
+  task automatic run_ctrl_bit8_reset;
+    logic [31:0] value;
+    logic [31:0] first;
+    bit done;
+    int state;
+    bit fallback;
+    string pre_case;
+
+    pre_case = case_name;
+    load_case(pre_case);
+    if (!case_b || !pre_start || !case_keep)
+      abort_run("the PRE_DEROT reset run needs a stepping B case that sets the bit with START and keeps its taps");
+
+    // reset value, read-back
+    check_reset_values("after power-on");
+    write_shadow(CTRL, PRE_BIT);
+    write_shadow(CTRL, 32'h0);
+    write_shadow(CTRL, PRE_BIT);
+
+    // reg_rst_n alone keeps the bit
+    assert_port_reset();
+    wait_reg_cycles(5);
+    @(posedge reg_clk);
+    #4.0;
+    release_port_reset();
+    reg_check(CTRL, PRE_BIT, "CTRL after reg_rst_n alone");
+
+    // a write open at reg_rst_n stands or is dropped
+    fork
+      reg_transfer(1'b1, CTRL, 32'h0, value, done, 400);
+      begin
+        wait (reg_req === 1'b1);
+        #2.0;
+        assert_port_reset();
+        wait_reg_cycles(5);
+        @(posedge reg_clk);
+        #4.0;
+        release_port_reset();
+      end
+    join
+    reg_read(CTRL, first);
+    if (first !== PRE_BIT && first !== 32'h0)
+      fail($sformatf("CTRL after a write of 0 open at reg_rst_n: expected 100 or 0, got %0h", first));
+    reg_check(CTRL, first, "CTRL read again");
+    write_shadow(CTRL, PRE_BIT);
+
+    // START from idle, capture and seed keep the bit; the seed is the same in both steppings
+    load_case(SEED_CASE);
+    reg_write(TRACE_MIN, case_trace_min);
+    reg_write(GAP_MIN, case_gap_min);
+    reg_write(CTRL, PRE_BIT | START_BIT);
+    wait_state(CAPTURE, CAPTURE, 200, "capture after START");
+    reg_check(CTRL, PRE_BIT, "CTRL in capture");
+    for (int i = 0; i < CAPTURE_CYCLES; i++) begin
+      @(negedge clk);
+      samp_valid = 1'b1;
+      samp_data = capture_mem[i];
+    end
+    last_capture_cycle = cycle;
+    @(negedge clk);
+    samp_valid = 1'b0;
+    samp_data = '0;
+    wait_seed();
+    reg_check(CTRL, PRE_BIT, "CTRL in acquisition after the seed");
+    for (int i = 0; i < 16; i++)
+      tap_expect[i] = taps_seed_mem[i];
+    compare_taps("seed with PRE_DEROT set");
+
+    // rst_n clears the bit
+    assert_core_reset();
+    wait_cycles(100);
+    release_core_reset();
+    check_reset_values("after rst_n with PRE_DEROT set");
+
+    // the case with the bit set at START: symbols before derotation
+    load_case(pre_case);
+    run_case();
+
+    // CR_RESTART and START from tracking keep the bit; both clear the PHASE valid bit
+    reg_write(CTRL, PRE_BIT | KEEP_BIT | RESTART_BIT);
+    reg_check(CTRL, PRE_BIT | KEEP_BIT, "CTRL after CR_RESTART");
+    reg_check(STATUS, expect_status, "STATUS after CR_RESTART");
+    reg_check(PHASE, expect_phase & ~32'h100, "PHASE after CR_RESTART");
+    reg_write(CTRL, PRE_BIT | KEEP_BIT | START_BIT);
+    wait_state(ACQUISITION, ACQUISITION, 200, "acquisition after START with KEEP_TAPS");
+    reg_check(CTRL, PRE_BIT | KEEP_BIT, "CTRL after START with KEEP_TAPS");
+    reg_check(PHASE, expect_phase & ~32'h100, "PHASE after START");
+
+    // a write open at rst_n has no effect or runs after the reset
+    fork
+      reg_transfer(1'b1, CTRL, PRE_BIT, value, done, 400);
+      begin
+        wait (reg_req === 1'b1);
+        #2.0;
+        assert_core_reset();
+        wait_cycles(200);
+        release_core_reset();
+      end
+    join
+    if (!done)
+      fail("CTRL write open at rst_n never acknowledged");
+    reg_read(CTRL, value);
+    if (value !== 32'h0 && value !== PRE_BIT)
+      fail($sformatf("CTRL after a write of 100 open at rst_n: expected 0 or 100, got %0h", value));
+    read_status(state, fallback);
+    check("STATUS.STATE after rst_n", IDLE, state);
+
+    // rst_n with the bit set, then a start with it clear gives derotated symbols
+    write_shadow(CTRL, PRE_BIT);
+    assert_core_reset();
+    wait_cycles(50);
+    release_core_reset();
+    reg_check(CTRL, 32'h0, "CTRL after rst_n with PRE_DEROT set");
+    load_case(pre_case);
+    pre_start = 1'b0;
+    case_pre = 1'b0;
+    $display("case %s: started with PRE_DEROT clear, outputs derotated", pre_case);
+    run_case();
+  endtask
+
   // run selection
   initial begin
+    string stepping_name;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("case=%s", case_name))
@@ -1155,9 +1455,19 @@ module pdcr_tb;
         "workload": case_name = "workload_tracking";
         "core_reset": case_name = "keep_taps_freeze";
         "port_reset": case_name = "seed_jones_30";
+        "b_ctrl_bit8_reset": case_name = "b_pre_derotation";
         default: case_name = test_name;
       endcase
-    $display("run %s, clk period %0.4f ns", test_name, period_ns);
+    if ($value$plusargs("stepping=%s", stepping_name)) begin
+      if (stepping_name == "B")
+        stepping_b = 1'b1;
+      else if (stepping_name != "A")
+        abort_run($sformatf("+stepping=%s: A or B expected", stepping_name));
+    end
+    if (stepping_b)
+      $display("run %s, clk period %0.4f ns, stepping B", test_name, period_ns);
+    else
+      $display("run %s, clk period %0.4f ns", test_name, period_ns);
 
     case (test_name)
       "registers": begin
@@ -1172,6 +1482,11 @@ module pdcr_tb;
       "port_reset": begin
         power_on(1'b1);
         run_port_reset();
+      end
+      "b_ctrl_bit8_reset": begin
+        power_on(1'b1);
+        wait_reg_cycles(4);
+        run_ctrl_bit8_reset();
       end
       "workload": begin
         power_on(1'b1);
