@@ -185,7 +185,7 @@ check-floorplan-$(SLICE): $(BUILD)/$(SLICE)/3_place.odb FORCE
 	DESIGN=$(SLICE) RESULTS_DIR=$(BUILD)/$(SLICE) SDC_FILE=$(CONSTRAINTS)/$(SLICE).sdc $(FLOORPLAN_CHECK_RUN)
 
 # what CI runs
-CHECK_STEPS := validate model-check unit signoff-function-$(SLICE) signoff-function-$(TOP) equiv-synth-$(SLICE) place-slice \
+CHECK_STEPS := validate model-check unit bench-b signoff-function-$(SLICE) signoff-function-$(TOP) equiv-synth-$(SLICE) place-slice \
 	equiv-place-$(SLICE) signoff-early-$(SLICE) signoff-early-$(TOP) check-floorplan-$(SLICE) check-reset-rtl \
 	check-scan-$(SLICE) check-negative
 

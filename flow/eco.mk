@@ -142,3 +142,36 @@ $(B_BUILD)/$(TOP)/equiv_synth.pass: $(B_BUILD)/%/equiv_synth.pass: $(B_BUILD)/%/
 
 equiv-synth-b-%: $(B_BUILD)/%/equiv_synth.pass ;
 equiv-synth-b: equiv-synth-b-$(SLICE) equiv-synth-b-$(TOP)
+
+# stepping B's bench runs in the simulator on the patched copy, each of which must end with BENCH PASS; the
+# same runs on stepping A's RTL must fail, but for core_reset, which holds in both steppings
+B_BENCH_FILES = $(call b_design_files,$(b_design_pdcr_top)) $(B_RTL)/sram/fakeram_256x64.v $(B_RTL)/sram/fakeregfile_64x64.v \
+	tests/models/ICGx1_ASAP7_75t_L.v tb/pdcr_tb.sv
+A_BENCH_FILES = $(call design_files,$(design_pdcr_top)) rtl/sram/fakeram_256x64.v rtl/sram/fakeregfile_64x64.v \
+	tests/models/ICGx1_ASAP7_75t_L.v tb/pdcr_tb.sv
+B_BENCH_SAME := test=core_reset,stepping=B
+
+# $(call bench_runs,FILES,LOG FOLDER,SUMMARY): one line per run, BENCH PASS or FAIL and the run's name
+define bench_runs
+@mkdir -p $(2)
+@: > $(3)
+@while read -r line; do \
+	[ -n "$$line" ] || continue; \
+	name=$$(echo "$$line" | sed 's/+//g; s/ /,/g'); \
+	$(SIMULATOR) --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) --top pdcr_tb $(1) $$line \
+		+period_ns=0.8888 > $(2)/$$name.log 2>&1; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(2)/$$name.log | tail -n 1); \
+	echo "$${verdict:-BENCH FAIL (no verdict)} $$name" | tee -a $(3); \
+done < $(B_RUNS)
+endef
+
+bench-b: $(b_design_pdcr_top) FORCE
+	$(call bench_runs,$(B_BENCH_FILES),$(B_BUILD)/bench/b,$(B_BUILD)/bench/b.txt)
+	$(call bench_runs,$(A_BENCH_FILES),$(B_BUILD)/bench/a,$(B_BUILD)/bench/a.txt)
+	@runs=$$(wc -l < $(B_BUILD)/bench/b.txt); \
+	passed=$$(grep -c '^BENCH PASS' $(B_BUILD)/bench/b.txt || true); \
+	caught=$$(grep '^BENCH FAIL' $(B_BUILD)/bench/a.txt | grep -v -c ' $(B_BENCH_SAME)$$' || true); \
+	echo "stepping B: $$passed of $$runs runs pass; stepping A's RTL fails $$caught of $$((runs - 1)) runs that differ"; \
+	[ $$runs -gt 0 ] && [ $$passed -eq $$runs ] && [ $$caught -eq $$((runs - 1)) ]
+
+.PHONY: bench-b
