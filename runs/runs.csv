@@ -47,3 +47,5 @@ top-route-9,2026-12-21,1650af3,pdcr_top,6_final,20.6,0.0,5.3,0,0,6419.5,47234,ov
 slice-route-14,2026-12-21,c90e988,pdcr_slice,6_final,16.3,0.0,12.0,0,0,2650.6,18082,make signoff; port buffers kept; hold budget in the sign-off configuration; SIGNOFF PASS with setup 29.8 ps and hold 11.8 ps and ir 0.80%; SLVT 15.3%; see block-cell-count.rst
 top-route-10,2026-12-21,c90e988,pdcr_top,6_final,14.8,0.0,3.3,0,0,6390.8,46991,make signoff over slice-route-14; output port nets renamed; SIGNOFF PASS with setup 22.9 ps and hold 5.7 ps and ir 0.76%; block 119319 cells; flat setup 14.8 ps and hold 3.3 ps and skew 90.4 ps and insertion 430.5 ps; see block-cell-count.rst
 top-route-11,2026-12-21,86b2d91,pdcr_top,6_final,17.8,0.0,12.0,0,0,6413.6,47375,over slice-route-14; clock balanced on the routed database in two rounds (7 delay buffers and 377 hold buffers at the seed SRAMs' inputs); SLVT 20.1%; block 119703 cells; flat setup 17.8 ps and hold 12.0 ps; spread 90.8 ps uncredited and skew 72.6 ps credited; insertion 430.5 ps; see top-clock-balance.rst
+slice-route-15,2026-12-21,86b2d91,pdcr_slice,6_final,16.3,0.0,12.0,0,0,2650.6,18082,make signoff from an empty build folder; identical to slice-route-14; SIGNOFF PASS with setup 29.8 ps and hold 11.8 ps and ir 0.80%; SLVT 15.3%; see worst-paths.rst
+top-route-12,2026-12-21,86b2d91,pdcr_top,6_final,17.8,0.0,12.0,0,0,6413.6,47375,make signoff from an empty build folder over slice-route-15; identical to top-route-11; SIGNOFF PASS with setup 23.3 ps and hold 12.4 ps and ir 0.76% and own-register skew 43.2 ps; block 119703 cells; flat setup 17.8 ps and hold 12.0 ps; spread 90.8 ps and skew 72.6 ps; see worst-paths.rst

@@ -19,17 +19,17 @@ pdcr_top,bench_cycles,10001
 pdcr_top,bench_symbols_per_cycle,4
 pdcr_top,bench_workload_end_ns,7030.3
 pdcr_top,bench_workload_start_ns,5353.8
-pdcr_top,cell_area_um2,6390.79
+pdcr_top,cell_area_um2,6413.57
 pdcr_top,core_area_um2,52326.4
 pdcr_top,die_area_um2,54427.6
 pdcr_top,excepted_endpoints,212
 pdcr_top,exceptions,10
-pdcr_top,hold_slack_ns,0.005666
+pdcr_top,hold_slack_ns,0.012403
 pdcr_top,max_delays_ns,10.8888
 pdcr_top,period_ns,0.8888
-pdcr_top,power_mw,54.2341
-pdcr_top,setup_slack_ns,0.022876
+pdcr_top,power_mw,54.2551
+pdcr_top,setup_slack_ns,0.023345
 pdcr_top,synth_cells,40732
 pdcr_top,throughput_gbd,4.50045
 pdcr_top,timed_endpoints,22023
-pdcr_top,wire_length_um,370324
+pdcr_top,wire_length_um,370669
