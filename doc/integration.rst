@@ -65,8 +65,8 @@ within 100 ps, early against late with no common-path credit.
      - 210.6 ps
 
 The figure to balance to is 390 ps at SS and 210 ps at FF. At SS with OCV the
-sinks span 339.6 ps early to 430.5 ps late (run top-route-11 over
-slice-route-14, from flat timing of both levels). ``rst_n`` and ``reg_rst_n`` may be asserted asynchronously and for any
+sinks span 339.6 ps early to 430.5 ps late (run top-route-12 over
+slice-route-15, from flat timing of both levels). ``rst_n`` and ``reg_rst_n`` may be asserted asynchronously and for any
 length. Each is synchronized inside the block.
 
 The master of the register port must share ``reg_rst_n``, so that
