@@ -205,6 +205,8 @@ model-check: FORCE
 validate: FORCE
 	signoff validate signoff/$(SLICE).toml
 	signoff validate signoff/$(TOP).toml
+	signoff validate signoff/$(SLICE)_b.toml
+	signoff validate signoff/$(TOP)_b.toml
 
 check:
 	@mkdir -p $(BUILD)
@@ -235,3 +237,5 @@ signoff:
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || { echo "signoff stopped at $$step"; exit 1; }; \
 	done
+include flow/eco_layout.mk
+include flow/handoff.mk
