@@ -1,6 +1,7 @@
 #!/bin/bash
 # The check of equiv.sh for a level that holds black boxes of its own RTL (EQUIV_BLACKBOXES) and has several
-# clocks (EQUIV_CLOCKS), such as the top with its partitions. Synthesized netlists only. Exits 0 only on a full proof.
+# clocks (EQUIV_CLOCKS), such as the top with its partitions; EQUIV_SCAN=1 for a netlist with stitched chains.
+# Exits 0 only on a full proof.
 set -euo pipefail
 
 # the checker refuses paths through links and inputs in its own folder
@@ -19,8 +20,12 @@ for module in ${EQUIV_BLACKBOXES:-}; do
     options+=(--blackbox "$module")
 done
 
-# reference, with the boxes compared at their pins
-gatesyn ref --top "$EQUIV_TOP" "${options[@]}" --threads "$THREADS" --findings "$work/in/findings.txt" \
+# reference, with the boxes compared at their pins, without the scan outputs where the chains are stitched
+removed=()
+if [ "${EQUIV_SCAN:-0}" = 1 ]; then
+    removed=(--remove-port scan_out)
+fi
+gatesyn ref --top "$EQUIV_TOP" "${options[@]}" "${removed[@]}" --threads "$THREADS" --findings "$work/in/findings.txt" \
     -o "$work/in/reference.v" $EQUIV_FILES > "$work/reference.log" 2>&1
 for module in ${EQUIV_BLACKBOXES:-}; do
     grep -q "^module $module(" "$work/in/reference.v.boxes" || {
@@ -29,7 +34,20 @@ for module in ${EQUIV_BLACKBOXES:-}; do
     }
 done
 
-cp "$EQUIV_NETLIST" "$work/in/netlist.v"
+if [ "${EQUIV_SCAN:-0}" = 1 ]; then
+    python3 - "$EQUIV_NETLIST" "$work/in/netlist.v" <<'EOF_NETLIST'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+head, rest = text.split(";", 1)
+head = re.sub(r",\s*scan_out\b", "", head)
+rest = re.sub(r"\boutput\s+(\[[^]]*\]\s*)?scan_out\s*;", lambda m: "wire " + (m.group(1) or "") + "scan_out;", rest, count=1)
+open(sys.argv[2], "w").write(head + ";" + rest)
+EOF_NETLIST
+else
+    cp "$EQUIV_NETLIST" "$work/in/netlist.v"
+fi
 
 hints=()
 if [ -n "${EQUIV_STAGES:-}" ] && [ -d "$EQUIV_STAGES" ]; then
@@ -56,13 +74,16 @@ clocks=(${EQUIV_CLOCKS:-clk})
     if [ ${#clocks[@]} -gt 1 ]; then
         echo "control_rule: off"
     fi
+    if [ "${EQUIV_SCAN:-0}" = 1 ]; then
+        echo "constants: {scan_en: 0}"
+    fi
     if [ ${#hints[@]} -gt 0 ]; then
         echo "hints: [${hints[*]}]"
     fi
     echo "report_json: 'report.json'"
     echo "log_file: 'check.log'"
     echo "threads: $THREADS"
-    echo "budget_wall_s: 1800"
+    echo "budget_wall_s: ${EQUIV_BUDGET:-1800}"
 } > "$work/job.yaml"
 
 cd "$work"
