@@ -10,29 +10,37 @@ plan (doc/plan.rst).
 Hand-off views
 --------------
 
-``make`` builds each view from the committed files into ``build/``.
+The block is delivered in two steppings. Stepping A is the design as frozen
+at netlist freeze; stepping B adds the two changes after it (interface
+specification, Stepping B) as patches of stepping A's routed layouts.
+``make handoff`` builds the views of both from the committed files into one
+folder a stepping, ``build/handoff/stepping_a/`` and
+``build/handoff/stepping_b/``, with one folder a level inside.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - partition ``pdcr_slice``
-     - top ``pdcr_top``
+     - file in ``LEVEL/``, for ``pdcr_slice`` and ``pdcr_top``
    * - layout
-     - ``build/pdcr_slice/6_final.gds``
-     - ``build/pdcr_top/6_final.gds``
+     - ``LEVEL.gds``
    * - abstract
-     - ``build/pdcr_slice/final_views/pdcr_slice.lef``
-     - ``build/pdcr_top/final_views/pdcr_top.lef``
-   * - timing models
-     - ``build/pdcr_slice/final_views/pdcr_slice_{slow,typical,fast}.lib``
-     - ``build/pdcr_top/final_views/pdcr_top_{slow,typical,fast}.lib``
+     - ``LEVEL.lef``
+   * - timing models, each written in a session of its own corner
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
    * - netlist, parasitics
-     - ``build/pdcr_slice/6_final.v``, ``6_final.spef``
-     - ``build/pdcr_top/6_final.v``, ``6_final.spef``
-   * - constraints
-     - ``flow/constraints/pdcr_slice.sdc``
-     - ``flow/constraints/pdcr_top.sdc``
+     - ``LEVEL.v``, ``LEVEL.spef``
+   * - constraints, one file a mode, with the port budgets resolved
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+
+Both steppings keep the cell names ``pdcr_slice`` and ``pdcr_top`` and the
+same ports at the top, so a chip library holds one stepping at a time.
+Stepping B's slice has one more pin, ``cfg_pre_derot``, on M6 on its west
+edge between ``cfg_window[5]`` and ``wsum_valid``; every other pin of its
+abstract is the same as stepping A's. Stepping B's top drives that pin of
+each slice from ``CTRL`` bit 8 (``PRE_DEROT``), which selects symbols before
+derotation on ``sym_data``. In stepping A the bit reads 0 and ignores
+writes.
 
 The SRAM macros (``fakeregfile_64x64`` and ``fakeram_256x64``) have typical
 timing views only, so every figure that rests on them is an estimate and

@@ -85,15 +85,38 @@ $(B_BUILD)/$(TOP)/equiv_synth_eco.pass: $(B_BUILD)/%/equiv_synth_eco.pass: $(B_B
 		EQUIV_OUT=$(B_BUILD)/$*/equiv_synth_eco $(EQUIV_BOXES_RUN)
 	@touch $@
 
+# the top's final netlist is stepping A's synthesis with the patch, so stepping A's synthesis stages guide the
+# proof through its multipliers, and it gets an hour
 $(B_BUILD)/$(TOP)/equiv_final.pass: $(B_BUILD)/%/equiv_final.pass: $(B_BUILD)/%/6_final.def
-	$(b_equiv_env) EQUIV_BLACKBOXES="$(blackboxes_$*)" EQUIV_CLOCKS="clk reg_clk" EQUIV_NETLIST=$(B_BUILD)/$*/6_final.v \
-		EQUIV_OUT=$(B_BUILD)/$*/equiv_final EQUIV_SCAN=1 $(EQUIV_BOXES_RUN)
+	$(b_equiv_env) EQUIV_STAGES=$(BUILD)/$*/synth/stages EQUIV_BUDGET=3600 EQUIV_BLACKBOXES="$(blackboxes_$*)" \
+		EQUIV_CLOCKS="clk reg_clk" EQUIV_NETLIST=$(B_BUILD)/$*/6_final.v EQUIV_OUT=$(B_BUILD)/$*/equiv_final EQUIV_SCAN=1 \
+		$(EQUIV_BOXES_RUN)
 	@touch $@
 
 equiv-synth-eco-b-%: $(B_BUILD)/%/equiv_synth_eco.pass ;
 equiv-final-b-%: $(B_BUILD)/%/equiv_final.pass ;
 equiv-final-b: equiv-synth-eco-b-$(SLICE) equiv-final-b-$(SLICE) equiv-synth-eco-b-$(TOP) equiv-final-b-$(TOP)
 
+# the project's own checks run with stepping B's folder as the build folder; stepping A's stage rules
+# would then rebuild its layouts from stepping A's RTL, so make is told that they stand as they are
+B_CHECK_MAKE = $(MAKE) --no-print-directory BUILD=$(B_BUILD) SCAN_STAGE=6_final \
+	$(foreach level,$(SLICE) $(TOP),$(foreach file,1_synth.v 6_final.def 6_final.odb,-o $(B_BUILD)/$(level)/$(file)))
+
 # the project's scan shift check over stepping B's chains, which hold the new registers
-check-scan-b-%: FORCE
-	$(MAKE) --no-print-directory BUILD=$(B_BUILD) SCAN_STAGE=6_final check-scan-$*
+check-scan-b-%: $(B_BUILD)/$(SLICE)/6_final.def $(B_BUILD)/$(TOP)/6_final.def FORCE
+	$(B_CHECK_MAKE) check-scan-$*
+
+# the project's own checks of stepping B that read the layout: scan shift over both levels' chains, and flat
+# timing and the clock tree of the block over stepping B's slices
+checks-b: $(B_BUILD)/$(SLICE)/6_final.def $(B_BUILD)/$(TOP)/6_final.def FORCE
+	@passed=0; failed=0; mkdir -p $(B_BUILD)/checks; : > $(B_BUILD)/checks/summary.txt; \
+	for step in check-scan-$(SLICE) check-scan-$(TOP) check-flat-timing check-clock-tree; do \
+		if $(B_CHECK_MAKE) $$step; then result=PASS; passed=$$((passed + 1)); \
+		else result=FAIL; failed=$$((failed + 1)); fi; \
+		echo "$$result $$step" >> $(B_BUILD)/checks/summary.txt; \
+	done; \
+	cat $(B_BUILD)/checks/summary.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: checks-b
