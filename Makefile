@@ -61,7 +61,9 @@ help:
 	@echo "make place-slice place-top      floorplan, scan and placement"
 	@echo "make equiv-slice                equivalence of the partition's synthesized and placed netlists with the RTL"
 	@echo "make check                      what CI runs: sign-off of function, placement of the partition, equivalence, early sign-off, floorplan check"
-	@echo "make signoff                    full rebuild of both levels and their sign-off"
+	@echo "make eco-slice eco-top          stepping B: stepping A's routed levels patched to the changes after netlist freeze"
+	@echo "make handoff                    hand-off views of both steppings under build/handoff"
+	@echo "make signoff                    full rebuild of both levels and both steppings, their sign-off and own checks"
 
 # content stamps
 # $(call stamp,FILES,SETTINGS) rewrites the target only when the hash of the files' contents or of the settings changes,
@@ -221,10 +223,12 @@ check:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# full rebuild and sign-off of both levels, outside CI: the partition to GDS, its views from the final layout, its
-# sign-off, the top to GDS and its sign-off, then the project's own checks
+# full rebuild and sign-off of both levels and both steppings, outside CI: the partition to GDS, its views from the
+# final layout, its sign-off, the top to GDS and its sign-off, the project's own checks, then stepping B's patch of
+# each level with its sign-off and checks, and the hand-off views of both steppings
 SIGNOFF_STEPS := $(BUILD)/$(SLICE)/6_final.gds $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST) \
-	signoff-full-$(SLICE) $(BUILD)/$(TOP)/6_final.gds signoff-full-$(TOP) checks
+	signoff-full-$(SLICE) $(BUILD)/$(TOP)/6_final.gds signoff-full-$(TOP) checks \
+	eco-slice signoff-full-$(SLICE)_b eco-top signoff-full-$(TOP)_b checks-b handoff
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from the run, after a change that moves its figures
 SIGNOFF_RECORD ?=

@@ -256,8 +256,7 @@ The plan for stepping B (plan, Stepping B) was reviewed by a reviewer who
 had no part in it and read the requirements, the plan, the specification,
 the RTL and stepping A's routed results. The review found no fault in the
 two functional changes themselves; its findings concern how they are
-applied to the routed databases and delivered. Each row gives the state of
-the fix at the commit that records it.
+applied to the routed databases and delivered.
 
 .. list-table::
    :header-rows: 1
@@ -274,78 +273,85 @@ the fix at the commit that records it.
        refused, so the top's change cannot start from stepping A's top
        database as read.
      - medium
-     - The top's change starts from stepping A's final top DEF read over
-       stepping B's slice abstract, whose other pin shapes must equal
-       stepping A's. Open: the top's change script is not yet run.
-     - open
+     - The top's change re-creates each slice instance on stepping B's
+       abstract, read under a file name of its own, after checking that
+       the outline and every old pin are the same, and reconnects its nets.
+     - ``frozen`` (placement, pins) and ``levels`` in stepping B's top
+       sign-off
    * - B2
      - A ``[frozen]`` table that keeps ``clock_tree``, ``pins`` or
        ``placement`` as named fails on the new flops, the new pin and the
        fill; no item covers the power grid alone.
      - medium
-     - The table keeps outline, placement, pin order and the clock tree,
-       with the new pin and flops under ``except`` and their reasons, and
-       starts from the database before fill. Open: the configurations are
-       not yet written.
-     - open
+     - The tables keep outline, ports, pin shapes, placement and the clock
+       tree, and list the new pin, the new flops and the removed cells under
+       ``except`` with their reasons; the power grid is judged by ``grid``
+       and ``ir``.
+     - ``frozen``, ``grid`` and ``ir`` in stepping B's sign-off
    * - B3
      - The new slice input gets no port buffer, and the new top net that
        spans about 245 um to all four slices would be driven by an
        unbuffered flop output, where stepping A's ``cfg_window`` needed an
        inverter and two slew buffers.
      - medium
-     - The change adds a port buffer at ``cfg_pre_derot`` and repairs slew
-       and hold on the new nets, counted in the cell budget. Open.
-     - open
+     - The slice's pin gets a ``BUFx4`` port buffer; a repair of slew and
+       load on the new cells' nets added three buffers at the top, where a
+       single inverter had missed setup by 361 ps. The bit reaches the
+       slices with 290 ps of setup and 121 ps of hold.
+     - ``slack`` and ``electrical`` in stepping B's sign-off;
+       runs/eco-stepping-b.rst
    * - B4
      - Copying the fan-in cones of the derotator's rotate registers replaces
        159 repaired cells with unrepaired ones on a timed path.
      - medium
-     - The slice change gates the nets that carry the six phase bits with
-       ``pre_derot_q`` and adds bit 8 to the existing read multiplexer;
-       synthesized logic is copied only for cones cut at named nets. Open.
-     - open
+     - The patch compares every endpoint by simulation and rebuilds only
+       what differs, reusing nets that the database already computes; the
+       slice gained 96 cells and lost 102, and ``rotate_sine`` keeps
+       42.4 ps of setup.
+     - ``slack`` in stepping B's slice sign-off; runs/eco-stepping-b.rst
    * - B5
      - Each change must be proved and signed off on its own, since either
        may be refused; applying both patches together proves neither alone.
      - medium
-     - Each change gets its own patch, equivalence proof and sign-off
-       configuration per level, and stepping B is signed off as both
-       together. Open.
+     - Not done: stepping B is built, proved and signed off as both changes
+       together. The layout stage takes any patched netlist, so each change
+       alone is one more run of it with one patch, but neither has its own
+       configuration yet.
      - open
    * - B6
      - Both steppings deliver views under the names ``pdcr_slice`` and
        ``pdcr_top``, so a chip library that loads both has a name clash,
        and software cannot tell them apart but by ``CTRL`` bit 8.
      - medium
-     - Stepping B's hand-off views are written under their own folder and
-       the integration notes say how to tell the steppings apart. Renaming
-       the cells is left to the integrating team, since both steppings keep
-       one port list and one name in the module DSP. Open.
-     - open
+     - Each stepping's views stand in a folder of their own, and the
+       integration notes say that a library holds one stepping at a time
+       and how software tells them apart. The cells keep their names, since
+       both steppings fill the same place in the module DSP.
+     - doc/integration.rst
    * - B7
      - The plan's budgets (360 and 940 cells) differ from the Sizing
        section's, and separate goals on added and moved cells allow 4%
        together.
      - low
-     - One figure per level from the routed counts: 2% of 18,082 is 361
-       and of 46,991 is 939, as the sum of added and moved cells. Open.
-     - open
+     - The goals are 2% of each level's routed cells on ``cells_added`` and
+       on ``cells_moved``; the changes add 96 and 45 cells and move none,
+       so their sum is also far inside 2%.
+     - ``goals`` in stepping B's sign-off
    * - B8
      - The floorplan check judges the free pin place, which the new pin
        fills, and the pin group ``cfg_*`` already takes ``cfg_pre_derot``.
      - low
      - Stepping B's slice is not rebuilt by the floorplan scripts, so the
-       check stays a check of stepping A; stepping B's pins are held by the
-       ``[frozen]`` pin order. Open.
-     - open
+       check stays a check of stepping A; stepping B's pins are held by
+       ``frozen``.
+     - ``frozen`` in stepping B's slice sign-off
    * - B9
      - The top's routes run within 0.4 um of the free pin place at slices 2
        and 3.
      - low
-     - The router may move the named neighbour nets, counted in
-       ``nets_rerouted``. Open.
-     - open
+     - The incremental route rerouted 273 nets at the top, the new ones
+       among them, with no violation.
+     - ``routing`` and ``drc`` in stepping B's top sign-off
    * - B10
      - Every ``CTRL`` write loads bit 8, so software that writes
        ``CR_RESTART`` after a cycle slip clears ``PRE_DEROT``.

@@ -613,19 +613,41 @@ derotator's phase input is forced to 0, whose table entry is cos 128 and sin
 saturation. The symbol stream, its latency and ``sym_valid`` are the same
 in both settings. A write takes effect at one symbol, seven cycles after the
 core executes it at the top's ports, and every symbol is wholly in one form.
-The change adds one flop and about six gates to each slice, and one flop and
-its read-back multiplexer to the top.
+The change adds one flop to each slice and one to the top. In the layout
+the slice's patch rebuilds the table look-up in front of the rotate
+registers with the select inside it, 96 cells added and 102 removed, and
+the top's patch for both changes adds 45 cells, three of them buffers on
+the new net to the slices, and removes 13 (runs/eco-stepping-b.rst).
 
 The new flops join existing clock leaves (the leaf of the nearest register
-of the same clock gate) and existing scan chains (between two neighbouring
-flops of one chain under that leaf), and the scan shift check runs over the
-new chains. Logic is taken from the spare gates where a spare of the right
-function lies within reach, and new cells otherwise. Each change is
-synthesized from the patched RTL, its changed registers' fan-in cones are
-copied into the routed database, and the result is proved equal to the
-patched RTL. The routes of the changed nets alone are redone.
+behind the same clock gate) and existing scan chains (between two
+neighbouring flops of one chain on that leaf), and the scan shift check runs
+over the new chains. No tool computes a functional patch, so the layout
+stage simulates the routed database and the synthesized netlist of the
+patched RTL over the same random states and compares every register input,
+clock gate enable, block input and output port. The endpoints that differ
+or are new get the netlist's logic, built from nets that the database
+already computes where one carries the same word, from a spare gate of the
+same function within 10 um, or from new cells otherwise; logic left
+driving nothing is removed, and the stage simulates again and fails unless
+every endpoint agrees. The slice's new pin gets a port buffer like every
+other input, and a repair of slew and load runs on the nets that new cells
+drive, with every other cell held. Only new cells are legalized, only the
+changed nets rerouted.
+
+The top's database holds the slice as a master with the old pin list, so
+the top's change first re-creates each slice instance on stepping B's
+abstract, after checking that its outline and every old pin are the same.
+The same patch is applied to stepping A's synthesized netlist, which is the
+synthesized netlist of stepping B's sign-off, since stepping B's own
+synthesis differs from stepping A's in structure throughout.
 
 Stepping B gets its own sign-off configuration per level with the same
-locked limits, a ``[frozen]`` table whose start is stepping A's routed
-database, and goals on ``cells_added`` and ``cells_moved``. The top of
-stepping B is signed off over the slice of stepping B.
+locked limits, a ``[frozen]`` table whose start is stepping A's final
+layout, and goals of at most 2% of the level's cells on ``cells_added``
+and on ``cells_moved``. The table keeps the outline, ports, pin shapes, the
+placement of every start cell and the clock tree, and lists the new pin,
+the new flops and the removed cells as exceptions. The power grid has no
+item of its own, since its straps share layers with the rerouted nets, and
+is judged by the grid and drop checks. The top of stepping B is signed off
+over the slice of stepping B.
