@@ -26,10 +26,10 @@ $(HANDOFF)/$(1)/$(2)/$(2)_%.lib: $(3)/final_views/$(2)_%.lib
 	cp $$< $$@
 
 $(HANDOFF)/$(1)/$(2)/$(2)_%.sdc: $(3)/6_final.def flow/handoff_sdc.tcl $(CONSTRAINTS)/$(2).sdc
-	@mkdir -p $$(@D)
+	@mkdir -p $$(@D) $(HANDOFF)/logs
 	DESIGN=$(2) RESULTS_DIR=$(3) SDC_FILE=$(CONSTRAINTS)/$(2).sdc MODE=$$* SDC_OUT=$$@ \
 		SLICE_LEF=$(4)/$(SLICE).lef SLICE_LIB_SLOW=$(4)/$(SLICE)_slow.lib \
-		$(ROUTER) -log $$(@D)/$(2)_$$*_sdc.log flow/handoff_sdc.tcl
+		$(ROUTER) -log $(HANDOFF)/logs/$(1)_$(2)_$$*_sdc.log flow/handoff_sdc.tcl
 
 handoff-$(1): $(foreach view,.gds .v .spef .lef _slow.lib _typical.lib _fast.lib $(HANDOFF_MODES:%=_%.sdc),$(HANDOFF)/$(1)/$(2)/$(2)$(view))
 endef
