@@ -184,7 +184,8 @@ over the same random states.
    * - final netlist against the patched RTL, scan held
        (``make equiv-final-b-*``)
      - EQUIVALENT
-     - not run, see below
+     - INCONCLUSIVE (exit 2) after 3,600 s: no relation found between the
+       registers
    * - sign-off ``equiv``, final against patched synthesized netlist
      - pass
      - pass (4,892 registers, 146 outputs, 1,106 macro inputs)
@@ -193,11 +194,14 @@ over the same random states.
      - pass, 970 of 15,926 points by 20,000 random cycles
 
 The slice's final check on a copy of its netlist with two ``rotate_cosine``
-inputs swapped ends NOT-EQUIVALENT. The top's final check needs the
-slices as black boxes, both clocks, the scan enable held and the scan
-outputs left out; the check for black boxes does not hold the scan yet.
-A trial by hand with all of these ran out of its budget too, with no
-relation found between the registers. The points that sign-off's ``rtl``
+inputs swapped ends NOT-EQUIVALENT. The top's final check holds the slices
+as black boxes, both clocks, the scan enable at 0 and the scan outputs left
+out, with stepping A's synthesis stages as hints and an hour's budget; it
+ended INCONCLUSIVE, with no relation found between the registers, and the
+checker's diagnosis asks for the reset to be named. Stepping B's own
+synthesis of the top is proved equal to the patched RTL
+(``make equiv-synth-b-pdcr_top``), but the layout carries stepping A's
+synthesis with the patch, whose proof leaves the multipliers open. The points that sign-off's ``rtl``
 leaves to random cycles are products (the derotator's in the slice, the
 seed engine's at the top); every changed and new register and the slices'
 new pins are proved there.
@@ -205,27 +209,43 @@ new pins are proved there.
 Sign-off checks
 ---------------
 
-``signoff run --only`` on ``signoff/pdcr_slice_b.toml`` and
-``signoff/pdcr_top_b.toml``, each run in a folder of its own:
+One whole sign-off run at each level, the slice first, in the build folder
+that the layout stages had filled, at commit 0bb3828::
+
+    SIGNOFF PASS pdcr_slice_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pdcr_top_b: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - passed
-     - figures
-   * - slice
-     - lock, design, size, structure, equiv, rtl, frozen, grid, placement,
-       routing, macros, parasitics, electrical, corners, slack, clocks, sdc,
-       constrained (antenna N/A)
-     - setup 29.8 ps, hold 11.8 ps, skew 13.7 ps; ``cells_added`` 96,
-       ``cells_moved`` 0
-   * - top
-     - lock, size, structure, equiv, rtl, frozen, placement, grid,
-       electrical, parasitics, slack, corners, routing, macros, clocks,
-       constrained, sdc
-     - setup 23.4 ps, hold 12.4 ps, skew 43.3 ps; ``cells_added`` 45,
-       ``cells_moved`` 0
+   * - figure
+     - slice
+     - top
+   * - setup at SS, hold at FF
+     - 29.8 ps, 11.8 ps
+     - 23.4 ps, 12.4 ps
+   * - static IR drop
+     - 0.76%
+     - 0.76%
+   * - clock skew of the level's registers
+     - 13.7 ps
+     - 43.3 ps
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``
+     - 96, 102, 0
+     - 45, 13, 0
+   * - nets rerouted
+     - 377
+     - 273
+   * - mutant survivors (bench of stepping B)
+     - 4: those of stepping A, and ``u_phase_fifo.write_pointer[3]`` stuck
+       at 0
+     - 1: bit 4 of a product in ``u_taps.u_angle``, which stepping A's
+       bench kills
+
+The project's own checks on stepping B (``make checks-b``): scan shift
+through every chain of both levels, flat timing (setup 17.7 ps at SS, hold
+12.0 ps at FF, in both modes) and the clock tree (insertion 430.6 ps,
+spread 91.0 ps over every sink without common-path credit) all pass.
 
 ``frozen`` keeps the outline, ports, pin shapes, the placement of every
 start cell and the clock tree, with the new pin, the new registers and the
@@ -239,11 +259,15 @@ Open
 ----
 
 - The top's final netlist is not proved equal to the patched RTL by the
-  project's own check (above); sign-off's ``rtl`` proves all but 970
-  product points.
-- The whole sign-off of both levels, with the bench, gate simulation,
-  DRC, LVS, power, drop and the ``levels`` check over the new slice's
-  report, has not been run.
+  equivalence tool (above); sign-off's ``equiv`` and ``rtl`` pass, with
+  970 product points of ``rtl`` resting on random runs.
+- The two sign-off runs ran in a filled build folder; ``make signoff`` from
+  an empty one, which now builds both steppings, has not been run with
+  stepping B.
+- Each change alone has no configuration, proof or sign-off of its own.
+- Stepping B's bench leaves one mutant of the top and one more of the
+  slice alive that stepping A's bench kills, since its runs follow the
+  changes and not the whole function.
 - The top's database keeps stepping A's slice abstract in a library of its
   own beside stepping B's, since a library takes its file's name; DEF and
   netlists name the new one.

@@ -49,3 +49,5 @@ top-route-10,2026-12-21,c90e988,pdcr_top,6_final,14.8,0.0,3.3,0,0,6390.8,46991,m
 top-route-11,2026-12-21,86b2d91,pdcr_top,6_final,17.8,0.0,12.0,0,0,6413.6,47375,over slice-route-14; clock balanced on the routed database in two rounds (7 delay buffers and 377 hold buffers at the seed SRAMs' inputs); SLVT 20.1%; block 119703 cells; flat setup 17.8 ps and hold 12.0 ps; spread 90.8 ps uncredited and skew 72.6 ps credited; insertion 430.5 ps; see top-clock-balance.rst
 slice-route-15,2026-12-21,86b2d91,pdcr_slice,6_final,16.3,0.0,12.0,0,0,2650.6,18082,make signoff from an empty build folder; identical to slice-route-14; SIGNOFF PASS with setup 29.8 ps and hold 11.8 ps and ir 0.80%; SLVT 15.3%; see worst-paths.rst
 top-route-12,2026-12-21,86b2d91,pdcr_top,6_final,17.8,0.0,12.0,0,0,6413.6,47375,make signoff from an empty build folder over slice-route-15; identical to top-route-11; SIGNOFF PASS with setup 23.3 ps and hold 12.4 ps and ir 0.76% and own-register skew 43.2 ps; block 119703 cells; flat setup 17.8 ps and hold 12.0 ps; spread 90.8 ps and skew 72.6 ps; see worst-paths.rst
+slice-eco-1,2026-12-21,0bb3828,pdcr_slice,6_final,23.6,0.0,12.0,0,0,2650.5,18076,stepping B: slice-route-15 patched (96 cells added and 102 removed and 0 moved and 7 spares used); SIGNOFF PASS with setup 29.8 ps and hold 11.8 ps and ir 0.76%; see eco-stepping-b.rst
+top-eco-1,2026-12-21,0bb3828,pdcr_top,6_final,17.7,0.0,12.0,0,0,6416.6,47407,stepping B: top-route-12 patched over slice-eco-1 (45 cells added and 13 removed and 0 moved); SIGNOFF PASS with setup 23.4 ps and hold 12.4 ps and ir 0.76%; flat setup 17.7 ps and hold 12.0 ps and spread 91.0 ps; see eco-stepping-b.rst

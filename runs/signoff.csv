@@ -15,6 +15,22 @@ pdcr_slice,setup_slack_ns,0.02983
 pdcr_slice,synth_cells,16646
 pdcr_slice,timed_endpoints,10506
 pdcr_slice,wire_length_um,82644.1
+pdcr_slice_b,bench_cycles,9224
+pdcr_slice_b,bench_symbols_per_cycle,4
+pdcr_slice_b,bench_workload_end_ns,6241.8
+pdcr_slice_b,bench_workload_start_ns,4654
+pdcr_slice_b,cell_area_um2,2650.53
+pdcr_slice_b,core_area_um2,6454.27
+pdcr_slice_b,die_area_um2,7175.34
+pdcr_slice_b,excepted_endpoints,0
+pdcr_slice_b,exceptions,4
+pdcr_slice_b,hold_slack_ns,0.011845
+pdcr_slice_b,period_ns,0.8888
+pdcr_slice_b,power_mw,8.51696
+pdcr_slice_b,setup_slack_ns,0.02983
+pdcr_slice_b,synth_cells,16648
+pdcr_slice_b,timed_endpoints,10510
+pdcr_slice_b,wire_length_um,83414.2
 pdcr_top,bench_cycles,10001
 pdcr_top,bench_symbols_per_cycle,4
 pdcr_top,bench_workload_end_ns,7030.3
@@ -33,3 +49,21 @@ pdcr_top,synth_cells,40732
 pdcr_top,throughput_gbd,4.50045
 pdcr_top,timed_endpoints,22023
 pdcr_top,wire_length_um,370669
+pdcr_top_b,bench_cycles,9224
+pdcr_top_b,bench_symbols_per_cycle,4
+pdcr_top_b,bench_workload_end_ns,6241.8
+pdcr_top_b,bench_workload_start_ns,4654
+pdcr_top_b,cell_area_um2,6416.56
+pdcr_top_b,core_area_um2,52326.4
+pdcr_top_b,die_area_um2,54427.6
+pdcr_top_b,excepted_endpoints,212
+pdcr_top_b,exceptions,10
+pdcr_top_b,hold_slack_ns,0.012403
+pdcr_top_b,max_delays_ns,10.8888
+pdcr_top_b,period_ns,0.8888
+pdcr_top_b,power_mw,47.7184
+pdcr_top_b,setup_slack_ns,0.023398
+pdcr_top_b,synth_cells,40762
+pdcr_top_b,throughput_gbd,4.50045
+pdcr_top_b,timed_endpoints,22037
+pdcr_top_b,wire_length_um,371660

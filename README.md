@@ -13,16 +13,18 @@ SRAMs, and the register port.
 
 ![Routed pdcr_top with its four slices](doc/images/pdcr_top_route.png)
 
-**Status: stepping A signed off.** One `make signoff` from an empty
-build folder at commit 86b2d91 gave SIGNOFF PASS at both levels,
-`pdcr_slice` (run slice-route-15) and `pdcr_top` (run top-route-12), and
-all ten of the project's own checks passed. The routed block has 119,703
-cells. The RTL is frozen as of commit ece1d78 (see the plan, RTL freeze).
-Stepping B, the two functional changes after netlist freeze, is specified,
-modelled and tested, its RTL is built as a patch and proved equal to its
-synthesis, and its layout changes are in progress (see Open items).
-Figures below name the run that made them (`runs/runs.csv`,
-`runs/signoff.csv`, and a record per deciding run in `runs/`).
+**Status: stepping A signed off; stepping B signed off level by level,
+not yet in one `make signoff`; no release.** One `make signoff` from an
+empty build folder at commit 86b2d91 gave SIGNOFF PASS at both levels of
+stepping A, `pdcr_slice` (run slice-route-15) and `pdcr_top` (run
+top-route-12), and all ten of the project's own checks passed. The routed
+block has 119,703 cells. The RTL is frozen as of commit ece1d78 (see the
+plan, RTL freeze). Stepping B, the two functional changes after netlist
+freeze, is a patch of those routed levels (slice-eco-1, top-eco-1), signed
+off by one sign-off run at each level in the filled build folder at commit
+0bb3828 (see Stepping B below). Figures below name the run that made them
+(`runs/runs.csv`, `runs/signoff.csv`, and a record per deciding run in
+`runs/`).
 
 ## Targets and results
 
@@ -56,6 +58,26 @@ blocks break too.
 SRAM timing rests on typical-only views with a 10% derate, so figures on
 paths through the SRAMs are estimates.
 
+## Stepping B
+
+Stepping B adds the two changes after netlist freeze (interface
+specification, Stepping B): the cross taps take half the diagonal taps'
+step in tracking, and `CTRL.PRE_DEROT` (bit 8) sends the symbols out before
+derotation through one new slice pin, `cfg_pre_derot`. Its RTL is stepping
+A's with the patches under `eco/`, and its layouts are stepping A's routed
+levels patched by a script (runs/eco-stepping-b.rst).
+
+| target | specification | stepping B | run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 passed; top: SIGNOFF PASS, 30 passed, `levels` over the stepping B slice | slice-eco-1, top-eco-1 |
+| cells added or moved | at most 2% of a level's cells | slice 96 added (7 of them spares), 102 removed, 0 moved; top 45 added, 13 removed, 0 moved | slice-eco-1, top-eco-1 |
+| frozen | floorplan, macros, grid, clock tree | `frozen` passes at both levels: outline, ports, pins, placement and clock tree, with the new pin, flops and removed cells excepted | slice-eco-1, top-eco-1 |
+| setup, hold | as stepping A | slice +29.8 / +11.8 ps, top +23.4 / +12.4 ps; flat +17.7 / +12.0 ps | slice-eco-1, top-eco-1, `make checks-b` |
+| clock skew | at most 100 ps | 91.0 ps flat over every sink, no common-path credit | top-eco-1, `make checks-b` |
+| static IR drop | 1.0% in a slice, 2.0% at the top | slice 0.76%, top 0.76% | slice-eco-1, top-eco-1 |
+| equivalence with the patched RTL | proved | slice: final netlist proved; top: the synthesis of the patched RTL proved, its final netlist not proved (see Open items) | `make equiv-final-b-pdcr_slice equiv-synth-b` |
+| bench | stepping B's runs | 9 runs pass on stepping B and 8 of them fail on stepping A's RTL; coverage and mutants pass at both levels | CI (`make bench-b`), slice-eco-1, top-eco-1 |
+
 ## Documents
 
 | document | content |
@@ -81,7 +103,9 @@ The test command, which CI runs through `.ci/run`:
     make check
 
 It validates the sign-off configurations, runs the reference model's checks,
-runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, takes the
+runs the unit benches and stepping B's bench runs (which must pass on
+stepping B's patched RTL and fail on stepping A's), runs
+`signoff run --only lock,design,bench,mutants,coverage` at both levels, takes the
 partition through synthesis, floorplan, scan and placement, proves the
 synthesized and placed partition equal to the RTL, runs the early sign-off
 of both levels, and runs the project's own floorplan, four-state reset, scan
@@ -96,7 +120,11 @@ Other targets:
 | `make gds-slice final-views-slice` | clock tree, routing, finishing, GDS and timing views of the partition |
 | `make gds-top` | the same for the top, over the routed partition |
 | `make checks` | the project's own checks beside sign-off (flat timing, clock tree, cells, scan, reset) |
-| `make signoff` | rebuild every level from a clean checkout to GDS and run the sign-off command and the project's own checks; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
+| `make stepping-b-rtl synth-slice-b synth-top-b` | stepping B's RTL, a copy of the frozen RTL with the patches under `eco/`, and its synthesis |
+| `make eco-slice eco-top` | stepping B's layouts, stepping A's routed levels patched by flow/eco_layout.tcl |
+| `make checks-b` | the project's own layout checks on stepping B (scan, flat timing, clock tree) |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and one SDC a mode of both levels of both steppings, under `build/handoff/` |
+| `make signoff` | rebuild both steppings from a clean checkout to GDS and run the sign-off command on all four configurations and the project's own checks; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 
 `build/` holds every result and is not committed.
 
@@ -117,15 +145,29 @@ reference model's stepping option and four generated cases, nine bench
 runs that pass on stepping B's RTL and catch stepping A's (in CI), the RTL
 as patches under `eco/` applied by `make stepping-b-rtl`, synthesis of
 both levels proved equal to the patched RTL, the plan (plan, Stepping B)
-and its review (design review, Review of stepping B).
+and its review (design review, Review of stepping B), the layout patch of
+both levels, the sign-off of each level, the project's scan, flat timing
+and clock checks on stepping B, and the hand-off views of both steppings
+(`make handoff`).
 
 Open:
 
-- Stepping B's layout: the ECO scripts on stepping A's routed databases,
-  their equivalence with the patched RTL, stepping B's sign-off at both
-  levels and the hand-off views of both steppings (`make handoff`) are in
-  progress; the review's findings B1 to B9 are open until then. Release 1.0
-  waits for them.
+- Release 1.0 is not made. It waits for one `make signoff` from an empty
+  build folder that builds and signs off both steppings (the target now
+  does) and for `signoff run --release` on the four configurations. The
+  stepping B sign-offs above ran in a filled build folder, one level at a
+  time.
+- The top of stepping B is not proved equal to the patched RTL by the
+  equivalence tool: its final netlist against the patched RTL ended
+  INCONCLUSIVE (no relation found between the registers, `make
+  equiv-final-b-pdcr_top`), and stepping A's synthesis with the patch
+  against the patched RTL left 751 multiplier points undecided. Sign-off's
+  `equiv` proves the final netlist equal to that patched synthesis, and its
+  `rtl` check compares it with the patched RTL, with 970 of 15,926 points,
+  all in products, resting on random runs. The slice's final netlist is
+  proved.
+- Each change alone has no configuration, proof or sign-off of its own:
+  stepping B is built and signed off as both together (design review, B5).
 - The top's own registers spread over 43.2 ps at sign-off against the
   plan's 25 ps. The block-wide spread that the limit binds is 90.8 ps; the
   seed engine's last early branch needs less delay than one buffer adds
