@@ -230,10 +230,12 @@ SIGNOFF_STEPS := $(BUILD)/$(SLICE)/6_final.gds $(SLICE_LEF) $(SLICE_LIB_SLOW) $(
 	signoff-full-$(SLICE) $(BUILD)/$(TOP)/6_final.gds signoff-full-$(TOP) checks \
 	eco-slice signoff-full-$(SLICE)_b eco-top signoff-full-$(TOP)_b checks-b handoff
 
-# SIGNOFF_RECORD=--record renews runs/signoff.csv from the run, after a change that moves its figures
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from the run, after a change that moves its figures;
+# SIGNOFF_RELEASE=--release judges each configuration by the release bars, with its figures against that record
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 signoff-full-%: FORCE
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
 signoff:
 	@echo "full rebuild and sign-off: $(SIGNOFF_STEPS)"
