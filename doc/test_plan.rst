@@ -207,6 +207,17 @@ to ``CTRL`` and expects bit 8 to read 0, as stepping A requires.
        form changes exactly once per write, and the change lies where the
        specification puts it (see below)
      - Stepping B, Symbols before derotation
+   * - ``b_valid_gaps``
+     - case ``b_valid_gaps``: the cross taps at half step with idle cycles
+       among the valid ones (30% at random and a gap of 60 cycles), so that
+       decided phases wait in the slices' phase queues across idle cycles.
+       Checked as ``b_cross_half_step``
+     - Stepping B, Cross step in tracking; Output order and latency
+   * - ``b_angle_threshold``
+     - case ``b_angle_threshold``: symbol pairs whose phase difference lies
+       exactly on its first threshold (see below), checked as
+       ``b_cross_half_step``
+     - Polarization phase difference; Stepping B, Cross step in tracking
    * - ``b_ctrl_bit8_reset``
      - the bit across resets, commands and state changes (see below), with
        case ``b_pre_derotation`` played once with the bit set and once, after
@@ -226,6 +237,22 @@ to ``CTRL`` and expects bit 8 to read 0, as stepping A requires.
      - the ``port_reset`` run over a stepping B case. The case keeps its
        taps, so the capture after ``START`` is not repeated
      - Resets
+
+The case ``b_angle_threshold`` has a channel without noise or rotation and
+writes the accumulators of ``hxx0`` and ``hyy0`` as 256 times (202, 168) and
+(198, 152), with every other tap 0. These taps turn x by 39.7 degrees at a
+gain of 1.026 and y by 37.5 degrees at 0.975, so that 48 of the 256 pairs of
+sent points give
+``1024 * |b| = 50 * a``, where the comparison with the first threshold must
+count the step. The written taps equalize the 13 cycles before the first
+update arrives, and five of the symbols judged in them are such pairs.
+``ACQ_LEN`` = 13 with ``STEP.ACQ`` = 5 makes one step of ``dphi`` change the
+update of ``hxx0`` and ``hyy0``, so a comparison judged the other way
+shows in the taps and outputs that follow. Thirteen updates at code 5 are
+too few for the loop to become unstable, and tracking runs at code 8. The
+case generator reruns the case with those ties counted the other way and
+fails unless output lines change, so a new seed or model cannot lose the
+ties unnoticed.
 
 Each output line of a case with ``PRE_DEROT`` matches either ``expect.hex``
 (derotated) or ``expect_pre.hex`` (before derotation). A line that matches

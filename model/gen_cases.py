@@ -22,6 +22,7 @@ from pdcr_model import (
 )
 from scenarios import SCENARIOS
 from test_phases import test_phases
+import tap_engine
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "..", "tests", "cases")
@@ -226,6 +227,33 @@ def check_cross_half_step(scenario, settings, capture, stream, taps, result):
     return f"every cross tap register ends apart from stepping A, {lines} output lines differ"
 
 
+def check_threshold_ties(scenario, settings, capture, stream, taps, result):
+    # the case must fail on a comparison that counts a tie at the first threshold the other way
+    exact = tap_engine.phase_difference
+    ties = []
+
+    def tie_not_counted(x_value, y_value):
+        steps = exact(x_value, y_value)
+        z = tap_engine.multiply_conjugate(x_value, y_value)
+        if z == (0, 0):
+            return steps
+        a, b = tap_engine.reduce_quarter(z)
+        if 1024 * abs(b) != a * tap_engine.THRESHOLDS[0]:
+            return steps
+        ties.append(steps)
+        return steps - 1 if b > 0 else steps + 1
+
+    tap_engine.phase_difference = tie_not_counted
+    try:
+        other = run(settings, stream, capture=capture, taps=taps, writes=scenario.pre_derotation_writes, drain=DRAIN)
+    finally:
+        tap_engine.phase_difference = exact
+    lines = sum(1 for a, b in zip(other.outputs, result.outputs) if a.word != b.word)
+    if not lines:
+        raise CaseError(f"{scenario.name}: {len(ties)} ties at the first threshold, and no output line shows them")
+    return f"{len(ties)} ties at the first threshold, {lines} output lines change when they count the other way"
+
+
 def check_pre_derotation(scenario, result):
     for output in result.outputs:
         if output.pre_word != pack_symbols(output.equalized):
@@ -299,6 +327,8 @@ def run_checks(scenario, settings, channel, capture, stream, taps, result):
             notes.append("taps held")
         elif check == "cross_half_step":
             notes.append(check_cross_half_step(scenario, settings, capture, stream, taps, result))
+        elif check == "threshold_ties":
+            notes.append(check_threshold_ties(scenario, settings, capture, stream, taps, result))
         elif check == "gaps":
             idle = sum(1 for valid, _ in stream if not valid)
             notes.append(f"{idle} idle cycles")

@@ -26,6 +26,14 @@ def jones_inverse_taps(theta, phi, second=((0, 0),) * 8, turn=0.0, difference=0.
     return tuple(words)
 
 
+# register words with hxx0 and hyy0 set from their 10-bit tap values and every other tap zero
+def main_taps(x_tap, y_tap):
+    words = [0] * 16
+    words[0:2] = [part << 8 for part in x_tap]
+    words[12:14] = [part << 8 for part in y_tap]
+    return tuple(words)
+
+
 @dataclass
 class Scenario:
     name: str
@@ -236,5 +244,36 @@ SCENARIOS = [
         noise=3.0,
         pre_derotation_writes=((600, 1), (1100, 0)),
         checks=("no_slip",),
+    ),
+    Scenario(
+        name="b_valid_gaps",
+        cycles=800,
+        seed=1515,
+        stepping="B",
+        theta=10.0,
+        phi=-25.0,
+        frequency=0.02,
+        phase=30.0,
+        noise=3.0,
+        taps=jones_inverse_taps(3.0, -25.0),
+        acquisition_length=128,
+        gap_probability=0.3,
+        long_gaps=((300, 60),),
+        checks=("no_slip", "gaps", "cross_half_step"),
+    ),
+    Scenario(
+        name="b_angle_threshold",
+        cycles=600,
+        seed=1616,
+        stepping="B",
+        noise=0.0,
+        # the taps turn x by 39.7 degrees at gain 1.026 and y by 37.5 degrees at gain 0.975, so 48 of the 256
+        # pairs of points give a phase difference exactly on its first threshold (1024 |b| = 50 a). The taps hold
+        # for the 13 cycles before the first update, in which this seed judges five such pairs, and at code 5 one
+        # step of the difference moves hxx0 and hyy0.
+        taps=main_taps((202, 168), (198, 152)),
+        step_acquisition=5,
+        acquisition_length=13,
+        checks=("no_slip", "cross_half_step", "threshold_ties"),
     ),
 ]
