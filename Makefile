@@ -187,7 +187,7 @@ check-floorplan-$(SLICE): $(BUILD)/$(SLICE)/3_place.odb FORCE
 	DESIGN=$(SLICE) RESULTS_DIR=$(BUILD)/$(SLICE) SDC_FILE=$(CONSTRAINTS)/$(SLICE).sdc $(FLOORPLAN_CHECK_RUN)
 
 # what CI runs
-CHECK_STEPS := validate model-check unit bench-b signoff-function-$(SLICE) signoff-function-$(TOP) equiv-synth-$(SLICE) place-slice \
+CHECK_STEPS := validate model-check unit bench-b eco1-bench eco2-bench signoff-function-$(SLICE) signoff-function-$(TOP) equiv-synth-$(SLICE) place-slice \
 	equiv-place-$(SLICE) signoff-early-$(SLICE) signoff-early-$(TOP) check-floorplan-$(SLICE) check-reset-rtl \
 	check-scan-$(SLICE) check-negative
 
@@ -209,6 +209,9 @@ validate: FORCE
 	signoff validate signoff/$(TOP).toml
 	signoff validate signoff/$(SLICE)_b.toml
 	signoff validate signoff/$(TOP)_b.toml
+	signoff validate signoff/$(TOP)_eco1.toml
+	signoff validate signoff/$(SLICE)_eco2.toml
+	signoff validate signoff/$(TOP)_eco2.toml
 
 check:
 	@mkdir -p $(BUILD)
@@ -245,3 +248,4 @@ signoff:
 	done
 include flow/eco_layout.mk
 include flow/handoff.mk
+include flow/eco_changes.mk

@@ -1,0 +1,439 @@
+Each change of stepping B alone
+===============================
+
+Stepping B is built and signed off as both changes together
+(runs/eco-stepping-b.rst). Because either change may be refused on its own
+(design review, B5), each one is also built alone from stepping A's RTL
+with its own patch under ``eco/``, patched into stepping A's routed levels
+by the same layout stage, proved against its own RTL and judged by its own
+sign-off configuration. ECO 1 (cross taps at half step) changes only the
+top's tap engine. ECO 2 (``CTRL.PRE_DEROT``) changes the top's control
+register and the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change, level
+     - configuration
+     - start (``[frozen]``)
+     - partition under the top
+   * - ECO 1, top
+     - ``signoff/pdcr_top_eco1.toml``
+     - stepping A's routed top
+     - stepping A's routed slice
+   * - ECO 2, slice
+     - ``signoff/pdcr_slice_eco2.toml``
+     - stepping A's routed slice
+     -
+   * - ECO 2, top
+     - ``signoff/pdcr_top_eco2.toml``
+     - stepping A's routed top
+     - the ECO 2 slice
+
+Build
+-----
+
+``flow/eco_changes.mk`` runs stepping B's own rules (flow/eco.mk,
+flow/eco_layout.mk) in a recursive make with ``B_BUILD``, ``ECO_PATCHES``
+and ``B_RUNS`` set, one build folder a change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - does
+   * - ``make eco1-top``
+     - ECO 1's RTL copy and synthesis in ``build/eco1``, and the top's
+       patch over stepping A's slice
+   * - ``make eco2-slice eco2-top``
+     - ECO 2's RTL copy and synthesis in ``build/eco2``, the slice's
+       patch with its views, and the top's patch over it
+   * - ``make eco1-equiv eco2-equiv``
+     - the equivalence targets of each change (below)
+   * - ``make eco1-bench eco2-bench``
+     - the change's bench list on its RTL copy, every run of which must pass
+   * - ``make signoff-change-NAME``
+     - the sign-off checks below on ``signoff/NAME.toml``, never a whole run
+
+ECO 1 leaves the slice alone, so stepping A's slice views and GDS stand
+under the ECO 1 top. ``make eco1-partition`` copies them into
+``build/eco1/partition`` whenever stepping A's files differ, and the
+recursive make takes that folder as the partition's views and is told
+that the copies stand as they are. No rule that the change targets run
+has a file of stepping A's folders as its target, which a dry run shows.
+``make eco1-top`` takes 2 min 52 s, ``make eco2-top`` (the slice, its
+views and the top) 4 min 15 s.
+
+The ECO 2 slice is stepping B's slice. Its synthesized netlist, final DEF,
+netlist, parasitics, patched synthesized netlist, abstract and three
+Liberty views are the same files byte for byte as stepping B's, and its
+GDS differs only in the dates in its headers (``strmcmp`` finds no
+difference in the layout).
+
+Patches
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change, level
+     - endpoints changed
+     - endpoints added
+   * - ECO 1, top
+     - 5: ``u_taps.shift_cross[4:0]``
+     - none
+   * - ECO 2, slice
+     - 17: ``u_derotator.rotate_cosine[7:0]``, ``rotate_sine[6:0]``,
+       ``rotate_quadrant[1:0]``
+     - ``pre_derot_q`` and its clock
+   * - ECO 2, top
+     - 1: ``u_regs.u_link.core_rdata[8]``
+     - ``u_regs.u_control.pre_derot`` and its clock, and
+       ``cfg_pre_derot`` of the four slices
+
+Each database agrees with its netlist after the patch at every endpoint
+(``after the patch: 0 endpoints differ, 0 missing, 0 extra``), and every
+detailed route ended with no violation.
+
+In stepping A, bit 4 of the cross step code was always 0, so synthesis
+tied the D input of ``u_taps.shift_cross[4]`` to a tie cell. ECO 1 makes
+that bit live (code 16 for ``STEP.TRK`` = 15), and the tie cell is the
+one cell that the ECO 1 top loses. The two patches of the top together
+need three cells more than stepping B's patch (48 against 45 added),
+since each adds the gates that it needs beside its own endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO 1, top
+     - ECO 2, slice
+     - ECO 2, top
+   * - cells, stepping A
+     - 47,375
+     - 18,082
+     - 47,375
+   * - cells after the change
+     - 47,387
+     - 18,076
+     - 47,398
+   * - ``cells_added`` (repair buffers)
+     - 13 (0)
+     - 96 (0)
+     - 35 (3)
+   * - ``cells_removed``
+     - 1
+     - 102
+     - 12
+   * - ``cells_moved``
+     - 0
+     - 0
+     - 0
+   * - spares used
+     - 0
+     - 7
+     - 0
+   * - ``nets_rerouted``
+     - 29
+     - 377
+     - 237
+   * - goal on added and on moved cells (2%)
+     - 940
+     - 360
+     - 940
+
+Timing
+------
+
+Setup at SS and hold at FF in the functional mode, in ps, from the layout
+stage's own report and from the sign-off ``slack`` check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, figure
+     - stepping A
+     - ECO 1
+     - ECO 2
+     - stepping B
+   * - top, setup, layout stage / sign-off
+     - 17.8 / 23.3
+     - 17.8 / 23.4
+     - 17.7 / 23.3
+     - 17.7 / 23.4
+   * - top, hold, layout stage / sign-off
+     - 12.8 / 12.4
+     - 12.8 / 12.4
+     - 12.8 / 12.4
+     - 12.8 / 12.4
+   * - slice, setup, layout stage / sign-off
+     - 16.3 / 29.8
+     - (stepping A's)
+     - 23.6 / 29.8
+     - 23.6 / 29.8
+   * - slice, hold, layout stage / sign-off
+     - 12.0 / 11.8
+     - (stepping A's)
+     - 12.0 / 11.8
+     - 12.0 / 11.8
+
+The worst slack of the changed endpoints at the top, from the sign-off
+run's database and parasitics timed again with the same constraints (ps,
+setup at SS / hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - ECO 1
+     - ECO 2
+     - stepping B
+   * - ``u_taps.shift_cross[4:0]``
+     - 446.9 / 51.4
+     - 550.7 / 47.3 (stepping A's logic)
+     - 448.1 / 50.3
+   * - ``u_regs.u_link.core_rdata[8]``
+     - 328.2 / 57.3 (stepping A's logic)
+     - 220.5 / 69.0
+     - 216.0 / 68.7
+   * - ``u_regs.u_control.pre_derot``
+     -
+     - 387.2 / 54.3
+     - 367.3 / 47.1
+   * - ``cfg_pre_derot`` of the four slices
+     -
+     - 291.9 / 121.0
+     - 285.6 / 123.0
+   * - ``cfg_window`` of the four slices, for comparison
+     - 353.1 / 62.3
+     - 352.3 / 62.2
+     - 352.4 / 62.2
+
+The ECO 2 slice's paths are stepping B's (runs/eco-stepping-b.rst,
+Timing).
+
+Equivalence
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - ECO 1
+     - ECO 2
+   * - slice, synthesized netlist against the patched RTL
+       (``equiv-synth-b-pdcr_slice``)
+     -
+     - EQUIVALENT
+   * - slice, final netlist against the patched RTL, scan held
+       (``equiv-final-b-pdcr_slice``)
+     -
+     - EQUIVALENT
+   * - top, synthesized netlist against the patched RTL
+       (``equiv-synth-b-pdcr_top``)
+     - EQUIVALENT
+     - EQUIVALENT
+   * - top, final netlist against the patched RTL
+     - not run
+     - not run
+   * - sign-off ``equiv``, final netlist against stepping A's synthesis
+       with the same patch
+     - pass, 4,891 registers
+     - pass, 4,892 registers
+   * - sign-off ``rtl``, final netlist against the patched RTL
+     - pass, 971 of 15,919 points by 20,000 random cycles
+     - pass, 970 of 15,926 points by 20,000 random cycles
+
+The slice of ECO 2 passes ``rtl`` with 823 of 7,814 points left to the
+random cycles. The top's final netlist is not proved against its RTL by
+the equivalence tool for either change, as for stepping B
+(runs/eco-stepping-b.rst, Equivalence); only the synthesis proof was run
+at the top. The points that ``rtl`` leaves to random cycles are products
+and the registers next to them: at the top the tap engine's gradients,
+errors and angle (849 points) and the seed engine's multipliers, in the
+slice the test phases, the equalizer's products and the derotator's
+rotated values. No changed or new register is among them, and the tap
+accumulators, which take the new cross step, are proved.
+
+Bench runs
+----------
+
+A change alone must pass the runs of stepping B's list that follow from
+its own part of the specification (interface specification, Stepping B)
+and the runs of stepping A's list whose expected results it leaves as
+they are. ``tb/eco1_runs.txt`` and ``tb/eco2_runs.txt`` hold them, one
+``plusargs`` entry a line.
+
+.. list-table:: ECO 1
+   :header-rows: 1
+
+   * - run
+     - reason
+   * - ``b_cross_half_step``, ``b_cross_largest_code``
+     - the change itself: cross taps at half step in tracking, with code 16
+       at ``STEP.TRK`` = 15. Neither case sets ``PRE_DEROT``
+   * - ``b_valid_gaps``, ``b_angle_threshold``
+     - the cross step with idle cycles and with symbol pairs on the first
+       phase-difference threshold. Neither sets ``PRE_DEROT``. These two
+       were added after the sign-off checks below, which ran with the
+       six other runs
+   * - ``workload`` with ``+case=b_cross_half_step``
+     - the throughput figure (``bench_symbols_per_cycle``) on a case in
+       tracking; stepping A's own ``workload`` case ends with other cross
+       taps
+   * - ``port_reset`` with ``+case=b_cross_half_step``
+     - the port reset over a case of the change
+   * - ``registers``
+     - ``CTRL`` bit 8 stays reserved without ECO 2, so it must read 0 after
+       a write of all ones, as stepping A requires
+   * - ``core_reset``
+     - its case ``keep_taps_freeze`` freezes the taps, so the cross step
+       never applies and the resets are stepping A's
+
+.. list-table:: ECO 2
+   :header-rows: 1
+
+   * - run
+     - reason
+   * - ``registers`` with ``+stepping=B``
+     - ``CTRL`` bit 8 written and read back
+   * - ``core_reset`` with ``+stepping=B``
+     - the resets, which ECO 2 must keep
+   * - ``workload``, ``valid_gaps``, ``seed_jones_30``,
+       ``seed_zero_capture``, ``quadrant_wraps``,
+       ``restart_window_change``, ``window60_high_noise``,
+       ``minimum_every_quadrant``, ``largest_step_code``, ``port_reset``
+     - with bit 8 clear, which these runs never set, every symbol is
+       derotated and the taps take stepping A's steps, so every result of
+       stepping A holds
+
+Every run of stepping A's and stepping B's lists was also played on each
+RTL copy, to find which ones fail and why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - runs that pass
+     - runs that fail
+   * - ECO 1
+     - the six above, and ``core_reset`` with ``+stepping=B``
+     - the other ten runs of stepping A, whose cases reach tracking with
+       moving cross taps; ``registers`` with ``+stepping=B``; the three
+       ``PRE_DEROT`` runs
+   * - ECO 2
+     - the twelve above, and ``core_reset`` without ``+stepping=B``
+     - ``registers`` (bit 8 reads 1); the four cross step runs; the three
+       ``PRE_DEROT`` runs
+
+The three ``PRE_DEROT`` runs (``b_pre_derotation``,
+``b_pre_derotation_switch``, ``b_ctrl_bit8_reset``) fail on ECO 2 alone
+although ECO 2 is what they test. Their cases go on into tracking
+(``ACQ_LEN`` = 512), and the model gave their expected symbols with the
+cross taps at half step. On ECO 2's RTL the outputs of
+``b_pre_derotation`` match the symbols before derotation up to output
+513::
+
+    ERROR at 4964.808 ns (clk cycle 5591): output 514 at stream cycle 576: expected 5857acb9ab9438ccda2a565489d5
+          (before derotation), got 5857acb9ab9438ccda2a565489d4
+
+``b_pre_derotation_switch`` goes wrong at output 510, in the derotated
+form before its first write, for the same reason.
+
+So ECO 2's effect on the symbols is checked alone only in acquisition, by
+a run that then fails, and not by any run of its list. Cases that stay in
+acquisition or freeze the taps would test it alone.
+
+The negative case of ``make bench-change`` is the same play with every run
+of both lists: it failed on each RTL copy (7 of 21 runs passed on ECO 1,
+13 of 21 on ECO 2).
+
+Sign-off checks
+---------------
+
+Each configuration ran once with ``--only`` (``make
+signoff-change-NAME``), one run at a time, in the build folder at commit
+23a9956. The checks are those that judge a patched level against its own
+RTL and start: ``lock``, ``design``, ``bench``, ``frozen``, ``placement``
+(it gives ``die_area_um2`` to the goals), ``goals``, ``equiv``, ``rtl``,
+``slack``, ``electrical`` and, at the top, ``levels``::
+
+    SIGNOFF PARTIAL pdcr_slice_eco2 (not signed off): 10 passed
+    SIGNOFF FAIL pdcr_top_eco1 (not signed off): 10 passed; failed: levels
+    SIGNOFF PARTIAL pdcr_top_eco2 (not signed off): 11 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ECO 1, top
+     - ECO 2, slice
+     - ECO 2, top
+   * - ``lock``, ``design``
+     - pass
+     - pass
+     - pass
+   * - ``bench``
+     - pass, 6 runs
+     - pass, 12 runs
+     - pass, 12 runs
+   * - ``frozen``
+     - pass
+     - pass
+     - pass
+   * - ``placement``, ``equiv``, ``rtl``, ``slack``, ``electrical``
+     - pass
+     - pass
+     - pass
+   * - ``goals``
+     - pass: 13 added, 0 moved; 4.0 symbols per cycle, 4.50 GBd;
+       54,428 um2
+     - pass: 96 added, 0 moved; 7,175.3 um2
+     - pass: 35 added, 0 moved; 4.0 symbols per cycle, 4.50 GBd;
+       54,428 um2
+   * - ``levels``
+     - fail
+     - n/a
+     - pass, by stepping B's slice (below)
+
+``frozen`` keeps the outline, ports, pins, pin order (not at the slice,
+where the new pin changes the order), placement and clock tree of the
+start, with the new pins, the new registers and the removed cells
+excepted by name, as in stepping B's tables. The ``except`` line of each
+level is that of its ``6_eco.rpt``, and the ECO 2 slice's equals stepping
+B's.
+
+``levels`` at the ECO 1 top fails::
+
+    fail pdcr_slice: no run of its own has judged this GDS; see 'signoff help levels'
+
+Stepping A's slice GDS was written again after its whole run, and its
+hash no longer matches the one that run recorded. The GDS merge writes
+the date into the file, so the same DEF gives a new file. Stepping A's own
+top configuration fails ``levels`` in the same build folder for the same
+reason (``signoff run signoff/pdcr_top.toml --only levels``). A whole run
+of stepping A's slice in this build folder would settle both.
+
+The ECO 2 top's configuration names stepping B's slice views, GDS and
+whole run as its partition, since the ECO 2 slice's files are the same.
+With the ECO 2 slice's own GDS ``levels`` fails as above, because no
+whole run of the ECO 2 slice was made.
+
+Open
+----
+
+- No configuration of a change is signed off: only a whole run signs off,
+  and none was made. The checks that were left out (coverage, mutants,
+  gate simulation, crossings, structure, the layout's grid, routing, IR
+  drop and power, DRC and LVS, corners, clocks and the constraint checks)
+  are unchanged in kind from stepping B's whole runs but were not run on
+  either change.
+- ``levels`` fails at the ECO 1 top (stepping A's slice GDS rewritten),
+  and passes at the ECO 2 top only through stepping B's slice and its
+  whole run.
+- Neither top's final netlist is proved against its RTL by the
+  equivalence tool.
+- ECO 2's symbols before derotation are not checked by any run of its own
+  list, since the cases of ``PRE_DEROT`` assume ECO 1's cross step in
+  tracking.
+- The layout stage's reports call each change's result "stepping B".
