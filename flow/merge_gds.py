@@ -66,7 +66,11 @@ def main():
     if renamed:
         sys.exit(f"cells were read twice: {', '.join(renamed[:20])}")
 
-    layout.write(args.out)
+    # without dates in the headers, the same layout gives the same file, so that a partition's GDS keeps the
+    # hash that its sign-off recorded when it is merged again
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     empty = sorted(cell.name for cell in cells if cell.is_empty())
     print(f"{args.out}: {len(cells)} cells placed from {len(args.gds)} layouts"
           + (f", without a layout: {', '.join(empty)}" if empty else ""))
