@@ -51,3 +51,7 @@ slice-route-15,2026-12-21,86b2d91,pdcr_slice,6_final,16.3,0.0,12.0,0,0,2650.6,18
 top-route-12,2026-12-21,86b2d91,pdcr_top,6_final,17.8,0.0,12.0,0,0,6413.6,47375,make signoff from an empty build folder over slice-route-15; identical to top-route-11; SIGNOFF PASS with setup 23.3 ps and hold 12.4 ps and ir 0.76% and own-register skew 43.2 ps; block 119703 cells; flat setup 17.8 ps and hold 12.0 ps; spread 90.8 ps and skew 72.6 ps; see worst-paths.rst
 slice-eco-1,2026-12-21,0bb3828,pdcr_slice,6_final,23.6,0.0,12.0,0,0,2650.5,18076,stepping B: slice-route-15 patched (96 cells added and 102 removed and 0 moved and 7 spares used); SIGNOFF PASS with setup 29.8 ps and hold 11.8 ps and ir 0.76%; see eco-stepping-b.rst
 top-eco-1,2026-12-21,0bb3828,pdcr_top,6_final,17.7,0.0,12.0,0,0,6416.6,47407,stepping B: top-route-12 patched over slice-eco-1 (45 cells added and 13 removed and 0 moved); SIGNOFF PASS with setup 23.4 ps and hold 12.4 ps and ir 0.76%; flat setup 17.7 ps and hold 12.0 ps and spread 91.0 ps; see eco-stepping-b.rst
+slice-route-16,2026-12-21,c806b94,pdcr_slice,6_final,16.3,0.0,12.0,0,0,2650.6,18082,release 1.0: make signoff SIGNOFF_RELEASE=--release from an empty build folder; final DEF identical to slice-route-15; SIGNOFF PASS under the release bars with setup 29.8 ps and hold 11.8 ps and ir 0.80%; see release-1.0.rst
+top-route-13,2026-12-21,c806b94,pdcr_top,6_final,17.8,0.0,12.0,0,0,6413.6,47375,release 1.0 over slice-route-16; final DEF identical to top-route-12; SIGNOFF PASS under the release bars with setup 23.3 ps and hold 12.4 ps and ir 0.76%; own checks 10 of 10; see release-1.0.rst
+slice-eco-2,2026-12-21,c806b94,pdcr_slice,6_final,23.6,0.0,12.0,0,0,2650.5,18076,release 1.0 stepping B: slice-route-16 patched; final DEF identical to slice-eco-1; SIGNOFF PASS under the release bars with setup 29.8 ps and hold 11.8 ps and ir 0.76%; see release-1.0.rst
+top-eco-2,2026-12-21,c806b94,pdcr_top,6_final,17.7,0.0,12.0,0,0,6416.6,47407,release 1.0 stepping B: top-route-13 patched over slice-eco-2; final DEF identical to top-eco-1; SIGNOFF PASS under the release bars with setup 23.4 ps and hold 12.4 ps and ir 0.76%; checks-b 4 of 4; see release-1.0.rst
