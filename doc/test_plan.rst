@@ -207,6 +207,12 @@ to ``CTRL`` and expects bit 8 to read 0, as stepping A requires.
        form changes exactly once per write, and the change lies where the
        specification puts it (see below)
      - Stepping B, Symbols before derotation
+   * - ``b_seeded_tracking``
+     - case ``b_seeded_tracking``: a start that seeds the taps from the
+       capture, acquisition and tracking with the cross taps at half step,
+       so that the seed engine runs in stepping B and in ECO 1 alone.
+       Checked as ``b_cross_half_step``
+     - Stepping B, Cross step in tracking; Stokes seed
    * - ``b_valid_gaps``
      - case ``b_valid_gaps``: the cross taps at half step with idle cycles
        among the valid ones (30% at random and a gap of 60 cycles), so that
