@@ -207,6 +207,11 @@ to ``CTRL`` and expects bit 8 to read 0, as stepping A requires.
        form changes exactly once per write, and the change lies where the
        specification puts it (see below)
      - Stepping B, Symbols before derotation
+   * - ``b_pre_derotation_acquisition``
+     - case ``b_pre_derotation_acquisition``: every output before
+       derotation, in a run that stays in acquisition, so that it checks
+       ``PRE_DEROT`` without the cross step and serves ECO 2's own list
+     - Stepping B, Symbols before derotation
    * - ``b_seeded_tracking``
      - case ``b_seeded_tracking``: a start that seeds the taps from the
        capture, acquisition and tracking with the cross taps at half step,
