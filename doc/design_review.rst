@@ -313,11 +313,18 @@ applied to the routed databases and delivered.
      - Each change must be proved and signed off on its own, since either
        may be refused; applying both patches together proves neither alone.
      - medium
-     - Not done: stepping B is built, proved and signed off as both changes
-       together. The layout stage takes any patched netlist, so each change
-       alone is one more run of it with one patch, but neither has its own
-       configuration yet.
-     - open
+     - Each change alone is built from stepping A's RTL with its own
+       patch, patched into stepping A's routed levels in a folder of its
+       own, and judged by its own configuration per level
+       (``pdcr_top_eco1``, ``pdcr_slice_eco2``, ``pdcr_top_eco2``).
+       The synthesis of each, and the ECO 2 slice's final netlist, are
+       proved equal to the change's RTL. Covered by runs/eco-changes.rst:
+       the ECO 2 slice (eco2-slice-1) and the ECO 2 top (eco2-top-1) have
+       SIGNOFF PASS. The ECO 1 top (eco1-top-1) failed coverage and
+       mutants, since its runs never started the seed engine; with the
+       seeded case ``b_seeded_tracking`` both pass in ``--only`` runs, and
+       the whole run was not repeated
+     - open (ECO 1 top)
    * - B6
      - Both steppings deliver views under the names ``pdcr_slice`` and
        ``pdcr_top``, so a chip library that loads both has a name clash,

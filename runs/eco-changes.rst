@@ -274,9 +274,11 @@ they are. ``tb/eco1_runs.txt`` and ``tb/eco2_runs.txt`` hold them, one
        at ``STEP.TRK`` = 15. Neither case sets ``PRE_DEROT``
    * - ``b_valid_gaps``, ``b_angle_threshold``
      - the cross step with idle cycles and with symbol pairs on the first
-       phase-difference threshold. Neither sets ``PRE_DEROT``. These two
-       were added after the sign-off checks below, which ran with the
-       six other runs
+       phase-difference threshold. Neither sets ``PRE_DEROT``
+   * - ``b_seeded_tracking``
+     - a start that seeds the taps from the capture, then tracking at the
+       half cross step, so that the seed engine runs (added after the
+       whole run below)
    * - ``workload`` with ``+case=b_cross_half_step``
      - the throughput figure (``bench_symbols_per_cycle``) on a case in
        tracking; stepping A's own ``workload`` case ends with other cross
@@ -297,6 +299,9 @@ they are. ``tb/eco1_runs.txt`` and ``tb/eco2_runs.txt`` hold them, one
      - reason
    * - ``registers`` with ``+stepping=B``
      - ``CTRL`` bit 8 written and read back
+   * - ``b_pre_derotation_acquisition``
+     - ``PRE_DEROT`` set in a run that stays in acquisition (added after
+       the sign-off runs below)
    * - ``core_reset`` with ``+stepping=B``
      - the resets, which ECO 2 must keep
    * - ``workload``, ``valid_gaps``, ``seed_jones_30``,
@@ -340,100 +345,78 @@ cross taps at half step. On ECO 2's RTL the outputs of
 ``b_pre_derotation_switch`` goes wrong at output 510, in the derotated
 form before its first write, for the same reason.
 
-So ECO 2's effect on the symbols is checked alone only in acquisition, by
-a run that then fails, and not by any run of its list. Cases that stay in
-acquisition or freeze the taps would test it alone.
+The case ``b_pre_derotation_acquisition`` (commit 4011180) therefore sets
+``PRE_DEROT`` in a run that ends before acquisition does, and ECO 2's list
+plays it: it passes on ECO 2 alone and on stepping B and fails on
+stepping A. It came after the sign-off runs below.
 
 The negative case of ``make bench-change`` is the same play with every run
 of both lists: it failed on each RTL copy (7 of 21 runs passed on ECO 1,
 13 of 21 on ECO 2).
 
-Sign-off checks
----------------
+Sign-off
+--------
 
-Each configuration ran once with ``--only`` (``make
-signoff-change-NAME``), one run at a time, in the build folder at commit
-23a9956. The checks are those that judge a patched level against its own
-RTL and start: ``lock``, ``design``, ``bench``, ``frozen``, ``placement``
-(it gives ``die_area_um2`` to the goals), ``goals``, ``equiv``, ``rtl``,
-``slack``, ``electrical`` and, at the top, ``levels``::
+A first round ran each configuration with ``--only`` (``make
+signoff-change-NAME``) in a filled build folder, where ``levels`` failed
+at the ECO 1 top because stepping A's slice GDS had been merged again
+after its whole run, with new dates in its headers (commit e089327 now
+writes none). The round that counts ran in the build folder of release
+1.0, whose slice GDS and sign-off reports belong together, at commit
+e089327, one configuration at a time.
 
-    SIGNOFF PARTIAL pdcr_slice_eco2 (not signed off): 10 passed
-    SIGNOFF FAIL pdcr_top_eco1 (not signed off): 10 passed; failed: levels
+With ``--only lock,design,bench,frozen,placement,goals,equiv,rtl,slack,
+electrical,levels`` every configuration passed what it ran::
+
+    SIGNOFF PARTIAL pdcr_top_eco1 (not signed off): 11 passed
+    SIGNOFF PARTIAL pdcr_slice_eco2 (not signed off): 10 passed; not applicable: levels
     SIGNOFF PARTIAL pdcr_top_eco2 (not signed off): 11 passed
+
+Then each ran whole, with ``--record``:
 
 .. list-table::
    :header-rows: 1
 
-   * - check
-     - ECO 1, top
-     - ECO 2, slice
-     - ECO 2, top
-   * - ``lock``, ``design``
-     - pass
-     - pass
-     - pass
-   * - ``bench``
-     - pass, 6 runs
-     - pass, 12 runs
-     - pass, 12 runs
-   * - ``frozen``
-     - pass
-     - pass
-     - pass
-   * - ``placement``, ``equiv``, ``rtl``, ``slack``, ``electrical``
-     - pass
-     - pass
-     - pass
-   * - ``goals``
-     - pass: 13 added, 0 moved; 4.0 symbols per cycle, 4.50 GBd;
-       54,428 um2
-     - pass: 96 added, 0 moved; 7,175.3 um2
-     - pass: 35 added, 0 moved; 4.0 symbols per cycle, 4.50 GBd;
-       54,428 um2
-   * - ``levels``
-     - fail
-     - n/a
-     - pass, by stepping B's slice (below)
+   * - configuration
+     - run
+     - last line
+   * - ``pdcr_slice_eco2``
+     - eco2-slice-1
+     - ``SIGNOFF PASS pdcr_slice_eco2: 29 passed; not applicable: antenna,
+       rebuilt, levels, faults, record``
+   * - ``pdcr_top_eco1``
+     - eco1-top-1
+     - ``SIGNOFF FAIL pdcr_top_eco1 (not signed off): 28 passed; failed:
+       coverage, mutants``
+   * - ``pdcr_top_eco2``
+     - eco2-top-1
+     - ``SIGNOFF PASS pdcr_top_eco2: 30 passed; not applicable: antenna,
+       rebuilt, faults, record``
 
-``frozen`` keeps the outline, ports, pins, pin order (not at the slice,
-where the new pin changes the order), placement and clock tree of the
-start, with the new pins, the new registers and the removed cells
-excepted by name, as in stepping B's tables. The ``except`` line of each
-level is that of its ``6_eco.rpt``, and the ECO 2 slice's equals stepping
-B's.
+The ECO 1 top failed coverage (71.6% of lines and 60.5% of branches,
+against 90%) and mutants, because every run of its list started from
+written taps, so the seed engine never ran. The case
+``b_seeded_tracking`` (commit a0b0d09) seeds the taps from the capture
+and then tracks at the half cross step. With it in the list,
+``--only bench,coverage,mutants`` passed all three at the ECO 1 top::
 
-``levels`` at the ECO 1 top fails::
+    PASS  bench        13 of 13 items passed, 376 s
+    PASS  coverage     3 of 3 items passed, 379 s
+    PASS  mutants      2 of 2 items passed, 1358 s
 
-    fail pdcr_slice: no run of its own has judged this GDS; see 'signoff help levels'
-
-Stepping A's slice GDS was written again after its whole run, and its
-hash no longer matches the one that run recorded. The GDS merge writes
-the date into the file, so the same DEF gives a new file. Stepping A's own
-top configuration fails ``levels`` in the same build folder for the same
-reason (``signoff run signoff/pdcr_top.toml --only levels``). A whole run
-of stepping A's slice in this build folder would settle both.
-
-The ECO 2 top's configuration names stepping B's slice views, GDS and
-whole run as its partition, since the ECO 2 slice's files are the same.
-With the ECO 2 slice's own GDS ``levels`` fails as above, because no
-whole run of the ECO 2 slice was made.
+``runs/signoff.csv`` holds the figures of the three whole runs. Those of
+the ECO 1 top come from the run that failed coverage and mutants, which
+do not change its timing, power or area figures.
 
 Open
 ----
 
-- No configuration of a change is signed off: only a whole run signs off,
-  and none was made. The checks that were left out (coverage, mutants,
-  gate simulation, crossings, structure, the layout's grid, routing, IR
-  drop and power, DRC and LVS, corners, clocks and the constraint checks)
-  are unchanged in kind from stepping B's whole runs but were not run on
-  either change.
-- ``levels`` fails at the ECO 1 top (stepping A's slice GDS rewritten),
-  and passes at the ECO 2 top only through stepping B's slice and its
-  whole run.
-- Neither top's final netlist is proved against its RTL by the
-  equivalence tool.
-- ECO 2's symbols before derotation are not checked by any run of its own
-  list, since the cases of ``PRE_DEROT`` assume ECO 1's cross step in
-  tracking.
+- The ECO 1 top has no SIGNOFF PASS: its whole run failed coverage and
+  mutants before its bench list gained a seeded start, and was not run
+  again. The ECO 2 slice and the ECO 2 top have SIGNOFF PASS.
+- ``frozen``, ``equiv`` and ``rtl`` pass at every level, but neither
+  top's final netlist is proved against its RTL by the equivalence tool
+  itself.
+- The ECO 2 top names stepping B's slice views, GDS and whole run as its
+  partition, since the ECO 2 slice's files are the same.
 - The layout stage's reports call each change's result "stepping B".

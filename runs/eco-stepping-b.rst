@@ -261,13 +261,15 @@ Open
 - The top's final netlist is not proved equal to the patched RTL by the
   equivalence tool (above); sign-off's ``equiv`` and ``rtl`` pass, with
   970 product points of ``rtl`` resting on random runs.
-- The two sign-off runs ran in a filled build folder; ``make signoff`` from
-  an empty one, which now builds both steppings, has not been run with
-  stepping B.
-- Each change alone has no configuration, proof or sign-off of its own.
-- Stepping B's bench leaves one mutant of the top and one more of the
-  slice alive that stepping A's bench kills, since its runs follow the
-  changes and not the whole function.
+- The two sign-off runs above ran in a filled build folder. Release 1.0
+  (runs/release-1.0.rst) then built both levels again from an empty one
+  and signed them off under the release bars (slice-eco-2, top-eco-2),
+  with the same final DEFs.
+- Each change alone has its own configurations and runs
+  (runs/eco-changes.rst); the ECO 1 top has no SIGNOFF PASS there.
+- The two mutants that stepping B's first nine runs left alive are killed
+  by the runs ``b_valid_gaps`` and ``b_angle_threshold``, added after the
+  release and checked by ``--only mutants`` runs only.
 - The top's database keeps stepping A's slice abstract in a library of its
   own beside stepping B's, since a library takes its file's name; DEF and
   netlists name the new one.

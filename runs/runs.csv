@@ -55,3 +55,6 @@ slice-route-16,2026-12-21,c806b94,pdcr_slice,6_final,16.3,0.0,12.0,0,0,2650.6,18
 top-route-13,2026-12-21,c806b94,pdcr_top,6_final,17.8,0.0,12.0,0,0,6413.6,47375,release 1.0 over slice-route-16; final DEF identical to top-route-12; SIGNOFF PASS under the release bars with setup 23.3 ps and hold 12.4 ps and ir 0.76%; own checks 10 of 10; see release-1.0.rst
 slice-eco-2,2026-12-21,c806b94,pdcr_slice,6_final,23.6,0.0,12.0,0,0,2650.5,18076,release 1.0 stepping B: slice-route-16 patched; final DEF identical to slice-eco-1; SIGNOFF PASS under the release bars with setup 29.8 ps and hold 11.8 ps and ir 0.76%; see release-1.0.rst
 top-eco-2,2026-12-21,c806b94,pdcr_top,6_final,17.7,0.0,12.0,0,0,6416.6,47407,release 1.0 stepping B: top-route-13 patched over slice-eco-2; final DEF identical to top-eco-1; SIGNOFF PASS under the release bars with setup 23.4 ps and hold 12.4 ps and ir 0.76%; checks-b 4 of 4; see release-1.0.rst
+eco2-slice-1,2026-12-22,e089327,pdcr_slice,6_final,23.6,0.0,12.0,0,0,2650.5,18076,ECO 2 alone: slice-route-16 patched (96 cells added and 102 removed and 0 moved and 7 spares used); final DEF identical to slice-eco-2; SIGNOFF PASS (29 passed) with setup 29.8 ps and hold 11.8 ps and ir 0.80%; in the release build folder; see eco-changes.rst
+eco1-top-1,2026-12-22,e089327,pdcr_top,6_final,17.8,0.0,12.8,0,0,6414.8,47387,ECO 1 alone: top-route-13 patched over slice-route-16 (13 cells added and 1 removed and 0 moved); SIGNOFF FAIL on coverage and mutants (bench list without a seeded start; passed with --only bench and coverage and mutants after a0b0d09); setup 23.4 ps and hold 12.4 ps and ir 0.76%; see eco-changes.rst
+eco2-top-1,2026-12-22,e089327,pdcr_top,6_final,17.7,0.0,12.8,0,0,6415.6,47398,ECO 2 alone: top-route-13 patched over eco2-slice-1 (35 cells added and 12 removed and 0 moved); SIGNOFF PASS (30 passed with levels) with setup 23.3 ps and hold 12.4 ps and ir 0.76%; see eco-changes.rst

@@ -31,6 +31,22 @@ pdcr_slice_b,setup_slack_ns,0.02983
 pdcr_slice_b,synth_cells,16648
 pdcr_slice_b,timed_endpoints,10510
 pdcr_slice_b,wire_length_um,83414.2
+pdcr_slice_eco2,bench_cycles,10001
+pdcr_slice_eco2,bench_symbols_per_cycle,4
+pdcr_slice_eco2,bench_workload_end_ns,7030.3
+pdcr_slice_eco2,bench_workload_start_ns,5353.8
+pdcr_slice_eco2,cell_area_um2,2650.53
+pdcr_slice_eco2,core_area_um2,6454.27
+pdcr_slice_eco2,die_area_um2,7175.34
+pdcr_slice_eco2,excepted_endpoints,0
+pdcr_slice_eco2,exceptions,4
+pdcr_slice_eco2,hold_slack_ns,0.011845
+pdcr_slice_eco2,period_ns,0.8888
+pdcr_slice_eco2,power_mw,9.64468
+pdcr_slice_eco2,setup_slack_ns,0.02983
+pdcr_slice_eco2,synth_cells,16648
+pdcr_slice_eco2,timed_endpoints,10510
+pdcr_slice_eco2,wire_length_um,83414.2
 pdcr_top,bench_cycles,10001
 pdcr_top,bench_symbols_per_cycle,4
 pdcr_top,bench_workload_end_ns,7030.3
@@ -67,3 +83,39 @@ pdcr_top_b,synth_cells,40762
 pdcr_top_b,throughput_gbd,4.50045
 pdcr_top_b,timed_endpoints,22037
 pdcr_top_b,wire_length_um,371660
+pdcr_top_eco1,bench_cycles,9224
+pdcr_top_eco1,bench_symbols_per_cycle,4
+pdcr_top_eco1,bench_workload_end_ns,6241.8
+pdcr_top_eco1,bench_workload_start_ns,4654
+pdcr_top_eco1,cell_area_um2,6414.76
+pdcr_top_eco1,core_area_um2,52326.4
+pdcr_top_eco1,die_area_um2,54427.6
+pdcr_top_eco1,excepted_endpoints,212
+pdcr_top_eco1,exceptions,10
+pdcr_top_eco1,hold_slack_ns,0.012403
+pdcr_top_eco1,max_delays_ns,10.8888
+pdcr_top_eco1,period_ns,0.8888
+pdcr_top_eco1,power_mw,52.2125
+pdcr_top_eco1,setup_slack_ns,0.023384
+pdcr_top_eco1,synth_cells,40745
+pdcr_top_eco1,throughput_gbd,4.50045
+pdcr_top_eco1,timed_endpoints,22025
+pdcr_top_eco1,wire_length_um,370888
+pdcr_top_eco2,bench_cycles,10001
+pdcr_top_eco2,bench_symbols_per_cycle,4
+pdcr_top_eco2,bench_workload_end_ns,7030.3
+pdcr_top_eco2,bench_workload_start_ns,5353.8
+pdcr_top_eco2,cell_area_um2,6415.62
+pdcr_top_eco2,core_area_um2,52326.4
+pdcr_top_eco2,die_area_um2,54427.6
+pdcr_top_eco2,excepted_endpoints,212
+pdcr_top_eco2,exceptions,10
+pdcr_top_eco2,hold_slack_ns,0.012403
+pdcr_top_eco2,max_delays_ns,10.8888
+pdcr_top_eco2,period_ns,0.8888
+pdcr_top_eco2,power_mw,49.7611
+pdcr_top_eco2,setup_slack_ns,0.023336
+pdcr_top_eco2,synth_cells,40752
+pdcr_top_eco2,throughput_gbd,4.50045
+pdcr_top_eco2,timed_endpoints,22035
+pdcr_top_eco2,wire_length_um,371452

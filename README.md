@@ -13,18 +13,23 @@ SRAMs, and the register port.
 
 ![Routed pdcr_top with its four slices](doc/images/pdcr_top_route.png)
 
-**Status: stepping A signed off; stepping B signed off level by level,
-not yet in one `make signoff`; no release.** One `make signoff` from an
-empty build folder at commit 86b2d91 gave SIGNOFF PASS at both levels of
-stepping A, `pdcr_slice` (run slice-route-15) and `pdcr_top` (run
-top-route-12), and all ten of the project's own checks passed. The routed
-block has 119,703 cells. The RTL is frozen as of commit ece1d78 (see the
-plan, RTL freeze). Stepping B, the two functional changes after netlist
-freeze, is a patch of those routed levels (slice-eco-1, top-eco-1), signed
-off by one sign-off run at each level in the filled build folder at commit
-0bb3828 (see Stepping B below). Figures below name the run that made them
-(`runs/runs.csv`, `runs/signoff.csv`, and a record per deciding run in
-`runs/`).
+**Status: release 1.0**, commit c806b94 (tag `release-1.0`). One
+`make signoff SIGNOFF_RELEASE=--release` from an empty build folder at that
+commit built both steppings and gave SIGNOFF PASS under the release bars
+for all four configurations: `pdcr_slice` (run slice-route-16), `pdcr_top`
+(top-route-13), `pdcr_slice_b` (slice-eco-2) and `pdcr_top_b` (top-eco-2).
+The project's own checks passed, 10 of 10 on stepping A and 4 of 4 on
+stepping B (runs/release-1.0.rst). Each final layout is byte for byte the
+one of an earlier run (slice-route-15, top-route-12, slice-eco-1,
+top-eco-1), and the tables below name those runs. The routed block has
+119,703 cells. The RTL is frozen as of commit ece1d78 (see the plan, RTL
+freeze). Stepping B, the two functional changes after netlist freeze, is a
+patch of stepping A's routed levels. Commits after the release add two
+stepping B bench runs, a configuration for each change alone and a GDS
+merge without header dates, and leave every final DEF as it is. What is
+not signed off or not proved is listed under Open items. Figures name the
+run that made them (`runs/runs.csv`, `runs/signoff.csv`, and a record per
+deciding run in `runs/`).
 
 ## Targets and results
 
@@ -50,7 +55,9 @@ off by one sign-off run at each level in the filled build folder at commit
 
 The sign-off runs and the project's checks of this table are one
 `make signoff SIGNOFF_RECORD=--record` from an empty build folder at commit
-86b2d91 (runs/worst-paths.rst gives its worst paths). The top's DRC ran
+86b2d91 (runs/worst-paths.rst gives its worst paths). The release run
+built the same layouts again and its sign-off gave the same figures
+(runs/release-1.0.rst). The top's DRC ran
 on 113 of the die's 561 windows and the slice's on 36 of 80, as the sign-off
 command reports; both found no violation outside the rules that stock
 blocks break too.
@@ -69,14 +76,15 @@ levels patched by a script (runs/eco-stepping-b.rst).
 
 | target | specification | stepping B | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 passed; top: SIGNOFF PASS, 30 passed, `levels` over the stepping B slice | slice-eco-1, top-eco-1 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 30 passed; top: SIGNOFF PASS, 31 passed, `levels` over the stepping B slice; both under the release bars | slice-eco-2, top-eco-2 (release 1.0) |
 | cells added or moved | at most 2% of a level's cells | slice 96 added (7 of them spares), 102 removed, 0 moved; top 45 added, 13 removed, 0 moved | slice-eco-1, top-eco-1 |
 | frozen | floorplan, macros, grid, clock tree | `frozen` passes at both levels: outline, ports, pins, placement and clock tree, with the new pin, flops and removed cells excepted | slice-eco-1, top-eco-1 |
 | setup, hold | as stepping A | slice +29.8 / +11.8 ps, top +23.4 / +12.4 ps; flat +17.7 / +12.0 ps | slice-eco-1, top-eco-1, `make checks-b` |
 | clock skew | at most 100 ps | 91.0 ps flat over every sink, no common-path credit | top-eco-1, `make checks-b` |
 | static IR drop | 1.0% in a slice, 2.0% at the top | slice 0.76%, top 0.76% | slice-eco-1, top-eco-1 |
 | equivalence with the patched RTL | proved | slice: final netlist proved; top: the synthesis of the patched RTL proved, its final netlist not proved (see Open items) | `make equiv-final-b-pdcr_slice equiv-synth-b` |
-| bench | stepping B's runs | 9 runs pass on stepping B and 8 of them fail on stepping A's RTL; coverage and mutants pass at both levels | CI (`make bench-b`), slice-eco-1, top-eco-1 |
+| bench | stepping B's runs | 13 runs pass on stepping B and 12 of them fail on stepping A's RTL; coverage and mutants pass at both levels | CI (`make bench-b`); slice-eco-2, top-eco-2 with the first nine runs |
+| each change alone | own configuration per level, proved, signed off | ECO 1 at the top, ECO 2 in the slice and at the top: configurations `pdcr_top_eco1`, `pdcr_slice_eco2`, `pdcr_top_eco2`; ECO 2 slice and top SIGNOFF PASS (29 and 30 passed); ECO 1 top SIGNOFF FAIL on coverage and mutants, which pass in `--only` runs since its list gained a seeded start; each change's synthesis and the ECO 2 slice's final netlist proved | eco2-slice-1, eco2-top-1, eco1-top-1 |
 
 ## Documents
 
@@ -104,7 +112,8 @@ The test command, which CI runs through `.ci/run`:
 
 It validates the sign-off configurations, runs the reference model's checks,
 runs the unit benches and stepping B's bench runs (which must pass on
-stepping B's patched RTL and fail on stepping A's), runs
+stepping B's patched RTL and fail on stepping A's), plays each change's
+own bench list on its patched RTL, runs
 `signoff run --only lock,design,bench,mutants,coverage` at both levels, takes the
 partition through synthesis, floorplan, scan and placement, proves the
 synthesized and placed partition equal to the RTL, runs the early sign-off
@@ -124,7 +133,8 @@ Other targets:
 | `make eco-slice eco-top` | stepping B's layouts, stepping A's routed levels patched by flow/eco_layout.tcl |
 | `make checks-b` | the project's own layout checks on stepping B (scan, flat timing, clock tree) |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and one SDC a mode of both levels of both steppings, under `build/handoff/` |
-| `make signoff` | rebuild both steppings from a clean checkout to GDS and run the sign-off command on all four configurations and the project's own checks; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
+| `make eco1-top eco2-slice eco2-top` | each change alone, patched into stepping A's routed levels in `build/eco1` and `build/eco2`; `make eco1-bench eco2-bench` plays each change's bench list, `make signoff-change-NAME` runs sign-off checks on its configuration |
+| `make signoff` | rebuild both steppings from a clean checkout to GDS and run the sign-off command on all four configurations and the project's own checks; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=--release` judges by the release bars |
 
 `build/` holds every result and is not committed.
 
@@ -141,22 +151,21 @@ in one `make signoff` from an empty build folder. The outline goals of the
 limits are met (slice 7,175.3 of 7,200 um2, top 54,427.6 of 54,500 um2).
 
 Done for stepping B: the specification (interface, Stepping B), the
-reference model's stepping option and four generated cases, nine bench
+reference model's stepping option and eight generated cases, thirteen bench
 runs that pass on stepping B's RTL and catch stepping A's (in CI), the RTL
 as patches under `eco/` applied by `make stepping-b-rtl`, synthesis of
 both levels proved equal to the patched RTL, the plan (plan, Stepping B)
 and its review (design review, Review of stepping B), the layout patch of
-both levels, the sign-off of each level, the project's scan, flat timing
-and clock checks on stepping B, and the hand-off views of both steppings
-(`make handoff`).
+both levels, the sign-off of both levels and the project's scan, flat
+timing and clock checks on stepping B in the release run, the hand-off
+views of both steppings (`make handoff`), and each change alone with its
+own configuration per level (runs/eco-changes.rst).
+
+Release 1.0 is commit c806b94 (runs/release-1.0.rst). Commits after it
+change no final layout.
 
 Open:
 
-- Release 1.0 is not made. It waits for one `make signoff` from an empty
-  build folder that builds and signs off both steppings (the target now
-  does) and for `signoff run --release` on the four configurations. The
-  stepping B sign-offs above ran in a filled build folder, one level at a
-  time.
 - The top of stepping B is not proved equal to the patched RTL by the
   equivalence tool: its final netlist against the patched RTL ended
   INCONCLUSIVE (no relation found between the registers, `make
@@ -165,9 +174,18 @@ Open:
   `equiv` proves the final netlist equal to that patched synthesis, and its
   `rtl` check compares it with the patched RTL, with 970 of 15,926 points,
   all in products, resting on random runs. The slice's final netlist is
-  proved.
-- Each change alone has no configuration, proof or sign-off of its own:
-  stepping B is built and signed off as both together (design review, B5).
+  proved. The same holds for the top of each change alone.
+- ECO 1 alone has no SIGNOFF PASS at the top: its whole run (eco1-top-1)
+  failed coverage and mutants because its bench list never started the
+  seed engine. The seeded case added since makes both pass in `--only`
+  runs, but the whole run was not repeated (runs/eco-changes.rst; design
+  review, B5).
+- Four stepping B bench runs came after the release: `b_valid_gaps` and
+  `b_angle_threshold`, which kill the two mutants that the first nine runs
+  let through (`--only mutants` in a scratch clone: top 30 of 30 and 20 of
+  20, slice 29 of 30 and 18 of 20), `b_seeded_tracking` (the seed engine
+  in stepping B) and `b_pre_derotation_acquisition` (`PRE_DEROT` without
+  the cross step). No whole sign-off of stepping B has run with them.
 - The top's own registers spread over 43.2 ps at sign-off against the
   plan's 25 ps. The block-wide spread that the limit binds is 90.8 ps; the
   seed engine's last early branch needs less delay than one buffer adds
