@@ -80,17 +80,20 @@ $(B_BUILD)/$(SLICE)/equiv_final.pass: $(B_BUILD)/%/equiv_final.pass: $(B_BUILD)/
 	$(b_equiv_env) EQUIV_NETLIST=$(B_BUILD)/$*/6_final.v EQUIV_OUT=$(B_BUILD)/$*/equiv_final EQUIV_SCAN=1 $(EQUIV_RUN)
 	@touch $@
 
-$(B_BUILD)/$(TOP)/equiv_synth_eco.pass: $(B_BUILD)/%/equiv_synth_eco.pass: $(B_BUILD)/%/1_synth_eco.v
-	$(b_equiv_env) EQUIV_BLACKBOXES="$(blackboxes_$*)" EQUIV_CLOCKS="clk reg_clk" EQUIV_NETLIST=$< \
-		EQUIV_OUT=$(B_BUILD)/$*/equiv_synth_eco $(EQUIV_BOXES_RUN)
+# the top's netlists keep stepping A's synthesis under the patch: the patched synthesis is proved with hints from
+# stepping A's synthesis run again with the patched logic grafted in, and the final netlist against the patched
+# synthesis register by register, so that the two proofs together take it to the patched RTL
+b_equiv_top_hints = $(b_synth_env) EQUIV_LIKE_FILES="$(call design_files,$(design_$*))" \
+	EQUIV_LIKE_LIBS="$(CELL_LIBS) $(MACRO_LIBS) $(views_$*)" EQUIV_PATCH_REPORT=$(B_BUILD)/$*/6_eco.rpt
+
+$(B_BUILD)/$(TOP)/equiv_synth_eco.pass: $(B_BUILD)/%/equiv_synth_eco.pass: $(B_BUILD)/%/1_synth_eco.v $(B_BUILD)/%/6_final.def
+	$(b_equiv_env) $(b_equiv_top_hints) EQUIV_BLACKBOXES="$(blackboxes_$*)" EQUIV_CLOCKS="clk reg_clk" \
+		EQUIV_NETLIST=$< EQUIV_OUT=$(B_BUILD)/$*/equiv_synth_eco $(EQUIV_BOXES_RUN)
 	@touch $@
 
-# the top's final netlist is stepping A's synthesis with the patch, so stepping A's synthesis stages guide the
-# proof through its multipliers, and it gets an hour
-$(B_BUILD)/$(TOP)/equiv_final.pass: $(B_BUILD)/%/equiv_final.pass: $(B_BUILD)/%/6_final.def
-	$(b_equiv_env) EQUIV_STAGES=$(BUILD)/$*/synth/stages EQUIV_BUDGET=3600 EQUIV_BLACKBOXES="$(blackboxes_$*)" \
-		EQUIV_CLOCKS="clk reg_clk" EQUIV_NETLIST=$(B_BUILD)/$*/6_final.v EQUIV_OUT=$(B_BUILD)/$*/equiv_final EQUIV_SCAN=1 \
-		$(EQUIV_BOXES_RUN)
+$(B_BUILD)/$(TOP)/equiv_final.pass: $(B_BUILD)/%/equiv_final.pass: $(B_BUILD)/%/6_final.def $(B_BUILD)/%/equiv_synth_eco.pass
+	$(b_equiv_env) EQUIV_GOLDEN=$(B_BUILD)/$*/1_synth_eco.v EQUIV_BLACKBOXES="$(blackboxes_$*)" EQUIV_CLOCKS="clk reg_clk" \
+		EQUIV_NETLIST=$(B_BUILD)/$*/6_final.v EQUIV_OUT=$(B_BUILD)/$*/equiv_final EQUIV_SCAN=1 $(EQUIV_BOXES_RUN)
 	@touch $@
 
 equiv-synth-eco-b-%: $(B_BUILD)/%/equiv_synth_eco.pass ;

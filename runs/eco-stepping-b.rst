@@ -258,9 +258,13 @@ registers included.
 Open
 ----
 
-- The top's final netlist is not proved equal to the patched RTL by the
-  equivalence tool (above); sign-off's ``equiv`` and ``rtl`` pass, with
-  970 product points of ``rtl`` resting on random runs.
+- The top's final netlist is proved equal to the patched RTL by two
+  proofs of the equivalence tool, not by one: the patched RTL against the
+  patched synthesis (mode replace, with hints from stepping A's synthesis
+  with the patched logic grafted in) and that netlist against the final
+  one, register by register with the scan enable at 0 (``make
+  equiv-final-b-pdcr_top``, 2 min 41 s, both EQUIVALENT). The glitch rule
+  is off for the top's two clocks.
 - The two sign-off runs above ran in a filled build folder. Release 1.0
   (runs/release-1.0.rst) then built both levels again from an empty one
   and signed them off under the release bars (slice-eco-2, top-eco-2),

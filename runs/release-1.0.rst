@@ -103,9 +103,10 @@ What the release does not show
 - ``rtl`` is not a full proof at any level: 823 compare points of the
   slice and 971 of the top (970 in stepping B), in the products of the
   derotator and of the seed engine's solver, rest on 20,000 random cycles.
-- The equivalence tool proves stepping B's slice and the synthesis of
-  both levels equal to the patched RTL, but not the final netlist of
-  stepping B's top (runs/eco-stepping-b.rst).
+- At this commit the equivalence tool proved stepping B's slice and the
+  synthesis of both levels equal to the patched RTL, but not the final
+  netlist of stepping B's top. A later commit proves it through the
+  patched synthesis (runs/eco-stepping-b.rst).
 - At this commit the mutants check of stepping B leaves the survivors
   that stepping A's bench kills: ``u_phase_fifo.write_pointer[3]`` stuck
   at 0 in the slice and bit 4 of a product in ``u_taps.u_angle`` at the
