@@ -82,7 +82,7 @@ levels patched by a script (runs/eco-stepping-b.rst).
 | setup, hold | as stepping A | slice +29.8 / +11.8 ps, top +23.4 / +12.4 ps; flat +17.7 / +12.0 ps | slice-eco-1, top-eco-1, `make checks-b` |
 | clock skew | at most 100 ps | 91.0 ps flat over every sink, no common-path credit | top-eco-1, `make checks-b` |
 | static IR drop | 1.0% in a slice, 2.0% at the top | slice 0.76%, top 0.76% | slice-eco-1, top-eco-1 |
-| equivalence with the patched RTL | proved | slice: final netlist proved; top: final netlist proved through the patched synthesis (RTL to patched synthesis, then that netlist to the final one register by register), scan enable held at 0 and glitch rule off for the two clocks | `make equiv-final-b` at commit HEADCOMMIT |
+| equivalence with the patched RTL | proved | slice: final netlist proved; top: final netlist proved through the patched synthesis (RTL to patched synthesis, then that netlist to the final one register by register), scan enable held at 0 and glitch rule off for the two clocks | `make equiv-final-b` at commit 37e5aee |
 | bench | stepping B's runs | 13 runs pass on stepping B and 12 of them fail on stepping A's RTL; coverage and mutants pass at both levels | CI (`make bench-b`); slice-eco-2, top-eco-2 with the first nine runs |
 | each change alone | own configuration per level, proved, signed off | ECO 1 at the top, ECO 2 in the slice and at the top: configurations `pdcr_top_eco1`, `pdcr_slice_eco2`, `pdcr_top_eco2`; ECO 2 slice and top SIGNOFF PASS (29 and 30 passed); ECO 1 top SIGNOFF FAIL on coverage and mutants, which pass in `--only` runs since its list gained a seeded start; each change's synthesis and the ECO 2 slice's final netlist proved | eco2-slice-1, eco2-top-1, eco1-top-1 |
 
