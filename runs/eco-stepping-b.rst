@@ -264,7 +264,10 @@ Open
   with the patched logic grafted in) and that netlist against the final
   one, register by register with the scan enable at 0 (``make
   equiv-final-b-pdcr_top``, 2 min 41 s, both EQUIVALENT). The glitch rule
-  is off for the top's two clocks.
+  is off for the top's two clocks. With one patch cell changed from NOR2
+  to OR2 in a copy of the patched synthesis, the second proof ended NOT
+  EQUIVALENT and named the cell, and the first ended with no answer
+  (exit 2), which fails the target too.
 - The two sign-off runs above ran in a filled build folder. Release 1.0
   (runs/release-1.0.rst) then built both levels again from an empty one
   and signed them off under the release bars (slice-eco-2, top-eco-2),
