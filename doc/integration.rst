@@ -17,7 +17,7 @@ specification, Stepping B) as patches of stepping A's routed layouts.
 folder a stepping, ``build/handoff/stepping_a/`` and
 ``build/handoff/stepping_b/``, with one folder a level inside.
 
-Release 1.0 is commit c806b94 (tag ``release-1.0``). Its views are the ones
+Release 1.0 is commit c806b94. Its views are the ones
 that ``make signoff`` wrote at that commit after every level of both
 steppings had passed sign-off under the release bars. A later commit writes
 the GDS without dates in its headers, so its files differ from the

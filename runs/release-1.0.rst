@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit c806b94 (tag ``release-1.0``). It was built and
+Release 1.0 is commit c806b94. It was built and
 judged by one run in a fresh clone with an empty build folder, with no
 environment but ``PATH``, ``HOME``, ``FLOW_HOME``, ``PDK_ROOT`` and
 ``PYTHON_EXE``::

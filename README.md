@@ -13,7 +13,7 @@ SRAMs, and the register port.
 
 ![Routed pdcr_top with its four slices](doc/images/pdcr_top_route.png)
 
-**Status: release 1.0**, commit c806b94 (tag `release-1.0`). One
+**Status: release 1.0**, commit c806b94. One
 `make signoff SIGNOFF_RELEASE=--release` from an empty build folder at that
 commit built both steppings and gave SIGNOFF PASS under the release bars
 for all four configurations: `pdcr_slice` (run slice-route-16), `pdcr_top`
