@@ -228,10 +228,13 @@ check:
 
 # full rebuild and sign-off of both levels and both steppings, outside CI: the partition to GDS, its views from the
 # final layout, its sign-off, the top to GDS and its sign-off, the project's own checks, then stepping B's patch of
-# each level with its sign-off and checks, and the hand-off views of both steppings
+# each level with its sign-off and checks, and the hand-off views of both steppings; a level's Liberty, LEF and SDC
+# hand-off views are written before its sign-off, which compares them with the release's committed ones
 SIGNOFF_STEPS := $(BUILD)/$(SLICE)/6_final.gds $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST) \
-	signoff-full-$(SLICE) $(BUILD)/$(TOP)/6_final.gds signoff-full-$(TOP) checks \
-	eco-slice signoff-full-$(SLICE)_b eco-top signoff-full-$(TOP)_b checks-b handoff
+	handoff-views-stepping_a-$(SLICE) signoff-full-$(SLICE) \
+	$(BUILD)/$(TOP)/6_final.gds handoff-views-stepping_a-$(TOP) signoff-full-$(TOP) checks \
+	eco-slice handoff-views-stepping_b-$(SLICE) signoff-full-$(SLICE)_b \
+	eco-top handoff-views-stepping_b-$(TOP) signoff-full-$(TOP)_b checks-b handoff
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from the run, after a change that moves its figures;
 # SIGNOFF_RELEASE=--release judges each configuration by the release bars, with its figures against that record

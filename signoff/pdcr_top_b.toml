@@ -90,3 +90,16 @@ max = 940
 [[goal]]
 figure = "cells_moved"
 max = 940
+
+# hand-off views of release 1.0
+[[rebuilt]]
+committed = "views/release-1.0/stepping_b/pdcr_top/*.lef"
+built = "build/handoff/stepping_b/pdcr_top/*.lef"
+
+[[rebuilt]]
+committed = "views/release-1.0/stepping_b/pdcr_top/*.lib"
+built = "build/handoff/stepping_b/pdcr_top/*.lib"
+
+[[rebuilt]]
+committed = "views/release-1.0/stepping_b/pdcr_top/*.sdc"
+built = "build/handoff/stepping_b/pdcr_top/*.sdc"
