@@ -52,6 +52,7 @@ SIGNOFF_JOBS ?= 4
 -include flow/backend.mk
 -include flow/checks.mk
 include flow/eco.mk
+include flow/checks_frozen.mk
 
 .PHONY: help synth-slice synth-top floorplan-slice place-slice floorplan-top place-top equiv-slice check signoff FORCE
 FORCE:

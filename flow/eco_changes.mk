@@ -46,13 +46,13 @@ eco2-slice:
 eco2-top: eco2-slice
 	+$(ECO2_MAKE) eco-top
 
-# equivalence with the patched RTL: the slice's final netlist, and at the top only the synthesis, whose
-# final netlist stepping B leaves unproved as well
+# equivalence with the patched RTL of the synthesis and of the final netlist at each changed level, the
+# top's final netlist by stepping B's two proofs
 eco1-equiv:
-	+$(ECO1_MAKE) equiv-synth-b-$(TOP)
+	+$(ECO1_MAKE) equiv-synth-b-$(TOP) equiv-final-b-$(TOP)
 
 eco2-equiv:
-	+$(ECO2_MAKE) equiv-synth-b-$(SLICE) equiv-final-b-$(SLICE) equiv-synth-b-$(TOP)
+	+$(ECO2_MAKE) equiv-synth-b-$(SLICE) equiv-final-b-$(SLICE) equiv-synth-b-$(TOP) equiv-final-b-$(TOP)
 
 # the change's own bench list on its patched copy
 eco1-bench:
@@ -68,7 +68,7 @@ bench-change: $(b_design_pdcr_top) FORCE
 	echo "$(B_RUNS): $$passed of $$runs runs pass on $(B_RTL)"; \
 	[ $$runs -gt 0 ] && [ $$passed -eq $$runs ]
 
-eco-changes: eco1-top eco2-top eco1-bench eco2-bench eco1-equiv eco2-equiv
+eco-changes: eco1-top eco2-top eco1-bench eco2-bench eco1-equiv eco2-equiv check-frozen-grid-changes
 
 # the sign-off checks that judge a patched level, run on a change's configuration; a whole run is not made
 # here, so the run stays partial and only a failed check fails the target

@@ -109,12 +109,18 @@ B_CHECK_MAKE = $(MAKE) --no-print-directory BUILD=$(B_BUILD) SCAN_STAGE=6_final 
 check-scan-b-%: $(B_BUILD)/$(SLICE)/6_final.def $(B_BUILD)/$(TOP)/6_final.def FORCE
 	$(B_CHECK_MAKE) check-scan-$*
 
-# the project's own checks of stepping B that read the layout: scan shift over both levels' chains, and flat
-# timing and the clock tree of the block over stepping B's slices
+# the project's own checks of stepping B that read the layout: scan shift over both levels' chains, flat
+# timing and the clock tree of the block over stepping B's slices, and each level's power grid and block
+# places against stepping A's, with that check's run on bad copies
 checks-b: $(B_BUILD)/$(SLICE)/6_final.def $(B_BUILD)/$(TOP)/6_final.def FORCE
 	@passed=0; failed=0; mkdir -p $(B_BUILD)/checks; : > $(B_BUILD)/checks/summary.txt; \
 	for step in check-scan-$(SLICE) check-scan-$(TOP) check-flat-timing check-clock-tree; do \
 		if $(B_CHECK_MAKE) $$step; then result=PASS; passed=$$((passed + 1)); \
+		else result=FAIL; failed=$$((failed + 1)); fi; \
+		echo "$$result $$step" >> $(B_BUILD)/checks/summary.txt; \
+	done; \
+	for step in check-frozen-grid-b check-frozen-grid-negative; do \
+		if $(MAKE) --no-print-directory $$step; then result=PASS; passed=$$((passed + 1)); \
 		else result=FAIL; failed=$$((failed + 1)); fi; \
 		echo "$$result $$step" >> $(B_BUILD)/checks/summary.txt; \
 	done; \
