@@ -492,13 +492,14 @@ ignore writes, and reserved addresses read 0 and ignore writes.
      - 8 ``PRE_DEROT``
      - RW
      - 0
-     - stepping B: ``sym_data`` carries the symbols before derotation (see
-       Stepping B); stepping A: reserved, reads 0 and ignores writes
+     - steppings B and C: ``sym_data`` carries the symbols before
+       derotation (see Stepping B); stepping A: reserved, reads 0 and ignores
+       writes
    * - 0x01
      - ``WINDOW``
      - [5:0]
      - RW
-     - 32
+     - 32 in steppings A and B, 40 in stepping C
      - window length W; a write whose bits [5:0] are odd or outside 24 to
        60 is ignored; bits 31 to 6 are reserved
    * - 0x02
@@ -511,7 +512,7 @@ ignore writes, and reserved addresses read 0 and ignore writes.
      - ``ACQ_LEN``
      - [15:0]
      - RW
-     - 2048
+     - 2048 in steppings A and B, 4096 in stepping C
      - symbols judged in acquisition
    * - 0x04
      - ``SEED_TRACE_MIN``
@@ -904,3 +905,64 @@ cycle in which ``reg_ack`` rises, which bounds ``w``.
        before the reset is cleared by it, and any other write has either no
        effect, so the bit reads 0, or is executed after the reset and sets
        the bit to its bit 8
+
+Stepping C
+----------
+
+Stepping C is stepping B with two new reset values, so that software can
+start the block with ``WINDOW`` and ``ACQ_LEN`` left at reset. Every other
+rule, register and reset value of stepping B holds, the cross step and
+``PRE_DEROT`` included. The reference model gives stepping C with its
+``stepping`` option ``"C"``, and its ``reset_settings("C")`` gives the
+settings of a block with every register at its stepping C reset value.
+
+.. list-table:: Reset values that differ
+   :header-rows: 1
+
+   * - register
+     - steppings A and B
+     - stepping C
+     - ``reg_rdata`` after reset in stepping C
+   * - ``WINDOW``
+     - 32
+     - 40
+     - ``0x00000028``
+   * - ``ACQ_LEN``
+     - 2048
+     - 4096
+     - ``0x00001000``
+
+The values are loaded by ``rst_n`` and read back as the table gives until
+the register is written. ``reg_rst_n`` alone leaves them as they are, as it
+does every register. A write behaves as in stepping B, so software that
+writes both registers before ``START`` sees the same block in steppings B
+and C.
+
+Start with both registers at reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``START`` after ``rst_n``, with neither register written and with
+``FREEZE`` and ``KEEP_TAPS`` clear, runs through capture and seed into
+acquisition as the Control section gives, with ``W`` = 40 and ``ACQ_LEN`` =
+4096. With the start order of that section, and samples flowing without a
+gap from the first cycle in which ``STATUS`` shows acquisition (valid cycle
+0), the run is as follows:
+
+- The carrier-recovery start on entry to acquisition latches ``W`` = 40.
+  Symbols 0 to 18 of each slice get no phase, and the first output symbol
+  of each slice is symbol 19, which appears 15 cycles after symbol 59 is
+  presented. Every later symbol ``j`` appears 15 cycles after symbol
+  ``j + 40`` is presented.
+- The slot 1 symbols of valid cycles 0 to 4,095 are judged in acquisition,
+  with the CMA error and ``STEP.ACQ`` for every tap. From valid cycle 4,096
+  on they are judged in tracking, with the radius-directed error,
+  ``STEP.TRK`` for the diagonal taps and ``STEP.TRK + 1`` for the cross
+  taps. The state becomes tracking after the 4,096th judged symbol, as the
+  section Which symbols update gives, and ``STATUS.STATE`` then reads 4.
+- A ``CR_RESTART`` without a write of ``WINDOW`` starts again with
+  ``W`` = 40.
+
+The capture and the seed take the same 1,024 valid cycles and the same time
+as in stepping B. Stepping B from the same stimulus, with ``W`` = 32 and
+``ACQ_LEN`` = 2048, gives its first output 12 cycles earlier and enters
+tracking at valid cycle 2,048.

@@ -13,10 +13,12 @@ from channel import Channel, ZeroChannel
 from pdcr_model import (
     CAPTURE_LENGTH,
     PRE_DEROT_LATENCY,
+    STATE_TRACKING,
     Settings,
     identity_taps,
     port_words,
     recover_carrier,
+    reset_settings,
     run,
     taps_from_registers,
 )
@@ -29,7 +31,8 @@ CASES = os.path.join(HERE, "..", "tests", "cases")
 
 DRAIN = 40
 RESTART_FIRST_LOW = 3
-STEPPING_B_WORD = 0xB
+STEPPING_WORDS = {"B": 0xB, "C": 0xC}
+PREFIXES = {"B": "b_", "C": "c_"}
 PRE_DEROT_WRITES = 2
 
 # clk cycles from the stream line of a write's request to the latest cycle in which the core can execute it;
@@ -39,17 +42,24 @@ WRITE_SPAN = 200
 # register words of the cross taps hxy0 to hyx1
 CROSS_WORDS = range(4, 12)
 
+# output lines of symbols judged in tracking that a case with the tracking check must hold
+TRACKING_LINES = 256
+
 
 class CaseError(Exception):
     pass
 
 
 def settings_of(scenario):
+    # a register that the case leaves untouched holds its stepping's reset value
+    reset = reset_settings(scenario.stepping)
     return Settings(
-        window=scenario.window,
+        window=reset.window if scenario.window is None else scenario.window,
         step_acquisition=scenario.step_acquisition,
         step_tracking=scenario.step_tracking,
-        acquisition_length=scenario.acquisition_length,
+        acquisition_length=(
+            reset.acquisition_length if scenario.acquisition_length is None else scenario.acquisition_length
+        ),
         freeze=scenario.freeze,
         keep_taps=scenario.keep_taps,
         trace_min=scenario.trace_min,
@@ -227,6 +237,46 @@ def check_cross_half_step(scenario, settings, capture, stream, taps, result):
     return f"every cross tap register ends apart from stepping A, {lines} output lines differ"
 
 
+def differing_lines(outputs, others):
+    # a line that only one of the two has counts as a difference
+    return sum(1 for a, b in zip(outputs, others) if a.word != b.word) + abs(len(outputs) - len(others))
+
+
+def check_stepping_b_reset(scenario, settings, capture, stream, taps, result):
+    # the same start with stepping B's reset values, each alone and both, must give other output lines, so the
+    # case fails on stepping B's RTL and on a patch that changes only one of the two registers
+    stepping_b = reset_settings("B")
+    notes = []
+    for name, changes in (
+        ("WINDOW", {"window": stepping_b.window}),
+        ("ACQ_LEN", {"acquisition_length": stepping_b.acquisition_length}),
+        ("both", {"window": stepping_b.window, "acquisition_length": stepping_b.acquisition_length}),
+    ):
+        other = run(
+            dataclasses.replace(settings, stepping="B", **changes),
+            stream, capture=capture, taps=taps, writes=scenario.pre_derotation_writes, drain=DRAIN,
+        )
+        lines = differing_lines(result.outputs, other.outputs)
+        if not lines:
+            raise CaseError(f"{scenario.name}: stepping B's reset value of {name} gives the same output lines")
+        notes.append(f"{name} {lines}")
+    return f"output lines that differ with stepping B's reset values: {', '.join(notes)}"
+
+
+def check_tracking(scenario, settings, stream, result):
+    if result.status & 7 != STATE_TRACKING:
+        raise CaseError(f"{scenario.name}: the case ends in state {result.status & 7}, not in tracking")
+    judged = settings.acquisition_length
+    valid_cycles = [cycle for cycle, (valid, _) in enumerate(stream) if valid]
+    if len(valid_cycles) <= judged:
+        raise CaseError(f"{scenario.name}: {len(valid_cycles)} valid cycles, acquisition judges {judged}")
+    first = valid_cycles[judged]
+    lines = sum(1 for output in result.outputs if output.source >= first)
+    if lines < TRACKING_LINES:
+        raise CaseError(f"{scenario.name}: {lines} output lines of symbols judged in tracking, {TRACKING_LINES} needed")
+    return f"tracking from stream cycle {first}, {lines} output lines after it"
+
+
 def check_threshold_ties(scenario, settings, capture, stream, taps, result):
     # the case must fail on a comparison that counts a tie at the first threshold the other way
     exact = tap_engine.phase_difference
@@ -313,7 +363,7 @@ def run_checks(scenario, settings, channel, capture, stream, taps, result):
                 raise CaseError(f"{scenario.name}: no fallback")
             notes.append("fallback to identity")
         elif check == "full_scale_sums":
-            full_scale = 2 * scenario.window * ((1 << test_phases().width) - 1)
+            full_scale = 2 * settings.window * ((1 << test_phases().width) - 1)
             if result.largest_sum != full_scale:
                 raise CaseError(f"{scenario.name}: largest window sum {result.largest_sum}, not {full_scale}")
             notes.append(f"largest slice sum {result.largest_sum}")
@@ -329,6 +379,10 @@ def run_checks(scenario, settings, channel, capture, stream, taps, result):
             notes.append(check_cross_half_step(scenario, settings, capture, stream, taps, result))
         elif check == "threshold_ties":
             notes.append(check_threshold_ties(scenario, settings, capture, stream, taps, result))
+        elif check == "stepping_b_reset":
+            notes.append(check_stepping_b_reset(scenario, settings, capture, stream, taps, result))
+        elif check == "tracking":
+            notes.append(check_tracking(scenario, settings, stream, result))
         elif check == "gaps":
             idle = sum(1 for valid, _ in stream if not valid)
             notes.append(f"{idle} idle cycles")
@@ -378,12 +432,21 @@ def restart_outputs(scenario, settings, channel, capture, stream, result):
 
 def generate(scenario, root):
     settings = settings_of(scenario)
-    stepping_b = scenario.stepping == "B"
-    if stepping_b != scenario.name.startswith("b_"):
-        raise CaseError(f"{scenario.name}: only a stepping B case has a name that begins with b_")
+    for stepping, prefix in PREFIXES.items():
+        if (scenario.stepping == stepping) != scenario.name.startswith(prefix):
+            raise CaseError(f"{scenario.name}: only a stepping {stepping} case has a name that begins with {prefix}")
     uses_pre_derotation = scenario.pre_derotation or any(bit for _, bit in scenario.pre_derotation_writes)
-    if uses_pre_derotation and not stepping_b:
+    if uses_pre_derotation and scenario.stepping == "A":
         raise CaseError(f"{scenario.name}: PRE_DEROT is reserved in stepping A")
+
+    # the bench writes WINDOW and ACQ_LEN in every case but a stepping C one, which leaves both at reset
+    at_reset = [value is None for value in (scenario.window, scenario.acquisition_length)]
+    if scenario.stepping == "C" and not all(at_reset):
+        raise CaseError(f"{scenario.name}: a stepping C case leaves WINDOW and ACQ_LEN at reset")
+    if scenario.stepping != "C" and any(at_reset):
+        raise CaseError(f"{scenario.name}: only a stepping C case leaves WINDOW or ACQ_LEN at reset")
+    if scenario.candidates and scenario.stepping == "C":
+        raise CaseError(f"{scenario.name}: a restart writes WINDOW, which a stepping C case leaves at reset")
 
     channel, capture, stream = build_stream(scenario)
     taps = taps_from_registers(scenario.taps) if scenario.taps else None
@@ -421,9 +484,9 @@ def generate(scenario, root):
         write_lines(os.path.join(directory, f"restart_{k}.hex"), output_lines(outputs))
 
     config = [
-        scenario.window,
+        settings.window,
         settings.step_register(),
-        scenario.acquisition_length,
+        settings.acquisition_length,
         int(scenario.keep_taps),
         int(scenario.freeze),
         scenario.trace_min,
@@ -438,10 +501,10 @@ def generate(scenario, root):
     ]
     if scenario.keep_taps:
         config.extend(result.taps_seed)
-    if stepping_b:
+    if scenario.stepping in STEPPING_WORDS:
         writes = list(scenario.pre_derotation_writes)
         writes += [(0, 0)] * (PRE_DEROT_WRITES - len(writes))
-        config.extend([STEPPING_B_WORD, int(scenario.pre_derotation)])
+        config.extend([STEPPING_WORDS[scenario.stepping], int(scenario.pre_derotation)])
         for line, bit in writes:
             config.extend([line, int(bit)])
     write_lines(os.path.join(directory, "config.hex"), word_lines(config, 8, 32))

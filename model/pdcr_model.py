@@ -1,5 +1,5 @@
 from collections import namedtuple
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 from arithmetic import to_signed
 from carrier_recovery import CarrierRecovery
@@ -37,6 +37,23 @@ class Settings:
 
     def step_register(self):
         return self.step_acquisition | self.step_tracking << 4
+
+
+# stepping C is stepping B with WINDOW and ACQ_LEN reset to 40 and 4096
+RESET_WINDOW = {"A": 32, "B": 32, "C": 40}
+RESET_ACQUISITION_LENGTH = {"A": 2048, "B": 2048, "C": 4096}
+
+
+def reset_settings(stepping="A", **changes):
+    # every register at its reset value: STEP 8 and 8, the seed thresholds, CTRL clear
+    settings = Settings(
+        window=RESET_WINDOW[stepping],
+        step_acquisition=8,
+        step_tracking=8,
+        acquisition_length=RESET_ACQUISITION_LENGTH[stepping],
+        stepping=stepping,
+    )
+    return replace(settings, **changes)
 
 
 def identity_taps():
@@ -136,7 +153,7 @@ def recover_carrier(settings, stream, equalized, restarts):
 
 def pre_derotation_at(settings, writes, cycle):
     # writes are (cycle in which the core executes the CTRL write, its bit 8); stepping A keeps bit 8 reserved
-    if settings.stepping != "B":
+    if settings.stepping == "A":
         return False
     value = settings.pre_derotation
     for executed, bit in sorted(writes):

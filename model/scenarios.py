@@ -40,7 +40,7 @@ class Scenario:
     cycles: int
     seed: int
 
-    # registers
+    # registers; a stepping C case leaves WINDOW and ACQ_LEN at reset with None
     window: int = 32
     step_acquisition: int = 8
     step_tracking: int = 8
@@ -71,7 +71,7 @@ class Scenario:
     restart_window: int = 0
     candidates: int = 0
 
-    # stepping B, with PRE_DEROT as written with START and then (stream line of the request, bit 8) writes
+    # stepping B or C, with PRE_DEROT as written with START and then (stream line of the request, bit 8) writes
     stepping: str = "A"
     pre_derotation: bool = False
     pre_derotation_writes: tuple = ()
@@ -303,5 +303,20 @@ SCENARIOS = [
         step_acquisition=5,
         acquisition_length=13,
         checks=("no_slip", "cross_half_step", "threshold_ties"),
+    ),
+    Scenario(
+        name="c_start_from_reset",
+        cycles=4700,
+        seed=1919,
+        stepping="C",
+        window=None,
+        acquisition_length=None,
+        keep_taps=False,
+        theta=15.0,
+        phi=-20.0,
+        frequency=0.01,
+        phase=30.0,
+        noise=3.0,
+        checks=("seeded", "no_slip", "tracking", "stepping_b_reset"),
     ),
 ]

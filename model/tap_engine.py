@@ -6,7 +6,7 @@ THRESHOLDS = (50, 152, 256, 366, 484, 614, 759, 928)
 # input sample of each tap: x0, x1, y0, y1 for both filters
 SAMPLE_OF_TAP = ("x0", "x1", "y0", "y1", "x0", "x1", "y0", "y1")
 CROSS_TAPS = (2, 3, 4, 5)
-STEPPINGS = ("A", "B")
+STEPPINGS = ("A", "B", "C")
 
 
 def scaled_error(value, radius):
@@ -75,7 +75,7 @@ def step_codes(acquisition, step_acquisition, step_tracking, stepping="A"):
     # diagonal and cross codes of one judged symbol
     if acquisition:
         return (step_acquisition, step_acquisition)
-    if stepping == "B":
+    if stepping in ("B", "C"):
         return (step_tracking, step_tracking + 1)
     return (step_tracking, step_tracking)
 

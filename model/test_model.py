@@ -1,3 +1,4 @@
+import dataclasses
 import math
 import sys
 import traceback
@@ -6,7 +7,7 @@ from arithmetic import Slot, pack_slot, pack_symbols, unpack_samples, pack_sampl
 from carrier_recovery import CarrierRecovery, PhaseUnwrap, smallest
 from channel import Channel
 from fir import broadcast, equalize
-from pdcr_model import Settings, run
+from pdcr_model import Settings, identity_taps, reset_settings, run
 from tap_engine import (
     THRESHOLDS,
     TapEngine,
@@ -17,6 +18,7 @@ from tap_engine import (
     phase_difference,
     radius_error,
     rounded_shift,
+    step_codes,
     tap_gradients,
 )
 from test_phases import TestPhases
@@ -336,6 +338,41 @@ def check_pre_derotation():
     assert result.taps_end == result_a.taps_end and result.phase_register == result_a.phase_register
 
 
+def check_stepping_c():
+    stepping_b = reset_settings("B")
+    stepping_c = reset_settings("C")
+    assert (stepping_b.window, stepping_b.acquisition_length) == (32, 2048)
+    assert (stepping_c.window, stepping_c.acquisition_length) == (40, 4096)
+    assert dataclasses.replace(stepping_c, window=32, acquisition_length=2048, stepping="B") == stepping_b
+    assert reset_settings("A") == dataclasses.replace(stepping_b, stepping="A")
+    assert stepping_c.step_register() == 0x88 and (stepping_c.trace_min, stepping_c.gap_min) == (32, 72)
+
+    # the cross step and PRE_DEROT are stepping B's
+    for acquisition in (True, False):
+        assert step_codes(acquisition, 7, 9, "C") == step_codes(acquisition, 7, 9, "B")
+    channel = Channel(2025, phase=25.0, noise=1.0)
+    stream = [(True, channel.cycle()) for _ in range(300)]
+    writes = [(120, 1), (200, 0)]
+    result_c = run(dataclasses.replace(stepping_c, keep_taps=True), stream, writes=writes)
+    written_b = dataclasses.replace(stepping_b, keep_taps=True, window=40, acquisition_length=4096)
+    result_b = run(written_b, stream, writes=writes)
+    assert result_c.words == result_b.words and result_c.taps_end == result_b.taps_end
+    assert result_c.words != [output.word for output in result_c.outputs]
+
+    # window 40 from reset: the first output is symbol 19, 15 cycles after symbol 59 is presented
+    assert result_c.outputs[0].source == 40 // 2 - 1
+    assert result_c.outputs[0].cycle == 3 * 40 // 2 - 1 + 15
+    assert len(result_c.outputs) == 300 - 3 * 40 // 2 + 1
+
+    # 4,096 judged symbols in acquisition, the next in tracking
+    engine = TapEngine(identity_taps(), 8, 8, stepping_c.acquisition_length, False, "C")
+    zero = Slot(x0=ZERO, x1=ZERO, y0=ZERO, y1=ZERO)
+    for cycle in range(4096):
+        assert not engine.tracking()
+        engine.judge(cycle, (ZERO, ZERO), zero)
+    assert engine.tracking() and engine.judged_count == 4096
+
+
 CHECKS = [
     check_bus_formats,
     check_fir_rounding,
@@ -353,6 +390,7 @@ CHECKS = [
     check_restart_definition,
     check_cross_step_stepping_b,
     check_pre_derotation,
+    check_stepping_c,
 ]
 
 
