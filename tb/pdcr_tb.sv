@@ -101,6 +101,7 @@ module pdcr_tb;
   int errors = 0;
   string test_name = "";
   string case_name = "";
+  string run_name = "";
 
   task automatic fail(input string what);
     errors++;
@@ -125,7 +126,7 @@ module pdcr_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("%0d errors in run %s", errors, test_name);
+      $display("%0d errors in run %s", errors, run_name);
       $display("BENCH FAIL");
     end
     $finish;
@@ -199,10 +200,8 @@ module pdcr_tb;
   // falling edge, so the first transfer is raised in the first cycle after it
   task automatic power_on(input bit port_last);
     #1.1;
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    master_reset = 1'b1;
-    sym_grace_until = RESET_GRACE_CYCLES;
+    assert_core_reset();
+    assert_port_reset();
     wait_reg_cycles(6);
     sym_judge = 1'b1;
     reg_judge = 1'b1;
@@ -415,6 +414,18 @@ module pdcr_tb;
   int pre_line [0:1] = '{0, 0};
   bit pre_value [0:1] = '{1'b0, 1'b0};
 
+  // stepping C: stepping B with new reset values of WINDOW and ACQ_LEN
+  bit stepping_c = 1'b0;
+  bit case_c = 1'b0;
+
+  function automatic logic [31:0] window_reset;
+    return stepping_c ? 32'd40 : 32'd32;
+  endfunction
+
+  function automatic logic [31:0] acq_len_reset;
+    return stepping_c ? 32'd4096 : 32'd2048;
+  endfunction
+
   function automatic bit file_exists(input string path);
     int fd;
     fd = $fopen(path, "r");
@@ -510,9 +521,10 @@ module pdcr_tb;
       $readmemh({case_dir, "taps_seed.hex"}, taps_seed_mem);
     end
 
-    // stepping B words follow the taps, or the end registers without KEEP_TAPS
+    // stepping B and C words follow the taps, or the end registers without KEEP_TAPS
     base = case_keep ? 30 : 14;
-    case_b = (config_mem[base] == 32'hb);
+    case_c = (config_mem[base] == 32'hc);
+    case_b = (config_mem[base] == 32'hb) || case_c;
     pre_start = case_b && config_mem[base + 1][0];
     for (int j = 0; j < 2; j++) begin
       pre_line[j] = case_b ? int'(config_mem[base + 2 + 2 * j]) : 0;
@@ -530,6 +542,16 @@ module pdcr_tb;
       if (case_pre && restart_line > 0)
         abort_run($sformatf("case %s: the bench takes no restart in a case with PRE_DEROT", name));
     end
+
+    // a stepping C case leaves WINDOW and ACQ_LEN at reset, and a restart would write WINDOW
+    if (case_c) begin
+      stepping_c = 1'b1;
+      if (restart_line > 0)
+        abort_run($sformatf("case %s: the bench takes no restart in a stepping C case", name));
+      if (case_window != window_reset() || case_acq_len != acq_len_reset())
+        abort_run($sformatf("case %s: WINDOW %0d and ACQ_LEN %0d are not stepping C's reset values", name,
+                            case_window, case_acq_len));
+    end
     if (case_pre) begin
       need_file({case_dir, "expect_pre.hex"});
       load_expect_pre({case_dir, "expect_pre.hex"});
@@ -539,8 +561,8 @@ module pdcr_tb;
     $display("case %s: W %0d, STEP %0h, ACQ_LEN %0d, KEEP_TAPS %0d, FREEZE %0d, %0d stream cycles, %0d outputs",
              name, case_window, case_step, case_acq_len, case_keep, case_freeze, stream_len, expect_total);
     if (case_b)
-      $display("case %s: stepping B, PRE_DEROT %0d at START, CTRL writes at stream lines %0d (%0d) and %0d (%0d)",
-               name, pre_start, pre_line[0], pre_value[0], pre_line[1], pre_value[1]);
+      $display("case %s: stepping %s, PRE_DEROT %0d at START, CTRL writes at stream lines %0d (%0d) and %0d (%0d)",
+               name, case_c ? "C" : "B", pre_start, pre_line[0], pre_value[0], pre_line[1], pre_value[1]);
   endtask
 
   // output monitor
@@ -822,9 +844,15 @@ module pdcr_tb;
     stream_base = -1;
     line_now = -1;
 
-    reg_write(WINDOW, case_window);
-    reg_write(STEP, case_step);
-    reg_write(ACQ_LEN, case_acq_len);
+    if (case_c) begin
+      reg_check(WINDOW, case_window, "WINDOW left at reset before START");
+      reg_write(STEP, case_step);
+      reg_check(ACQ_LEN, case_acq_len, "ACQ_LEN left at reset before START");
+    end else begin
+      reg_write(WINDOW, case_window);
+      reg_write(STEP, case_step);
+      reg_write(ACQ_LEN, case_acq_len);
+    end
     reg_write(TRACE_MIN, case_trace_min);
     reg_write(GAP_MIN, case_gap_min);
     if (case_keep)
@@ -946,6 +974,9 @@ module pdcr_tb;
     int state;
     bit fallback;
     real rate;
+    tracking_cycle = 1 << 30;
+    first_out_cycle = -1;
+    tracked_outputs = 0;
     start_case();
     fork
       play_stream();
@@ -990,9 +1021,9 @@ module pdcr_tb;
   task automatic set_reset_shadow;
     for (int addr = 0; addr < 64; addr++)
       shadow[addr] = 32'h0;
-    shadow[WINDOW] = 32;
+    shadow[WINDOW] = window_reset();
     shadow[STEP] = 32'h88;
-    shadow[ACQ_LEN] = 2048;
+    shadow[ACQ_LEN] = acq_len_reset();
     shadow[TRACE_MIN] = 32;
     shadow[GAP_MIN] = 72;
   endtask
@@ -1023,6 +1054,14 @@ module pdcr_tb;
     logic [31:0] window_values [0:15];
 
     check_reset_values("after power-on");
+
+    // reg_rst_n alone keeps every reset value
+    assert_port_reset();
+    wait_reg_cycles(5);
+    @(posedge reg_clk);
+    #4.0;
+    release_port_reset();
+    check_registers("after reg_rst_n alone");
 
     // read and write fields
     write_shadow(STEP, 32'hffffffff);
@@ -1096,7 +1135,7 @@ module pdcr_tb;
 
     // request raised in the first reg_clk cycle after rst_n ends (power_on released it last)
     set_reset_shadow();
-    write_shadow(WINDOW, 40);
+    write_shadow(WINDOW, 48);
     check_registers("after power-on");
 
     // mid-traffic and mid-handshake
@@ -1143,8 +1182,8 @@ module pdcr_tb;
     join
     if (!done)
       fail("read open at rst_n never acknowledged");
-    if (value !== 32'h0 && value !== 32'd32)
-      fail($sformatf("WINDOW read open at rst_n: expected 0 or 20, got %0h", value));
+    if (value !== 32'h0 && value !== window_reset())
+      fail($sformatf("WINDOW read open at rst_n: expected 0 or %0h, got %0h", window_reset(), value));
 
     // request raised while the core is in reset runs after it
     assert_core_reset();
@@ -1182,7 +1221,7 @@ module pdcr_tb;
     bit fallback;
     logic [31:0] value;
 
-    reg_write(WINDOW, 40);
+    reg_write(WINDOW, 48);
     make_transfer_count_odd();
     reg_read(WINDOW, value);
     reg_write(CTRL, START_BIT);
@@ -1208,7 +1247,7 @@ module pdcr_tb;
     samp_valid = 1'b0;
     read_status(state, fallback);
     check({what, ": STATUS.STATE"}, IDLE, state);
-    reg_check(WINDOW, 32, {what, ": WINDOW"});
+    reg_check(WINDOW, window_reset(), {what, ": WINDOW"});
     reg_check(CTRL, 0, {what, ": CTRL"});
   endtask
 
@@ -1221,8 +1260,8 @@ module pdcr_tb;
     bit fallback;
 
     // request in the first reg_clk cycle after reg_rst_n ends (power_on released it last)
-    reg_write(WINDOW, 40);
-    reg_check(WINDOW, 40, "WINDOW written in the first cycle after reg_rst_n");
+    reg_write(WINDOW, 48);
+    reg_check(WINDOW, 48, "WINDOW written in the first cycle after reg_rst_n");
 
     load_case(case_name);
     if (restart_line > 0)
@@ -1446,29 +1485,17 @@ module pdcr_tb;
   endtask
 
   // run selection
-  initial begin
-    string stepping_name;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("case=%s", case_name))
-      case (test_name)
-        "workload": case_name = "workload_tracking";
-        "core_reset": case_name = "keep_taps_freeze";
-        "port_reset": case_name = "seed_jones_30";
-        "b_ctrl_bit8_reset": case_name = "b_pre_derotation";
-        default: case_name = test_name;
-      endcase
-    if ($value$plusargs("stepping=%s", stepping_name)) begin
-      if (stepping_name == "B")
-        stepping_b = 1'b1;
-      else if (stepping_name != "A")
-        abort_run($sformatf("+stepping=%s: A or B expected", stepping_name));
-    end
-    if (stepping_b)
-      $display("run %s, clk period %0.4f ns, stepping B", test_name, period_ns);
-    else
-      $display("run %s, clk period %0.4f ns", test_name, period_ns);
+  function automatic string default_case(input string test);
+    case (test)
+      "workload": return "workload_tracking";
+      "core_reset": return "keep_taps_freeze";
+      "port_reset": return "seed_jones_30";
+      "b_ctrl_bit8_reset": return "b_pre_derotation";
+      default: return test;
+    endcase
+  endfunction
 
+  task automatic run_test;
     case (test_name)
       "registers": begin
         power_on(1'b1);
@@ -1501,6 +1528,41 @@ module pdcr_tb;
         run_case();
       end
     endcase
+  endtask
+
+  // +then=NAME plays a second test in the same run, after both resets as at power-on; its case is
+  // the default one for its name, since +case= applies to the first test only
+  initial begin
+    string stepping_name;
+    string then_name;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = default_case(test_name);
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
+    run_name = (then_name == "") ? test_name : {test_name, " then ", then_name};
+    if ($value$plusargs("stepping=%s", stepping_name)) begin
+      if (stepping_name == "B" || stepping_name == "C")
+        stepping_b = 1'b1;
+      if (stepping_name == "C")
+        stepping_c = 1'b1;
+      else if (stepping_name != "A" && stepping_name != "B")
+        abort_run($sformatf("+stepping=%s: A, B or C expected", stepping_name));
+    end
+    if (stepping_b)
+      $display("run %s, clk period %0.4f ns, stepping %s", run_name, period_ns, stepping_c ? "C" : "B");
+    else
+      $display("run %s, clk period %0.4f ns", run_name, period_ns);
+
+    run_test();
+    if (then_name != "") begin
+      wait_cycles(20);
+      test_name = then_name;
+      case_name = default_case(then_name);
+      $display("run %s: %s from both resets at clk cycle %0d", run_name, test_name, cycle);
+      run_test();
+    end
 
     wait_cycles(20);
     if (max_ready_cycles > 0)
