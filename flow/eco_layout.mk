@@ -83,8 +83,9 @@ $(B_BUILD)/$(SLICE)/equiv_final.pass: $(B_BUILD)/%/equiv_final.pass: $(B_BUILD)/
 # the top's netlists keep stepping A's synthesis under the patch: the patched synthesis is proved with hints from
 # stepping A's synthesis run again with the patched logic grafted in, and the final netlist against the patched
 # synthesis register by register, so that the two proofs together take it to the patched RTL
+b_patch_report = $(B_BUILD)/$*/6_eco.rpt
 b_equiv_top_hints = $(b_synth_env) EQUIV_LIKE_FILES="$(call design_files,$(design_$*))" \
-	EQUIV_LIKE_LIBS="$(CELL_LIBS) $(MACRO_LIBS) $(views_$*)" EQUIV_PATCH_REPORT=$(B_BUILD)/$*/6_eco.rpt
+	EQUIV_LIKE_LIBS="$(CELL_LIBS) $(MACRO_LIBS) $(views_$*)" EQUIV_PATCH_REPORT=$(b_patch_report)
 
 $(B_BUILD)/$(TOP)/equiv_synth_eco.pass: $(B_BUILD)/%/equiv_synth_eco.pass: $(B_BUILD)/%/1_synth_eco.v $(B_BUILD)/%/6_final.def
 	$(b_equiv_env) $(b_equiv_top_hints) EQUIV_BLACKBOXES="$(blackboxes_$*)" EQUIV_CLOCKS="clk reg_clk" \
