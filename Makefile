@@ -173,6 +173,24 @@ signoff-function-%: FORCE
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(or $(CI_CHECKS_$*),$(CI_CHECKS)) --out $(BUILD)/signoff/$*.function
 	@$(call signoff_verdict,$(BUILD)/signoff/$*.function)
 
+# the design check of every other configuration: ports, RTL rules and the bench's runs of each stepping and of
+# each change alone, on the patched copies that their design descriptions name
+DESIGN_CONFIGS := $(SLICE)_b $(TOP)_b $(TOP)_eco1 $(SLICE)_eco2 $(TOP)_eco2 $(TOP)_c
+
+signoff-design-%: FORCE
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only design --out $(BUILD)/signoff/$*.design
+	@$(call signoff_verdict,$(BUILD)/signoff/$*.design)
+
+design-configs: FORCE
+	+$(MAKE) --no-print-directory stepping-b-rtl
+	+$(ECO1_MAKE) stepping-b-rtl
+	+$(ECO2_MAKE) stepping-b-rtl
+	+$(MAKE) --no-print-directory stepping-c-rtl
+	@failed=0; for config in $(DESIGN_CONFIGS); do \
+		$(MAKE) --no-print-directory signoff-design-$$config || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
 signoff-early-$(SLICE): $(BUILD)/$(SLICE)/3_place.def FORCE
 	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) --early $< --out $(BUILD)/signoff/$(SLICE).early
 	@$(call signoff_verdict,$(BUILD)/signoff/$(SLICE).early)
@@ -188,7 +206,7 @@ check-floorplan-$(SLICE): $(BUILD)/$(SLICE)/3_place.odb FORCE
 	DESIGN=$(SLICE) RESULTS_DIR=$(BUILD)/$(SLICE) SDC_FILE=$(CONSTRAINTS)/$(SLICE).sdc $(FLOORPLAN_CHECK_RUN)
 
 # what CI runs
-CHECK_STEPS := validate model-check unit bench-b eco1-bench eco2-bench signoff-function-$(SLICE) signoff-function-$(TOP) equiv-synth-$(SLICE) place-slice \
+CHECK_STEPS := validate design-configs model-check unit bench-b bench-c eco1-bench eco2-bench signoff-function-$(SLICE) signoff-function-$(TOP) equiv-synth-$(SLICE) place-slice \
 	equiv-place-$(SLICE) signoff-early-$(SLICE) signoff-early-$(TOP) check-floorplan-$(SLICE) check-reset-rtl \
 	check-scan-$(SLICE) check-negative
 
@@ -213,6 +231,7 @@ validate: FORCE
 	signoff validate signoff/$(TOP)_eco1.toml
 	signoff validate signoff/$(SLICE)_eco2.toml
 	signoff validate signoff/$(TOP)_eco2.toml
+	signoff validate signoff/$(TOP)_c.toml
 
 check:
 	@mkdir -p $(BUILD)
@@ -227,15 +246,17 @@ check:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# full rebuild and sign-off of both levels and both steppings, outside CI: the partition to GDS, its views from the
+# full rebuild and sign-off of both levels and three steppings, outside CI: the partition to GDS, its views from the
 # final layout, its sign-off, the top to GDS and its sign-off, the project's own checks, then stepping B's patch of
-# each level with its sign-off and checks, and the hand-off views of both steppings; a level's Liberty, LEF and SDC
+# each level with its sign-off and checks, stepping C's metal change of the top with its sign-off and checks, and
+# the hand-off views of every stepping; a level's Liberty, LEF and SDC
 # hand-off views are written before its sign-off, which compares them with the release's committed ones
 SIGNOFF_STEPS := $(BUILD)/$(SLICE)/6_final.gds $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST) \
 	handoff-views-stepping_a-$(SLICE) signoff-full-$(SLICE) \
 	$(BUILD)/$(TOP)/6_final.gds handoff-views-stepping_a-$(TOP) signoff-full-$(TOP) checks \
 	eco-slice handoff-views-stepping_b-$(SLICE) signoff-full-$(SLICE)_b \
-	eco-top handoff-views-stepping_b-$(TOP) signoff-full-$(TOP)_b checks-b handoff
+	eco-top handoff-views-stepping_b-$(TOP) signoff-full-$(TOP)_b checks-b \
+	metal-eco-c handoff-views-stepping_c-$(TOP) signoff-full-$(TOP)_c checks-c handoff
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from the run, after a change that moves its figures;
 # SIGNOFF_RELEASE=--release judges each configuration by the release bars, with its figures against that record
@@ -253,3 +274,5 @@ signoff:
 include flow/eco_layout.mk
 include flow/handoff.mk
 include flow/eco_changes.mk
+include flow/stepping_c.mk
+include flow/metal_eco.mk

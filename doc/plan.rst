@@ -545,12 +545,18 @@ Each level carries spare gates for later metal changes, about 1% of its
 cells: clusters of ten small LVT gates (two each of ``INVx1``, ``NAND2x1``
 and ``NOR2x1``, and one each of ``AOI22x1``, ``OAI21x1``, ``XOR2x1`` and
 ``BUFx2``) whose inputs hang on a tie-low cell of their own. The clusters
-stand on a regular grid over the level's free core, at least 4 um from any
-macro, and are created after the first global placement, marked
+stand on a grid over the level's free core, at least 4 um from any macro,
+and are created after the first global placement, marked
 do-not-touch so that repair neither removes nor resizes them, and legalized
 with the other cells (flow/spares.tcl). Their names begin with ``spare_``.
 There are no spare flops: a register that a later change needs is added on
-an existing clock leaf and scan chain.
+an existing clock leaf and scan chain. The slice's 15 clusters form a grid.
+At the top the grid search widens its columns around the slices until
+enough points are free, and the number of rows then falls to one, so all
+37 of the top's clusters stand in one row at y = 160.7 um, over the spine
+and beside the output strip; most of the top's logic lies 40 to 160 um
+from a spare. The placement is frozen with stepping A's layout, and the
+grid search is left as it is for that reason.
 
 Hold margins
 ------------
@@ -651,3 +657,102 @@ the new flops and the removed cells as exceptions. The power grid has no
 item of its own, since its straps share layers with the rerouted nets, and
 is judged by the grid and drop checks. The top of stepping B is signed off
 over the slice of stepping B.
+
+Stepping C
+----------
+
+Stepping C is stepping B with new reset values: ``WINDOW`` resets to 40
+and ``ACQ_LEN`` to 4096, so that start-up software can leave both at
+reset. Its RTL change is a patch under ``eco/stepping_c/`` that the build
+applies after stepping B's patches, and it is made as a metal-only change of
+stepping B's routed top. Every base-layer cell of stepping B keeps its
+master, place and orientation, fill included; logic comes only from the
+spare gates and from rewiring pins of existing cells, and no flop is added,
+removed or resized. The slices stay stepping B's, since the window
+registers of a slice have no reset.
+
+Four flops of the control unit change their reset value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register bit
+     - clock
+     - stepping B
+     - stepping C
+   * - ``window_half[2]``
+     - register bank gate
+     - 0
+     - 1
+   * - ``start_half[2]``
+     - ``clk``
+     - 0
+     - 1
+   * - ``acq_len[11]``
+     - register bank gate
+     - 1
+     - 0
+   * - ``acq_len[12]``
+     - register bank gate
+     - 0
+     - 1
+
+``window_half`` holds ``WINDOW``/2 behind the register bank's clock gate,
+which a write or the reset enables. ``start_half`` is the copy that each
+carrier-recovery start loads and that drives the slices' ``cfg_window``, so
+it changes too: the slices then see 40 from reset on, as ``WINDOW`` reads,
+although they latch the window only at a start, which loads ``start_half``
+anyway. The reset of the control unit is synchronous, so each flop's D
+input is the next value with the reset folded in. Let ``d`` be that net and
+``r`` the core reset, high while ``core_rst_n`` is low; the ``core_rst_n``
+flop has only an inverted output, so its own net is ``r``. A bit whose
+reset value goes from 0 to 1 gets ``d | r``, built as a spare ``NOR2x1`` of
+``d`` and ``r`` and a spare ``INVx1``; a bit that goes from 1 to 0 gets
+``d & !r``, built as a spare ``NAND2x1`` of ``d`` and ``!r`` and a spare
+``INVx1``. Outside reset both give ``d``. The flop still holds the true
+value, so the scan chains, the read-back and every reader of the register
+see the new reset value without further change. The flops keep their
+names, whose suffix from synthesis (such as ``_PP0P_``) then states the old
+reset value; the proofs pair registers by the name without it.
+
+The gates of one flop come from the nearest spare cluster that still has
+both free. ``r`` or ``!r`` is taken from a net of the reset tree (the
+``core_rst_n`` flop's output and the buffers and inverters behind it) that
+already feeds the D input's cone where one has the wanted polarity, so that
+no other branch of the tree gets a load, and otherwise from the one whose
+driver lies nearest the gate. At the top the spare clusters stand in one
+row (see Spare gates), 37 to 41 um from these flops, so each new D path
+carries about 80 um of wire and two gates. These paths had 217 to 376 ps of
+setup slack at the slow corner in stepping B and keep 64 to 210 ps after
+routing (runs/stepping-c-metal.rst); the stage fails on any setup or hold
+miss at either corner.
+
+The change is a script on stepping B's routed top database. It compares
+the database with a synthesis of stepping C's RTL over random states, as
+stepping B's patch does, and fails unless the only endpoints that differ
+are register inputs whose flops change their reset value. It takes the
+spare inputs off their tie net and onto the new nets, moves each flop's D
+pin to the new inverter's output, simulates again and fails unless every
+endpoint agrees with stepping C's netlist, then clears the wires of the
+nets whose pins changed (``d``, the reset nets used, the new nets and the
+spare tie nets) and routes them again by an incremental global and detailed
+route. No cell is placed, moved or legalized, and the fill is left in
+place. The same rewiring, with new cells of the same masters in place of
+the spares, is applied to stepping B's patched synthesized netlist, which
+becomes stepping C's synthesized netlist for sign-off. If the spares within
+60 um could not make the change, the stage fails with the figures, and no
+cell is added. The final netlist is proved equal to stepping C's RTL by the
+two proofs of stepping B's top: the patched synthesis against the RTL, with
+hints from stepping A's synthesis into which the logic of every endpoint
+that either stepping patched is grafted, and the final netlist against the
+patched synthesis register by register.
+
+Stepping C's sign-off configuration of the top keeps stepping B's slices
+and runs ``levels`` over them. Its ``[frozen]`` table starts from stepping
+B's final top layout and keeps base layers, placement, clock tree, outline,
+ports, pins and pin order; ``netlist`` and ``logic`` are left out since
+the change alters the netlist itself, and the metal layers since the new
+wires share them with everything else. Goals hold ``cells_added`` and
+``cells_moved`` at 0 and record ``nets_rerouted``. The project's own frozen
+grid check compares the power and ground wiring and the macro and slice
+places with stepping B's.
