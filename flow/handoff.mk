@@ -69,13 +69,15 @@ $(B_BUILD)/$(TOP)/final_views/$(TOP)_%.lib: $(B_BUILD)/$(TOP)/6_final.def flow/v
 # written from the hand-off folder of the release's own run (MANIFEST_FROM, build/handoff unless given)
 RELEASE ?=
 release_commit_1.0 := c806b94
+release_steppings_1.0 := stepping_a stepping_b
 RELEASE_COMMIT ?= $(release_commit_$(RELEASE))
 MANIFEST_FROM ?= $(HANDOFF)
 
 define manifest_run
 @if [ -z "$(RELEASE)" ] || [ -z "$(RELEASE_COMMIT)" ]; then \
 	echo "$@ needs RELEASE, and RELEASE_COMMIT for a release that flow/handoff.mk does not list"; exit 1; fi
-$(PYTHON) flow/handoff_manifest.py --release $(RELEASE) --commit $(RELEASE_COMMIT) --handoff $(MANIFEST_FROM)
+$(PYTHON) flow/handoff_manifest.py --release $(RELEASE) --commit $(RELEASE_COMMIT) --handoff $(MANIFEST_FROM) \
+	$(if $(release_steppings_$(RELEASE)),--steppings $(release_steppings_$(RELEASE)))
 endef
 
 handoff-manifest: FORCE
