@@ -177,6 +177,9 @@ signoff-function-%: FORCE
 # each change alone, on the patched copies that their design descriptions name
 DESIGN_CONFIGS := $(SLICE)_b $(TOP)_b $(TOP)_eco1 $(SLICE)_eco2 $(TOP)_eco2 $(TOP)_c
 
+# every configuration's sign-off reads the SRAMs' sign-off views
+$(foreach config,$(DESIGN_CONFIGS),signoff-full-$(config) signoff-change-$(config)): $(MACRO_SIGNOFF_LIBS)
+
 signoff-design-%: FORCE
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only design --out $(BUILD)/signoff/$*.design
 	@$(call signoff_verdict,$(BUILD)/signoff/$*.design)

@@ -31,7 +31,7 @@ eco2-rtl:
 	+$(ECO2_MAKE) stepping-b-rtl synth-slice-b synth-top-b
 
 # layout patches, GDS and the partition's views; a copy is renewed only when stepping A's file differs
-eco1-partition:
+eco1-partition: $(eco1_partition_files)
 	@mkdir -p $(ECO1_PARTITION)
 	@for file in $(eco1_partition_files); do \
 		cmp -s $$file $(ECO1_PARTITION)/$$(basename $$file) || cp -v $$file $(ECO1_PARTITION)/; \
