@@ -322,9 +322,9 @@ applied to the routed databases and delivered.
        the ECO 2 slice (eco2-slice-1) and the ECO 2 top (eco2-top-1) have
        SIGNOFF PASS. The ECO 1 top (eco1-top-1) failed coverage and
        mutants, since its runs never started the seed engine; with the
-       seeded case ``b_seeded_tracking`` both pass in ``--only`` runs, and
-       the whole run was not repeated
-     - open (ECO 1 top)
+       seeded case ``b_seeded_tracking`` both pass, and the whole run
+       eco1-top-3 at d577fe5 has SIGNOFF PASS
+     - eco1-top-3
    * - B6
      - Both steppings deliver views under the names ``pdcr_slice`` and
        ``pdcr_top``, so a chip library that loads both has a name clash,
@@ -366,3 +366,155 @@ applied to the routed databases and delivered.
      - As for ``FREEZE`` and ``KEEP_TAPS``, by design; the integration
        notes tell software to carry bit 8 in every ``CTRL`` write.
      - doc/integration.rst
+
+Review of stepping C
+--------------------
+
+The plan for stepping C (plan, Stepping C) was read before the layout
+change by a review that had no part in it, with the requirements, the
+plan, the specification and stepping B's routed top as input. Each finding
+below names the case that fails without the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - The plan had no RTL patch and no proof: the layout change would
+       stand against no RTL, so a bit rewired to the wrong reset value
+       passes every layout check.
+     - high
+     - The RTL patch ``eco/stepping_c/reset_values.patch`` is applied after
+       stepping B's patches, the layout stage compares the database with a
+       synthesis of stepping C's RTL over random states and fails on any
+       endpoint that differs, and the final netlist is proved against
+       stepping C's RTL by stepping B's two proofs.
+     - ``equiv`` and ``rtl`` of ``pdcr_top_c`` (pass, top-c-1); ``make
+       equiv-c`` ended INCONCLUSIVE, so the proof of the final netlist is
+       open (runs/stepping-c-metal.rst)
+   * - C2
+     - The plan put ``start_half`` behind the register bank's clock gate.
+       It is not: it loads at each carrier-recovery start on ``clk``, so a
+       rewiring that assumed the gate would give the slices 32 after reset
+       while ``WINDOW`` reads 40.
+     - medium
+     - The plan states which flop copies the window on which clock, and
+       both ``window_half`` and ``start_half`` change their reset value.
+     - bench run ``c_start_from_reset`` (fails on stepping B's RTL)
+   * - C3
+     - The plan gave no timing for the new D paths: two spare gates and
+       about 80 um of wire on a flop's input, so a path with little slack
+       would miss setup with no warning before routing.
+     - medium
+     - The plan gives the slack of these paths before (217 to 376 ps) and
+       after the change, and the stage fails on any setup or hold miss at
+       either corner.
+     - ``slack`` of ``pdcr_top_c``; ``6_eco_paths.rpt`` of the layout stage
+   * - C4
+     - The plan placed the top's spare clusters beside the control unit.
+       They stand in one row at y = 160.7 um, 37 to 42 um from the flops,
+       so a limit of 20 um finds no spare and the change fails.
+     - medium
+     - The plan now says where the clusters stand; the reach is 60 um. The
+       clusters cannot move in a metal-only change.
+     - layout stage report (spare and distance per flop)
+   * - C5
+     - The plan took the reset from the nearest net of the reset tree. A
+       net of another branch gains a load, and where that branch feeds no
+       flop of the control unit the tree's balance changes with it.
+     - low
+     - The rule takes first a reset net that already feeds the D input's
+       cone with the wanted polarity, and the nearest only otherwise.
+     - layout stage report (reset net per flop); ``slack`` and ``electrical``
+       of ``pdcr_top_c``
+   * - C6
+     - The flops keep their names, whose suffix from synthesis states the
+       old reset value (``_PP0P_`` for a flop that now resets to 1), so a
+       tool that reads reset values from names is misled.
+     - low
+     - Not changed, since renaming a flop changes the netlist beyond the
+       metal; the proofs pair registers by the name without the suffix,
+       and the integration notes say so.
+     - ``equiv`` of ``pdcr_top_c``; integration notes, Stepping C
+   * - C7
+     - ``[frozen]`` without ``base_layers`` and no bound on rerouted nets
+       would let a change that moves or resizes a cell, or reroutes half
+       the top, pass as metal-only.
+     - medium
+     - ``[frozen]`` keeps base layers, placement, clock tree, outline,
+       ports, pins and pin order; goals bound ``cells_added`` and
+       ``cells_moved`` at 0 and ``nets_rerouted`` at 20.
+     - ``frozen`` and ``goals`` of ``pdcr_top_c`` (pass, top-c-1); the
+       project's frozen grid check (``make check-frozen-grid-pdcr_top_c``)
+       did not run in the release run
+
+Findings of a clean run after release 1.0
+-----------------------------------------
+
+A fresh clone of bf71b02 with an empty build folder ran
+``make signoff SIGNOFF_RELEASE=--release`` and stopped at stepping B's
+slice. The findings of that run and of a reading of the release that
+followed are listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - Stepping B's bench list had 13 runs, one more than sign-off allows,
+       so ``pdcr_slice_b`` failed ``design`` and the release run stopped;
+       ECO 2's list had 13 too.
+     - high
+     - A run may play a second case after a reset (``+then=``); stepping
+       B's list has 11 runs and ECO 2's 12, with no case dropped, and every
+       run of stepping B's list still fails on stepping A's RTL.
+     - ``make bench-b``; ``design`` of ``pdcr_slice_b`` (it failed once on
+       a list of 13 runs: runs/eco-changes.rst)
+   * - R2
+     - CI ran no ``design`` check on stepping B or on a change alone, so
+       the list of 13 runs was not caught.
+     - high
+     - CI runs ``signoff run --only design`` on every configuration, each
+       with its own output folder (``make design-configs``).
+     - CI
+   * - R3
+     - ECO 1 alone had no SIGNOFF PASS at the top (coverage and mutants),
+       and ECO 2 alone failed ``design`` with the list of 13 runs.
+     - medium
+     - Each change's configuration is run whole at the release run's
+       commit: ECO 1 top and ECO 2 slice pass (eco1-top-3, eco2-slice-2);
+       the ECO 2 top's run errored on missing inputs and is open.
+     - runs/eco-changes.rst (Whole runs at d577fe5)
+   * - R4
+     - The requirements freeze the power grid, but no check compared it:
+       ``frozen`` keeps no key of the grid.
+     - medium
+     - The project's own check compares every special wire and via of the
+       supply nets and the place of every macro and slice with the start
+       layout, and fails on a copy with one strap moved.
+     - ``make check-frozen-grid-b``, ``check-frozen-grid-changes``,
+       ``check-frozen-grid-pdcr_top_c``, ``check-frozen-grid-negative``
+   * - R5
+     - The README and the integration notes named a tag that the repository
+       does not hold, so a release could not be found by that name.
+     - low
+     - Releases are named by commit.
+     - README; integration notes
+   * - R6
+     - The hand-off views lived only in the build folder, so a release's
+       views could not be taken from the repository.
+     - medium
+     - The views are committed under ``views/`` with a manifest, and each
+       sign-off compares the committed views with the ones just built
+       (check ``rebuilt``).
+     - ``rebuilt`` of every stepping's configurations in the release run

@@ -10,18 +10,26 @@ plan (doc/plan.rst).
 Hand-off views
 --------------
 
-The block is delivered in two steppings. Stepping A is the design as frozen
-at netlist freeze; stepping B adds the two changes after it (interface
-specification, Stepping B) as patches of stepping A's routed layouts.
-``make handoff`` builds the views of both from the committed files into one
-folder a stepping, ``build/handoff/stepping_a/`` and
-``build/handoff/stepping_b/``, with one folder a level inside.
+The block is delivered in three steppings. Stepping A is the design as
+frozen at netlist freeze; stepping B adds the two changes after it
+(interface specification, Stepping B) as patches of stepping A's routed
+layouts; stepping C changes two reset values of stepping B's top by metal
+alone (interface specification, Stepping C). ``make handoff`` builds the
+views of each from the committed files into one folder a stepping,
+``build/handoff/stepping_a/``, ``build/handoff/stepping_b/`` and
+``build/handoff/stepping_c/``, with one folder a level inside. Stepping C
+has no slice of its own: its top holds stepping B's slice.
 
-Release 1.0 is commit c806b94. Its views are the ones
-that ``make signoff`` wrote at that commit after every level of both
-steppings had passed sign-off under the release bars. A later commit writes
-the GDS without dates in its headers, so its files differ from the
-release's in those bytes alone.
+A release is named by its commit. Release 1.0 is commit c806b94, with
+steppings A and B. Release 1.1, which is to add stepping C, is not made
+yet (README, Open items); stepping C's top views under
+``views/release-1.1`` are those of its first release run. A release's
+views are the ones that ``make signoff`` wrote at its commit
+after every level had passed sign-off under the release bars; the LEF,
+Liberty and SDC views are committed under ``views/`` with a manifest of
+every view (``views/README.rst``). A commit after release 1.0 writes the
+GDS without dates in its headers, so its files differ from release 1.0's
+in those bytes alone.
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +121,16 @@ Every ``CTRL`` write loads ``FREEZE``, ``KEEP_TAPS`` and, in stepping B,
 them with every command; a restart written as ``0x2`` alone clears them.
 Stepping A reads ``CTRL`` bit 8 as 0 whatever was written, so writing it set
 and reading it back tells the steppings apart.
+
+Stepping C resets ``WINDOW`` to 40 and ``ACQ_LEN`` to 4096, so software that
+wants these values can write ``CTRL.START`` straight after the resets.
+Reading ``WINDOW`` and ``ACQ_LEN`` after reset tells stepping C from
+stepping B. Its flops keep stepping B's names, so the suffix that synthesis
+gave them (such as ``_PP0P_``) states stepping B's reset value, not stepping
+C's; a tool that takes reset values from flop names is misled. The flops
+hold the true value, not an inverted one, so the read-back and a scan
+unload after reset see stepping C's reset value with no change to the scan
+chains or their order.
 
 Test
 ----

@@ -308,6 +308,49 @@ first new output minus 7.
        bit 8 clear
      - ``CTRL`` reads 0 after the reset, and every output is derotated
 
+Stepping C runs
+---------------
+
+Stepping C resets ``WINDOW`` to 40 and ``ACQ_LEN`` to 4096 (interface
+specification, Stepping C). ``+stepping=C`` makes the register and reset
+runs expect those reset values, and a stepping C case (``config.hex``
+word 0 equal to ``0xc``) is played with ``WINDOW`` and ``ACQ_LEN`` left at
+reset: the bench reads both back before ``START`` and writes only
+``STEP``. The bench refuses a stepping C case whose window or acquisition
+length is not stepping C's reset value, or which has a restart, since a
+restart writes ``WINDOW``. The list ``tb/stepping_c_runs.txt`` has 12 runs:
+stepping B's list with ``+stepping=C`` on the register and reset runs, and
+the case run below. Four of them fail on stepping B's RTL and pass on
+stepping C's (``make bench-c``, which plays the list on both).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - run
+     - what it checks
+     - specification
+   * - ``registers`` with ``+stepping=C``
+     - every register's reset value, read back after power-on and after
+       ``reg_rst_n`` alone, ``WINDOW`` = 40 and ``ACQ_LEN`` = 4096 among them
+     - Stepping C; Registers
+   * - ``core_reset`` with ``+stepping=C``
+     - ``WINDOW`` and ``ACQ_LEN`` back at 40 and 4096 after ``rst_n`` in the
+       middle of a run, and open reads during the reset give 0 or the reset
+       value
+     - Stepping C; Resets
+   * - ``b_ctrl_bit8_reset`` with ``+stepping=C``
+     - the ``CTRL`` bit 8 reset run, whose register reads after each reset
+       expect stepping C's reset values
+     - Stepping C; Stepping B, Symbols before derotation
+   * - ``c_start_from_reset``
+     - case ``c_start_from_reset``: ``START`` straight after both resets
+       with ``WINDOW`` and ``ACQ_LEN`` at reset, acquisition for 4,096
+       cycles and then tracking, every output against the model. The
+       generator writes the case only if stepping B's reset values
+       (32 and 2048) change its outputs
+     - Stepping C; Control
+
 Running the bench
 -----------------
 
@@ -315,6 +358,14 @@ Sign-off builds the bench with Verilator (``--binary --timing``) and runs it
 from the project root once per entry of ``plusargs`` in ``design.json``. The
 same file runs unchanged in the four-state simulator. A run for a single case
 can be started with ``+test=CASE`` for any directory of ``tests/cases``.
+
+``+then=NAME`` plays a second test in the same run after the first ends:
+both resets are asserted again as at power-on, and the second test takes
+its default case, since ``+case=`` applies to the first test only. A run
+that plays two tests passes only if both do, and its name is
+``FIRST then SECOND``. The sign-off command allows a bench twelve runs, so
+stepping B's list (11 runs) and ECO 2's list (12 runs) pair cases this way
+and drop none.
 
 Stepping B's runs are listed in ``tb/stepping_b_runs.txt``, one ``plusargs``
 entry a line, and are run in the same way on the stepping B copy of the RTL

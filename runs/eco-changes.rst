@@ -233,9 +233,11 @@ Equivalence
        (``equiv-synth-b-pdcr_top``)
      - EQUIVALENT
      - EQUIVALENT
-   * - top, final netlist against the patched RTL
-     - not run
-     - not run
+   * - top, patched synthesis against the patched RTL with grafted hints,
+       then final netlist against it register by register, scan held
+       (``equiv-final-b-pdcr_top``, stepping B's two proofs)
+     - EQUIVALENT, both proofs
+     - EQUIVALENT, both proofs
    * - sign-off ``equiv``, final netlist against stepping A's synthesis
        with the same patch
      - pass, 4,891 registers
@@ -245,10 +247,16 @@ Equivalence
      - pass, 970 of 15,926 points by 20,000 random cycles
 
 The slice of ECO 2 passes ``rtl`` with 823 of 7,814 points left to the
-random cycles. The top's final netlist is not proved against its RTL by
-the equivalence tool for either change, as for stepping B
-(runs/eco-stepping-b.rst, Equivalence); only the synthesis proof was run
-at the top. The points that ``rtl`` leaves to random cycles are products
+random cycles. The top's final netlist of each change is proved against
+its RTL as stepping B's is (runs/eco-stepping-b.rst, Equivalence): the
+patched synthesis against the RTL, with hints from stepping A's synthesis
+run again with the patched logic grafted in, and the final netlist
+against that synthesis register by register with scan enable held at 0
+and the glitch rule off for the two clocks. ``make eco1-equiv
+eco2-equiv``, run in ``make eco-changes`` at the release 1.1 commit (log
+of the changes' run, runs/release-1.1.rst), gave EQUIVALENT for every
+proof; there is no single proof of a top's final netlist against its RTL.
+The points that ``rtl`` leaves to random cycles are products
 and the registers next to them: at the top the tap engine's gradients,
 errors and angle (849 points) and the seed engine's multipliers, in the
 slice the test phases, the equalizer's products and the derotator's
@@ -311,6 +319,27 @@ they are. ``tb/eco1_runs.txt`` and ``tb/eco2_runs.txt`` hold them, one
      - with bit 8 clear, which these runs never set, every symbol is
        derotated and the taps take stepping A's steps, so every result of
        stepping A holds
+
+The sign-off command allows a bench twelve runs (check ``design``, item
+``bench/runs``). ECO 2's list had 13 after ``b_pre_derotation_acquisition``
+came in, so ``pdcr_slice_eco2`` and ``pdcr_top_eco2`` failed ``design``, as
+``pdcr_slice_b`` did with stepping B's 13 runs. One run may now play a
+second case after a reset between them (``+then=``): ECO 2's list plays
+``seed_jones_30`` and then ``seed_zero_capture`` in one run and has 12
+runs, and stepping B's list joins ``b_cross_half_step`` with
+``b_cross_largest_code`` and ``b_pre_derotation`` with
+``b_pre_derotation_switch`` and has 11. No case is dropped. That the check
+fails on a list of 13 was shown on a copy of the repository whose stepping
+B list had two more runs, after ``make stepping-b-rtl`` had written the
+design description again::
+
+    $ signoff run signoff/pdcr_slice_b.toml --only design --out build/signoff/neg13c
+    FAIL  design       13 of 14 items passed, 7 s
+            fail bench/runs: 13 runs (at most 12)
+
+With one run more than the committed list (12) the same check passed.
+CI runs ``--only design`` on every configuration (``make
+design-configs``).
 
 Every run of stepping A's and stepping B's lists was also played on each
 RTL copy, to find which ones fail and why:
@@ -420,3 +449,54 @@ Open
 - The ECO 2 top names stepping B's slice views, GDS and whole run as its
   partition, since the ECO 2 slice's files are the same.
 - The layout stage's reports call each change's result "stepping B".
+
+Whole runs at d577fe5
+---------------------
+
+Each configuration ran whole again at commit d577fe5, the commit of the
+release 1.1 run, in a clone with a build folder of its own: ``make
+eco-changes`` (stepping A's levels, each change's layouts, benches,
+proofs and frozen grid checks), then ``make signoff-full-NAME
+SIGNOFF_JOBS=4``. These runs ran beside the release run, not alone.
+
+``make eco-changes`` passed: ECO 1's list 9 of 9 runs, ECO 2's 12 of 12,
+every proof of ``eco1-equiv`` and ``eco2-equiv`` EQUIVALENT (the tops'
+final netlists by stepping B's two proofs), and the frozen grid check of
+each changed level, for example::
+
+    PASS  VDD special wiring: 21891 shapes the same (DRCFILL 4235, FOLLOWPIN 3912, STRIPE 13744; 14936 vias)
+    PASS  blocks: 6 in the same places (fakeram_256x64 2, pdcr_slice 4)
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - run
+     - last line
+   * - ``pdcr_slice_eco2``
+     - eco2-slice-2
+     - ``SIGNOFF PASS pdcr_slice_eco2: 30 passed; not applicable: antenna,
+       rebuilt, levels, faults``
+   * - ``pdcr_top_eco1``
+     - eco1-top-3
+     - ``SIGNOFF PASS pdcr_top_eco1: 31 passed; not applicable: antenna,
+       rebuilt, faults``
+   * - ``pdcr_top_eco2``
+     - eco2-top-2
+     - ``SIGNOFF FAIL pdcr_top_eco2 (not signed off): 5 passed; failed:
+       ...`` (every layout check errored)
+
+Two first tries in that folder stopped on missing inputs, and were ended:
+the SRAMs' sign-off views (``build/macros``), which only stepping A's
+sign-off targets made (a later commit makes every configuration's
+sign-off make them), and stepping A's slice sign-off report, which the
+ECO 1 top reads for the slice's power; eco1-top-3 ran with that report
+copied from the release run's folder at the same commit, whose slice DEF
+is the same file. ``pdcr_top_eco2`` errored on every layout check because
+its configuration names stepping B's slice views
+(``build/stepping_b/pdcr_slice/final_views``), which that folder did not
+hold; it has no whole run at d577fe5, and its last whole run is eco2-top-1
+at e089327. ECO 1 alone now has SIGNOFF PASS at the top (eco1-top-3:
+setup +23.4 ps, hold +12.4 ps, IR 0.76%, 13 cells added, 1 removed, 0
+moved, 29 nets rerouted, coverage 97.1% lines and 95.4% branches, mutants
+30 of 30 and 20 of 20).

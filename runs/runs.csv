@@ -58,3 +58,11 @@ top-eco-2,2026-12-21,c806b94,pdcr_top,6_final,17.7,0.0,12.0,0,0,6416.6,47407,rel
 eco2-slice-1,2026-12-22,e089327,pdcr_slice,6_final,23.6,0.0,12.0,0,0,2650.5,18076,ECO 2 alone: slice-route-16 patched (96 cells added and 102 removed and 0 moved and 7 spares used); final DEF identical to slice-eco-2; SIGNOFF PASS (29 passed) with setup 29.8 ps and hold 11.8 ps and ir 0.80%; in the release build folder; see eco-changes.rst
 eco1-top-1,2026-12-22,e089327,pdcr_top,6_final,17.8,0.0,12.8,0,0,6414.8,47387,ECO 1 alone: top-route-13 patched over slice-route-16 (13 cells added and 1 removed and 0 moved); SIGNOFF FAIL on coverage and mutants (bench list without a seeded start; passed with --only bench and coverage and mutants after a0b0d09); setup 23.4 ps and hold 12.4 ps and ir 0.76%; see eco-changes.rst
 eco2-top-1,2026-12-22,e089327,pdcr_top,6_final,17.7,0.0,12.8,0,0,6415.6,47398,ECO 2 alone: top-route-13 patched over eco2-slice-1 (35 cells added and 12 removed and 0 moved); SIGNOFF PASS (30 passed with levels) with setup 23.3 ps and hold 12.4 ps and ir 0.76%; see eco-changes.rst
+slice-route-17,2026-12-22,d577fe5,pdcr_slice,6_final,16.3,0.0,12.0,0,0,2650.6,18082,release 1.1 run: make signoff SIGNOFF_RELEASE=--release from an empty build folder; rebuilt views equal release 1.0's; SIGNOFF PASS under the release bars (30 passed) with setup 29.8 ps and hold 11.8 ps and ir 0.80%; see release-1.1.rst
+top-route-14,2026-12-22,d577fe5,pdcr_top,6_final,17.8,0.0,12.0,0,0,6413.6,47375,release 1.1 run over slice-route-17; rebuilt views equal release 1.0's; SIGNOFF PASS under the release bars (31 passed) with setup 23.3 ps and hold 12.4 ps and ir 0.76%; own checks 10 of 10; see release-1.1.rst
+slice-eco-3,2026-12-22,d577fe5,pdcr_slice,6_final,23.6,0.0,12.0,0,0,2650.5,18076,release 1.1 run stepping B; SIGNOFF PASS under the release bars (31 passed) with setup 29.8 ps and hold 11.8 ps and ir 0.76%; see release-1.1.rst
+top-eco-3,2026-12-22,d577fe5,pdcr_top,6_final,17.7,0.0,12.0,0,0,6416.6,47407,release 1.1 run stepping B; SIGNOFF PASS under the release bars (32 passed) with setup 23.4 ps and hold 12.4 ps and ir 0.76%; checks-b 6 of 6 with the frozen grid check; see release-1.1.rst
+top-c-1,2026-12-22,d577fe5,pdcr_top,6_final,17.5,0.0,12.8,0,0,6416.6,47407,stepping C metal-only change of top-eco-3 (0 cells added and 0 removed and 0 moved and 8 spares used and 19 nets rerouted); SIGNOFF FAIL on record alone (no row in signoff.csv; 31 passed) with setup 23.6 ps and hold 12.4 ps and ir 0.76%; equiv-c INCONCLUSIVE; see stepping-c-metal.rst
+eco2-slice-2,2026-12-22,d577fe5,pdcr_slice,6_final,23.6,0.0,12.0,0,0,2650.5,18076,ECO 2 alone at the release 1.1 run's commit; SIGNOFF PASS (30 passed) with setup 29.8 ps and hold 11.8 ps and ir 0.80%; ran beside the release run; see eco-changes.rst
+eco1-top-3,2026-12-22,d577fe5,pdcr_top,6_final,17.8,0.0,12.8,0,0,6414.8,47387,ECO 1 alone at the release 1.1 run's commit (13 cells added and 1 removed and 0 moved); SIGNOFF PASS (31 passed) with setup 23.4 ps and hold 12.4 ps and ir 0.76%; slice sign-off report copied from the release run's folder; see eco-changes.rst
+eco2-top-2,2026-12-22,d577fe5,pdcr_top,6_final,,,,,,,,ECO 2 alone at the release 1.1 run's commit; SIGNOFF FAIL with every layout check in error (no stepping B slice views in the changes' build folder); not a whole run; see eco-changes.rst

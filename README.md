@@ -13,51 +13,67 @@ SRAMs, and the register port.
 
 ![Routed pdcr_top with its four slices](doc/images/pdcr_top_route.png)
 
-**Status: release 1.0**, commit c806b94. One
-`make signoff SIGNOFF_RELEASE=--release` from an empty build folder at that
-commit built both steppings and gave SIGNOFF PASS under the release bars
-for all four configurations: `pdcr_slice` (run slice-route-16), `pdcr_top`
-(top-route-13), `pdcr_slice_b` (slice-eco-2) and `pdcr_top_b` (top-eco-2).
-The project's own checks passed, 10 of 10 on stepping A and 4 of 4 on
-stepping B (runs/release-1.0.rst). Each final layout is byte for byte the
-one of an earlier run (slice-route-15, top-route-12, slice-eco-1,
-top-eco-1), and the tables below name those runs. The routed block has
-119,703 cells. The RTL is frozen as of commit ece1d78 (see the plan, RTL
+**Status: release 1.0 (commit c806b94) stands; release 1.1 is not made.**
+The release 1.1 run, `make signoff SIGNOFF_RELEASE=--release` in a fresh
+clone with an empty build folder at commit d577fe5, gave SIGNOFF PASS
+under the release bars for `pdcr_slice` (run slice-route-17, 30 passed),
+`pdcr_top` (top-route-14, 31), `pdcr_slice_b` (slice-eco-3, 31) and
+`pdcr_top_b` (top-eco-3, 32), with `rebuilt` passing on each, and the own
+checks of steppings A (10 of 10) and B (6 of 6). It then stopped at
+stepping C: `pdcr_top_c` (top-c-1) passed 31 checks and **failed
+`record`**, since `runs/signoff.csv` has no row for it yet (it needs one
+run with `--record`), so `checks-c` and `make handoff` did not run
+(runs/release-1.1.rst). Of the changes alone at the same commit,
+`pdcr_slice_eco2` (eco2-slice-2) and `pdcr_top_eco1` (eco1-top-3) have
+SIGNOFF PASS; `pdcr_top_eco2` did not run, since its build folder lacked
+stepping B's slice views (runs/eco-changes.rst). A release is named by its
+commit; the repository holds no tag.
+
+`make signoff` at commit bf71b02, after release 1.0, did **not** pass: in
+a fresh clone with an empty build folder it stopped at `pdcr_slice_b` with
+SIGNOFF FAIL on `design` (`fail bench/runs: 13 runs (at most 12)`), since
+four stepping B runs added after release 1.0 took the list to 13. The
+lists now fit twelve runs (runs/eco-changes.rst, Bench runs), CI runs
+the `design` check on every configuration, and `make signoff` at d577fe5
+passes steppings A and B and stops only at stepping C's `record`.
+
+The routed block has 119,703 cells in steppings A and B, and stepping C
+adds none. The RTL is frozen as of commit ece1d78 (see the plan, RTL
 freeze). Stepping B, the two functional changes after netlist freeze, is a
-patch of stepping A's routed levels. Commits after the release add two
-stepping B bench runs, a configuration for each change alone and a GDS
-merge without header dates, and leave every final DEF as it is. What is
+patch of stepping A's routed levels; stepping C, two new reset values, is a
+metal-only change of stepping B's routed top on its spare gates. What is
 not signed off or not proved is listed under Open items. Figures name the
 run that made them (`runs/runs.csv`, `runs/signoff.csv`, and a record per
-deciding run in `runs/`).
+deciding run in `runs/`); every figure below comes from runs at commit
+d577fe5 unless a row names another.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.8 ps) at SS 0.63 V 100 C with 5% OCV | setup slack: slice +29.8 ps, top +23.3 ps (sign-off); flat block +17.8 ps | slice-route-15, top-route-12 |
-| hold, SS and FF | 8 ps uncertainty | slice +11.8 ps, top +12.4 ps (sign-off, FF); flat +12.0 ps at FF in func and shift | slice-route-15, top-route-12 |
-| throughput | 4 symbols per cycle, 4.5 GBd | 4.0 symbols per cycle, 4.5 GBd (bench run `workload`) | slice-route-15, top-route-12 sign-off |
-| clock insertion | at most 595 ps at SS with OCV | 430.5 ps flat | top-route-12, `make check-clock-tree` |
-| clock skew | at most 100 ps | 90.8 ps flat over every `clk` sink, early against late with no common-path credit; 72.6 ps between registers that exchange data, credited; slice alone 13.7 ps, the top's own registers 43.2 ps (sign-off) | top-route-12, slice-route-15 |
-| SLVT share | at most 32% of cells | slice 15.3%, top 20.1%, block 17.2% | slice-route-15, top-route-12, `make check-cells` |
-| placed cells | about 116,000 | 119,703 routed (4 x 18,082 + 47,375), +3.2% | slice-route-15, top-route-12, `make check-cells` |
+| core clock | 1.125 GHz (888.8 ps) at SS 0.63 V 100 C with 5% OCV | setup slack: slice +29.8 ps, top +23.3 ps (sign-off); flat block +17.8 ps | slice-route-17, top-route-14 |
+| hold, SS and FF | 8 ps uncertainty | slice +11.8 ps, top +12.4 ps (sign-off, FF); flat +12.0 ps at FF in func and shift | slice-route-17, top-route-14 |
+| throughput | 4 symbols per cycle, 4.5 GBd | 4.0 symbols per cycle, 4.5 GBd (bench run `workload`) | slice-route-17, top-route-14 sign-off |
+| clock insertion | at most 595 ps at SS with OCV | 430.5 ps flat | top-route-14, `make check-clock-tree` |
+| clock skew | at most 100 ps | 90.8 ps flat over every `clk` sink, early against late with no common-path credit; 72.6 ps between registers that exchange data, credited; slice alone 13.7 ps, the top's own registers 43.2 ps (sign-off) | top-route-14, slice-route-17 |
+| SLVT share | at most 32% of cells | slice 15.3%, top 20.1%, block 17.2% | slice-route-17, top-route-14, `make check-cells` |
+| placed cells | about 116,000 | 119,703 routed (4 x 18,082 + 47,375), +3.2% | slice-route-17, top-route-14, `make check-cells` |
 | SRAM macros | 10 | 10 (8 x 64x64, 2 x 256x64) | |
 | test phases | 8 to 12 | 12 | synthesis-count.rst |
 | adaptation loop | at most 15 cycles | 13 | RTL, unit bench `tests/unit/run_tap_phase_units.sh` |
 | window sums to phase | at most 10 cycles | 9 | RTL, phase combiner unit bench |
-| partition outline | near 1.4:1, 46% utilization, M1 to M6; at most 7,200 um2 | 93.7 x 68.9 um core (1.36:1), die 7,175.3 um2, 46.0% at the floorplan, 48.9% placed with taps, buffers and spare gates | slice-route-15 |
-| top | M1 to M7, channels at most 12 um, samples west, symbols east, register port south; at most 54,500 um2 | 169.4 x 321.3 um die (54,427.6 um2), channels 8.05 um, pin sides checked | top-route-12, `make check-floorplan-pdcr_top` |
-| static IR drop | 3% per rail: 1.0% in a slice, 2.0% at the top | slice 0.80%, top 0.76% (each slice at its own run's 9.64 mW) | slice-route-15, top-route-12 |
+| partition outline | near 1.4:1, 46% utilization, M1 to M6; at most 7,200 um2 | 93.7 x 68.9 um core (1.36:1), die 7,175.3 um2, 46.0% at the floorplan, 48.9% placed with taps, buffers and spare gates | slice-route-17 |
+| top | M1 to M7, channels at most 12 um, samples west, symbols east, register port south; at most 54,500 um2 | 169.4 x 321.3 um die (54,427.6 um2), channels 8.05 um, pin sides checked | top-route-14, `make check-floorplan-pdcr_top` |
+| static IR drop | 3% per rail: 1.0% in a slice, 2.0% at the top | slice 0.80%, top 0.76% (each slice at its own run's 9.64 mW) | slice-route-17, top-route-14 |
 | scan | full scan, 16 chains, clock gating | 3 chains in each slice, 4 at the top, shift simulation through every chain passes | `make check-scan-pdcr_slice check-scan-pdcr_top` |
-| spare gates | about 1% of each level's cells | slice 165 cells (0.99%), top 407 (0.86% after the clock balancing's hold buffers) | slice-route-15, top-route-12 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | slice 100% lines and 98.3% branches, top 98.3% and 97.4%; mutants slice 29/30 and 18/20, top 30/30 and 20/20 | slice-route-15, top-route-12, runs/mutants.rst |
+| spare gates | about 1% of each level's cells | slice 165 cells (0.99%), top 407 (0.86% after the clock balancing's hold buffers) | slice-route-17, top-route-14 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | slice 100% lines and 98.3% branches, top 98.3% and 97.4%; mutants slice 29/30 and 18/20, top 30/30 and 20/20 | slice-route-17, top-route-14, runs/mutants.rst |
 
-The sign-off runs and the project's checks of this table are one
-`make signoff SIGNOFF_RECORD=--record` from an empty build folder at commit
-86b2d91 (runs/worst-paths.rst gives its worst paths). The release run
-built the same layouts again and its sign-off gave the same figures
-(runs/release-1.0.rst). The top's DRC ran
+The sign-off runs and the project's checks of this table are the release
+1.1 run at commit d577fe5 (runs/release-1.1.rst). It built the same layouts
+as release 1.0 and the run `make signoff SIGNOFF_RECORD=--record` at commit
+86b2d91 (runs/worst-paths.rst gives their worst paths), and its figures are
+theirs. The top's DRC ran
 on 113 of the die's 561 windows and the slice's on 36 of 80, as the sign-off
 command reports; both found no violation outside the rules that stock
 blocks break too.
@@ -76,15 +92,56 @@ levels patched by a script (runs/eco-stepping-b.rst).
 
 | target | specification | stepping B | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 30 passed; top: SIGNOFF PASS, 31 passed, `levels` over the stepping B slice; both under the release bars | slice-eco-2, top-eco-2 (release 1.0) |
-| cells added or moved | at most 2% of a level's cells | slice 96 added (7 of them spares), 102 removed, 0 moved; top 45 added, 13 removed, 0 moved | slice-eco-1, top-eco-1 |
-| frozen | floorplan, macros, grid, clock tree | `frozen` passes at both levels: outline, ports, pins, placement and clock tree, with the new pin, flops and removed cells excepted | slice-eco-1, top-eco-1 |
-| setup, hold | as stepping A | slice +29.8 / +11.8 ps, top +23.4 / +12.4 ps; flat +17.7 / +12.0 ps | slice-eco-1, top-eco-1, `make checks-b` |
-| clock skew | at most 100 ps | 91.0 ps flat over every sink, no common-path credit | top-eco-1, `make checks-b` |
-| static IR drop | 1.0% in a slice, 2.0% at the top | slice 0.76%, top 0.76% | slice-eco-1, top-eco-1 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 31 passed; top: SIGNOFF PASS, 32 passed, `levels` over the stepping B slice; both under the release bars | slice-eco-3, top-eco-3 (release 1.1) |
+| cells added or moved | at most 2% of a level's cells | slice 96 added (7 of them spares), 102 removed, 0 moved; top 45 added, 13 removed, 0 moved | slice-eco-3, top-eco-3 (`goals`) |
+| frozen | floorplan, macros, grid, clock tree | `frozen` passes at both levels: outline, ports, pins, placement and clock tree, with the new pin, flops and removed cells excepted; the grid and the macro and slice places by the project's frozen grid check, which compares every special wire and via of `VDD` and `VSS` and every block's place with stepping A's final layout | slice-eco-3, top-eco-3, `make checks-b` (`check-frozen-grid-b`) |
+| setup, hold | as stepping A | slice +29.8 / +11.8 ps, top +23.4 / +12.4 ps; flat +17.7 / +12.0 ps | slice-eco-3, top-eco-3, `make checks-b` |
+| clock skew | at most 100 ps | 91.0 ps flat over every sink, no common-path credit | `make checks-b` in the release 1.1 run |
+| static IR drop | 1.0% in a slice, 2.0% at the top | slice 0.76%, top 0.76% | slice-eco-3, top-eco-3 |
 | equivalence with the patched RTL | proved | slice: final netlist proved; top: final netlist proved through the patched synthesis (RTL to patched synthesis, then that netlist to the final one register by register), scan enable held at 0 and glitch rule off for the two clocks | `make equiv-final-b` at commit 37e5aee |
-| bench | stepping B's runs | 13 runs pass on stepping B and 12 of them fail on stepping A's RTL; coverage and mutants pass at both levels | CI (`make bench-b`); slice-eco-2, top-eco-2 with the first nine runs |
-| each change alone | own configuration per level, proved, signed off | ECO 1 at the top, ECO 2 in the slice and at the top: configurations `pdcr_top_eco1`, `pdcr_slice_eco2`, `pdcr_top_eco2`; ECO 2 slice and top SIGNOFF PASS (29 and 30 passed); ECO 1 top SIGNOFF FAIL on coverage and mutants, which pass in `--only` runs since its list gained a seeded start; each change's synthesis and the ECO 2 slice's final netlist proved | eco2-slice-1, eco2-top-1, eco1-top-1 |
+| bench | stepping B's runs, at most twelve | 11 runs (13 cases) pass on stepping B and 10 of them fail on stepping A's RTL; coverage and mutants pass at both levels | CI (`make bench-b`); slice-eco-3, top-eco-3 |
+
+## Stepping C
+
+Stepping C resets `WINDOW` to 40 and `ACQ_LEN` to 4096 (interface
+specification, Stepping C), so that the module's start-up can leave both at
+reset. Its RTL is stepping B's with the patch under `eco/stepping_c/`, and
+its top is stepping B's routed top changed in metal alone: the four flops
+whose reset value changes (`u_regs.u_control.window_half[2]`,
+`start_half[2]`, `acq_len[11]` and `acq_len[12]`) take their D input
+through a spare two-input gate and a spare inverter, and no cell is added,
+removed or moved (plan, Stepping C; runs/stepping-c-metal.rst). Its slice
+is stepping B's.
+
+| target | specification | stepping C | run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS under the release bars | **SIGNOFF FAIL**: 31 checks passed (`levels` over stepping B's slice, `frozen`, `goals`, `rebuilt` among them), `record` failed for want of a row in `runs/signoff.csv` | top-c-1 (release 1.1 run) |
+| metal only | no cell added, removed or moved; fill kept | `cells_added` 0, `cells_removed` 0, `cells_moved` 0 (goals at most 0), 8 spare gates used; `frozen` keeps base layers, placement, clock tree, outline, ports, pins and pin order against stepping B's final top; the frozen grid check of stepping C did not run (`checks-c` comes after the failed sign-off) | top-c-1 |
+| spare gates used | named, with distance | `acq_len[11]`: spare_16_0 (INV) 40.7 um, spare_16_2 (NAND2) 41.6 um; `acq_len[12]`: spare_17_0 (INV) 38.6 um, spare_17_4 (NOR2) 37.8 um; `start_half[2]`: spare_22_0 (INV) 41.5 um, spare_22_4 (NOR2) 41.6 um; `window_half[2]`: spare_20_0 (INV) 40.3 um, spare_20_4 (NOR2) 40.5 um | top-c-1 (`6_eco.rpt`) |
+| nets rerouted | recorded | 19 | top-c-1 (`goals`) |
+| setup, hold | SS and FF with OCV | sign-off +23.6 ps setup, +12.4 ps hold; layout stage slow setup 17.5 ps, fast hold 12.8 ps; the four changed D paths 64.0 to 210.1 ps setup at SS | top-c-1 |
+| clock insertion, spread | at most 595 ps, 100 ps | `clocks` passes in sign-off (top registers 43.3 ps); the flat check did not run | top-c-1 |
+| static IR drop | 2.0% at the top | 0.76% | top-c-1 |
+| DRC, LVS | clean | `drc` and `lvs` pass; the router reported no violation | top-c-1 |
+| equivalence with stepping C's RTL | proved | **not proved**: the first of the two proofs (patched synthesis against the RTL) ended INCONCLUSIVE, budget exhausted with 516 compare points undecided, also with a budget of 3,600 s; sign-off `equiv` and `rtl` pass | `make equiv-c` at d577fe5 |
+| bench | at most twelve runs; reset read-back and a start from reset fail on stepping B | 12 runs pass on stepping C; 4 of them fail on stepping B's RTL (`registers`, `core_reset` and `b_ctrl_bit8_reset` with `+stepping=C`, and `c_start_from_reset`), the other 8 pass on it; coverage 97.8% lines and 96.1% branches, mutants 30 of 30 and 20 of 20 | CI (`make bench-c`); top-c-1 |
+
+## Each change alone
+
+Each change of stepping B is also built alone from stepping A's RTL and
+signed off by its own configuration per level (runs/eco-changes.rst).
+
+| configuration | change, level | verdict | run |
+|---|---|---|---|
+| `pdcr_top_eco1` | ECO 1 (cross step), top over stepping A's slice | SIGNOFF PASS, 31 passed | eco1-top-3 |
+| `pdcr_slice_eco2` | ECO 2 (`PRE_DEROT`), slice | SIGNOFF PASS, 30 passed | eco2-slice-2 |
+| `pdcr_top_eco2` | ECO 2, top over the ECO 2 slice | not run whole at d577fe5: the run errored on every layout check, since the changes' build folder held no stepping B slice views, which the configuration names; its last whole run is eco2-top-1 at e089327 (SIGNOFF PASS) | eco2-top-2 |
+
+The final netlist of each change's top is proved equal to its RTL by
+stepping B's two proofs (EQUIVALENT for both changes, `make eco1-equiv
+eco2-equiv` at d577fe5), and the ECO 2 slice's final netlist by one proof.
+The frozen grid check passes for each changed level
+(`make check-frozen-grid-changes`).
 
 ## Documents
 
@@ -110,15 +167,19 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-It validates the sign-off configurations, runs the reference model's checks,
-runs the unit benches and stepping B's bench runs (which must pass on
-stepping B's patched RTL and fail on stepping A's), plays each change's
-own bench list on its patched RTL, runs
-`signoff run --only lock,design,bench,mutants,coverage` at both levels, takes the
-partition through synthesis, floorplan, scan and placement, proves the
-synthesized and placed partition equal to the RTL, runs the early sign-off
-of both levels, and runs the project's own floorplan, four-state reset, scan
-shift and negative checks. It ends with a line `N passed, N failed`.
+It validates the sign-off configurations, runs `signoff run --only design`
+on every configuration other than stepping A's (each with its own output
+folder), runs the reference model's checks, runs the unit benches, stepping
+B's bench runs (which must pass on stepping B's patched RTL and fail on
+stepping A's) and stepping C's (four of which must fail on stepping B's),
+plays each change's own bench list on its patched RTL, runs
+`signoff run --only lock,design,bench,mutants,coverage` at both levels of
+stepping A, takes the partition through synthesis, floorplan, scan and
+placement, proves the synthesized and placed partition equal to the RTL,
+runs the early sign-off of both levels, and runs the project's own
+floorplan, four-state reset, scan shift and negative checks. It ends with
+a line `N passed, N failed`. CI does not build or sign off the routed
+layouts; `make signoff` does.
 
 Other targets:
 
@@ -132,9 +193,13 @@ Other targets:
 | `make stepping-b-rtl synth-slice-b synth-top-b` | stepping B's RTL, a copy of the frozen RTL with the patches under `eco/`, and its synthesis |
 | `make eco-slice eco-top` | stepping B's layouts, stepping A's routed levels patched by flow/eco_layout.tcl |
 | `make checks-b` | the project's own layout checks on stepping B (scan, flat timing, clock tree) |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and one SDC a mode of both levels of both steppings, under `build/handoff/` |
-| `make eco1-top eco2-slice eco2-top` | each change alone, patched into stepping A's routed levels in `build/eco1` and `build/eco2`; `make eco1-bench eco2-bench` plays each change's bench list, `make signoff-change-NAME` runs sign-off checks on its configuration |
-| `make signoff` | rebuild both steppings from a clean checkout to GDS and run the sign-off command on all four configurations and the project's own checks; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=--release` judges by the release bars |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and one SDC a mode of both levels of every stepping, under `build/handoff/`; the LEF, Liberty and SDC views of each release are committed under `views/` (views/README.rst) |
+| `make eco1-top eco2-slice eco2-top` | each change alone, patched into stepping A's routed levels in `build/eco1` and `build/eco2`; `make eco1-bench eco2-bench` plays each change's bench list, `make signoff-change-NAME` runs sign-off checks on its configuration and `make signoff-full-NAME` the whole sign-off |
+| `make metal-eco-c checks-c equiv-c` | stepping C: the metal-only change of stepping B's routed top in `build/stepping_c`, its own checks (scan, flat timing, clock tree, frozen grid) and its equivalence proofs; `make bench-c lint-c` plays its bench list and lints its RTL |
+| `make check-frozen-grid-b check-frozen-grid-changes check-frozen-grid-pdcr_top_c check-frozen-grid-negative` | the frozen grid check of each changed level against its start layout, and its negative test on damaged copies |
+| `make design-configs` | `signoff run --only design` on every configuration but stepping A's |
+| `make handoff-release RELEASE=N` | a release's manifest under `views/release-N/` from the release run's hand-off folder, with its new views copied in |
+| `make signoff` | rebuild steppings A, B and C from a clean checkout to GDS, write each level's hand-off views, run the sign-off command on all five configurations and the project's own checks of each stepping, and write the hand-off folder; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=--release` judges by the release bars |
 
 `build/` holds every result and is not committed.
 
@@ -151,36 +216,48 @@ in one `make signoff` from an empty build folder. The outline goals of the
 limits are met (slice 7,175.3 of 7,200 um2, top 54,427.6 of 54,500 um2).
 
 Done for stepping B: the specification (interface, Stepping B), the
-reference model's stepping option and eight generated cases, thirteen bench
-runs that pass on stepping B's RTL and catch stepping A's (in CI), the RTL
-as patches under `eco/` applied by `make stepping-b-rtl`, synthesis of
-both levels proved equal to the patched RTL, the plan (plan, Stepping B)
-and its review (design review, Review of stepping B), the layout patch of
-both levels, the sign-off of both levels and the project's scan, flat
-timing and clock checks on stepping B in the release run, the hand-off
-views of both steppings (`make handoff`), and each change alone with its
-own configuration per level (runs/eco-changes.rst).
+reference model's stepping option and eight generated cases, eleven bench
+runs (thirteen cases) that pass on stepping B's RTL and catch stepping A's
+(in CI), the RTL as patches under `eco/` applied by `make stepping-b-rtl`,
+synthesis of both levels proved equal to the patched RTL, the plan (plan,
+Stepping B) and its review (design review, Review of stepping B), the
+layout patch of both levels, the sign-off of both levels and the project's
+scan, flat timing, clock and frozen grid checks on stepping B in the
+release run, and each change alone with its own configuration per level,
+its top's final netlist proved and its whole sign-off (runs/eco-changes.rst).
 
-Release 1.0 is commit c806b94 (runs/release-1.0.rst). Commits after it
-change no final layout.
+Done for stepping C: the specification (interface, Stepping C), the
+reference model's stepping C option and the case `c_start_from_reset`, a
+bench list of twelve runs (in CI), the RTL patch, the plan (plan, Stepping
+C) and its review (design review, Review of stepping C), the metal-only
+change of stepping B's routed top on spare gates, and its top's hand-off
+views committed under `views/release-1.1` (rebuilt equal in the release
+run) (runs/stepping-c-metal.rst).
+
+The release 1.1 run is recorded in runs/release-1.1.rst. The design review
+lists the findings of the clean run after release 1.0 with the run that
+covers each (design review, Findings of a clean run after release 1.0).
 
 Open:
 
-- Stepping B's top is proved equal to the patched RTL only through a
-  chain of two proofs, with no single proof of the final netlist, and with
-  the glitch rule off for its two clocks. The tops of each change alone
-  have only their synthesis proved by the equivalence tool.
-- ECO 1 alone has no SIGNOFF PASS at the top: its whole run (eco1-top-1)
-  failed coverage and mutants because its bench list never started the
-  seed engine. The seeded case added since makes both pass in `--only`
-  runs, but the whole run was not repeated (runs/eco-changes.rst; design
-  review, B5).
-- Four stepping B bench runs came after the release: `b_valid_gaps` and
-  `b_angle_threshold`, which kill the two mutants that the first nine runs
-  let through (`--only mutants` in a scratch clone: top 30 of 30 and 20 of
-  20, slice 29 of 30 and 18 of 20), `b_seeded_tracking` (the seed engine
-  in stepping B) and `b_pre_derotation_acquisition` (`PRE_DEROT` without
-  the cross step). No whole sign-off of stepping B has run with them.
+- Release 1.1 is not made. `pdcr_top_c` fails `record`: `runs/signoff.csv`
+  has no row for it. A run `make signoff-full-pdcr_top_c
+  SIGNOFF_RECORD=--record` must write that row, and then the whole release
+  run must be made again; `checks-c`, `make handoff` and the release 1.1
+  manifest (`make handoff-release RELEASE=1.1`) did not run.
+- Stepping C's final netlist is not proved equal to its RTL by the
+  equivalence tool: the first proof ended INCONCLUSIVE (516 points
+  undecided, budget exhausted at 1,800 s and again at 3,600 s).
+- `pdcr_top_eco2` was not signed off whole at d577fe5 (its folder lacked
+  stepping B's slice views); its last whole run, eco2-top-1 at e089327,
+  passed with the list of 13 runs as it then stood.
+- The changes' whole runs ran beside the release run, not one at a time.
+- Stepping B's and each change's top are proved equal to their RTL only
+  through a chain of two proofs, with no single proof of the final
+  netlist, and with the glitch rule off for their two clocks.
+- The frozen power grid is judged by the project's own check, not by the
+  sign-off command: `frozen` has no key for the grid, and its `layers` key
+  is left out since the changes' new wires share every metal layer.
 - The top's own registers spread over 43.2 ps at sign-off against the
   plan's 25 ps. The block-wide spread that the limit binds is 90.8 ps; the
   seed engine's last early branch needs less delay than one buffer adds
@@ -188,3 +265,5 @@ Open:
 - The clock balancing delays the seed SRAMs' clocks, and hold repair then
   added 377 buffers at their inputs, which takes the block to 119,703
   cells, +3.2% from about 116,000.
+- The flops of stepping C keep stepping B's names, whose suffix from
+  synthesis states the old reset value (design review, C6).
