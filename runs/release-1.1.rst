@@ -143,7 +143,7 @@ What the release does not show
   ``make handoff`` and the manifest did not run.
 - Stepping C's final netlist is not proved by the equivalence tool:
   ``make equiv-c`` ended INCONCLUSIVE in its first proof (516 compare
-  points undecided, budget exhausted, with ``EQUIV_BUDGET=3600``).
+  points undecided, budget of 3,600 s exhausted).
 - DRC ran on the windows that the sign-off command chooses, and ``rtl``
   leaves the products' points to 20,000 random cycles, as in release 1.0.
 - SRAM timing rests on typical-only views with a 10% derate.

@@ -108,12 +108,9 @@ Equivalence
 -----------
 
 ``make equiv-c`` (stepping B's two proofs for the top) ran at d577fe5
-with ``EQUIV_BUDGET=3600``. The first proof, the patched synthesis
-against stepping C's RTL with grafted hints, ended::
-
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted 516 compare points are not decided
-
-so the second proof did not run, and stepping C's final netlist is not
+with a time budget of 3,600 s. The first proof, the patched synthesis
+against stepping C's RTL with grafted hints, ended inconclusive with the
+budget spent and 516 compare points undecided, so the second proof did not run, and stepping C's final netlist is not
 proved equal to its RTL by the equivalence tool. The undecided points lie
 behind the grafted logic (the diagnosis names nets of 1,600 to 7,200
 gates). Sign-off's own ``equiv`` and ``rtl`` checks pass.
