@@ -78,3 +78,22 @@ CHANGE_SIGNOFF_DIR ?= $(BUILD)/signoff
 signoff-change-%: FORCE
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(CHANGE_CHECKS) -v --out $(CHANGE_SIGNOFF_DIR)/$*
 	@$(call signoff_verdict,$(CHANGE_SIGNOFF_DIR)/$*)
+
+# a top's levels check reads the whole sign-off of the slice under it, and ECO 2's top and stepping C's name
+# stepping B's slice with its views, so each is made first where it is missing; that slice run records nothing
+$(BUILD)/signoff/%/report.json:
+	+$(MAKE) --no-print-directory signoff-full-$* SIGNOFF_RECORD=
+
+signoff-full-$(TOP)_eco1: $(BUILD)/signoff/$(SLICE)/report.json
+signoff-full-$(TOP)_eco2 signoff-change-$(TOP)_eco2: $(b_slice_views) $(B_BUILD)/$(SLICE)/6_final.gds
+signoff-full-$(TOP)_eco2: $(BUILD)/signoff/$(SLICE)_b/report.json
+signoff-full-$(TOP)_c: $(BUILD)/signoff/$(SLICE)_b/report.json
+
+# the whole run of each change alone, one after another, after make signoff in the same build folder
+CHANGE_CONFIGS := $(TOP)_eco1 $(SLICE)_eco2 $(TOP)_eco2
+signoff-changes: FORCE
+	@failed=0; for step in eco1-top eco2-top $(CHANGE_CONFIGS:%=signoff-full-%); do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step || { echo "failed: $$step"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "signoff-changes: $$failed failed"; [ $$failed -eq 0 ]
