@@ -83,6 +83,24 @@ pdcr_top_b,synth_cells,40762
 pdcr_top_b,throughput_gbd,4.50045
 pdcr_top_b,timed_endpoints,22037
 pdcr_top_b,wire_length_um,371660
+pdcr_top_c,bench_cycles,9224
+pdcr_top_c,bench_symbols_per_cycle,4
+pdcr_top_c,bench_workload_end_ns,6241.8
+pdcr_top_c,bench_workload_start_ns,4654
+pdcr_top_c,cell_area_um2,6416.56
+pdcr_top_c,core_area_um2,52326.4
+pdcr_top_c,die_area_um2,54427.6
+pdcr_top_c,excepted_endpoints,212
+pdcr_top_c,exceptions,10
+pdcr_top_c,hold_slack_ns,0.012403
+pdcr_top_c,max_delays_ns,10.8888
+pdcr_top_c,period_ns,0.8888
+pdcr_top_c,power_mw,47.7188
+pdcr_top_c,setup_slack_ns,0.023568
+pdcr_top_c,synth_cells,40770
+pdcr_top_c,throughput_gbd,4.50045
+pdcr_top_c,timed_endpoints,22037
+pdcr_top_c,wire_length_um,372128
 pdcr_top_eco1,bench_cycles,9224
 pdcr_top_eco1,bench_symbols_per_cycle,4
 pdcr_top_eco1,bench_workload_end_ns,6241.8
