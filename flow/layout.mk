@@ -2,7 +2,7 @@
 $(BUILD)/$(TOP)/2_floorplan.sha: $(SLICE_LEF) $(SLICE_LIB_SLOW)
 
 # pictures of the placed levels, drawn from the DEF by the open tool's viewer
-PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit
 
 doc/images/%_place.png: $(BUILD)/%/3_place.def flow/picture.tcl
 	@mkdir -p $(@D)

@@ -50,6 +50,13 @@ equiv-c:
 	+$(c_equiv_make) $(C_BUILD)/$(TOP)/equiv_final.pass
 
 
+# picture of the change: the spare gates, the flops that they serve and the rewired nets over the placed cells
+doc/images/$(TOP)_c_metal.png: $(C_BUILD)/$(TOP)/6_final.def flow/metal_eco_picture.tcl
+	@mkdir -p $(@D)
+	DESIGN=$(TOP) LAYOUT=$< ECO_REPORT=$(C_BUILD)/$(TOP)/6_eco.rpt IMAGE=$@ SLICE_LEF=$(B_SLICE_LEF) \
+		$(PICTURE) flow/metal_eco_picture.tcl > $(C_BUILD)/$(TOP)/picture.log
+	magick $@ -colors 16 $@
+
 # views of stepping C's top over stepping B's partition, one corner a session, the abstract with the slow one
 c_top_views_env = DESIGN=$(TOP) RESULTS_DIR=$(C_BUILD)/$(TOP) VIEWS_DIR=$(C_BUILD)/$(TOP)/final_views \
 	SDC_FILE=$(CONSTRAINTS)/$(TOP).sdc SLICE_LEF=$(B_SLICE_LEF) SLICE_LIB_SLOW=$(B_SLICE_LIB_SLOW) \
