@@ -362,7 +362,25 @@ for path in first_stages:
 EOF_GRAFT
     then
         cat "$like/graft.log"
-        awk -F'\t' '$1 != "stage" || $2 != "sized"' "$EQUIV_STAGES/ladder.txt" > "$like/stages/ladder.txt"
+
+        # the register table takes the flop names of the first synthesis wherever both keep a register. A patch
+        # keeps each flop and its name, while the patched synthesis names a flop after its kind, reset value
+        # included, so a new reset value of a kept flop would name a cell that the netlist lacks, and the
+        # checker then gives up the ladder
+        awk -F'\t' -v OFS='\t' -v renamed="$like/renamed.txt" '
+            NR == FNR {
+                if (NF == 6 && $2 == "kept") { instance[$1] = $3; pin[$1] = $4; polarity[$1] = $5 }
+                next
+            }
+            $1 == "stage" && $2 == "sized" { next }
+            NF == 6 && $2 == "kept" && ($1 in instance) && $3 != instance[$1] {
+                print $1, $3, instance[$1] > renamed
+                $3 = instance[$1]; $4 = pin[$1]; $5 = polarity[$1]
+            }
+            { print }
+        ' "$like/first/synth/stages/ladder.txt" "$EQUIV_STAGES/ladder.txt" > "$like/stages/ladder.txt"
+        touch "$like/renamed.txt"
+        echo "register table: $(wc -l < "$like/renamed.txt") flops named as in the first synthesis"
         cp "$EQUIV_STAGES/hints.lec" "$like/stages/"
         for stage in $(awk -F'\t' '$1 == "stage" { print $3 }' "$like/stages/ladder.txt"); do
             [ -e "$like/stages/$stage" ] || cp "$EQUIV_STAGES/$stage" "$like/stages/"
