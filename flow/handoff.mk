@@ -69,6 +69,7 @@ $(B_BUILD)/$(TOP)/final_views/$(TOP)_%.lib: $(B_BUILD)/$(TOP)/6_final.def flow/v
 # written from the hand-off folder of the release's own run (MANIFEST_FROM, build/handoff unless given)
 RELEASE ?=
 release_commit_1.0 := c806b94
+release_commit_1.1 := 96f84f5
 release_steppings_1.0 := stepping_a stepping_b
 RELEASE_COMMIT ?= $(release_commit_$(RELEASE))
 MANIFEST_FROM ?= $(HANDOFF)
