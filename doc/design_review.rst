@@ -322,9 +322,10 @@ applied to the routed databases and delivered.
        the ECO 2 slice (eco2-slice-1) and the ECO 2 top (eco2-top-1) have
        SIGNOFF PASS. The ECO 1 top (eco1-top-1) failed coverage and
        mutants, since its runs never started the seed engine; with the
-       seeded case ``b_seeded_tracking`` both pass, and the whole run
-       eco1-top-3 at d577fe5 has SIGNOFF PASS
-     - eco1-top-3
+       seeded case ``b_seeded_tracking`` both pass, and the whole runs
+       at the release 1.1 commit 96f84f5 (eco1-top-4, eco2-slice-3,
+       eco2-top-3) have SIGNOFF PASS under the release bars
+     - eco1-top-4, eco2-slice-3, eco2-top-3
    * - B6
      - Both steppings deliver views under the names ``pdcr_slice`` and
        ``pdcr_top``, so a chip library that loads both has a name clash,
@@ -394,9 +395,9 @@ below names the case that fails without the fix.
        synthesis of stepping C's RTL over random states and fails on any
        endpoint that differs, and the final netlist is proved against
        stepping C's RTL by stepping B's two proofs.
-     - ``equiv`` and ``rtl`` of ``pdcr_top_c`` (pass, top-c-1); ``make
-       equiv-c`` ended INCONCLUSIVE, so the proof of the final netlist is
-       open (runs/stepping-c-metal.rst)
+     - ``equiv`` and ``rtl`` of ``pdcr_top_c`` (pass, top-c-3); ``make
+       equiv-c`` (EQUIVALENT, both proofs, on the release 1.1 run's
+       netlists; runs/stepping-c-metal.rst)
    * - C2
      - The plan put ``start_half`` behind the register bank's clock gate.
        It is not: it loads at each carrier-recovery start on ``clk``, so a
@@ -449,9 +450,9 @@ below names the case that fails without the fix.
      - ``[frozen]`` keeps base layers, placement, clock tree, outline,
        ports, pins and pin order; goals bound ``cells_added`` and
        ``cells_moved`` at 0 and ``nets_rerouted`` at 20.
-     - ``frozen`` and ``goals`` of ``pdcr_top_c`` (pass, top-c-1); the
-       project's frozen grid check (``make check-frozen-grid-pdcr_top_c``)
-       did not run in the release run
+     - ``frozen`` and ``goals`` of ``pdcr_top_c`` (pass, top-c-3); the
+       project's frozen grid check (``make check-frozen-grid-pdcr_top_c``,
+       pass in ``checks-c`` of the release 1.1 run)
 
 Findings of a clean run after release 1.0
 -----------------------------------------
@@ -491,10 +492,9 @@ followed are listed here.
      - ECO 1 alone had no SIGNOFF PASS at the top (coverage and mutants),
        and ECO 2 alone failed ``design`` with the list of 13 runs.
      - medium
-     - Each change's configuration is run whole at the release run's
-       commit: ECO 1 top and ECO 2 slice pass (eco1-top-3, eco2-slice-2);
-       the ECO 2 top's run errored on missing inputs and is open.
-     - runs/eco-changes.rst (Whole runs at d577fe5)
+     - Each change's configuration is run whole at the release commit,
+       one run at a time, by ``make signoff-changes`` (see R9).
+     - runs/eco-changes.rst (Whole runs at 96f84f5)
    * - R4
      - The requirements freeze the power grid, but no check compared it:
        ``frozen`` keeps no key of the grid.
@@ -518,3 +518,32 @@ followed are listed here.
        sign-off compares the committed views with the ones just built
        (check ``rebuilt``).
      - ``rebuilt`` of every stepping's configurations in the release run
+   * - R7
+     - The first release 1.1 run stopped at ``pdcr_top_c``, whose figures
+       had no row in ``runs/signoff.csv``, so ``record`` failed under the
+       release bars and no hand-off was written.
+     - high
+     - A run of ``pdcr_top_c`` with ``--record`` (top-c-2) wrote the row
+       before the release run was made again.
+     - ``record`` of ``pdcr_top_c`` in the release 1.1 run (top-c-3)
+   * - R8
+     - Stepping C's first proof ended inconclusive with 516 points open.
+       Its hints named the four changed flops as stepping C's synthesis
+       does, after their new reset value, while the metal change keeps
+       stepping B's flops and names, so the equivalence tool gave up the
+       hints.
+     - medium
+     - The hints take each flop's name from the first synthesis wherever
+       both keep the register; both proofs then pass.
+     - ``make equiv-c`` on the release run's netlists; two damaged
+       netlists fail it (runs/stepping-c-metal.rst, Equivalence)
+   * - R9
+     - ``pdcr_top_eco2`` names stepping B's slice views and whole slice
+       run, which no rule of its sign-off made, so in a folder of its own
+       every layout check errored.
+     - medium
+     - A top's whole sign-off makes the slice's whole run first where its
+       report is missing, ECO 2's top makes stepping B's slice views and
+       GDS, and ``make signoff-changes`` runs the three changes one after
+       another after ``make signoff``.
+     - ``make signoff-changes`` at 96f84f5 (runs/eco-changes.rst)

@@ -21,9 +21,9 @@ views of each from the committed files into one folder a stepping,
 has no slice of its own: its top holds stepping B's slice.
 
 A release is named by its commit. Release 1.0 is commit c806b94, with
-steppings A and B. Release 1.1, which is to add stepping C, is not made
-yet (README, Open items); stepping C's top views under
-``views/release-1.1`` are those of its first release run. A release's
+steppings A and B. Release 1.1 is commit 96f84f5, with steppings A, B and
+C; its views of steppings A and B equal release 1.0's byte for byte, and
+it commits only stepping C's top views under ``views/release-1.1``. A release's
 views are the ones that ``make signoff`` wrote at its commit
 after every level had passed sign-off under the release bars; the LEF,
 Liberty and SDC views are committed under ``views/`` with a manifest of

@@ -500,3 +500,60 @@ at e089327. ECO 1 alone now has SIGNOFF PASS at the top (eco1-top-3:
 setup +23.4 ps, hold +12.4 ps, IR 0.76%, 13 cells added, 1 removed, 0
 moved, 29 nets rerouted, coverage 97.1% lines and 95.4% branches, mutants
 30 of 30 and 20 of 20).
+
+Whole runs at 96f84f5
+---------------------
+
+Each configuration ran whole at commit 96f84f5, release 1.1, after the
+release run and in its build folder, by ``make signoff-changes
+SIGNOFF_RELEASE=--release SIGNOFF_JOBS=8`` (19:01 to 19:50 on 2026-12-22).
+The target builds ECO 1's top and ECO 2's slice and top from stepping A's
+routed levels, then runs the three sign-offs one after another, with no
+other sign-off on the machine. ``pdcr_top_eco2`` reads stepping B's slice
+views and the whole run slice-eco-4 of the release run; from 661b3d5 a
+top's sign-off makes them where they are missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - run
+     - verdict
+     - setup, hold
+     - IR drop
+     - cells added, removed, moved
+   * - ``pdcr_top_eco1``
+     - eco1-top-4
+     - SIGNOFF PASS, 31 passed
+     - +23.4 ps, +12.4 ps
+     - 0.76%
+     - 13, 1, 0
+   * - ``pdcr_slice_eco2``
+     - eco2-slice-3
+     - SIGNOFF PASS, 30 passed
+     - +29.8 ps, +11.8 ps
+     - 0.80%
+     - 96, 102, 0
+   * - ``pdcr_top_eco2``
+     - eco2-top-3
+     - SIGNOFF PASS, 31 passed
+     - +23.3 ps, +12.4 ps
+     - 0.76%
+     - 35, 12, 0
+
+Each passed ``record`` against its row in ``runs/signoff.csv``, and
+``levels`` found the whole run of the slice under each top (stepping A's
+slice-route-18 for ECO 1, stepping B's slice-eco-4 for ECO 2). Coverage
+was 97.1% lines and 95.4% branches at the ECO 1 top, 100% and 98.3% at
+the ECO 2 slice and 98.3% and 97.4% at the ECO 2 top. Mutants were 30 of
+30 at every level, and 20 of 20, 18 of 20 and 20 of 20 of the control
+set. Then ``make eco1-equiv eco2-equiv check-frozen-grid-changes`` ran in
+the same folder at 96f84f5 (2 min 51 s, exit 0): every proof ended
+EQUIVALENT, the tops' final netlists by stepping B's two proofs and the
+ECO 2 slice's by one, and the frozen grid check passed at each changed
+level::
+
+    PASS  VDD special wiring: 21891 shapes the same (DRCFILL 4235, FOLLOWPIN 3912, STRIPE 13744; 14936 vias)
+    PASS  VDD special wiring: 4727 shapes the same (DRCFILL 943, FOLLOWPIN 708, STRIPE 3076; 3286 vias)
+    PASS  blocks: 6 in the same places (fakeram_256x64 2, pdcr_slice 4)
+    PASS  blocks: 2 in the same places (fakeregfile_64x64 2)

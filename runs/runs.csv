@@ -66,3 +66,12 @@ top-c-1,2026-12-22,d577fe5,pdcr_top,6_final,17.5,0.0,12.8,0,0,6416.6,47407,stepp
 eco2-slice-2,2026-12-22,d577fe5,pdcr_slice,6_final,23.6,0.0,12.0,0,0,2650.5,18076,ECO 2 alone at the release 1.1 run's commit; SIGNOFF PASS (30 passed) with setup 29.8 ps and hold 11.8 ps and ir 0.80%; ran beside the release run; see eco-changes.rst
 eco1-top-3,2026-12-22,d577fe5,pdcr_top,6_final,17.8,0.0,12.8,0,0,6414.8,47387,ECO 1 alone at the release 1.1 run's commit (13 cells added and 1 removed and 0 moved); SIGNOFF PASS (31 passed) with setup 23.4 ps and hold 12.4 ps and ir 0.76%; slice sign-off report copied from the release run's folder; see eco-changes.rst
 eco2-top-2,2026-12-22,d577fe5,pdcr_top,6_final,,,,,,,,ECO 2 alone at the release 1.1 run's commit; SIGNOFF FAIL with every layout check in error (no stepping B slice views in the changes' build folder); not a whole run; see eco-changes.rst
+top-c-2,2026-12-22,661b3d5,pdcr_top,6_final,17.5,0.0,12.8,0,0,6416.6,47407,stepping C with --record in a build folder of its own (stepping A and B layouts and pdcr_slice_b whole run first); SIGNOFF PASS (31 passed) with setup 23.6 ps and hold 12.4 ps and ir 0.76%; its 18 figures committed in signoff.csv at 96f84f5; see release-1.1.rst
+slice-route-18,2026-12-22,96f84f5,pdcr_slice,6_final,16.3,0.0,12.0,0,0,2650.6,18082,release 1.1: make signoff SIGNOFF_RELEASE=--release from an empty build folder; rebuilt views equal release 1.0's byte for byte; SIGNOFF PASS under the release bars (30 passed) with setup 29.8 ps and hold 11.8 ps and ir 0.80%; see release-1.1.rst
+top-route-15,2026-12-22,96f84f5,pdcr_top,6_final,17.8,0.0,12.8,0,0,6413.6,47375,release 1.1 over slice-route-18; SIGNOFF PASS under the release bars (31 passed) with setup 23.3 ps and hold 12.4 ps and ir 0.76%; own checks 10 of 10; see release-1.1.rst
+slice-eco-4,2026-12-22,96f84f5,pdcr_slice,6_final,23.6,0.0,12.0,0,0,2650.5,18076,release 1.1 stepping B; SIGNOFF PASS under the release bars (31 passed) with setup 29.8 ps and hold 11.8 ps and ir 0.76%; see release-1.1.rst
+top-eco-4,2026-12-22,96f84f5,pdcr_top,6_final,17.7,0.0,12.8,0,0,6416.6,47407,release 1.1 stepping B; SIGNOFF PASS under the release bars (32 passed) with setup 23.4 ps and hold 12.4 ps and ir 0.76%; checks-b 6 of 6; see release-1.1.rst
+top-c-3,2026-12-22,96f84f5,pdcr_top,6_final,17.5,0.0,12.8,0,0,6416.6,47407,release 1.1 stepping C metal-only change of top-eco-4 (0 cells added and 0 removed and 0 moved and 8 spares used and 19 nets rerouted); SIGNOFF PASS under the release bars (32 passed) with setup 23.6 ps and hold 12.4 ps and ir 0.76%; checks-c 4 of 4; equiv-c EQUIVALENT at 8560981; see stepping-c-metal.rst
+eco1-top-4,2026-12-22,96f84f5,pdcr_top,6_final,17.8,0.0,12.8,0,0,6414.8,47387,ECO 1 alone at the release 1.1 commit after the release run in its build folder (make signoff-changes; 13 cells added and 1 removed and 0 moved); SIGNOFF PASS under the release bars (31 passed) with setup 23.4 ps and hold 12.4 ps and ir 0.76%; see eco-changes.rst
+eco2-slice-3,2026-12-22,96f84f5,pdcr_slice,6_final,23.6,0.0,12.0,0,0,2650.5,18076,ECO 2 alone at the release 1.1 commit (make signoff-changes; 96 cells added and 102 removed and 0 moved); SIGNOFF PASS under the release bars (30 passed) with setup 29.8 ps and hold 11.8 ps and ir 0.80%; see eco-changes.rst
+eco2-top-3,2026-12-22,96f84f5,pdcr_top,6_final,17.7,0.0,12.8,0,0,6415.6,47398,ECO 2 alone at the release 1.1 commit over stepping B's slice and its whole run slice-eco-4 (make signoff-changes; 35 cells added and 12 removed and 0 moved); SIGNOFF PASS under the release bars (31 passed) with setup 23.3 ps and hold 12.4 ps and ir 0.76%; see eco-changes.rst

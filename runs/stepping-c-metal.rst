@@ -9,10 +9,11 @@ values of ``window_half`` and ``start_half`` go from 16 to 20 and that of
 the layout change by a review with no part in it; its findings and fixes
 are in the design review (Review of stepping C).
 
-The runs below are part of the release 1.1 run at commit d577fe5
-(runs/release-1.1.rst): ``make metal-eco-c`` and the sign-off of
-``pdcr_top_c`` (run top-c-1). ``make checks-c`` did not run, since the
-sign-off failed ``record`` first.
+The runs below are part of the release 1.1 run at commit 96f84f5
+(runs/release-1.1.rst): ``make metal-eco-c``, the sign-off of
+``pdcr_top_c`` (run top-c-3) and ``make checks-c``. The first release run,
+at d577fe5, built the same layout (top-c-1), and a run with ``--record``
+at 661b3d5 (top-c-2) wrote its figures to ``runs/signoff.csv``.
 
 Change
 ------
@@ -87,30 +88,70 @@ The D paths of the four flops, from the stage's report
 Sign-off and checks
 -------------------
 
-``pdcr_top_c`` (top-c-1) passed 31 checks under the release bars and
-failed ``record``::
+``pdcr_top_c`` (top-c-3) has SIGNOFF PASS under the release bars::
 
-    SIGNOFF FAIL pdcr_top_c (not signed off): 31 passed; failed: record; not applicable: antenna, faults
-            error run: runs/signoff.csv has no row for pdcr_top_c: run once with --record, and commit it
+    SIGNOFF PASS pdcr_top_c: 32 passed; not applicable: antenna, faults
 
 Among the passed checks: ``frozen`` 7 of 7 against stepping B's final top
-(base layers, placement, clock tree, outline, ports, pins, pin order),
-``goals`` (``cells_added`` 0, ``cells_moved`` 0, ``nets_rerouted`` 19),
-``rebuilt`` 6 of 6 against ``views/release-1.1/stepping_c/pdcr_top``,
-``levels`` over stepping B's slice, ``slack`` (setup +23.6 ps, hold +12.4
-ps), ``ir`` (0.76%), ``drc``, ``lvs``, ``equiv``, ``rtl``, ``bench``,
-``coverage`` (97.8% lines, 96.1% branches) and ``mutants`` (30 of 30 and
-20 of 20). The project's frozen grid check of stepping C
-(``check-frozen-grid-pdcr_top_c``, in ``checks-c``) did not run in this
-run.
+(base layers, placement, clock tree, outline, ports, pins and pin order,
+each with 0 changes), ``goals`` (``cells_added`` 0, ``cells_moved`` 0,
+``nets_rerouted`` 19), ``rebuilt`` 6 of 6 against
+``views/release-1.1/stepping_c/pdcr_top``, ``levels`` over stepping B's
+slice, ``record`` against the figures of top-c-2, ``slack`` (setup +23.6
+ps, hold +12.4 ps), ``ir`` (0.76%), ``drc``, ``lvs``, ``equiv``, ``rtl``,
+``bench``, ``coverage`` (97.8% lines, 96.1% branches) and ``mutants`` (30
+of 30 and 20 of 20). The spare gates, distances and rerouted nets of this
+run's layout stage are those listed above.
+
+``make checks-c`` passed 4 of 4::
+
+    PASS check-scan-pdcr_top
+    PASS check-flat-timing           flat func slow setup 17.5 ps, func fast hold 12.0 ps
+    PASS check-clock-tree            insertion 430.7 ps, spread 91.0 ps over 14572 sinks
+    PASS check-frozen-grid-pdcr_top_c
+         VDD special wiring: 21891 shapes the same (DRCFILL 4235, FOLLOWPIN 3912, STRIPE 13744; 14936 vias)
+         VSS special wiring: 21351 shapes the same (DRCFILL 4093, FOLLOWPIN 3915, STRIPE 13343; 14534 vias)
+         blocks: 6 in the same places (fakeram_256x64 2, pdcr_slice 4)
+
+The picture ``doc/images/pdcr_top_c_metal.png`` (``make
+doc/images/pdcr_top_c_metal.png``) shows the eight spare gates, the four
+flops and the rewired nets over the placed cells.
 
 Equivalence
 -----------
 
-``make equiv-c`` (stepping B's two proofs for the top) ran at d577fe5
-with a time budget of 3,600 s. The first proof, the patched synthesis
-against stepping C's RTL with grafted hints, ended inconclusive with the
-budget spent and 516 compare points undecided, so the second proof did not run, and stepping C's final netlist is not
-proved equal to its RTL by the equivalence tool. The undecided points lie
-behind the grafted logic (the diagnosis names nets of 1,600 to 7,200
-gates). Sign-off's own ``equiv`` and ``rtl`` checks pass.
+``make equiv-c`` runs stepping B's two proofs for the top: the patched
+synthesis against stepping C's RTL, with hints from stepping A's synthesis
+run again with the patched endpoints' logic grafted in, and the final
+netlist against the patched synthesis register by register.
+
+At d577fe5 the first proof ended inconclusive, with the budget of 3,600 s
+spent and 516 compare points undecided, among them the products of the tap
+gradients. The cause was the hints' register table. It came from the
+synthesis of stepping C's RTL, which names a flop after its reset value
+(``acq_len[11]$_SDFFE_PP0P_``), while the metal change keeps each flop of
+stepping B under its old name (``$_SDFFE_PP1P_``). For the four changed
+registers the table named cells that the netlist lacks, so the
+equivalence tool gave up the hints and was left with the products
+unguided. Stepping B changes no reset value, which is why its proof was
+not affected.
+
+From commit 8560981 the register table takes each flop's name from the
+first synthesis wherever both keep the register. A hint cannot make a
+proof pass, since the tool proves every point itself. On the netlists of
+the release run, both proofs ended EQUIVALENT in 57 s::
+
+    register table: 4 flops named as in the first synthesis
+    Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ...
+    Verdict: EQUIVALENT (exit 0): ... mode strict, register by register, ... scan_en=0
+
+The control unit's reset is synchronous, so each new reset value lies in
+the D logic that the first proof compares, even with registers free.
+Stepping B's first proof keeps its hints (``0 flops named as in the first
+synthesis``) and stays EQUIVALENT. Two damaged copies of stepping C's
+patched netlist were run at de55b2e, one with a NAND2 in place of the NOR2
+of ``window_half[2]`` and one with the inverter of ``acq_len[12]``
+bypassed. Each failed the target (exit 2 after about 560 s) and the tool
+named the changed gate (``suspect: eco_cell_53 (NAND2x1_ASAP7_75t_L)``).
+It ended with no proof rather than a counterexample, since this proof
+names no reset and found no trace to a port.

@@ -13,29 +13,26 @@ SRAMs, and the register port.
 
 ![Routed pdcr_top with its four slices](doc/images/pdcr_top_route.png)
 
-**Status: release 1.0 (commit c806b94) stands; release 1.1 is not made.**
-The release 1.1 run, `make signoff SIGNOFF_RELEASE=--release` in a fresh
-clone with an empty build folder at commit d577fe5, gave SIGNOFF PASS
-under the release bars for `pdcr_slice` (run slice-route-17, 30 passed),
-`pdcr_top` (top-route-14, 31), `pdcr_slice_b` (slice-eco-3, 31) and
-`pdcr_top_b` (top-eco-3, 32), with `rebuilt` passing on each, and the own
-checks of steppings A (10 of 10) and B (6 of 6). It then stopped at
-stepping C: `pdcr_top_c` (top-c-1) passed 31 checks and **failed
-`record`**, since `runs/signoff.csv` has no row for it yet (it needs one
-run with `--record`), so `checks-c` and `make handoff` did not run
-(runs/release-1.1.rst). Of the changes alone at the same commit,
-`pdcr_slice_eco2` (eco2-slice-2) and `pdcr_top_eco1` (eco1-top-3) have
-SIGNOFF PASS; `pdcr_top_eco2` did not run, since its build folder lacked
-stepping B's slice views (runs/eco-changes.rst). A release is named by its
-commit; the repository holds no tag.
+**Status: release 1.1 is commit 96f84f5** (release 1.0 was c806b94).
+`make signoff SIGNOFF_RELEASE=--release` in a fresh clone of 96f84f5 with
+an empty build folder gave SIGNOFF PASS under the release bars for all
+five configurations, with `rebuilt` passing on each: `pdcr_slice` (run
+slice-route-18, 30 passed), `pdcr_top` (top-route-15, 31), `pdcr_slice_b`
+(slice-eco-4, 31), `pdcr_top_b` (top-eco-4, 32) and `pdcr_top_c`
+(top-c-3, 32). The own checks of steppings A (10 of 10), B (6 of 6) and C
+(4 of 4) passed, and the run wrote the hand-off views of all three
+steppings, whose manifest is `views/release-1.1/manifest.txt`
+(runs/release-1.1.rst). Each change alone was signed off whole at the
+same commit after the release run, one run at a time (below). A release
+is named by its commit; the repository holds no tag.
 
-`make signoff` at commit bf71b02, after release 1.0, did **not** pass: in
-a fresh clone with an empty build folder it stopped at `pdcr_slice_b` with
-SIGNOFF FAIL on `design` (`fail bench/runs: 13 runs (at most 12)`), since
-four stepping B runs added after release 1.0 took the list to 13. The
-lists now fit twelve runs (runs/eco-changes.rst, Bench runs), CI runs
-the `design` check on every configuration, and `make signoff` at d577fe5
-passes steppings A and B and stops only at stepping C's `record`.
+`make signoff` did not pass at two earlier commits. At bf71b02, after
+release 1.0, it stopped at `pdcr_slice_b` with SIGNOFF FAIL on `design`
+(`fail bench/runs: 13 runs (at most 12)`), since four stepping B runs
+added after release 1.0 took the list to 13; the lists now fit twelve
+runs and CI runs the `design` check on every configuration. At d577fe5 it
+stopped at `pdcr_top_c`, which failed `record` for want of a row in
+`runs/signoff.csv`; a run with `--record` at 661b3d5 wrote that row.
 
 The routed block has 119,703 cells in steppings A and B, and stepping C
 adds none. The RTL is frozen as of commit ece1d78 (see the plan, RTL
@@ -45,32 +42,32 @@ metal-only change of stepping B's routed top on its spare gates. What is
 not signed off or not proved is listed under Open items. Figures name the
 run that made them (`runs/runs.csv`, `runs/signoff.csv`, and a record per
 deciding run in `runs/`); every figure below comes from runs at commit
-d577fe5 unless a row names another.
+96f84f5 unless a row names another.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.8 ps) at SS 0.63 V 100 C with 5% OCV | setup slack: slice +29.8 ps, top +23.3 ps (sign-off); flat block +17.8 ps | slice-route-17, top-route-14 |
-| hold, SS and FF | 8 ps uncertainty | slice +11.8 ps, top +12.4 ps (sign-off, FF); flat +12.0 ps at FF in func and shift | slice-route-17, top-route-14 |
-| throughput | 4 symbols per cycle, 4.5 GBd | 4.0 symbols per cycle, 4.5 GBd (bench run `workload`) | slice-route-17, top-route-14 sign-off |
-| clock insertion | at most 595 ps at SS with OCV | 430.5 ps flat | top-route-14, `make check-clock-tree` |
-| clock skew | at most 100 ps | 90.8 ps flat over every `clk` sink, early against late with no common-path credit; 72.6 ps between registers that exchange data, credited; slice alone 13.7 ps, the top's own registers 43.2 ps (sign-off) | top-route-14, slice-route-17 |
-| SLVT share | at most 32% of cells | slice 15.3%, top 20.1%, block 17.2% | slice-route-17, top-route-14, `make check-cells` |
-| placed cells | about 116,000 | 119,703 routed (4 x 18,082 + 47,375), +3.2% | slice-route-17, top-route-14, `make check-cells` |
+| core clock | 1.125 GHz (888.8 ps) at SS 0.63 V 100 C with 5% OCV | setup slack: slice +29.8 ps, top +23.3 ps (sign-off); flat block +17.8 ps | slice-route-18, top-route-15 |
+| hold, SS and FF | 8 ps uncertainty | slice +11.8 ps, top +12.4 ps (sign-off, FF); flat +12.0 ps at FF in func and shift | slice-route-18, top-route-15 |
+| throughput | 4 symbols per cycle, 4.5 GBd | 4.0 symbols per cycle, 4.5 GBd (bench run `workload`) | slice-route-18, top-route-15 sign-off |
+| clock insertion | at most 595 ps at SS with OCV | 430.5 ps flat | top-route-15, `make check-clock-tree` |
+| clock skew | at most 100 ps | 90.8 ps flat over every `clk` sink, early against late with no common-path credit; 72.6 ps between registers that exchange data, credited; slice alone 13.7 ps, the top's own registers 43.2 ps (sign-off) | top-route-15, slice-route-18 |
+| SLVT share | at most 32% of cells | slice 15.3%, top 20.1%, block 17.2% | slice-route-18, top-route-15, `make check-cells` |
+| placed cells | about 116,000 | 119,703 routed (4 x 18,082 + 47,375), +3.2% | slice-route-18, top-route-15, `make check-cells` |
 | SRAM macros | 10 | 10 (8 x 64x64, 2 x 256x64) | |
 | test phases | 8 to 12 | 12 | synthesis-count.rst |
 | adaptation loop | at most 15 cycles | 13 | RTL, unit bench `tests/unit/run_tap_phase_units.sh` |
 | window sums to phase | at most 10 cycles | 9 | RTL, phase combiner unit bench |
-| partition outline | near 1.4:1, 46% utilization, M1 to M6; at most 7,200 um2 | 93.7 x 68.9 um core (1.36:1), die 7,175.3 um2, 46.0% at the floorplan, 48.9% placed with taps, buffers and spare gates | slice-route-17 |
-| top | M1 to M7, channels at most 12 um, samples west, symbols east, register port south; at most 54,500 um2 | 169.4 x 321.3 um die (54,427.6 um2), channels 8.05 um, pin sides checked | top-route-14, `make check-floorplan-pdcr_top` |
-| static IR drop | 3% per rail: 1.0% in a slice, 2.0% at the top | slice 0.80%, top 0.76% (each slice at its own run's 9.64 mW) | slice-route-17, top-route-14 |
+| partition outline | near 1.4:1, 46% utilization, M1 to M6; at most 7,200 um2 | 93.7 x 68.9 um core (1.36:1), die 7,175.3 um2, 46.0% at the floorplan, 48.9% placed with taps, buffers and spare gates | slice-route-18 |
+| top | M1 to M7, channels at most 12 um, samples west, symbols east, register port south; at most 54,500 um2 | 169.4 x 321.3 um die (54,427.6 um2), channels 8.05 um, pin sides checked | top-route-15, `make check-floorplan-pdcr_top` |
+| static IR drop | 3% per rail: 1.0% in a slice, 2.0% at the top | slice 0.80%, top 0.76% (each slice at its own run's 9.64 mW) | slice-route-18, top-route-15 |
 | scan | full scan, 16 chains, clock gating | 3 chains in each slice, 4 at the top, shift simulation through every chain passes | `make check-scan-pdcr_slice check-scan-pdcr_top` |
-| spare gates | about 1% of each level's cells | slice 165 cells (0.99%), top 407 (0.86% after the clock balancing's hold buffers) | slice-route-17, top-route-14 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | slice 100% lines and 98.3% branches, top 98.3% and 97.4%; mutants slice 29/30 and 18/20, top 30/30 and 20/20 | slice-route-17, top-route-14, runs/mutants.rst |
+| spare gates | about 1% of each level's cells | slice 165 cells (0.99%), top 407 (0.86% after the clock balancing's hold buffers) | slice-route-18, top-route-15 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | slice 100% lines and 98.3% branches, top 98.3% and 97.4%; mutants slice 30/30 and 18/20, top 30/30 and 20/20 | slice-route-18, top-route-15, runs/mutants.rst |
 
 The sign-off runs and the project's checks of this table are the release
-1.1 run at commit d577fe5 (runs/release-1.1.rst). It built the same layouts
+1.1 run at commit 96f84f5 (runs/release-1.1.rst). It built the same layouts
 as release 1.0 and the run `make signoff SIGNOFF_RECORD=--record` at commit
 86b2d91 (runs/worst-paths.rst gives their worst paths), and its figures are
 theirs. The top's DRC ran
@@ -92,14 +89,14 @@ levels patched by a script (runs/eco-stepping-b.rst).
 
 | target | specification | stepping B | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 31 passed; top: SIGNOFF PASS, 32 passed, `levels` over the stepping B slice; both under the release bars | slice-eco-3, top-eco-3 (release 1.1) |
-| cells added or moved | at most 2% of a level's cells | slice 96 added (7 of them spares), 102 removed, 0 moved; top 45 added, 13 removed, 0 moved | slice-eco-3, top-eco-3 (`goals`) |
-| frozen | floorplan, macros, grid, clock tree | `frozen` passes at both levels: outline, ports, pins, placement and clock tree, with the new pin, flops and removed cells excepted; the grid and the macro and slice places by the project's frozen grid check, which compares every special wire and via of `VDD` and `VSS` and every block's place with stepping A's final layout | slice-eco-3, top-eco-3, `make checks-b` (`check-frozen-grid-b`) |
-| setup, hold | as stepping A | slice +29.8 / +11.8 ps, top +23.4 / +12.4 ps; flat +17.7 / +12.0 ps | slice-eco-3, top-eco-3, `make checks-b` |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 31 passed; top: SIGNOFF PASS, 32 passed, `levels` over the stepping B slice; both under the release bars | slice-eco-4, top-eco-4 (release 1.1) |
+| cells added or moved | at most 2% of a level's cells | slice 96 added (7 of them spares), 102 removed, 0 moved; top 45 added, 13 removed, 0 moved | slice-eco-4, top-eco-4 (`goals`) |
+| frozen | floorplan, macros, grid, clock tree | `frozen` passes at both levels: outline, ports, pins, placement and clock tree, with the new pin, flops and removed cells excepted; the grid and the macro and slice places by the project's frozen grid check, which compares every special wire and via of `VDD` and `VSS` and every block's place with stepping A's final layout | slice-eco-4, top-eco-4, `make checks-b` (`check-frozen-grid-b`) |
+| setup, hold | as stepping A | slice +29.8 / +11.8 ps, top +23.4 / +12.4 ps; flat +17.7 / +12.0 ps | slice-eco-4, top-eco-4, `make checks-b` |
 | clock skew | at most 100 ps | 91.0 ps flat over every sink, no common-path credit | `make checks-b` in the release 1.1 run |
-| static IR drop | 1.0% in a slice, 2.0% at the top | slice 0.76%, top 0.76% | slice-eco-3, top-eco-3 |
+| static IR drop | 1.0% in a slice, 2.0% at the top | slice 0.76%, top 0.76% | slice-eco-4, top-eco-4 |
 | equivalence with the patched RTL | proved | slice: final netlist proved; top: final netlist proved through the patched synthesis (RTL to patched synthesis, then that netlist to the final one register by register), scan enable held at 0 and glitch rule off for the two clocks | `make equiv-final-b` at commit 37e5aee |
-| bench | stepping B's runs, at most twelve | 11 runs (13 cases) pass on stepping B and 10 of them fail on stepping A's RTL; coverage and mutants pass at both levels | CI (`make bench-b`); slice-eco-3, top-eco-3 |
+| bench | stepping B's runs, at most twelve | 11 runs (13 cases) pass on stepping B and 10 of them fail on stepping A's RTL; coverage and mutants pass at both levels | CI (`make bench-b`); slice-eco-4, top-eco-4 |
 
 ## Stepping C
 
@@ -111,35 +108,38 @@ whose reset value changes (`u_regs.u_control.window_half[2]`,
 `start_half[2]`, `acq_len[11]` and `acq_len[12]`) take their D input
 through a spare two-input gate and a spare inverter, and no cell is added,
 removed or moved (plan, Stepping C; runs/stepping-c-metal.rst). Its slice
-is stepping B's.
+is stepping B's. The picture doc/images/pdcr_top_c_metal.png shows the
+spare gates used, the flops and the rewired nets.
 
 | target | specification | stepping C | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS under the release bars | **SIGNOFF FAIL**: 31 checks passed (`levels` over stepping B's slice, `frozen`, `goals`, `rebuilt` among them), `record` failed for want of a row in `runs/signoff.csv` | top-c-1 (release 1.1 run) |
-| metal only | no cell added, removed or moved; fill kept | `cells_added` 0, `cells_removed` 0, `cells_moved` 0 (goals at most 0), 8 spare gates used; `frozen` keeps base layers, placement, clock tree, outline, ports, pins and pin order against stepping B's final top; the frozen grid check of stepping C did not run (`checks-c` comes after the failed sign-off) | top-c-1 |
-| spare gates used | named, with distance | `acq_len[11]`: spare_16_0 (INV) 40.7 um, spare_16_2 (NAND2) 41.6 um; `acq_len[12]`: spare_17_0 (INV) 38.6 um, spare_17_4 (NOR2) 37.8 um; `start_half[2]`: spare_22_0 (INV) 41.5 um, spare_22_4 (NOR2) 41.6 um; `window_half[2]`: spare_20_0 (INV) 40.3 um, spare_20_4 (NOR2) 40.5 um | top-c-1 (`6_eco.rpt`) |
-| nets rerouted | recorded | 19 | top-c-1 (`goals`) |
-| setup, hold | SS and FF with OCV | sign-off +23.6 ps setup, +12.4 ps hold; layout stage slow setup 17.5 ps, fast hold 12.8 ps; the four changed D paths 64.0 to 210.1 ps setup at SS | top-c-1 |
-| clock insertion, spread | at most 595 ps, 100 ps | `clocks` passes in sign-off (top registers 43.3 ps); the flat check did not run | top-c-1 |
-| static IR drop | 2.0% at the top | 0.76% | top-c-1 |
-| DRC, LVS | clean | `drc` and `lvs` pass; the router reported no violation | top-c-1 |
-| equivalence with stepping C's RTL | proved | **not proved**: the first of the two proofs (patched synthesis against the RTL) ended INCONCLUSIVE, budget exhausted with 516 compare points undecided, also with a budget of 3,600 s; sign-off `equiv` and `rtl` pass | `make equiv-c` at d577fe5 |
-| bench | at most twelve runs; reset read-back and a start from reset fail on stepping B | 12 runs pass on stepping C; 4 of them fail on stepping B's RTL (`registers`, `core_reset` and `b_ctrl_bit8_reset` with `+stepping=C`, and `c_start_from_reset`), the other 8 pass on it; coverage 97.8% lines and 96.1% branches, mutants 30 of 30 and 20 of 20 | CI (`make bench-c`); top-c-1 |
+| sign-off | SIGNOFF PASS under the release bars | SIGNOFF PASS, 32 passed (`levels` over stepping B's slice, `frozen`, `goals`, `rebuilt` and `record` among them) | top-c-3 (release 1.1) |
+| metal only | no cell added, removed or moved; fill kept | `cells_added` 0, `cells_removed` 0, `cells_moved` 0 (goals at most 0), 8 spare gates used; `frozen` keeps base layers, placement, clock tree, outline, ports, pins and pin order against stepping B's final top, each with 0 changes; the grid and the macro and slice places by the project's frozen grid check against stepping B's final top | top-c-3, `make checks-c` (`check-frozen-grid-pdcr_top_c`) |
+| spare gates used | named, with distance | `acq_len[11]`: spare_16_0 (INV) 40.7 um, spare_16_2 (NAND2) 41.6 um; `acq_len[12]`: spare_17_0 (INV) 38.6 um, spare_17_4 (NOR2) 37.8 um; `start_half[2]`: spare_22_0 (INV) 41.5 um, spare_22_4 (NOR2) 41.6 um; `window_half[2]`: spare_20_0 (INV) 40.3 um, spare_20_4 (NOR2) 40.5 um | top-c-3 (`6_eco.rpt`) |
+| nets rerouted | recorded | 19 | top-c-3 (`goals`) |
+| setup, hold | SS and FF with OCV | sign-off +23.6 ps setup, +12.4 ps hold; flat +17.5 / +12.0 ps; layout stage slow setup 17.5 ps, fast hold 12.8 ps; the four changed D paths 64.0 to 210.1 ps setup at SS | top-c-3, `make checks-c` |
+| clock insertion, spread | at most 595 ps, 100 ps | 430.7 ps, 91.0 ps flat over every sink, no common-path credit; `clocks` passes in sign-off | top-c-3, `make checks-c` |
+| static IR drop | 2.0% at the top | 0.76% | top-c-3 |
+| DRC, LVS | clean | `drc` and `lvs` pass; the router reported no violation | top-c-3 |
+| equivalence with stepping C's RTL | proved | final netlist proved through the patched synthesis (RTL to patched synthesis, then that netlist to the final one register by register), scan enable held at 0 and glitch rule off for the two clocks; at d577fe5 the first proof was INCONCLUSIVE, since its hints named the four changed flops by stepping C's synthesis (runs/stepping-c-metal.rst, Equivalence) | `make equiv-c` at 8560981 on the release run's netlists |
+| bench | at most twelve runs; reset read-back and a start from reset fail on stepping B | 12 runs pass on stepping C; 4 of them fail on stepping B's RTL (`registers`, `core_reset` and `b_ctrl_bit8_reset` with `+stepping=C`, and `c_start_from_reset`), the other 8 pass on it; coverage 97.8% lines and 96.1% branches, mutants 30 of 30 and 20 of 20 | CI (`make bench-c`); top-c-3 |
 
 ## Each change alone
 
 Each change of stepping B is also built alone from stepping A's RTL and
-signed off by its own configuration per level (runs/eco-changes.rst).
+signed off by its own configuration per level (runs/eco-changes.rst). The
+three whole runs below were made at 96f84f5 after the release run, one at
+a time, by `make signoff-changes`.
 
 | configuration | change, level | verdict | run |
 |---|---|---|---|
-| `pdcr_top_eco1` | ECO 1 (cross step), top over stepping A's slice | SIGNOFF PASS, 31 passed | eco1-top-3 |
-| `pdcr_slice_eco2` | ECO 2 (`PRE_DEROT`), slice | SIGNOFF PASS, 30 passed | eco2-slice-2 |
-| `pdcr_top_eco2` | ECO 2, top over the ECO 2 slice | not run whole at d577fe5: the run errored on every layout check, since the changes' build folder held no stepping B slice views, which the configuration names; its last whole run is eco2-top-1 at e089327 (SIGNOFF PASS) | eco2-top-2 |
+| `pdcr_top_eco1` | ECO 1 (cross step), top over stepping A's slice | SIGNOFF PASS under the release bars, 31 passed | eco1-top-4 |
+| `pdcr_slice_eco2` | ECO 2 (`PRE_DEROT`), slice | SIGNOFF PASS under the release bars, 30 passed | eco2-slice-3 |
+| `pdcr_top_eco2` | ECO 2, top over stepping B's slice, which is the ECO 2 slice | SIGNOFF PASS under the release bars, 31 passed | eco2-top-3 |
 
 The final netlist of each change's top is proved equal to its RTL by
 stepping B's two proofs (EQUIVALENT for both changes, `make eco1-equiv
-eco2-equiv` at d577fe5), and the ECO 2 slice's final netlist by one proof.
+eco2-equiv` at 96f84f5), and the ECO 2 slice's final netlist by one proof.
 The frozen grid check passes for each changed level
 (`make check-frozen-grid-changes`).
 
@@ -197,6 +197,8 @@ Other targets:
 | `make eco1-top eco2-slice eco2-top` | each change alone, patched into stepping A's routed levels in `build/eco1` and `build/eco2`; `make eco1-bench eco2-bench` plays each change's bench list, `make signoff-change-NAME` runs sign-off checks on its configuration and `make signoff-full-NAME` the whole sign-off |
 | `make metal-eco-c checks-c equiv-c` | stepping C: the metal-only change of stepping B's routed top in `build/stepping_c`, its own checks (scan, flat timing, clock tree, frozen grid) and its equivalence proofs; `make bench-c lint-c` plays its bench list and lints its RTL |
 | `make check-frozen-grid-b check-frozen-grid-changes check-frozen-grid-pdcr_top_c check-frozen-grid-negative` | the frozen grid check of each changed level against its start layout, and its negative test on damaged copies |
+| `make signoff-changes` | after `make signoff` in the same build folder, each change alone built and signed off whole, one run after another |
+| `make doc/images/pdcr_top_c_metal.png` | the picture of stepping C's metal change |
 | `make design-configs` | `signoff run --only design` on every configuration but stepping A's |
 | `make handoff-release RELEASE=N` | a release's manifest under `views/release-N/` from the release run's hand-off folder, with its new views copied in |
 | `make signoff` | rebuild steppings A, B and C from a clean checkout to GDS, write each level's hand-off views, run the sign-off command on all five configurations and the project's own checks of each stepping, and write the hand-off folder; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=--release` judges by the release bars |
@@ -230,31 +232,24 @@ Done for stepping C: the specification (interface, Stepping C), the
 reference model's stepping C option and the case `c_start_from_reset`, a
 bench list of twelve runs (in CI), the RTL patch, the plan (plan, Stepping
 C) and its review (design review, Review of stepping C), the metal-only
-change of stepping B's routed top on spare gates, and its top's hand-off
-views committed under `views/release-1.1` (rebuilt equal in the release
-run) (runs/stepping-c-metal.rst).
+change of stepping B's routed top on spare gates, its sign-off under the
+release bars, its own checks with the frozen grid check, both proofs of
+its final netlist, and its top's hand-off views committed under
+`views/release-1.1` (runs/stepping-c-metal.rst).
 
-The release 1.1 run is recorded in runs/release-1.1.rst. The design review
-lists the findings of the clean run after release 1.0 with the run that
-covers each (design review, Findings of a clean run after release 1.0).
+Release 1.1 is made (runs/release-1.1.rst). The design review lists the
+findings of the clean runs after release 1.0 with the run that covers each
+(design review, Findings of a clean run after release 1.0).
 
 Open:
 
-- Release 1.1 is not made. `pdcr_top_c` fails `record`: `runs/signoff.csv`
-  has no row for it. A run `make signoff-full-pdcr_top_c
-  SIGNOFF_RECORD=--record` must write that row, and then the whole release
-  run must be made again; `checks-c`, `make handoff` and the release 1.1
-  manifest (`make handoff-release RELEASE=1.1`) did not run.
-- Stepping C's final netlist is not proved equal to its RTL by the
-  equivalence tool: the first proof ended INCONCLUSIVE (516 points
-  undecided, budget exhausted at 1,800 s and again at 3,600 s).
-- `pdcr_top_eco2` was not signed off whole at d577fe5 (its folder lacked
-  stepping B's slice views); its last whole run, eco2-top-1 at e089327,
-  passed with the list of 13 runs as it then stood.
-- The changes' whole runs ran beside the release run, not one at a time.
-- Stepping B's and each change's top are proved equal to their RTL only
-  through a chain of two proofs, with no single proof of the final
-  netlist, and with the glitch rule off for their two clocks.
+- Stepping B's, stepping C's and each change's top are proved equal to
+  their RTL only through a chain of two proofs, with no single proof of
+  the final netlist, and with the glitch rule off for their two clocks.
+- On a damaged copy of stepping C's patched netlist (a NAND2 for a NOR2,
+  or a bypassed inverter) the first proof fails with no proof after about
+  560 s and names the changed gate, but gives no counterexample, since it
+  names no reset (runs/stepping-c-metal.rst, Equivalence).
 - The frozen power grid is judged by the project's own check, not by the
   sign-off command: `frozen` has no key for the grid, and its `layers` key
   is left out since the changes' new wires share every metal layer.
