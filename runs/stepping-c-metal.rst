@@ -139,19 +139,18 @@ not affected.
 From commit 8560981 the register table takes each flop's name from the
 first synthesis wherever both keep the register. A hint cannot make a
 proof pass, since the tool proves every point itself. On the netlists of
-the release run, both proofs ended EQUIVALENT in 57 s::
-
-    register table: 4 flops named as in the first synthesis
-    Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ...
-    Verdict: EQUIVALENT (exit 0): ... mode strict, register by register, ... scan_en=0
+the release run, both proofs ended EQUIVALENT in 57 s, with the names of
+the four changed flops taken from the first synthesis. The first proof
+leaves the registers free (not paired one to one); the second pairs them
+register by register with the scan enable held at 0.
 
 The control unit's reset is synchronous, so each new reset value lies in
 the D logic that the first proof compares, even with registers free.
-Stepping B's first proof keeps its hints (``0 flops named as in the first
-synthesis``) and stays EQUIVALENT. Two damaged copies of stepping C's
+Stepping B's first proof keeps its hints, with no flop renamed, and stays
+EQUIVALENT. Two damaged copies of stepping C's
 patched netlist were run at de55b2e, one with a NAND2 in place of the NOR2
 of ``window_half[2]`` and one with the inverter of ``acq_len[12]``
 bypassed. Each failed the target (exit 2 after about 560 s) and the tool
-named the changed gate (``suspect: eco_cell_53 (NAND2x1_ASAP7_75t_L)``).
+named the changed gate as the likely cause (``eco_cell_53``, the NAND2).
 It ended with no proof rather than a counterexample, since this proof
 names no reset and found no trace to a port.

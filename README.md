@@ -121,7 +121,7 @@ spare gates used, the flops and the rewired nets.
 | clock insertion, spread | at most 595 ps, 100 ps | 430.7 ps, 91.0 ps flat over every sink, no common-path credit; `clocks` passes in sign-off | top-c-3, `make checks-c` |
 | static IR drop | 2.0% at the top | 0.76% | top-c-3 |
 | DRC, LVS | clean | `drc` and `lvs` pass; the router reported no violation | top-c-3 |
-| equivalence with stepping C's RTL | proved | final netlist proved through the patched synthesis (RTL to patched synthesis, then that netlist to the final one register by register), scan enable held at 0 and glitch rule off for the two clocks; at d577fe5 the first proof was INCONCLUSIVE, since its hints named the four changed flops by stepping C's synthesis (runs/stepping-c-metal.rst, Equivalence) | `make equiv-c` at 8560981 on the release run's netlists |
+| equivalence with stepping C's RTL | proved | final netlist proved through the patched synthesis (RTL to patched synthesis, then that netlist to the final one register by register), scan enable held at 0 and glitch rule off for the two clocks; at d577fe5 the first proof was inconclusive, since its hints named the four changed flops by stepping C's synthesis (runs/stepping-c-metal.rst, Equivalence) | `make equiv-c` at 8560981 on the release run's netlists |
 | bench | at most twelve runs; reset read-back and a start from reset fail on stepping B | 12 runs pass on stepping C; 4 of them fail on stepping B's RTL (`registers`, `core_reset` and `b_ctrl_bit8_reset` with `+stepping=C`, and `c_start_from_reset`), the other 8 pass on it; coverage 97.8% lines and 96.1% branches, mutants 30 of 30 and 20 of 20 | CI (`make bench-c`); top-c-3 |
 
 ## Each change alone
