@@ -19,3 +19,9 @@ proc layout_hook_even_clock_tree {max_skew} {
 proc layout_hook_repair_failing_setup {margin} {
   repair_timing -setup -setup_margin $margin -few_cells
 }
+
+# wire estimates from the platform's extraction rules in place of its per-layer values, so that a clock tree
+# balanced on estimates stays balanced once routed and extracted
+proc layout_hook_extraction_estimates {} {
+  set_extraction_rules_file $::platform/rcx_patterns.rules
+}
