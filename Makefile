@@ -63,8 +63,9 @@ help:
 	@echo "make equiv-slice                equivalence of the partition's synthesized and placed netlists with the RTL"
 	@echo "make check                      what CI runs: sign-off of function, placement of the partition, equivalence, early sign-off, floorplan check"
 	@echo "make eco-slice eco-top          stepping B: stepping A's routed levels patched to the changes after netlist freeze"
-	@echo "make handoff                    hand-off views of both steppings under build/handoff"
-	@echo "make signoff                    full rebuild of both levels and both steppings, their sign-off and own checks"
+	@echo "make gds-top-d checks-d         stepping D: new layouts of both levels from its own RTL, and its own checks"
+	@echo "make handoff                    hand-off views of every stepping under build/handoff"
+	@echo "make signoff                    full rebuild of both levels and every stepping, their sign-off and own checks"
 
 # content stamps
 # $(call stamp,FILES,SETTINGS) rewrites the target only when the hash of the files' contents or of the settings changes,
@@ -106,39 +107,54 @@ stage_inputs = $(shell python3 flow/stage_inputs.py $(1) $(2)) $(LAYOUT_HOOKS)
 layout_inputs_pdcr_top = $(wildcard $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST))
 stage_env = DESIGN=$* RESULTS_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/1_synth.v SDC_FILE=$(CONSTRAINTS)/$*.sdc \
 	SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) SLICE_LIB_TYPICAL=$(SLICE_LIB_TYPICAL) \
-	SLICE_LIB_FAST=$(SLICE_LIB_FAST) LAYOUT_HOOKS=$(LAYOUT_HOOKS) THREADS=$(THREADS)
-layout_stamp = $(call stamp,$< $(call stage_inputs,$(1),$*) $(CONSTRAINTS)/$*.sdc $(layout_inputs_$*),$(stage_env) $(ROUTER_VERSION))
+	SLICE_LIB_FAST=$(SLICE_LIB_FAST) LAYOUT_HOOKS=$(LAYOUT_HOOKS) THREADS=$(THREADS) $(stepping_env)
+layout_stamp = $(call stamp,$< $(call stage_inputs,$(1),$*) $(CONSTRAINTS)/$*.sdc $(layout_inputs_$*) $(stepping_inputs),$(stage_env) $(ROUTER_VERSION))
+
+# a later stepping's settings folder, whose settings_LEVEL.tcl the level's settings read last; stepping A has none
+STEPPING_SETTINGS ?=
+ifneq ($(STEPPING_SETTINGS),)
+export STEPPING_SETTINGS
+endif
+stepping_env = $(if $(STEPPING_SETTINGS),STEPPING_SETTINGS=$(STEPPING_SETTINGS))
+stepping_inputs = $(if $(STEPPING_SETTINGS),$(STEPPING_SETTINGS)/settings_$*.tcl)
+
+# each stage's script by level (cts_script_pdcr_top and so on), and the database that finishing reads: the
+# slice's routed one, the top's clock-balanced one. A later stepping's make can name others on its command
+# line; the defaults keep stepping A's stamps as they are
+LAYOUT_STAGES := floorplan place cts route finish
+$(foreach stage,$(LAYOUT_STAGES),$(foreach level,$(SLICE) $(TOP),$(eval $(stage)_script_$(level) ?= flow/$(stage).tcl)))
+finish_from_$(SLICE) ?= 5_route
+finish_from_$(TOP) ?= 5_2_balance
 
 $(BUILD)/%/2_floorplan.sha: $(BUILD)/%/1_synth.v FORCE
-	$(call layout_stamp,flow/floorplan.tcl)
+	$(call layout_stamp,$(floorplan_script_$*))
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.sha
-	$(stage_env) $(ROUTER) -log $(@D)/2_floorplan.log flow/floorplan.tcl
+	$(stage_env) $(ROUTER) -log $(@D)/2_floorplan.log $(floorplan_script_$*)
 
 $(BUILD)/%/3_place.sha: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call layout_stamp,flow/place.tcl)
+	$(call layout_stamp,$(place_script_$*))
 
 $(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.sha
-	$(stage_env) $(ROUTER) -log $(@D)/3_place.log flow/place.tcl
+	$(stage_env) $(ROUTER) -log $(@D)/3_place.log $(place_script_$*)
 
 $(BUILD)/%/4_cts.sha: $(BUILD)/%/3_place.odb FORCE
-	$(call layout_stamp,flow/cts.tcl)
+	$(call layout_stamp,$(cts_script_$*))
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sha
-	$(stage_env) $(ROUTER) -log $(@D)/4_cts.log flow/cts.tcl
+	$(stage_env) $(ROUTER) -log $(@D)/4_cts.log $(cts_script_$*)
 
 $(BUILD)/%/5_route.sha: $(BUILD)/%/4_cts.odb FORCE
-	$(call layout_stamp,flow/route.tcl)
+	$(call layout_stamp,$(route_script_$*))
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sha
-	$(stage_env) $(ROUTER) -log $(@D)/5_route.log flow/route.tcl
+	$(stage_env) $(ROUTER) -log $(@D)/5_route.log $(route_script_$*)
 
-# the slice is finished from its routed database, the top from its clock-balanced one
-$(BUILD)/$(SLICE)/6_final.sha: $(BUILD)/%/6_final.sha: $(BUILD)/%/5_route.odb FORCE
-	$(call layout_stamp,flow/finish.tcl)
+$(BUILD)/$(SLICE)/6_final.sha: $(BUILD)/%/6_final.sha: $(BUILD)/%/$(finish_from_$(SLICE)).odb FORCE
+	$(call layout_stamp,$(finish_script_$*))
 
-$(BUILD)/$(TOP)/6_final.sha: $(BUILD)/%/6_final.sha: $(BUILD)/%/5_2_balance.odb FORCE
-	$(call layout_stamp,flow/finish.tcl)
+$(BUILD)/$(TOP)/6_final.sha: $(BUILD)/%/6_final.sha: $(BUILD)/%/$(finish_from_$(TOP)).odb FORCE
+	$(call layout_stamp,$(finish_script_$*))
 
 $(BUILD)/%/3_place.v: $(BUILD)/%/3_place.odb
 	NETLIST_DB=$< NETLIST_OUT=$@ $(NETLIST_RUN) > $(@D)/3_place_netlist.log
@@ -148,7 +164,7 @@ place-slice: $(BUILD)/$(SLICE)/3_place.def
 floorplan-top: $(BUILD)/$(TOP)/2_floorplan.odb
 place-top: $(BUILD)/$(TOP)/3_place.def
 
-# equivalence with the RTL, of the synthesized netlist and of the placed one with its scan chains
+# equivalence with the RTL, of the synthesized netlist and of the placed and final ones with their scan chains
 equiv_env = EQUIV_TOP=$* EQUIV_FILES="$(call design_files,$(design_$*))" EQUIV_PARAMETERS="$(PARAMETERS_$*)" \
 	EQUIV_LIBS="$(CELL_LIBS) $(LAYOUT_SEQ_LIBS) $(MACRO_LIBS)" EQUIV_STAGES=$(BUILD)/$*/synth/stages THREADS=$(THREADS)
 
@@ -160,8 +176,25 @@ $(BUILD)/%/equiv_place.pass: $(BUILD)/%/3_place.v
 	$(equiv_env) EQUIV_NETLIST=$< EQUIV_OUT=$(BUILD)/$*/equiv_place EQUIV_SCAN=1 $(EQUIV_RUN)
 	@touch $@
 
+$(BUILD)/%/equiv_final.pass: $(BUILD)/%/6_final.def
+	$(equiv_env) EQUIV_NETLIST=$(BUILD)/$*/6_final.v EQUIV_OUT=$(BUILD)/$*/equiv_final EQUIV_SCAN=1 $(EQUIV_RUN)
+	@touch $@
+
+# the top with its partitions as black boxes and the register port's clock; its final netlist is proved against
+# the synthesized one register by register, which the first proof takes to the RTL
+$(BUILD)/$(TOP)/equiv_synth.pass: $(BUILD)/%/equiv_synth.pass: $(BUILD)/%/1_synth.v
+	$(equiv_env) EQUIV_BLACKBOXES="$(blackboxes_$*)" EQUIV_CLOCKS="clk reg_clk" EQUIV_NETLIST=$< \
+		EQUIV_OUT=$(BUILD)/$*/equiv_synth $(EQUIV_BOXES_RUN)
+	@touch $@
+
+$(BUILD)/$(TOP)/equiv_final.pass: $(BUILD)/%/equiv_final.pass: $(BUILD)/%/6_final.def $(BUILD)/%/equiv_synth.pass
+	$(equiv_env) EQUIV_GOLDEN=$(BUILD)/$*/1_synth.v EQUIV_BLACKBOXES="$(blackboxes_$*)" EQUIV_CLOCKS="clk reg_clk" \
+		EQUIV_NETLIST=$(BUILD)/$*/6_final.v EQUIV_OUT=$(BUILD)/$*/equiv_final EQUIV_SCAN=1 $(EQUIV_BOXES_RUN)
+	@touch $@
+
 equiv-synth-%: $(BUILD)/%/equiv_synth.pass ;
 equiv-place-%: $(BUILD)/%/equiv_place.pass ;
+equiv-final-%: $(BUILD)/%/equiv_final.pass ;
 equiv-slice: equiv-synth-$(SLICE) equiv-place-$(SLICE)
 
 # sign-off runs: every run has its own folder, and a check that failed or could not run fails the target
@@ -175,7 +208,7 @@ signoff-function-%: FORCE
 
 # the design check of every other configuration: ports, RTL rules and the bench's runs of each stepping and of
 # each change alone, on the patched copies that their design descriptions name
-DESIGN_CONFIGS := $(SLICE)_b $(TOP)_b $(TOP)_eco1 $(SLICE)_eco2 $(TOP)_eco2 $(TOP)_c
+DESIGN_CONFIGS := $(SLICE)_b $(TOP)_b $(TOP)_eco1 $(SLICE)_eco2 $(TOP)_eco2 $(TOP)_c $(SLICE)_d $(TOP)_d
 
 # every configuration's sign-off reads the SRAMs' sign-off views
 $(foreach config,$(DESIGN_CONFIGS),signoff-full-$(config) signoff-change-$(config)): $(MACRO_SIGNOFF_LIBS)
@@ -189,6 +222,7 @@ design-configs: FORCE
 	+$(ECO1_MAKE) stepping-b-rtl
 	+$(ECO2_MAKE) stepping-b-rtl
 	+$(MAKE) --no-print-directory stepping-c-rtl
+	+$(MAKE) --no-print-directory stepping-d-rtl
 	@failed=0; for config in $(DESIGN_CONFIGS); do \
 		$(MAKE) --no-print-directory signoff-design-$$config || failed=$$((failed + 1)); \
 	done; \
@@ -209,9 +243,9 @@ check-floorplan-$(SLICE): $(BUILD)/$(SLICE)/3_place.odb FORCE
 	DESIGN=$(SLICE) RESULTS_DIR=$(BUILD)/$(SLICE) SDC_FILE=$(CONSTRAINTS)/$(SLICE).sdc $(FLOORPLAN_CHECK_RUN)
 
 # what CI runs
-CHECK_STEPS := validate design-configs model-check unit bench-b bench-c eco1-bench eco2-bench signoff-function-$(SLICE) signoff-function-$(TOP) equiv-synth-$(SLICE) place-slice \
-	equiv-place-$(SLICE) signoff-early-$(SLICE) signoff-early-$(TOP) check-floorplan-$(SLICE) check-reset-rtl \
-	check-scan-$(SLICE) check-negative
+CHECK_STEPS := validate design-configs model-check unit bench-b bench-c bench-d lint-d eco1-bench eco2-bench signoff-function-$(SLICE) \
+	signoff-function-$(TOP) equiv-synth-$(SLICE) place-slice equiv-place-$(SLICE) signoff-early-$(SLICE) signoff-early-$(TOP) \
+	check-floorplan-$(SLICE) check-reset-rtl check-scan-$(SLICE) check-negative check-lef-pins-negative
 
 # unit benches of the register port, tap engine, phase combiner, seed engine and slice, each against the model
 unit: FORCE
@@ -235,6 +269,8 @@ validate: FORCE
 	signoff validate signoff/$(SLICE)_eco2.toml
 	signoff validate signoff/$(TOP)_eco2.toml
 	signoff validate signoff/$(TOP)_c.toml
+	signoff validate signoff/$(SLICE)_d.toml
+	signoff validate signoff/$(TOP)_d.toml
 
 check:
 	@mkdir -p $(BUILD)
@@ -249,17 +285,21 @@ check:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# full rebuild and sign-off of both levels and three steppings, outside CI: the partition to GDS, its views from the
+# full rebuild and sign-off of both levels and four steppings, outside CI: the partition to GDS, its views from the
 # final layout, its sign-off, the top to GDS and its sign-off, the project's own checks, then stepping B's patch of
-# each level with its sign-off and checks, stepping C's metal change of the top with its sign-off and checks, and
-# the hand-off views of every stepping; a level's Liberty, LEF and SDC
-# hand-off views are written before its sign-off, which compares them with the release's committed ones
+# each level with its sign-off and checks, stepping C's metal change of the top with its sign-off and checks, the
+# hand-off of steppings A to C, then stepping D's new layout of both levels with its sign-off, checks and top pin
+# check, and the hand-off of every stepping; a level's Liberty, LEF and SDC hand-off views are written before its
+# sign-off, which compares them with the release's committed ones
 SIGNOFF_STEPS := $(BUILD)/$(SLICE)/6_final.gds $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST) \
 	handoff-views-stepping_a-$(SLICE) signoff-full-$(SLICE) \
 	$(BUILD)/$(TOP)/6_final.gds handoff-views-stepping_a-$(TOP) signoff-full-$(TOP) checks \
 	eco-slice handoff-views-stepping_b-$(SLICE) signoff-full-$(SLICE)_b \
 	eco-top handoff-views-stepping_b-$(TOP) signoff-full-$(TOP)_b checks-b \
-	metal-eco-c handoff-views-stepping_c-$(TOP) signoff-full-$(TOP)_c checks-c handoff
+	metal-eco-c handoff-views-stepping_c-$(TOP) signoff-full-$(TOP)_c checks-c \
+	handoff-stepping_a handoff-stepping_b handoff-stepping_c \
+	gds-slice-d final-views-slice-d handoff-views-stepping_d-$(SLICE) signoff-full-$(SLICE)_d \
+	gds-top-d final-views-top-d handoff-views-stepping_d-$(TOP) signoff-full-$(TOP)_d checks-d check-lef-pins-d handoff
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from the run, after a change that moves its figures;
 # SIGNOFF_RELEASE=--release judges each configuration by the release bars, with its figures against that record
@@ -279,3 +319,4 @@ include flow/handoff.mk
 include flow/eco_changes.mk
 include flow/stepping_c.mk
 include flow/metal_eco.mk
+include flow/stepping_d.mk

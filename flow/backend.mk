@@ -32,9 +32,7 @@ endef
 
 # fill, final database, DEF, netlist and parasitics
 $(LEVELS:%=$(BUILD)/%/6_final.def): $(BUILD)/%/6_final.def: $(BUILD)/%/6_final.sha
-	$(stage_env) ROUTED_DB=$(routed_db_$*) $(ROUTER) -log $(@D)/6_final.log flow/finish.tcl
-routed_db_$(SLICE) := 5_route.odb
-routed_db_$(TOP) := 5_2_balance.odb
+	$(stage_env) ROUTED_DB=$(finish_from_$*).odb $(ROUTER) -log $(@D)/6_final.log $(finish_script_$*)
 
 # GDS from the final DEF and the cells' own layouts; the SRAM models have a LEF only and stay empty
 GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -28,23 +28,25 @@ $(CHECKS)/netlists/$(TOP)_%.v: $(BUILD)/$(TOP)/%.odb
 
 # four-state reset check of the top on the RTL, then on the synthesized netlists of both levels once they exist
 RESET_BENCH := flow/checks/reset_xcheck_tb.sv
+# +stepping=C for the reset values of stepping C and later
+RESET_PLUSARGS ?=
 RESET_NETLISTS := $(BUILD)/$(SLICE)/1_synth.v $(BUILD)/$(TOP)/1_synth.v
 
 check-reset-rtl: FORCE
 	$(FOUR_STATE_SIM) reset_xcheck_tb $(CHECKS)/reset/rtl.log $(call design_files,$(design_$(TOP))) $(MACRO_MODELS) \
-		tests/models/ICGx1_ASAP7_75t_L.v $(RESET_BENCH)
+		tests/models/ICGx1_ASAP7_75t_L.v $(RESET_BENCH) $(RESET_PLUSARGS)
 
 check-reset-netlist: $(CELL_MODELS) FORCE
 	@for netlist in $(RESET_NETLISTS); do \
 		[ -f $$netlist ] || { echo "FAIL  four-state netlist run: no $$netlist"; exit 1; }; \
 	done
 	$(FOUR_STATE_SIM) reset_xcheck_tb $(CHECKS)/reset/netlist.log --netlist -f $(CELL_MODELS) $(MACRO_MODELS) \
-		$(RESET_NETLISTS) $(RESET_BENCH)
+		$(RESET_NETLISTS) $(RESET_BENCH) $(RESET_PLUSARGS)
 
 # the same on the netlists of the placed, later routed, levels, where the scan chains drive scan_out
 check-reset-placed: $(CHECKS)/netlists/$(SLICE)_$(SCAN_STAGE).v $(CHECKS)/netlists/$(TOP)_$(SCAN_STAGE).v $(CELL_MODELS) FORCE
 	$(FOUR_STATE_SIM) reset_xcheck_tb $(CHECKS)/reset/$(SCAN_STAGE).log --netlist -f $(CELL_MODELS) $(MACRO_MODELS) \
-		$(word 1,$^) $(word 2,$^) $(RESET_BENCH)
+		$(word 1,$^) $(word 2,$^) $(RESET_BENCH) $(RESET_PLUSARGS)
 
 check-reset: check-reset-rtl FORCE
 	@if ls $(RESET_NETLISTS) > /dev/null 2>&1; then \

@@ -71,6 +71,7 @@ RELEASE ?=
 release_commit_1.0 := c806b94
 release_commit_1.1 := 96f84f5
 release_steppings_1.0 := stepping_a stepping_b
+release_steppings_1.1 := stepping_a stepping_b stepping_c
 RELEASE_COMMIT ?= $(release_commit_$(RELEASE))
 MANIFEST_FROM ?= $(HANDOFF)
 

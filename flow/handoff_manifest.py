@@ -7,7 +7,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-STEPPINGS = ("stepping_a", "stepping_b", "stepping_c")
+STEPPINGS = ("stepping_a", "stepping_b", "stepping_c", "stepping_d")
 LEVELS = ("pdcr_slice", "pdcr_top")
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")

@@ -158,7 +158,16 @@ module reset_xcheck_tb;
         end
     endtask
 
+    // stepping C resets WINDOW to 40 (+stepping=C)
+    reg [31:0] window_reset = 32'd32;
+    reg [31:0] window_written = 32'd40;
+
     initial begin
+        if ($test$plusargs("stepping=C")) begin
+            window_reset = 32'd40;
+            window_written = 32'd32;
+        end
+
         // both resets asserted together, held for six reg_clk cycles and released on their own clocks
         #1000;
         rst_n = 1'b0;
@@ -177,9 +186,9 @@ module reset_xcheck_tb;
 
         // a few accesses, none of which starts the block
         read_word(6'h08, 32'd0);
-        read_word(6'h01, 32'd32);
-        write_word(6'h01, 32'd40);
-        read_word(6'h01, 32'd40);
+        read_word(6'h01, window_reset);
+        write_word(6'h01, window_written);
+        read_word(6'h01, window_written);
         write_word(6'h02, 32'h0000_009a);
         read_word(6'h02, 32'h0000_009a);
         write_word(6'h16, 32'h0003_ffff);

@@ -172,12 +172,15 @@ on every configuration other than stepping A's (each with its own output
 folder), runs the reference model's checks, runs the unit benches, stepping
 B's bench runs (which must pass on stepping B's patched RTL and fail on
 stepping A's) and stepping C's (four of which must fail on stepping B's),
-plays each change's own bench list on its patched RTL, runs
+runs stepping D's bench list on its RTL and lints that RTL against stepping
+C's, plays each change's own bench list on its patched RTL, runs
 `signoff run --only lock,design,bench,mutants,coverage` at both levels of
 stepping A, takes the partition through synthesis, floorplan, scan and
 placement, proves the synthesized and placed partition equal to the RTL,
 runs the early sign-off of both levels, and runs the project's own
-floorplan, four-state reset, scan shift and negative checks. It ends with
+floorplan, four-state reset, scan shift and negative checks, the last
+including the top pin check of stepping D on damaged copies of stepping C's
+abstract. It ends with
 a line `N passed, N failed`. CI does not build or sign off the routed
 layouts; `make signoff` does.
 
@@ -196,12 +199,15 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and one SDC a mode of both levels of every stepping, under `build/handoff/`; the LEF, Liberty and SDC views of each release are committed under `views/` (views/README.rst) |
 | `make eco1-top eco2-slice eco2-top` | each change alone, patched into stepping A's routed levels in `build/eco1` and `build/eco2`; `make eco1-bench eco2-bench` plays each change's bench list, `make signoff-change-NAME` runs sign-off checks on its configuration and `make signoff-full-NAME` the whole sign-off |
 | `make metal-eco-c checks-c equiv-c` | stepping C: the metal-only change of stepping B's routed top in `build/stepping_c`, its own checks (scan, flat timing, clock tree, frozen grid) and its equivalence proofs; `make bench-c lint-c` plays its bench list and lints its RTL |
+| `make stepping-d-rtl bench-d lint-d` | stepping D's RTL, stepping C's with the patches under `eco/stepping_d/`, in `build/stepping_d/rtl`; its bench list `tb/stepping_d_runs.txt`, which must pass, and its lint, which may add no warning to stepping C's |
+| `make gds-slice-d final-views-slice-d gds-top-d final-views-top-d` | stepping D's new layouts of both levels by stepping A's stage rules and scripts, with `build/stepping_d` as the build folder and the settings under `flow/stepping_d/` read after each level's own (frozen outline, clock plan); its top is finished from its routed database, with no clock balancing |
+| `make equiv-d checks-d check-lef-pins-d` | stepping D's proofs of the synthesized and final netlists of both levels, its own checks, and the check that its top's abstract keeps stepping C's size and pins (`check-lef-pins-negative` runs that check on damaged copies) |
 | `make check-frozen-grid-b check-frozen-grid-changes check-frozen-grid-pdcr_top_c check-frozen-grid-negative` | the frozen grid check of each changed level against its start layout, and its negative test on damaged copies |
 | `make signoff-changes` | after `make signoff` in the same build folder, each change alone built and signed off whole, one run after another |
 | `make doc/images/pdcr_top_c_metal.png` | the picture of stepping C's metal change |
 | `make design-configs` | `signoff run --only design` on every configuration but stepping A's |
 | `make handoff-release RELEASE=N` | a release's manifest under `views/release-N/` from the release run's hand-off folder, with its new views copied in |
-| `make signoff` | rebuild steppings A, B and C from a clean checkout to GDS, write each level's hand-off views, run the sign-off command on all five configurations and the project's own checks of each stepping, and write the hand-off folder; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=--release` judges by the release bars |
+| `make signoff` | rebuild steppings A to D from a clean checkout to GDS, write each level's hand-off views, run the sign-off command on all seven configurations and the project's own checks of each stepping, and write the hand-off folder; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=--release` judges by the release bars |
 
 `build/` holds every result and is not committed.
 
