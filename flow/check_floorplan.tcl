@@ -128,7 +128,14 @@ if {$synthesized ne "NULL"} {
   set cell_area [$synthesized getValue]
 }
 set measured [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {$target_utilization ne ""} {
+if {$target_utilization ne "" && [info exists frozen_core]} {
+  lassign $frozen_core frozen_width frozen_rows
+  set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set frozen_height [expr {$frozen_rows * $row_height}]
+  judge [expr {abs($core_width - $frozen_width) < 0.001 && abs($core_height - $frozen_height) < 0.001}] \
+    [format "core %.3f x %.3f um against the frozen %.3f x %.3f um, utilization %.3f" $core_width $core_height \
+      $frozen_width $frozen_height $measured]
+} elseif {$target_utilization ne ""} {
   judge [expr {abs($measured - $target_utilization) <= 0.01 && $utilization == $target_utilization}] \
     [format "utilization %.3f against %.2f +- 0.01, setting %.2f" $measured $target_utilization $utilization]
 }

@@ -71,7 +71,7 @@ proc buffer_input {inst} {
 # nearest registers that share its clock net and placed beside the second; a macro clock pin loads a
 # net like twenty registers, and on the leaves' own level the macros came 20 to 45 ps late. A gated
 # macro keeps its gate, since only registers behind the same gate qualify
-proc hang_on_register_tree {block pins buffer} {
+proc hang_on_register_tree {block pins buffer {levels 2}} {
   set leaves {}
   foreach inst [$block getInsts] {
     if {![is_flop [[$inst getMaster] getName]]} {
@@ -124,14 +124,14 @@ proc hang_on_register_tree {block pins buffer} {
       }
     }
     set beside $leaf
-    foreach level {1 2} {
+    for {set level 1} {$level <= $levels} {incr level} {
       set input [buffer_input $beside]
       if {$input eq ""} {
         break
       }
       set source $input
       set upper [$input getFirstOutput]
-      if {$upper eq "NULL" || $level == 2} {
+      if {$upper eq "NULL" || $level == $levels} {
         break
       }
       set beside [$upper getInst]
@@ -202,4 +202,18 @@ proc read_tree_constraints {sdc {spef ""}} {
   }
   set ::clock_tree_built 1
   read_constraints $sdc
+}
+
+# a delay cell in front of each block's clock pin, placed beside the pin on the side of the top's logic;
+# the tree builder balances a block's pin by its early insertion, which leaves the block's registers early
+proc delay_block_clocks {block instances cell} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name $instances {
+    set iterm [[$block findInst $name] findITerm clk]
+    lassign [pin_location $iterm] x y
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name/clk] \
+      -location [list [expr {$x / double($dbu) - 2.0}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock
+    puts "$name clocked through a $cell beside its clock pin"
+  }
 }

@@ -29,13 +29,23 @@ detailed_placement
 
 # the platform prices clock wires at 51 ohm/um, while the tree's trunks run on M5 at 19
 set_wire_rc -clock -layer M5
+if {[info exists estimates_from_extraction] && $estimates_from_extraction} {
+  layout_hook_extraction_estimates
+}
 
 # macros would get a tree of their own, clocked well before the registers: they are taken off the
 # clock for the build and hung on the register tree after it
 set macro_clocks [macro_clock_pins $block]
 disconnect_pins $macro_clocks
 clock_tree_synthesis -max_skew $skew_budget
-hang_on_register_tree $block $macro_clocks BUFx12f_ASAP7_75t_R
+if {[info exists macro_hang_levels]} {
+  hang_on_register_tree $block $macro_clocks BUFx12f_ASAP7_75t_R $macro_hang_levels
+} else {
+  hang_on_register_tree $block $macro_clocks BUFx12f_ASAP7_75t_R
+}
+if {[info exists block_clock_delay]} {
+  delay_block_clocks $block $slices $block_clock_delay
+}
 report_cts -out_file $results/4_cts_tree.rpt
 
 # neighbours on a scan chain under different clock nets see the tree's skew, which hold repair would

@@ -53,9 +53,17 @@ for {set rows [expr {int($ideal_rows) - 8}]} {$rows <= int($ideal_rows) + 8} {in
   lappend choices [list $gap [expr {abs($rows - $ideal_rows)}] $rows]
 }
 lassign [lindex [lsort -integer -index 0 [lsort -real -index 1 $choices]] 0] gap - core_rows
+
+# a later stepping keeps the outline that was frozen with the RTL, whatever its netlist's area
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_rows
+  set gap [expr {round(($core_margin + $core_rows * $row_height - $macro_height) * $dbu) % round($m4_pitch * $dbu)}]
+}
 set best_gap [expr {$gap / double($dbu)}]
 set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+if {![info exists frozen_core]} {
+  set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+}
 puts [format "core %.3f x %.3f um, aspect %.3f, utilization %.3f, north SRAM gap %.3f um" $core_width $core_height \
   [expr {$core_width / $core_height}] [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] $best_gap]
 

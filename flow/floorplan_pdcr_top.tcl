@@ -53,6 +53,9 @@ foreach inst [$block getInsts] {
 }
 set needed [expr {($cell_area / $spine_utilization + $macro_area) / $core_height}]
 set spine [expr {ceil(max($spine_width, $needed) / $site_width) * $site_width}]
+if {[info exists frozen_spine]} {
+  set spine $frozen_spine
+}
 set core_width [expr {ceil(($spine + $slice_width + $strip_width) / $site_width) * $site_width}]
 puts [format "top cells %.1f um2 with scan flops, SRAMs with keep-outs %.1f um2, spine %.2f um (%.2f needed)" \
   $cell_area $macro_area $spine $needed]

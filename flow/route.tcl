@@ -16,6 +16,9 @@ read_db $results/4_cts.odb
 set block [ord::get_db_block]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+if {[info exists estimates_from_extraction] && $estimates_from_extraction} {
+  layout_hook_extraction_estimates
+}
 read_tree_constraints $::env(SDC_FILE)
 set_dont_use $dont_use_cells
 layout_hook_settings

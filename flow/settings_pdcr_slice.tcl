@@ -61,3 +61,8 @@ set min_routing_layer M2
 set spare_share 0.01
 set spare_halo 4.0
 set max_routing_layer M6
+
+# a later stepping's own settings, which take precedence over these
+if {[info exists ::env(STEPPING_SETTINGS)]} {
+  source $::env(STEPPING_SETTINGS)/settings_pdcr_slice.tcl
+}

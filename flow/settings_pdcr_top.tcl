@@ -79,3 +79,8 @@ set block_timing_views [list $::env(SLICE_LIB_SLOW)]
 set balance_spread 80.0
 set balance_guard 3.0
 set balance_minimum 8.0
+
+# a later stepping's own settings, which take precedence over these
+if {[info exists ::env(STEPPING_SETTINGS)]} {
+  source $::env(STEPPING_SETTINGS)/settings_pdcr_top.tcl
+}
