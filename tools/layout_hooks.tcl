@@ -25,3 +25,10 @@ proc layout_hook_repair_failing_setup {margin} {
 proc layout_hook_extraction_estimates {} {
   set_extraction_rules_file $::platform/rcx_patterns.rules
 }
+
+# slew and capacitance repaired on the extracted routes, where the estimates of global routing read a long
+# net's edge faster than extraction does; hold and setup are held, not repaired
+proc layout_hook_repair_routed_limits {slew_margin} {
+  repair_routed_timing -rounds 2 -skip_hold -design_args [list -slew_margin $slew_margin] \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+}
