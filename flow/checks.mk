@@ -119,8 +119,9 @@ check-clock-tree: $(call flat_inputs,$(CLOCK_STAGE)) FORCE
 # SLVT share of each level and of the block, and the block's placed cell count; utilization, aspect, channels
 # and pin sides are held by the floorplan check
 
+CELLS_AT_MOST ?=
 check-cells: $(BUILD)/$(SLICE)/$(CELL_STAGE).def $(BUILD)/$(TOP)/$(CELL_STAGE).def FORCE
-	python3 flow/checks/cell_mix.py $(word 1,$^) $(word 2,$^)
+	CELLS_AT_MOST=$(CELLS_AT_MOST) python3 flow/checks/cell_mix.py $(word 1,$^) $(word 2,$^)
 
 # each check shown to fail on a bad input, or on a missing one where a bad one would take a whole layout
 check-negative: $(CELL_MODELS) FORCE
@@ -137,6 +138,9 @@ check-negative: $(CELL_MODELS) FORCE
 	! python3 flow/checks/cell_mix.py tests/checks/cell_mix_slice.def tests/checks/cell_mix_top.def > $(CHECKS)/negative/cells.txt
 	grep -q '^FAIL  pdcr_slice SLVT' $(CHECKS)/negative/cells.txt
 	grep -q '^FAIL  pdcr_top places 3 slices' $(CHECKS)/negative/cells.txt
+	! CELLS_AT_MOST=10 python3 flow/checks/cell_mix.py tests/checks/cell_mix_slice.def tests/checks/cell_mix_top.def \
+		> $(CHECKS)/negative/cells_at_most.txt
+	grep -q '^FAIL  block [0-9]* placed cells, at most 10' $(CHECKS)/negative/cells_at_most.txt
 	! DESIGN=$(SLICE) LAYOUT=$(CHECKS)/negative/missing.odb CHAIN_FILE=$(CHECKS)/negative/missing.chains \
 		$(ROUTER) flow/checks/scan_chains.tcl > $(CHECKS)/negative/trace.txt
 	grep -q '^FAIL  scan chains of $(SLICE): no layout' $(CHECKS)/negative/trace.txt

@@ -20,6 +20,11 @@ if {[info exists estimates_from_extraction] && $estimates_from_extraction} {
   layout_hook_extraction_estimates
 }
 read_tree_constraints $::env(SDC_FILE)
+# sign-off's extraction reads long nets' edges up to 12% slower than this stage's, so a stepping may repair
+# to a lower slew limit than the libraries' (ps)
+if {[info exists repair_max_slew]} {
+  set_max_transition $repair_max_slew [current_design]
+}
 set_dont_use $dont_use_cells
 layout_hook_settings
 
@@ -73,7 +78,7 @@ foreach corner $corners {
     set hold_missed 1
   }
 }
-if {$setup_missed || $hold_missed} {
+if {$setup_missed || $hold_missed || [info exists slew_margin_after_hold]} {
   global_route -start_incremental
   repair_design
   # setup only where it is missed, and on the failing paths alone: a repair of every cell for slack and
@@ -82,6 +87,15 @@ if {$setup_missed || $hold_missed} {
     layout_hook_repair_failing_setup 5
   }
   repair_hold [expr {$hold_floor + 2}]
+  # a hold cell or a small driver on a long wire can leave a slow edge that extraction reads slower still,
+  # so slew is repaired once more with a margin, whether or not the routes missed timing
+  if {[info exists slew_margin_after_hold]} {
+    # the scan enable's tree is constant in the mode timed here and switches in shift, where sign-off
+    # holds its slew to the same limit
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin $slew_margin_after_hold
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $results/5_route_congestion.rpt
@@ -104,6 +118,11 @@ fail_on "supply pins" [supply_faults $block]
 detailed_route -output_drc $results/5_route_drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
 set violations [marker_count $results/5_route_drc.rpt]
+if {[info exists routed_slew_margin]} {
+  layout_hook_repair_routed_limits $routed_slew_margin
+  drt::check_drc -output_file $results/5_route_drc.rpt
+  set violations [marker_count $results/5_route_drc.rpt]
+}
 write_db $results/5_route.odb
 
 # routed timing from extracted wires, after the database is written

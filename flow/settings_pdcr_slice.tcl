@@ -63,6 +63,6 @@ set spare_halo 4.0
 set max_routing_layer M6
 
 # a later stepping's own settings, which take precedence over these
-if {[info exists ::env(STEPPING_SETTINGS)]} {
+if {[info exists ::env(STEPPING_SETTINGS)] && $::env(STEPPING_SETTINGS) ne ""} {
   source $::env(STEPPING_SETTINGS)/settings_pdcr_slice.tcl
 }

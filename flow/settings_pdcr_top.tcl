@@ -81,6 +81,6 @@ set balance_guard 3.0
 set balance_minimum 8.0
 
 # a later stepping's own settings, which take precedence over these
-if {[info exists ::env(STEPPING_SETTINGS)]} {
+if {[info exists ::env(STEPPING_SETTINGS)] && $::env(STEPPING_SETTINGS) ne ""} {
   source $::env(STEPPING_SETTINGS)/settings_pdcr_top.tcl
 }

@@ -53,7 +53,7 @@ lint-d: lint-d-$(SLICE) lint-d-$(TOP)
 # stepping C's reset values
 D_LAYOUT_SETTINGS ?= STEPPING_SETTINGS=flow/stepping_d finish_from_pdcr_top=5_route
 D_MAKE = $(MAKE) --no-print-directory BUILD=$(D_BUILD) D_BUILD=$(D_BUILD) HANDOFF=$(HANDOFF) \
-	design_pdcr_slice=$(d_design_pdcr_slice) design_pdcr_top=$(d_design_pdcr_top) RESET_PLUSARGS=+stepping=C \
+	design_pdcr_slice=$(d_design_pdcr_slice) design_pdcr_top=$(d_design_pdcr_top) RESET_PLUSARGS=+stepping=C CELLS_AT_MOST=119703 \
 	$(D_LAYOUT_SETTINGS)
 
 D_SLICE_TARGETS := synth-slice floorplan-slice place-slice cts-slice route-slice final-slice gds-slice final-views-slice

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import os
 import pathlib
 import re
 import sys
@@ -74,4 +75,9 @@ deviation = 100.0 * (block["cells"] - PLANNED_CELLS) / PLANNED_CELLS
 judge(abs(deviation) <= CELLS_TOLERANCE_PCT,
       f"block {block['cells']} placed cells ({SLICES} x {slice_counts['cells']} in the slices, {top_counts['cells']} in the top),"
       f" {deviation:+.1f}% from about {PLANNED_CELLS}, within {CELLS_TOLERANCE_PCT:.0f}%")
+
+# a later stepping may place no more cells than the one that it replaces
+if os.environ.get("CELLS_AT_MOST"):
+    ceiling = int(os.environ["CELLS_AT_MOST"])
+    judge(block["cells"] <= ceiling, f"block {block['cells']} placed cells, at most {ceiling}")
 sys.exit(1 if failures else 0)

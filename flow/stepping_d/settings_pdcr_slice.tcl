@@ -1,9 +1,6 @@
 # the outline frozen with the RTL: core width in um and rows, as stepping A's netlist sized it
 set frozen_core {93.744 255}
 
-# clock tree and repairs on wire estimates that follow extraction
-set estimates_from_extraction 1
-
 # two free slots between the control pins and the window sums: stepping B's pin took the one slot of the
 # first outline, and one slot beside the new pin is narrower than the check's one and a half pitches
 set west_pins {
