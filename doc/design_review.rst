@@ -547,3 +547,92 @@ followed are listed here.
        GDS, and ``make signoff-changes`` runs the three changes one after
        another after ``make signoff``.
      - ``make signoff-changes`` at 96f84f5 (runs/eco-changes.rst)
+
+Review of stepping D
+--------------------
+
+The plan for stepping D (plan, Stepping D) was read before the final
+layouts by a review that had no part in it, with the requirements, the
+change request, the plan, the two RTL patches and the specification as
+input. It ran stepping C's and stepping D's RTL side by side on random
+traffic (70 slice runs of 20,000 cycles and 8 top runs of about 100,000
+cycles, with valid gaps, back-to-back starts, configuration writes and
+resets in mid-traffic) and found every output equal in every cycle; its
+comparison failed as it should with ``phase_valid_q`` taken out of the
+slice's core gate enable and with ``sym_valid`` out of the top's symbol
+gate. Each finding below names the case that fails without the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - D1
+     - The floorplan scripts size both outlines from the netlist, so the
+       smaller slice of stepping D gives a smaller slice, a shorter top
+       and moved top pins, and the area goals, which are upper bounds,
+       still pass.
+     - high
+     - Stepping D's settings give the frozen slice core (93.744 um by
+       255 rows) and the top's spine (50.976 um); the floorplan check
+       holds the slice to the frozen outline, and a check compares the
+       top's abstract with stepping C's released one pin by pin.
+     - ``make check-lef-pins-d`` (451 pins, 169.398 by 321.3 um) and its
+       negative test in CI; ``check-floorplan-pdcr_slice`` in
+       ``checks-d``
+   * - D2
+     - The plan's reason for the delay cell at each slice's clock pin
+       gets the direction wrong: the top's registers are balanced to a
+       slice's early insertion, so the slices should arrive late, and the
+       balance stage that stepping C needed is dropped.
+     - high
+     - Not changed. On stepping A's routed top the slices' registers
+       arrived 20 to 30 ps before the top's (slice late means 383 to
+       394 ps against 405 to 419 ps), and the delay cells took the
+       uncredited spread from 99.8 to 96.7 ps. Stepping D's routed block
+       without a balance stage spreads over 85 to 93 ps. The plan now
+       gives the measured offset, not the builder's rule.
+     - ``check-clock-tree`` in ``checks-d``; ``clocks`` of
+       ``pdcr_top_d``
+   * - D3
+     - The savings table claims more than its own pools hold: 1.16 mW at
+       the top from objects that draw at most about 1.10 mW, and 0.35 mW
+       from the slice's core gate, which is open in at least 21.7% of the
+       cycles and so saves at most about 0.29 mW.
+     - medium
+     - The table gives the measured figures of the sign-off runs beside
+       the estimates (runs/power-stepping-d.rst). Both goals were met
+       with the corrected figures as well.
+     - ``goals`` of ``pdcr_slice_d`` and ``pdcr_top_d``
+   * - D4
+     - Two terms of the slice's core gate enable are redundant:
+       ``y_busy`` equals ``x_busy``, and ``output_pending`` implies the
+       window sums' update valid, so a mutant on either term cannot be
+       caught by the locked testbench.
+     - low
+     - Not changed: the design is not changed to remove a mutant, and
+       the terms cost two gate inputs. The mutant draws of the sign-off
+       passed (slice 28 of 30 and 18 of 20).
+     - ``mutants`` of ``pdcr_slice_d``
+   * - D5
+     - On netlists ``scan_out`` carries the last flop of each chain in the
+       functional mode, and stepping D's chains are stitched anew, so the
+       claim that every output equals stepping C's cannot hold there.
+     - low
+     - The claim is made of the RTL, where ``scan_out`` is tied low, and
+       of the functional ports; the plan says so. The scan outputs are
+       outside the equivalence proofs, as in every stepping.
+     - ``gatesim`` and ``equiv`` of both configurations
+   * - D6
+     - The insertion budget leaves out the slice's core gate and the delay
+       cell at the slice pin, which take the plan's own figures to about
+       609 ps against the 595 ps limit.
+     - low
+     - The plan gives the budget with both cells (619 ps on its own upper
+       bounds) beside the measured flat insertion, 385 to 440 ps across
+       stepping D's runs.
+     - ``check-clock-tree`` in ``checks-d``

@@ -756,3 +756,176 @@ wires share them with everything else. Goals hold ``cells_added`` and
 ``cells_moved`` at 0 and record ``nets_rerouted``. The project's own frozen
 grid check compares the power and ground wiring and the macro and slice
 places with stepping B's.
+
+Stepping D
+----------
+
+Stepping D is a full-layer revision with stepping C's function: both levels
+are synthesized, placed, clocked and routed again from stepping D's RTL, at
+the same targets, outlines and top pins, with the block's own logic power
+at least 10% lower. Its RTL is stepping C's with the two patches under
+``eco/stepping_d/`` (one for the slice, one for the top), which the build
+applies after stepping C's patch. Every output of either level equals
+stepping C's in every cycle after reset, also while its valid is low, so
+the interface specification does not change. Steppings A, B and C keep
+their own scripts and databases and are built as before.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off prices power at the typical corner from the workload run,
+which lasts 9,223 cycles of which ``samp_valid`` is high in 21.7%. The
+register writes before the stream and the read-back after it are idle time
+that counts fully, so a register clocked in every cycle pays about five
+times what a register behind a valid-driven gate pays: a scan flop takes
+about 1.3 uW clocked in every cycle with steady data and 0.28 uW behind
+such a gate, and a clock gate clocked in every cycle about 0.94 uW.
+Stepping C's slice spends 3.502 mW of its own logic power, 0.634 mW of it
+in the clock, and its top 7.651 mW, 1.361 mW in the clock. The breakdown by
+class and unit is in runs/power-stepping-d.rst. The largest consumers that
+run whatever the valid says are the top's sample line, sample input and
+symbol output registers (672 flops, 1.06 mW with their leaf buffers), the
+slice's shared clock tree and SRAM clock buffers (0.24 mW), and the
+slice's ungated control, pointer and configuration registers (about
+0.13 mW). The gradient products of the tap engine (2.3 mW of combinational
+power) and the slices' test-phase arrays and FIR products are already
+gated by their valids and toggle only with data in use.
+
+Levers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lever
+     - expected saving
+   * - slice
+     - A core clock gate (``u_core_gate``) over every register but the five
+       input flops and the input gates. It is enabled in reset, when an
+       input valid or start flop is set, and while any stage valid of the
+       FIR, the test-phase arrays, the window sums or the derotator, or the
+       pending output, is set. The shared tree below it, the SRAM clock
+       pins and the ungated control and pointer registers stop in idle
+       cycles. The enable comes from flops alone, since the input pins
+       reach the slice at 60% of the period
+     - 0.35 mW
+   * - slice
+     - Each of the 32 phase queue entries behind its own gate, opened by a
+       push to that entry
+     - 0.05 mW
+   * - slice
+     - Each test phase squares and quantizes its distance in one stage, and
+       its rotation starts one cycle later from a held value, so the 12-bit
+       squares (168 flops after synthesis) are gone with the same latency
+     - 0.10 mW
+   * - slice
+     - The phase and window input registers load only on ``phase_valid``
+       or ``cr_start``, the only cycles in which they are read, and the
+       window lengths of the slice control only on a start
+     - 0.02 mW
+   * - top
+     - The six-stage sample line of the tap engine replaced by six slots
+       written once per valid sample and read by an index that steps as a
+       sample leaves the valid line: 56 flops clocked per valid sample
+       instead of 336 per cycle
+     - 0.47 mW
+   * - top
+     - The sample input registers (224) loaded only when ``samp_valid`` is
+       high, the symbol output registers (112) only when a symbol or the
+       zero after the last one is written, the judge register (28) only
+       with ``eq_valid``
+     - 0.37 mW
+   * - top
+     - The acquisition count and the phase unwrap registers gated by their
+       update conditions
+     - 0.03 mW
+   * - top
+     - The 57 leaf buffers that drove the ungated registers above, now
+       behind gates
+     - 0.35 mW
+   * - top
+     - The clock plan below, which needs neither the balance stage's delay
+       buffers nor the 377 hold buffers at the seed SRAMs' inputs
+     - 0.03 mW
+
+Levers judged and not taken: clock gating of single registers that the core
+gate already stops (each saves under 1 uW against about 1 uW for its
+gate); configuration inputs compared with their registers, which would put
+a comparator on a pin-to-gate path; the gradient products, whose operands
+change only with a judged symbol in the workload; and threshold voltage,
+since leakage is 1% of the slice's and 2% of the top's logic power at the
+typical corner.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+Both outlines stay as they were frozen with the RTL, so that stepping D's top
+drops into the module in place of stepping C's with the same die and pins.
+Stepping D's settings (``flow/stepping_d/``, read after each level's own)
+give the slice's core as 93.744 um by 255 rows and the top's spine as
+50.976 um, where stepping A's scripts would have sized both from the
+smaller netlist. The slice's utilization is then 44.1%, not 46%: the
+outline was set at 46% of stepping A's synthesized area, and stepping D's
+netlist is 4.8% smaller. The project's floorplan check holds stepping D's
+slice to the frozen outline in place of the utilization, and a check of the
+top's abstract (``make check-lef-pins-d``) compares its size and every
+pin's name, direction, layer and shape with stepping C's released view.
+``cfg_pre_derot`` is an ordinary pin of stepping D's slice, so the west edge
+keeps two free slots beside the control pins for a later pin, since one
+slot beside the new pin is narrower than one and a half pin pitches.
+
+Clock plan of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock balancing of stepping A was needed because the tree was built on
+estimated wires that detailed routing then moved: the top's registers were
+within 12 ps after the tree and spread over 49 ps once routed and
+extracted, and the mean insertion fell from 423 ps on the global routes to
+381 ps. Stepping D's top builds and evens its tree on estimates that
+follow the extraction rules of the platform, so that the balance that the
+tree builder reaches survives routing, and it has no balance stage. The
+slice keeps stepping A's estimates: built on the extraction estimates its
+timing view stated a least period of 898.9 ps, which the top's check of the
+slice's clock pin fails at 888.8 ps, against 885.4 ps with stepping A's.
+
+The tree builder balances a slice's clock pin by the slice's early
+insertion (``min_clock_tree_path`` of its timing view), while the flat
+spread compares early against late arrivals. The slices' registers then
+arrive about 25 ps before the top's, which alone takes the spread to
+nearly 100 ps. A delay cell (``BUFx2_ASAP7_75t_L``) in front of each
+slice's clock pin, placed beside the pin when the tree is built, takes up
+that difference, and timing and hold are repaired after it with the rest
+of the tree. The seed SRAMs hang one level above the register leaves, not
+two as in stepping A, where they were the block's earliest sinks. Hold
+cells in front of the phase combiner's sum registers left edges of up to
+0.39 ns at SS on long wires from the slices, so the routing stage repairs
+slew once more after its hold repair, and hold after that.
+
+The insertion budget of the plan (Clocking) gains the slice's core gate,
+21 to 31 ps at SS, and the delay cell, about 15 ps, which on the budget's
+own figures gives (520 + 31 + 15) x 1.05 + 25 = 619 ps, over the limit of
+595 ps. The budget's 280 ps to the slice pins and 240 ps inside a slice
+are upper bounds that no routed level has come near, and the limit is
+judged on the measured flat insertion, 440 ps in the signed-off block.
+
+On stepping A's netlist these steps took the uncredited spread of
+top-route-10, 102.4 ps, to 99.8 ps with the extraction estimates alone and
+to 96.7 ps with the slice delay cells, with no balancing and no hold
+buffers at the SRAMs. The block's insertion falls from 430 ps to about
+385 ps, since stepping D has neither the balance stage's delay cells nor
+its later SRAM branches.
+
+Scan
+~~~~
+
+The chains are stitched as in stepping A, so the top's three ``clk`` chains
+set the shift length. Placing a segment of the top's own flops in front of
+each slice chain balances all fifteen ``clk`` chains near 926 flops within
+the same ports, and was built and passed the shift simulation and the
+floorplan check. It was not kept: the shift-mode paths from the segments
+into the slices moved the top's clock tree about 90 ps later, took setup
+from 30 ps to 11 ps and the uncredited spread to 96 ps of the 100 ps, and
+added about 270 hold cells. The chains of stepping D are therefore
+unbalanced like stepping C's, and the balance stays open until the segments
+can be timed without pulling the tree.
