@@ -31,6 +31,23 @@ pdcr_slice_b,setup_slack_ns,0.02983
 pdcr_slice_b,synth_cells,16648
 pdcr_slice_b,timed_endpoints,10510
 pdcr_slice_b,wire_length_um,83414.2
+pdcr_slice_d,bench_cycles,9224
+pdcr_slice_d,bench_symbols_per_cycle,4
+pdcr_slice_d,bench_workload_end_ns,6241.8
+pdcr_slice_d,bench_workload_start_ns,4654
+pdcr_slice_d,cell_area_um2,2546.18
+pdcr_slice_d,core_area_um2,6454.27
+pdcr_slice_d,die_area_um2,7175.34
+pdcr_slice_d,excepted_endpoints,0
+pdcr_slice_d,exceptions,4
+pdcr_slice_d,hold_slack_ns,0.012661
+pdcr_slice_d,logic_power_mw,3.06859
+pdcr_slice_d,period_ns,0.8888
+pdcr_slice_d,power_mw,8.08344
+pdcr_slice_d,setup_slack_ns,0.022354
+pdcr_slice_d,synth_cells,15544
+pdcr_slice_d,timed_endpoints,9906
+pdcr_slice_d,wire_length_um,79522.5
 pdcr_slice_eco2,bench_cycles,10001
 pdcr_slice_eco2,bench_symbols_per_cycle,4
 pdcr_slice_eco2,bench_workload_end_ns,7030.3
@@ -101,6 +118,25 @@ pdcr_top_c,synth_cells,40770
 pdcr_top_c,throughput_gbd,4.50045
 pdcr_top_c,timed_endpoints,22037
 pdcr_top_c,wire_length_um,372128
+pdcr_top_d,bench_cycles,9224
+pdcr_top_d,bench_symbols_per_cycle,4
+pdcr_top_d,bench_workload_end_ns,6241.8
+pdcr_top_d,bench_workload_start_ns,4654
+pdcr_top_d,cell_area_um2,6204.49
+pdcr_top_d,core_area_um2,52326.4
+pdcr_top_d,die_area_um2,54427.6
+pdcr_top_d,excepted_endpoints,212
+pdcr_top_d,exceptions,10
+pdcr_top_d,hold_slack_ns,0.01107
+pdcr_top_d,logic_power_mw,6.20183
+pdcr_top_d,max_delays_ns,10.8888
+pdcr_top_d,period_ns,0.8888
+pdcr_top_d,power_mw,44.5356
+pdcr_top_d,setup_slack_ns,0.028842
+pdcr_top_d,synth_cells,38562
+pdcr_top_d,throughput_gbd,4.50045
+pdcr_top_d,timed_endpoints,22085
+pdcr_top_d,wire_length_um,378952
 pdcr_top_eco1,bench_cycles,9224
 pdcr_top_eco1,bench_symbols_per_cycle,4
 pdcr_top_eco1,bench_workload_end_ns,6241.8
