@@ -71,3 +71,16 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# hand-off views of release 1.2
+[[rebuilt]]
+committed = "views/release-1.2/stepping_d/pdcr_slice/*.lef"
+built = "build/handoff/stepping_d/pdcr_slice/*.lef"
+
+[[rebuilt]]
+committed = "views/release-1.2/stepping_d/pdcr_slice/*.lib"
+built = "build/handoff/stepping_d/pdcr_slice/*.lib"
+
+[[rebuilt]]
+committed = "views/release-1.2/stepping_d/pdcr_slice/*.sdc"
+built = "build/handoff/stepping_d/pdcr_slice/*.sdc"

@@ -67,3 +67,16 @@ reason = "request, acknowledge and the reset handshake's clear and acknowledge a
 scheme = "qualified"
 from = ["u_regs.u_port.request_we", "u_regs.u_port.request_addr", "u_regs.u_port.request_wdata", "u_regs.u_link.core_rdata"]
 reason = "held while the request or acknowledge that enables their capture passes its synchronizer"
+
+# hand-off views of release 1.2
+[[rebuilt]]
+committed = "views/release-1.2/stepping_d/pdcr_top/*.lef"
+built = "build/handoff/stepping_d/pdcr_top/*.lef"
+
+[[rebuilt]]
+committed = "views/release-1.2/stepping_d/pdcr_top/*.lib"
+built = "build/handoff/stepping_d/pdcr_top/*.lib"
+
+[[rebuilt]]
+committed = "views/release-1.2/stepping_d/pdcr_top/*.sdc"
+built = "build/handoff/stepping_d/pdcr_top/*.sdc"
