@@ -10,14 +10,15 @@ plan (doc/plan.rst).
 Hand-off views
 --------------
 
-The block is delivered in three steppings. Stepping A is the design as
+The block is delivered in four steppings. Stepping A is the design as
 frozen at netlist freeze; stepping B adds the two changes after it
 (interface specification, Stepping B) as patches of stepping A's routed
 layouts; stepping C changes two reset values of stepping B's top by metal
-alone (interface specification, Stepping C). ``make handoff`` builds the
-views of each from the committed files into one folder a stepping,
-``build/handoff/stepping_a/``, ``build/handoff/stepping_b/`` and
-``build/handoff/stepping_c/``, with one folder a level inside. Stepping C
+alone (interface specification, Stepping C); stepping D has stepping C's
+function in new layouts of both levels at lower power (Stepping D below).
+``make handoff`` builds the views of each from the committed files into
+one folder a stepping, ``build/handoff/stepping_a/`` to
+``build/handoff/stepping_d/``, with one folder a level inside. Stepping C
 has no slice of its own: its top holds stepping B's slice.
 
 A release is named by its commit. Release 1.0 is commit c806b94, with
@@ -29,7 +30,10 @@ after every level had passed sign-off under the release bars; the LEF,
 Liberty and SDC views are committed under ``views/`` with a manifest of
 every view (``views/README.rst``). A commit after release 1.0 writes the
 GDS without dates in its headers, so its files differ from release 1.0's
-in those bytes alone.
+in those bytes alone. Release 1.2, with stepping D, is not made yet: stepping D's views stand
+under ``views/release-1.2`` as its signed-off runs slice-d-5 and top-d-10
+wrote them, and the release run of every stepping at one commit is still
+to come.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +136,48 @@ hold the true value, not an inverted one, so the read-back and a scan
 unload after reset see stepping C's reset value with no change to the scan
 chains or their order.
 
+Stepping D
+----------
+
+Stepping D is stepping C's function in new layouts of both levels, with
+the block's own logic power 14.7% lower. Its top keeps stepping C's cell
+name, die (169.398 by 321.3 um) and every pin's name, direction, layer and
+shape, so it takes stepping C's place in the module with no change to the
+module's floorplan or routing; ``make check-lef-pins-d`` compares the two
+abstracts. The slice inside it has new layouts too, and its abstract, which
+the module never sees, has one more free pin slot. The flop names of the
+four registers whose reset values stepping C changed now state the true
+reset value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register bit
+     - stepping C
+     - stepping D
+   * - ``u_regs.u_control.window_half[2]``
+     - ``$_SDFFE_PP0P_``
+     - ``$_SDFFE_PP1P_``
+   * - ``u_regs.u_control.start_half[2]``
+     - ``$_SDFFE_PP0P_``
+     - ``$_SDFFE_PP1P_``
+   * - ``u_regs.u_control.acq_len[11]``
+     - ``$_SDFFE_PP1P_``
+     - ``$_SDFFE_PP0P_``
+   * - ``u_regs.u_control.acq_len[12]``
+     - ``$_SDFFE_PP0P_``
+     - ``$_SDFFE_PP1P_``
+
+What differs for the module is power and the timing views. In the
+workload run of the specification's bench the block draws 44.5 mW at the
+typical corner, 47.7 mW in stepping C, of which its own logic is 18.5 mW
+(21.7 mW). The timing views are new at every corner. The clock figure to
+balance to stays 389 ps at SS and 209 ps at FF (mean of early and late
+over every ``clk`` register; the sample input registers 395 and 213 ps,
+the symbol output registers 387 and 209 ps), and the sinks span 348.2 ps
+early to 440.5 ps late at SS with OCV (run top-d-10 over slice-d-5). The
+port budgets and the register map are those of stepping C.
+
 Test
 ----
 
@@ -141,6 +187,12 @@ and one (chain 15) in ``reg_clk``. Shift runs at 100 MHz with
 ``scan_en`` = 1 and ``test_mode`` = 1. Every ``scan_out`` bit reads 0 while
 ``scan_en`` is 0. The two flops of each reset synchronizer stay off the
 chains, and ``test_mode`` bypasses them.
+
+The top's three ``clk`` chains are the longest, so they set the length of a
+pattern's load and unload: 1,591 shift cycles in steppings A to C (slice
+chains 814 to 816 flops, the ``reg_clk`` chain 115) and 1,593 in stepping D
+(slice chains 759, top chains 1,592 to 1,593, ``reg_clk`` 115), which is
+15.9 us at 100 MHz before each capture.
 
 Power
 -----

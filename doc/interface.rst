@@ -966,3 +966,15 @@ The capture and the seed take the same 1,024 valid cycles and the same time
 as in stepping B. Stepping B from the same stimulus, with ``W`` = 32 and
 ``ACQ_LEN`` = 2048, gives its first output 12 cycles earlier and enters
 tracking at valid cycle 2,048.
+
+Stepping D
+----------
+
+Stepping D has stepping C's function exactly: every rule, register, reset
+value and latency of stepping C holds, and every port carries the same
+value as in stepping C in every cycle after both resets, ``sym_data`` and
+``reg_rdata`` also while their valid or acknowledge is low. ``scan_out``,
+which the RTL ties low, follows the chains of the layout in both
+steppings. The reference model and the testbench take stepping D as
+stepping C (``stepping`` ``"C"``, ``+stepping=C``), and stepping D's run
+list is stepping C's.

@@ -131,3 +131,10 @@ check-lef-pins-negative: FORCE
 	@echo "PASS  the LEF pin check fails on a moved or renamed pin and on an empty or missing abstract"
 
 endif
+
+# picture of stepping D's routed top over its slices
+doc/images/pdcr_top_d_route.png: $(D_BUILD)/$(TOP)/6_final.def flow/route_picture.tcl
+	@mkdir -p $(@D)
+	DESIGN=$(TOP) LAYOUT=$< IMAGE=$@ SLICE_LEF=$(D_BUILD)/$(SLICE)/final_views/$(SLICE).lef $(PICTURE) flow/route_picture.tcl \
+		> $(D_BUILD)/$(TOP)/picture_route.log
+	magick $@ -colors 16 $@

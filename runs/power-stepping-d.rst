@@ -198,3 +198,134 @@ The three largest of the slice are these.
 
 Leakage is 1% of the slice and 2% of the top at the typical corner, so
 threshold voltage choices move little.
+
+Stepping D against stepping C
+-----------------------------
+
+Stepping D's figures come from its sign-off runs slice-d-5 and top-d-10,
+split by the same script. Both goals are met.
+
+.. list-table:: Logic power by class (mW)
+   :header-rows: 1
+
+   * - class
+     - slice C
+     - slice D
+     - top C
+     - top D
+   * - clock tree and clock gates
+     - 0.634
+     - 0.434
+     - 1.361
+     - 0.924
+   * - registers
+     - 1.389
+     - 1.158
+     - 2.809
+     - 1.945
+   * - combinational
+     - 1.440
+     - 1.427
+     - 3.341
+     - 3.214
+   * - leakage
+     - 0.040
+     - 0.050
+     - 0.139
+     - 0.119
+   * - logic
+     - 3.502
+     - 3.069 (-12.4%)
+     - 7.651
+     - 6.202 (-18.9%)
+   * - goal
+     -
+     - at most 3.15
+     -
+     - at most 6.88
+   * - macros
+     - 5.015
+     - 5.015
+     - 40.068
+     - 38.334
+
+The block's own logic, four slices and the top, falls from 21.659 to
+18.478 mW (-14.7%), and the whole block with its SRAMs' fixed shares from
+47.719 to 44.536 mW.
+
+Measured gain of each lever
+---------------------------
+
+Each lever acts on its own units, so its gain is read as the difference of
+those units between the two sign-off runs (mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lever
+     - units compared
+     - expected
+     - measured
+   * - slice
+     - core clock gate (shared tree, SRAM clock pins, ungated control and
+       pointers stop in idle cycles)
+     - shared clock tree 0.168 to 0.054, histories 0.070 to 0.016,
+       control 0.083 to 0.046, derotator 0.265 to 0.210
+     - 0.35
+     - 0.26
+   * - slice
+     - per-entry phase queue gates
+     - phase FIFO 0.102 to 0.041
+     - 0.05
+     - 0.06
+   * - slice
+     - square and quantize in one stage (936 test-phase registers against
+       1,104)
+     - test-phase array 1.308 to 1.247
+     - 0.10
+     - 0.06
+   * - slice
+     - strobed phase and window registers
+     - inside the control figure above
+     - 0.02
+     - not separable
+   * - top
+     - six sample slots in place of the six-stage line, gated judge and
+       count
+     - tap engine 5.057 to 4.369
+     - 0.50
+     - 0.69
+   * - top
+     - gated sample input and symbol output registers
+     - I/O registers 0.787 to 0.382
+     - 0.37
+     - 0.41
+   * - top
+     - leaf buffers behind the new gates, and no balance stage
+     - shared clock tree 0.656 to 0.280
+     - 0.38
+     - 0.38
+   * - top
+     - gated unwrap registers
+     - phase combiner 0.916 to 0.900
+     - 0.01
+     - 0.02
+
+The tap engine's figure holds more than its gated registers: the new
+synthesis rebuilt its arithmetic (its registers fell from 1.704 to
+1.204 mW and its logic from 3.008 to 2.851 mW).
+
+Tried and not kept
+------------------
+
+- Wire estimates that follow extraction in the slice (slice-d-4): 2.984 mW
+  of logic power, 0.085 mW below slice-d-5, but its timing view stated a
+  least period of 898.9 ps, which the top's check of the slices' clock
+  pins fails at 888.8 ps (runs/stepping-d-layout.rst).
+- Balanced scan chains across the levels (top-scan-1): the top's tree came
+  out about 90 ps later with about 270 more hold cells; its power was not
+  measured.
+- Comparing configuration inputs with their registers to gate them, and a
+  gate for each remaining single register: judged at under 1 uW each
+  against about 1 uW for a gate, and not built.

@@ -75,3 +75,17 @@ top-c-3,2026-12-22,96f84f5,pdcr_top,6_final,17.5,0.0,12.8,0,0,6416.6,47407,relea
 eco1-top-4,2026-12-22,96f84f5,pdcr_top,6_final,17.8,0.0,12.8,0,0,6414.8,47387,ECO 1 alone at the release 1.1 commit after the release run in its build folder (make signoff-changes; 13 cells added and 1 removed and 0 moved); SIGNOFF PASS under the release bars (31 passed) with setup 23.4 ps and hold 12.4 ps and ir 0.76%; see eco-changes.rst
 eco2-slice-3,2026-12-22,96f84f5,pdcr_slice,6_final,23.6,0.0,12.0,0,0,2650.5,18076,ECO 2 alone at the release 1.1 commit (make signoff-changes; 96 cells added and 102 removed and 0 moved); SIGNOFF PASS under the release bars (30 passed) with setup 29.8 ps and hold 11.8 ps and ir 0.80%; see eco-changes.rst
 eco2-top-3,2026-12-22,96f84f5,pdcr_top,6_final,17.7,0.0,12.8,0,0,6415.6,47398,ECO 2 alone at the release 1.1 commit over stepping B's slice and its whole run slice-eco-4 (make signoff-changes; 35 cells added and 12 removed and 0 moved); SIGNOFF PASS under the release bars (31 passed) with setup 23.3 ps and hold 12.4 ps and ir 0.76%; see eco-changes.rst
+slice-d-1,2026-12-23,e5cc83c,pdcr_slice,6_final,5.3,0.0,12.5,0,0,,18272,stepping D's flow on stepping C's RTL with no patch and stepping A's settings; the outline follows the netlist; see stepping-d-layout.rst
+top-d-1,2026-12-23,e5cc83c,pdcr_top,6_final,15.1,0.0,12.3,0,0,,48193,over slice-d-1 with the balance stage; top 0.54 um wider than stepping C's so check-lef-pins-d fails; flat spread 84.5 ps; see stepping-d-layout.rst
+slice-d-2,2026-12-23,c3f17aa,pdcr_slice,6_final,13.5,0.0,11.2,0,0,2532.7,17091,both power patches with stepping A's settings; die 97.2 x 71.01 um against the frozen 98.064 x 73.17 um; see stepping-d-layout.rst
+top-d-2,2026-12-23,c3f17aa,pdcr_top,6_final,6.8,0.0,11.3,0,0,6220.6,44767,over slice-d-2; die 168.48 x 312.93 um against stepping C's 169.398 x 321.3 um; see stepping-d-layout.rst
+slice-d-3,2026-12-23,d85f5cc,pdcr_slice,6_final,29.1,0.0,12.9,0,0,2532.1,17029,frozen outline and extraction estimates; logic power 2.988 mW (signoff --only power); free pin slot 0.320 um fails the floorplan check; see stepping-d-layout.rst
+top-d-3,2026-12-23,d85f5cc,pdcr_top,6_final,27.8,0.0,9.1,0,0,6237.6,44644,frozen spine and the clock plan without balancing; top pins equal stepping C's; flat spread 88.5 ps and insertion 383.9 ps; see stepping-d-layout.rst
+slice-d-4,2026-12-23,d85f5cc,pdcr_slice,6_final,22.7,0.0,12.8,0,0,2525.5,17030,two free pin slots; SIGNOFF PASS (28 passed) with logic power 2.984 mW; timing view states a least period of 898.9 ps; see stepping-d-layout.rst
+top-d-4,2026-12-23,d85f5cc,pdcr_top,6_final,30.3,0.0,10.9,0,0,6222.0,44016,over slice-d-4; SIGNOFF FAIL on electrical (19 pins over 0.32 ns behind hold cells) and slack (min_period of the slices' clock pins -10.1 ps); flat spread 85.2 ps; see stepping-d-layout.rst
+slice-d-5,2026-12-23,14d8970,pdcr_slice,6_final,13.2,0.0,12.7,0,0,2546.2,17170,stepping A's wire estimates; SIGNOFF PASS (28 passed) with setup 22.4 ps and hold 12.7 ps and ir 0.37% and logic power 3.069 mW; least period 885.4 ps; recorded in signoff.csv; see stepping-d-layout.rst
+top-d-5,2026-12-23,14d8970,pdcr_top,6_final,21.1,0.0,11.2,0,0,6216.2,44785,over slice-d-5; slew repair and a second hold repair after hold; electrical still 18 pins over (signoff --only); see stepping-d-layout.rst
+top-d-6,2026-12-23,14d8970,pdcr_top,6_final,21.5,0.0,11.2,0,0,6202.4,44546,slew repair with a 25% margin after hold; SIGNOFF FAIL on electrical alone (8 pins of the scan enable tree at 0.359 ns; 28 passed); see stepping-d-layout.rst
+top-d-9,2026-12-23,14d8970,pdcr_top,6_final,21.6,0.0,11.2,0,0,6203.8,44566,repair to 0.27 ns and on the extracted routes; the same 8 scan enable pins over (signoff --only); see stepping-d-layout.rst
+top-d-10,2026-12-23,14d8970,pdcr_top,6_final,22.2,0.0,11.2,0,0,6204.5,44574,scan enable tree repaired as switching; SIGNOFF PASS (29 passed with levels) with setup 28.8 ps and hold 11.1 ps and ir 0.76% and logic power 6.202 mW; flat setup 17.6 ps and hold 11.0 ps and spread 92.2 ps and insertion 440.5 ps; block 113254 cells; recorded in signoff.csv; see stepping-d-layout.rst
+top-scan-1,2026-12-23,14d8970,pdcr_top,6_final,11.3,0.0,12.2,0,0,,44425,trial on top-d-4's scripts: top segments in front of the slice chains (longest chain 926 against 1593); tree 90 ps later and flat spread 96.2 ps; not kept; see stepping-d-layout.rst

@@ -1,0 +1,121 @@
+Stepping D's layouts to sign-off (slice-d-1 to slice-d-5, top-d-1 to top-d-10)
+==============================================================================
+
+Stepping D's levels are built from its own RTL by stepping A's stage rules
+and scripts in ``build/stepping_d``, with the settings under
+``flow/stepping_d/`` read after each level's own. The runs below led to
+the signed-off pair slice-d-5 and top-d-10. Two runs between top-d-6 and
+top-d-9 gave a layout identical to top-d-6 and are left out of the table.
+
+Outline and pins
+----------------
+
+slice-d-1 and top-d-1 took stepping C's RTL through stepping A's scripts
+unchanged. The floorplan scripts size the slice from its netlist and the
+top's spine from its own cells, so the top came out 0.54 um wider than
+stepping C's and the pin check failed (218 of 451 pins moved). With the
+power patches (slice-d-2, top-d-2) the slice shrank to 97.2 x 71.01 um and
+the top to 168.48 x 312.93 um. From slice-d-3 on, stepping D's settings
+give the frozen slice core (93.744 um by 255 rows) and spine (50.976 um)::
+
+    PASS  size of pdcr_top: 169.398 by 321.3 um
+    PASS  pins of pdcr_top: 451, each with the reference's direction, use, layers and shapes
+
+At the frozen outline the slice's pins spread over the same edge with one
+pin more, and the free slot kept for a later pin fell to 0.320 um against
+the floorplan check's 0.330 um (top-d-3). Two free slots give 0.524 um
+from slice-d-4 on.
+
+The slice's least period
+------------------------
+
+slice-d-4 signed off (28 passed, setup +28.3 ps), but top-d-4 over it
+failed ``slack`` on the slices' clock pins::
+
+    fail min_period/func/SS: -0.010119 ns (at least 0), u_slice0/clk; 4 of 4 endpoints miss
+
+The slice's slow timing view stated a ``minimum_period`` of 898.9 ps,
+while the layout tool's own least period of the same slice was 866.1 ps
+and 882.7 ps without common-path credit. Disabling the registers of any
+one unit, the clock gates' checks or the SRAMs left the view's figure at
+898.9 ps. The same slice built on stepping A's wire estimates in place of
+the extraction estimates states 885.4 ps (slice-d-5), as a slice of stepping
+C's RTL through stepping A's scripts stated 869.7 ps. The slice therefore
+keeps stepping A's estimates, which costs 0.085 mW of clock power against
+slice-d-4 (3.069 against 2.984 mW of logic power) and keeps the goal.
+
+Slew behind hold cells and on the scan enable
+---------------------------------------------
+
+top-d-4 also failed ``electrical``: 19 pins over 0.32 ns at SS, hold cells
+(``HB1xp67``) in front of the phase combiner's sum registers on long
+wires from the slices::
+
+    fail slew/func/SS: 19 pins over; worst u_phase.slice_sum[11]$_DFF_P_/D 0.3925 ns (at most 0.32)
+
+A slew repair after the hold repair of the routing stage, with a 25%
+margin, took these away (top-d-6) and left 8 pins of the scan enable's
+tree, an ``INVx1`` driving seven buffers, at 0.359 ns. In the functional
+mode that the stage times the scan enable is held at 0, so no repair saw
+its edges, and the layout tool's own extraction read the net within the
+limit. A repair limit of 0.27 ns and a repair on the extracted routes
+changed nothing there (top-d-9). With the case analysis on ``scan_en`` and
+``test_mode`` lifted for that one repair, top-d-10 passed::
+
+    PASS  electrical   13 of 13 items passed
+    SIGNOFF PASS pdcr_top_d: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-d-5
+     - top-d-10
+   * - sign-off
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed (``levels`` over slice-d-5)
+   * - setup, hold (sign-off)
+     - +22.4 ps, +12.7 ps
+     - +28.8 ps, +11.1 ps
+   * - logic power, goal
+     - 3.069 mW, at most 3.15
+     - 6.202 mW, at most 6.88
+   * - placed cells, SLVT
+     - 17,170, 21.5%
+     - 44,574, 17.8%
+   * - own registers' clock skew (sign-off)
+     - 16.4 ps
+     - 35.3 ps
+   * - static IR drop
+     - 0.37%
+     - 0.76%
+   * - coverage, mutants
+     - 98.6% lines, 96.4% branches; 28 of 30, 18 of 20
+     - 97.8% lines, 96.2% branches; 29 of 30, 16 of 20
+
+Flat timing of both levels (``make checks-d``, 10 of 10 passed): setup
++17.6 ps at SS, hold +11.0 ps at FF, insertion 440.5 ps, spread 92.2 ps
+over all 13,906 sinks with no common-path credit, 66.3 ps between
+registers that exchange data. The block has 113,254 placed cells (4 x
+17,170 + 44,574), under stepping C's 119,703.
+
+Scan chains balanced across the levels (top-scan-1)
+----------------------------------------------------
+
+A trial on top-d-4's scripts put a segment of 167 of the top's own flops
+in front of each slice chain, which took the longest chain from 1,593 to
+926 flops; the shift simulation through all sixteen chains and the
+floorplan check passed, and stepping A's layouts stayed byte for byte.
+The shift-mode paths from the segments into the slices moved the top's
+tree about 90 ps later (mean insertion 420 against 330 ps), setup fell
+from +30.3 to +11.3 ps, hold repair added about 270 more cells and the
+uncredited spread rose to 96.2 ps. The trial was not kept.
+
+Not run
+-------
+
+The release run of all seven configurations and of each change alone,
+which names release 1.2, was not made in this series.

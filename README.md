@@ -13,7 +13,18 @@ SRAMs, and the register port.
 
 ![Routed pdcr_top with its four slices](doc/images/pdcr_top_route.png)
 
-**Status: release 1.1 is commit 96f84f5** (release 1.0 was c806b94).
+**Status: stepping D is signed off at both levels; release 1.2 is not made
+yet.** Stepping D, stepping C's function in new layouts with the block's own
+logic power 14.7% lower, gave SIGNOFF PASS for `pdcr_slice_d` (run
+slice-d-5, 28 passed) and `pdcr_top_d` (top-d-10, 29 passed, `levels`
+included), each in one whole run with `--record`, with the power goals met
+(3.069 of at most 3.15 mW, 6.202 of at most 6.88 mW). Its figures come from
+runs whose scripts are those of commit 14d8970, and their records are
+committed at 2440d21 (runs/stepping-d-layout.rst, runs/signoff.csv). The release run of all
+seven configurations and of each change alone at one commit, which would
+name release 1.2, was not made (Open items).
+
+**Release 1.1 is commit 96f84f5** (release 1.0 was c806b94).
 `make signoff SIGNOFF_RELEASE=--release` in a fresh clone of 96f84f5 with
 an empty build folder gave SIGNOFF PASS under the release bars for all
 five configurations, with `rebuilt` passing on each: `pdcr_slice` (run
@@ -123,6 +134,36 @@ spare gates used, the flops and the rewired nets.
 | DRC, LVS | clean | `drc` and `lvs` pass; the router reported no violation | top-c-3 |
 | equivalence with stepping C's RTL | proved | final netlist proved through the patched synthesis (RTL to patched synthesis, then that netlist to the final one register by register), scan enable held at 0 and glitch rule off for the two clocks; at d577fe5 the first proof was inconclusive, since its hints named the four changed flops by stepping C's synthesis (runs/stepping-c-metal.rst, Equivalence) | `make equiv-c` at 8560981 on the release run's netlists |
 | bench | at most twelve runs; reset read-back and a start from reset fail on stepping B | 12 runs pass on stepping C; 4 of them fail on stepping B's RTL (`registers`, `core_reset` and `b_ctrl_bit8_reset` with `+stepping=C`, and `c_start_from_reset`), the other 8 pass on it; coverage 97.8% lines and 96.1% branches, mutants 30 of 30 and 20 of 20 | CI (`make bench-c`); top-c-3 |
+
+## Stepping D
+
+Stepping D has stepping C's function exactly (interface specification,
+Stepping D) in new layouts of both levels from its own RTL, stepping C's
+with the two patches under `eco/stepping_d/`, at the same targets,
+outlines and top pins. The levers, their expected and measured savings and
+the breakdown of stepping C's power are in the plan (Stepping D) and in
+runs/power-stepping-d.rst; the layouts in runs/stepping-d-layout.rst.
+
+![Routed pdcr_top of stepping D](doc/images/pdcr_top_d_route.png)
+
+| target | specification | stepping D | run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 passed; top: SIGNOFF PASS, 29 passed, `levels` over stepping D's slice | slice-d-5, top-d-10 |
+| logic power, slice | at most 3.15 mW (stepping C 3.502) | 3.069 mW: clock 0.434, registers 1.158, combinational 1.427, leakage 0.050 | slice-d-5 (`goals`) |
+| logic power, top | at most 6.88 mW (stepping C 7.651) | 6.202 mW: clock 0.924, registers 1.945, combinational 3.214, leakage 0.119 | top-d-10 (`goals`) |
+| block power | | own logic 18.478 mW against 21.659 (-14.7%); with the SRAMs' fixed shares 44.536 against 47.719 mW | slice-d-5, top-d-10 |
+| core clock | 888.8 ps at SS with 5% OCV | setup +22.4 ps slice, +28.8 ps top (sign-off); flat +17.6 ps | slice-d-5, top-d-10, `make checks-d` |
+| hold, SS and FF | 8 ps uncertainty | +12.7 ps slice, +11.1 ps top (sign-off); flat +11.0 ps at FF | slice-d-5, top-d-10, `make checks-d` |
+| throughput | 4 symbols per cycle, 4.5 GBd | 4.0 symbols per cycle | bench run `workload` in both sign-offs |
+| clock insertion, spread | at most 595 ps, 100 ps | 440.5 ps, 92.2 ps over every `clk` sink with no common-path credit, 66.3 ps credited between registers that exchange data, with no balance stage; top's own registers 35.3 ps (sign-off) | `make checks-d`, top-d-10 |
+| top pins and outline | stepping C's size, pins, layers and positions | 169.398 x 321.3 um, 451 pins each equal to stepping C's; slice 7,175.3 um2 at the frozen outline (44.1% utilization) | `make check-lef-pins-d` |
+| placed cells | at most stepping C's 119,703 | 113,254 (4 x 17,170 + 44,574) | `make checks-d` (`check-cells`) |
+| SLVT share | at most 32% | slice 21.5%, top 17.8%, block 20.0% | `make checks-d` |
+| static IR drop | 1.0% in a slice, 2.0% at the top | 0.37%, 0.76% | slice-d-5, top-d-10 |
+| scan | full scan, 16 chains | 16 chains, shift simulation through every chain passes; longest 1,593 flops (top), slices 759 | `make checks-d` |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | slice 98.6% lines, 96.4% branches, 28/30 and 18/20; top 97.8%, 96.2%, 29/30 and 16/20 | slice-d-5, top-d-10 |
+| bench | stepping C's list, every case | 12 of 12 runs pass (`tb/stepping_d_runs.txt`, the same runs as stepping C's) | CI (`make bench-d`) |
+| equivalence | final netlists equal to stepping D's RTL | see Open items | `make equiv-d` |
 
 ## Each change alone
 
@@ -243,6 +284,17 @@ release bars, its own checks with the frozen grid check, both proofs of
 its final netlist, and its top's hand-off views committed under
 `views/release-1.1` (runs/stepping-c-metal.rst).
 
+Done for stepping D: the power breakdown of stepping C by class and unit
+(runs/power-stepping-d.rst), the plan (plan, Stepping D) and its review
+(design review, Review of stepping D), the RTL as two patches under
+`eco/stepping_d/` with every output as in stepping C in every cycle, the
+specification's section (interface, Stepping D), a bench list of stepping
+C's twelve runs (in CI), new layouts of both levels at the frozen outlines
+and pins with a top clock tree that needs no balancing, the whole sign-off
+of both levels with the power goals met, its own checks (10 of 10), the
+top pin check against stepping C's abstract, and its hand-off views under
+`views/release-1.2` with `[[rebuilt]]` entries.
+
 Release 1.1 is made (runs/release-1.1.rst). The design review lists the
 findings of the clean runs after release 1.0 with the run that covers each
 (design review, Findings of a clean run after release 1.0).
@@ -268,3 +320,24 @@ Open:
   cells, +3.2% from about 116,000.
 - The flops of stepping C keep stepping B's names, whose suffix from
   synthesis states the old reset value (design review, C6).
+- Release 1.2 is not made: `make signoff SIGNOFF_RELEASE=--release` of all
+  seven configurations in a fresh clone, and each change alone at the same
+  commit, were not run, for lack of time in this series. Stepping D's two
+  configurations passed whole runs one at a time in the working build
+  folder (slice-d-5, top-d-10), and its views are committed for the
+  release run to compare.
+- Stepping D's balance of the sixteen scan chains was built and dropped
+  (top-scan-1): segments of the top's flops in front of the slice chains
+  took the longest chain from 1,593 to 926 flops but pulled the top's tree
+  about 90 ps later. The top's chains still set the shift length (plan,
+  Stepping D).
+- Stepping D's top's own registers spread over 35.3 ps at sign-off
+  against the plan's 25 ps (stepping C 43.2 ps); the block-wide spread is
+  92.2 ps with no balance stage and no delay or hold cells at the seed
+  SRAMs.
+- Stepping D's slice keeps stepping A's wire estimates: on estimates that
+  follow extraction its timing view stated a least period of 898.9 ps
+  where the layout tool itself read 866.1 ps, and the cause inside the
+  view writer was not found (runs/stepping-d-layout.rst).
+- Two terms of the slice's core gate enable are redundant, so mutants on
+  them cannot be caught (design review, D4).
