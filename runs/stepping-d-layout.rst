@@ -114,6 +114,34 @@ tree about 90 ps later (mean insertion 420 against 330 ps), setup fell
 from +30.3 to +11.3 ps, hold repair added about 270 more cells and the
 uncredited spread rose to 96.2 ps. The trial was not kept.
 
+Proofs
+------
+
+``make equiv-d`` on the signed-off layouts proved the slice's synthesized
+and final netlists equal to stepping D's RTL (both EQUIVALENT). The top's
+first proof, its synthesized netlist against the RTL with the slices as
+black boxes, ended without an answer::
+
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, ...
+    diagnosis: suspect: u_taps.sample_power[0]$_DFF_P_ (DFFHQNx1_ASAP7_75t_L) net at its data
+
+The suspects are the registers behind the tap engine's six sample slots,
+whose read index synthesis encodes in its own way. Two more runs of the
+same job by hand, with the resets named (8 cycles) and then also with
+registers that no reset sets chosen after the reset, used up their 1,800 s
+budgets with no answer. The sign-off's own ``equiv`` check passed at both
+levels (the final netlists against the synthesized ones: 4,898 of 4,898
+register next states and 146 of 146 outputs at the top), and its ``rtl``
+check passed, but stepping D's top is not proved equal to its RTL by the
+project's equivalence runs, and no damaged netlist was run against them.
+
+A proof that stepping D's RTL equals stepping C's in every cycle after
+reset was tried with the equivalence tool's sequential modes on both levels
+and on smaller parts of them, and ended without an answer each time. The
+evidence that the two steppings agree is the testbench (stepping C's twelve
+runs pass on stepping D) and the review's side-by-side simulations of both
+RTLs on random traffic (design review, Review of stepping D).
+
 Not run
 -------
 

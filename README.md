@@ -163,7 +163,7 @@ runs/power-stepping-d.rst; the layouts in runs/stepping-d-layout.rst.
 | scan | full scan, 16 chains | 16 chains, shift simulation through every chain passes; longest 1,593 flops (top), slices 759 | `make checks-d` |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | slice 98.6% lines, 96.4% branches, 28/30 and 18/20; top 97.8%, 96.2%, 29/30 and 16/20 | slice-d-5, top-d-10 |
 | bench | stepping C's list, every case | 12 of 12 runs pass (`tb/stepping_d_runs.txt`, the same runs as stepping C's) | CI (`make bench-d`) |
-| equivalence | final netlists equal to stepping D's RTL | see Open items | `make equiv-d` |
+| equivalence | final netlists equal to stepping D's RTL | slice: synthesized and final netlists EQUIVALENT; top: the first proof (synthesized netlist against the RTL) gives no answer, so the top is not proved; sign-off `equiv` (final against synthesized, register by register) passes at both levels | `make equiv-d` on slice-d-5, top-d-10; runs/stepping-d-layout.rst |
 
 ## Each change alone
 
@@ -341,3 +341,10 @@ Open:
   view writer was not found (runs/stepping-d-layout.rst).
 - Two terms of the slice's core gate enable are redundant, so mutants on
   them cannot be caught (design review, D4).
+- Stepping D's top is not proved equal to its RTL: the equivalence run of
+  its synthesized netlist against the RTL ends without an answer around
+  the tap engine's sample slots, also with the resets named, and no
+  damaged netlist was run against stepping D's proofs. Stepping D's RTL is
+  not proved equal to stepping C's either; the tool's sequential modes gave
+  no answer, and the agreement rests on the testbench and the review's
+  side-by-side simulations (runs/stepping-d-layout.rst, Proofs).
