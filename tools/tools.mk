@@ -24,6 +24,8 @@ SIMULATOR = poppy sim
 EQUIV_RUN = tools/equiv.sh
 # a level that holds black boxes of its own RTL and several clocks, such as the top over its partitions
 EQUIV_BOXES_RUN = tools/equiv_boxes.sh
+# one stepping's RTL against an older one's from a reset, through middle designs, or a netlist against its RTL
+EQUIV_STEPPINGS_RUN = tools/equiv_steppings.sh
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 # a netlist written from a layout database
