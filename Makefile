@@ -320,3 +320,4 @@ include flow/eco_changes.mk
 include flow/stepping_c.mk
 include flow/metal_eco.mk
 include flow/stepping_d.mk
+include flow/proofs_d.mk

@@ -135,9 +135,40 @@ register next states and 146 of 146 outputs at the top), and its ``rtl``
 check passed, but stepping D's top is not proved equal to its RTL by the
 project's equivalence runs, and no damaged netlist was run against them.
 
-A proof that stepping D's RTL equals stepping C's in every cycle after
-reset was tried with the equivalence tool's sequential modes on both levels
-and on smaller parts of them, and ended without an answer each time. The
+Stepping D's RTL against stepping C's (``flow/proofs_d.mk``, mode
+``replace`` from a named reset, scan enable and test mode at 0) gave these
+results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - each changed slice unit alone (test phase through three middle
+       designs, phase queue, FIR, window sums, derotator, slice control),
+       ``make equiv-d-vs-c-units``
+     - EQUIVALENT, 1 to 160 s each
+   * - slice, direct and through a chain of six middle designs
+     - no answer after 1,200 to 1,700 s
+   * - top as patched, slices as black boxes
+     - NOT EQUIVALENT at ``u_slice*.samp_data`` in 5 s: the gated sample
+       register holds the slices' sample pins in cycles without a valid
+       sample, which the slices read only with ``samp_valid``
+   * - top without its sample gate, one middle design
+     - no answer after 1,793 s
+   * - stepping D's final top against its RTL in one proof
+     - no answer after 1,284 s (stepping A's top: EQUIVALENT in 29 s)
+   * - negative runs: the slice core gate without its reset term, the top's
+       symbol gate without its cycle-after term, the final top with one
+       ``NAND2x1`` swapped for a ``NOR2x1``
+     - each NOT EQUIVALENT with a trace
+
+The unit proofs do not stand for the slice's, since the core gate's claim
+concerns the whole slice. The top's own proofs stay open at the tap
+engine's slot read, ``sample_slots[56*read_slot +: 56]``, which reads
+beyond the six slots for the unreachable indexes 6 and 7; a read defined
+for every index is expected to clear it, which is an RTL change not made
+here. The
 evidence that the two steppings agree is the testbench (stepping C's twelve
 runs pass on stepping D) and the review's side-by-side simulations of both
 RTLs on random traffic (design review, Review of stepping D).

@@ -1,0 +1,103 @@
+# equivalence of stepping D with stepping C from a reset, and of stepping D's final top with its RTL
+ifndef D_RTL
+$(error flow/proofs_d.mk takes stepping D's copy: include it after flow/stepping_d.mk)
+endif
+
+PROOFS_D := $(D_BUILD)/proofs
+PROOF_STEPS := eco/stepping_d/proof
+
+.PHONY: equiv-d-vs-c-slice equiv-d-vs-c-top equiv-d-vs-c-top-pins equiv-d-vs-c-negative equiv-d-vs-c-units \
+	equiv-final-d-top-one equiv-final-d-top-one-negative
+
+# files of each level relative to the copy; the slice reads its register files as their model, since the core
+# gate moves their clock pins and a box is compared pin by pin
+proof_sources_pdcr_slice = $(patsubst $(D_RTL)/%,%,$(call b_design_files,$(d_design_pdcr_slice))) \
+	sram/fakeregfile_64x64.v
+proof_sources_pdcr_top = $(patsubst $(D_RTL)/%,%,$(call b_design_files,$(d_design_pdcr_top)))
+proof_libs_pdcr_slice = $(CELL_LIBS) $(LAYOUT_SEQ_LIBS) $(filter-out %/fakeregfile_64x64.lib,$(MACRO_LIBS))
+proof_libs_pdcr_top = $(CELL_LIBS) $(LAYOUT_SEQ_LIBS) $(MACRO_LIBS)
+
+proof_env_pdcr_slice = EQUIV_CLOCKS=clk EQUIV_RESETS=rst_n EQUIV_RESET_CYCLES=4
+proof_env_pdcr_top = EQUIV_BLACKBOXES="$(blackboxes_pdcr_top)" EQUIV_CLOCKS="clk reg_clk" \
+	EQUIV_RESETS="rst_n reg_rst_n" EQUIV_RESET_CYCLES=8
+
+# $(call proof_env,LEVEL,NAME): stepping D's RTL against stepping C's, scan enable and test mode held at 0
+proof_env = EQUIV_TOP=$(1) EQUIV_GOLDEN_RTL=$(C_RTL) EQUIV_RTL=$(D_RTL) EQUIV_SOURCES="$(proof_sources_$(1))" \
+	EQUIV_LIBS="$(proof_libs_$(1))" EQUIV_CONSTANTS="scan_en test_mode" EQUIV_OUT=$(PROOFS_D)/$(2) \
+	THREADS=$(THREADS) $(proof_env_$(1))
+
+# the middle designs of the slice's chain: stepping C's test phase retimed a stage at a time and its phase queue
+# split into entries, then stepping D without the core and strobe gates, then without the core gate alone
+SLICE_GOLDEN_STEPS := $(addprefix $(PROOF_STEPS)/,slice_1_square.patch slice_2_grid.patch slice_3_names.patch \
+	slice_4_queue.patch)
+SLICE_STEPS := $(addprefix $(PROOF_STEPS)/,slice_5_open_gates.patch slice_6_open_core.patch)
+
+# the top is compared without its sample gate: the gated sample register changes the slices' sample pins in
+# cycles without a valid sample, and a box is compared at every pin in every cycle. The middle design is stepping
+# D without any of its new gates but those of the sample slots
+TOP_STEPS := $(PROOF_STEPS)/top_1_open_gates.patch
+TOP_CANDIDATE := $(PROOF_STEPS)/top_open_samples.patch
+
+equiv-d-vs-c-slice: stepping-c-rtl stepping-d-rtl
+	@mkdir -p $(PROOFS_D)
+	$(call proof_env,$(SLICE),slice) EQUIV_GOLDEN_STEPS="$(SLICE_GOLDEN_STEPS)" EQUIV_STEPS="$(SLICE_STEPS)" \
+		$(EQUIV_STEPPINGS_RUN)
+	@touch $(PROOFS_D)/slice.pass
+
+equiv-d-vs-c-top: stepping-c-rtl stepping-d-rtl
+	@mkdir -p $(PROOFS_D)
+	$(call proof_env,$(TOP),top) EQUIV_STEPS="$(TOP_STEPS)" EQUIV_PATCH=$(TOP_CANDIDATE) $(EQUIV_STEPPINGS_RUN)
+	@touch $(PROOFS_D)/top.pass
+
+# stepping D's own top differs from stepping C's at the slices' sample pins
+equiv-d-vs-c-top-pins: stepping-c-rtl stepping-d-rtl
+	@mkdir -p $(PROOFS_D)
+	$(call proof_env,$(TOP),top_pins) EQUIV_EXPECT=difference $(EQUIV_STEPPINGS_RUN)
+
+# damaged copies of stepping D that the proofs must refute with a trace: the slice's core gate without its reset
+# term, and the top's symbol gate without its cycle-after term. A difference needs no middle designs
+equiv-d-vs-c-negative: stepping-c-rtl stepping-d-rtl
+	@mkdir -p $(PROOFS_D)
+	$(call proof_env,$(SLICE),slice_damaged) EQUIV_PATCH=$(PROOF_STEPS)/slice_damaged.patch EQUIV_EXPECT=difference \
+		$(EQUIV_STEPPINGS_RUN)
+	$(call proof_env,$(TOP),top_damaged) EQUIV_PATCH=$(PROOF_STEPS)/top_damaged.patch EQUIV_EXPECT=difference \
+		$(EQUIV_STEPPINGS_RUN)
+
+# the changed units of the slice alone, each against stepping C's from its own reset; the test phase goes through
+# the middle designs of the slice's chain, with the rotation table of twelve test phases
+UNITS_D := pdcr_test_phase pdcr_phase_fifo pdcr_butterfly_fir pdcr_window_sum pdcr_derotator pdcr_slice_control
+TEST_PHASE_TABLE := COSINE=96'h112131404e5b666f767c7f80 SINE=96'h7f7c766f665b4e4031211100
+unit_env_pdcr_test_phase = EQUIV_PARAMETERS="$(TEST_PHASE_TABLE)" \
+	EQUIV_GOLDEN_STEPS="$(addprefix $(PROOF_STEPS)/,slice_1_square.patch slice_2_grid.patch slice_3_names.patch)"
+unit_env_pdcr_derotator = EQUIV_PARAMETERS="$(TEST_PHASE_TABLE)"
+# the slice control's scan enable is new in stepping D, so it is tied to 0 in the candidate's copy
+unit_env_pdcr_slice_control = EQUIV_CONSTANTS= EQUIV_REMOVE_PORTS="busy scan_en"
+
+equiv-d-vs-c-unit-%: stepping-c-rtl stepping-d-rtl
+	@mkdir -p $(PROOFS_D)
+	EQUIV_TOP=$* EQUIV_GOLDEN_RTL=$(C_RTL) EQUIV_RTL=$(D_RTL) EQUIV_SOURCES="pdcr_clock_gate.v $*.v" \
+		EQUIV_LIBS="$(proof_libs_pdcr_slice)" EQUIV_CLOCKS=clk EQUIV_RESETS=rst_n EQUIV_RESET_CYCLES=1 \
+		EQUIV_CONSTANTS=scan_en EQUIV_REMOVE_PORTS=busy EQUIV_BUDGET=600 EQUIV_OUT=$(PROOFS_D)/unit_$* \
+		THREADS=$(THREADS) $(unit_env_$*) $(EQUIV_STEPPINGS_RUN)
+
+equiv-d-vs-c-units: $(UNITS_D:%=equiv-d-vs-c-unit-%)
+
+# the top's final netlist against stepping D's RTL in one proof, guided by the synthesis's stages
+D_TOP_FINAL := $(D_BUILD)/$(TOP)/6_final.v
+
+# $(call final_env,NAME,NETLIST)
+final_env = EQUIV_TOP=$(TOP) EQUIV_RTL=$(D_RTL) EQUIV_SOURCES="$(proof_sources_pdcr_top)" \
+	EQUIV_LIBS="$(proof_libs_pdcr_top)" EQUIV_NETLIST=$(2) EQUIV_STAGES=$(D_BUILD)/$(TOP)/synth/stages EQUIV_SCAN=1 \
+	EQUIV_CONSTANTS=scan_en EQUIV_OUT=$(PROOFS_D)/$(1) THREADS=$(THREADS) $(proof_env_pdcr_top)
+
+equiv-final-d-top-one: stepping-d-rtl
+	@mkdir -p $(PROOFS_D)
+	$(call final_env,final_top,$(D_TOP_FINAL)) $(EQUIV_STEPPINGS_RUN)
+	@touch $(PROOFS_D)/final_top.pass
+
+# the same proof on a copy of the final netlist whose first NAND2x1 (R) is a NOR2x1 (R)
+equiv-final-d-top-one-negative: stepping-d-rtl
+	@mkdir -p $(PROOFS_D)
+	sed '0,/NAND2x1_ASAP7_75t_R /s//NOR2x1_ASAP7_75t_R /' $(D_TOP_FINAL) > $(PROOFS_D)/final_top_damaged.v
+	! cmp -s $(D_TOP_FINAL) $(PROOFS_D)/final_top_damaged.v
+	$(call final_env,final_top_damaged,$(PROOFS_D)/final_top_damaged.v) EQUIV_EXPECT=difference $(EQUIV_STEPPINGS_RUN)
