@@ -343,8 +343,11 @@ Open:
   them cannot be caught (design review, D4).
 - Stepping D's top is not proved equal to its RTL: the equivalence run of
   its synthesized netlist against the RTL ends without an answer around
-  the tap engine's sample slots, also with the resets named, and no
-  damaged netlist was run against stepping D's proofs. Stepping D's RTL is
-  not proved equal to stepping C's either; the tool's sequential modes gave
-  no answer, and the agreement rests on the testbench and the review's
-  side-by-side simulations (runs/stepping-d-layout.rst, Proofs).
+  the tap engine's sample slots (a read beyond the six slots for
+  unreachable indexes), also with the resets named; a damaged final top
+  fails the one-proof run with a trace. Stepping D's RTL is not proved
+  equal to stepping C's: each changed slice unit is, the whole slice and
+  top give no answer, and at the slices' sample pins the top differs while
+  no sample is valid. The agreement at the block's ports rests on the
+  testbench and the review's side-by-side simulations
+  (runs/stepping-d-layout.rst, Proofs).
