@@ -2,6 +2,7 @@
 # The check of equiv.sh for a level that holds black boxes of its own RTL (EQUIV_BLACKBOXES) and has several
 # clocks (EQUIV_CLOCKS), such as the top with its partitions; EQUIV_SCAN=1 for a netlist with stitched chains.
 # EQUIV_GOLDEN names a netlist that takes the place of the RTL, compared register by register.
+# EQUIV_GOLDEN_X (free or dont_care) is how an x of the RTL counts, below.
 # EQUIV_LIKE_FILES and EQUIV_LIKE_LIBS name the RTL and libraries of the synthesis that an older netlist came
 # from, for a netlist that is that one with a patch whose endpoints EQUIV_PATCH_REPORT lists: the hints are
 # then built from both syntheses, the patched RTL's under the SYNTH_* settings.
@@ -407,6 +408,26 @@ if [ -z "${EQUIV_GOLDEN:-}" ] && [ -n "${EQUIV_STAGES:-}" ] && [ -d "$EQUIV_STAG
     hints=("'in/stages'")
 fi
 
+# EQUIV_GOLDEN_X=dont_care lets an x of the reference take any value (free: the netlist has to agree whatever the
+# x holds). It is taken only where the reference's findings name such a place, and each is listed in the log, so
+# that a proof of the RTL shows that no state reached after the reset comes there
+golden_x=${EQUIV_GOLDEN_X:-free}
+case "$golden_x" in
+    free) ;;
+    dont_care)
+        grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" > "$work/open_values.txt" || true
+        if [ ! -s "$work/open_values.txt" ]; then
+            echo "equivalence: EQUIV_GOLDEN_X=dont_care, but the reference's findings name no open value" >&2
+            exit 1
+        fi
+        echo "golden_x dont_care for the open values of the reference: $(paste -sd ';' "$work/open_values.txt")"
+        ;;
+    *)
+        echo "equivalence: EQUIV_GOLDEN_X is free or dont_care, not $golden_x" >&2
+        exit 1
+        ;;
+esac
+
 clocks=(${EQUIV_CLOCKS:-clk})
 
 # job
@@ -421,7 +442,7 @@ clocks=(${EQUIV_CLOCKS:-clk})
         echo "registers: paired"
     else
         echo "mode: replace"
-        echo "golden_x: free"
+        echo "golden_x: $golden_x"
         echo "coarse_cells: true"
     fi
     echo "clock: [$(printf "'%s', " "${clocks[@]}" | sed 's/, $//')]"

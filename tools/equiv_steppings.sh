@@ -12,6 +12,7 @@
 #   EQUIV_REMOVE_PORTS      ports of the candidate that the golden lacks, taken off its copy, inputs tied to 0
 #   EQUIV_BLACKBOXES, EQUIV_CLOCKS, EQUIV_RESETS (held low for EQUIV_RESET_CYCLES ticks), EQUIV_CONSTANTS
 #   (held at 0), EQUIV_BUDGET
+#   EQUIV_GOLDEN_X          free (the default) or dont_care, how an x of the golden RTL counts, below
 #   EQUIV_EXPECT=difference for a damaged candidate: exits 0 only on a difference with a trace.
 # Exits 0 only on a full proof.
 set -euo pipefail
@@ -52,6 +53,26 @@ fi
 golden_rtl=${EQUIV_GOLDEN_RTL:-$EQUIV_RTL}
 gatesyn ref --top "$top" "${options[@]}" --threads "$THREADS" --findings "$work/in/findings.txt" \
     -o "$work/in/reference.v" $(files_in "$golden_rtl") > "$work/logs/reference.log" 2>&1
+
+# EQUIV_GOLDEN_X=dont_care lets an x of the reference take any value (free: the netlist has to agree whatever the
+# x holds). It is taken only where the reference's findings name such a place, and each is listed in the log, so
+# that a proof of the RTL shows that no state reached after the reset comes there
+golden_x=${EQUIV_GOLDEN_X:-free}
+case "$golden_x" in
+    free) ;;
+    dont_care)
+        grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" > "$work/open_values.txt" || true
+        if [ ! -s "$work/open_values.txt" ]; then
+            echo "equivalence: EQUIV_GOLDEN_X=dont_care, but the reference's findings name no open value" >&2
+            exit 1
+        fi
+        echo "golden_x dont_care for the open values of the reference: $(paste -sd ';' "$work/open_values.txt")"
+        ;;
+    *)
+        echo "equivalence: EQUIV_GOLDEN_X is free or dont_care, not $golden_x" >&2
+        exit 1
+        ;;
+esac
 
 # other RTL as generic gates before any optimization, registers kept by name. The suffix .gates.v picks the
 # plain form, since the checker refuses the attributes of the other
@@ -207,7 +228,7 @@ held() {
     echo "verilog_design2_top: '$top'"
     echo "liberty_files: [$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')]"
     echo "mode: replace"
-    echo "golden_x: free"
+    echo "golden_x: $golden_x"
     echo "coarse_cells: true"
     if [ -z "${EQUIV_NETLIST:-}" ]; then
         echo "fine_cells: both"
