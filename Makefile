@@ -181,9 +181,12 @@ $(BUILD)/%/equiv_final.pass: $(BUILD)/%/6_final.def
 	@touch $@
 
 # the top with its partitions as black boxes and the register port's clock; its final netlist is proved against
-# the synthesized one register by register, which the first proof takes to the RTL
+# the synthesized one register by register, which the first proof takes to the RTL. TOP_GOLDEN_X=dont_care lets
+# the open values of the RTL that the reference's findings name take any value, for RTL with a proof that no
+# state after the reset reaches them
+TOP_GOLDEN_X ?= free
 $(BUILD)/$(TOP)/equiv_synth.pass: $(BUILD)/%/equiv_synth.pass: $(BUILD)/%/1_synth.v
-	$(equiv_env) EQUIV_BLACKBOXES="$(blackboxes_$*)" EQUIV_CLOCKS="clk reg_clk" EQUIV_NETLIST=$< \
+	$(equiv_env) EQUIV_BLACKBOXES="$(blackboxes_$*)" EQUIV_CLOCKS="clk reg_clk" EQUIV_NETLIST=$< EQUIV_GOLDEN_X=$(TOP_GOLDEN_X) \
 		EQUIV_OUT=$(BUILD)/$*/equiv_synth $(EQUIV_BOXES_RUN)
 	@touch $@
 
@@ -245,7 +248,8 @@ check-floorplan-$(SLICE): $(BUILD)/$(SLICE)/3_place.odb FORCE
 # what CI runs
 CHECK_STEPS := validate design-configs model-check unit bench-b bench-c bench-d lint-d eco1-bench eco2-bench signoff-function-$(SLICE) \
 	signoff-function-$(TOP) equiv-synth-$(SLICE) place-slice equiv-place-$(SLICE) signoff-early-$(SLICE) signoff-early-$(TOP) \
-	check-floorplan-$(SLICE) check-reset-rtl check-scan-$(SLICE) check-negative check-lef-pins-negative
+	check-floorplan-$(SLICE) check-reset-rtl check-scan-$(SLICE) check-negative check-lef-pins-negative formal-d-slots \
+	formal-d-slots-negative
 
 # unit benches of the register port, tap engine, phase combiner, seed engine and slice, each against the model
 unit: FORCE

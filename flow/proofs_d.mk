@@ -7,7 +7,7 @@ PROOFS_D := $(D_BUILD)/proofs
 PROOF_STEPS := eco/stepping_d/proof
 
 .PHONY: equiv-d-vs-c-slice equiv-d-vs-c-top equiv-d-vs-c-top-pins equiv-d-vs-c-negative equiv-d-vs-c-units \
-	equiv-final-d-top-one equiv-final-d-top-one-negative
+	equiv-final-d-top-one equiv-final-d-top-one-negative formal-d-slots formal-d-slots-negative
 
 # files of each level relative to the copy; the slice reads its register files as their model, since the core
 # gate moves their clock pins and a box is compared pin by pin
@@ -82,13 +82,14 @@ equiv-d-vs-c-unit-%: stepping-c-rtl stepping-d-rtl
 
 equiv-d-vs-c-units: $(UNITS_D:%=equiv-d-vs-c-unit-%)
 
-# the top's final netlist against stepping D's RTL in one proof, guided by the synthesis's stages
+# the top's final netlist against stepping D's RTL in one proof, guided by the synthesis's stages, with the tap
+# engine's open read past its sixth slot taken as any value (formal-d-slots)
 D_TOP_FINAL := $(D_BUILD)/$(TOP)/6_final.v
 
 # $(call final_env,NAME,NETLIST)
 final_env = EQUIV_TOP=$(TOP) EQUIV_RTL=$(D_RTL) EQUIV_SOURCES="$(proof_sources_pdcr_top)" \
 	EQUIV_LIBS="$(proof_libs_pdcr_top)" EQUIV_NETLIST=$(2) EQUIV_STAGES=$(D_BUILD)/$(TOP)/synth/stages EQUIV_SCAN=1 \
-	EQUIV_CONSTANTS=scan_en EQUIV_OUT=$(PROOFS_D)/$(1) THREADS=$(THREADS) $(proof_env_pdcr_top)
+	EQUIV_CONSTANTS=scan_en EQUIV_GOLDEN_X=dont_care EQUIV_OUT=$(PROOFS_D)/$(1) THREADS=$(THREADS) $(proof_env_pdcr_top)
 
 equiv-final-d-top-one: stepping-d-rtl
 	@mkdir -p $(PROOFS_D)
@@ -101,3 +102,56 @@ equiv-final-d-top-one-negative: stepping-d-rtl
 	sed '0,/NAND2x1_ASAP7_75t_R /s//NOR2x1_ASAP7_75t_R /' $(D_TOP_FINAL) > $(PROOFS_D)/final_top_damaged.v
 	! cmp -s $(D_TOP_FINAL) $(PROOFS_D)/final_top_damaged.v
 	$(call final_env,final_top_damaged,$(PROOFS_D)/final_top_damaged.v) EQUIV_EXPECT=difference $(EQUIV_STEPPINGS_RUN)
+
+# the tap engine's slot indexes stay within its six sample slots once a reset has clocked them (flow/formal, by
+# induction), so that no state after the reset reads past the last slot, where the RTL's value is open; the
+# damaged copy wraps its read index at 6 in place of 5 and must fail with a trace
+FORMAL_D := $(D_BUILD)/formal
+TAP_SLOTS_SOURCES := pdcr_clock_gate.v pdcr_dpc_angle.v pdcr_tap_error.v pdcr_tap_gradient.v pdcr_tap_accumulate.v \
+	pdcr_tap_engine.v
+TAP_SLOTS_FILES := flow/formal/tap_slots.sby flow/formal/tap_slots.sv flow/formal/clock_gate_free.v
+
+# $(call tap_slots_run,NAME,RTL FOLDER): the job with its files, run in $(FORMAL_D)/NAME; sets status
+define tap_slots_run
+mkdir -p $(FORMAL_D)
+{ cat flow/formal/tap_slots.sby; echo; echo "[files]"; \
+	for file in $(TAP_SLOTS_SOURCES); do echo $(abspath $(2))/$$file; done; \
+	echo $(abspath flow/formal/clock_gate_free.v); echo $(abspath flow/formal/tap_slots.sv); } > $(FORMAL_D)/$(1).sby
+status=0; (cd $(FORMAL_D) && sby -f $(1).sby > $(1).log 2>&1) || status=$$?; tail -n 3 $(FORMAL_D)/$(1).log
+endef
+
+formal-d-slots: stepping-d-rtl $(TAP_SLOTS_FILES)
+	@$(call tap_slots_run,tap_slots,$(D_RTL)); \
+	if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(FORMAL_D)/tap_slots.log; then \
+		echo "PASS  tap engine slot indexes within six slots after reset"; \
+	else echo "FAIL  tap engine slot indexes: no proof (exit $$status), see $(FORMAL_D)/tap_slots.log"; exit 1; fi
+
+formal-d-slots-negative: stepping-d-rtl $(TAP_SLOTS_FILES)
+	@mkdir -p $(FORMAL_D)/damaged
+	@for file in $(TAP_SLOTS_SOURCES); do cp $(D_RTL)/$$file $(FORMAL_D)/damaged/; done
+	sed -i "s/read_slot <= (read_slot == 3'd5)/read_slot <= (read_slot == 3'd6)/" $(FORMAL_D)/damaged/pdcr_tap_engine.v
+	! cmp -s $(D_RTL)/pdcr_tap_engine.v $(FORMAL_D)/damaged/pdcr_tap_engine.v
+	@$(call tap_slots_run,tap_slots_damaged,$(FORMAL_D)/damaged); \
+	if [ $$status -eq 2 ] && grep -q 'DONE (FAIL' $(FORMAL_D)/tap_slots_damaged.log && \
+		ls $(FORMAL_D)/tap_slots_damaged/engine_0/trace.vcd > /dev/null; then \
+		echo "PASS  damaged tap engine refuted with a trace from reset"; \
+	else echo "FAIL  damaged tap engine not refuted (exit $$status), see $(FORMAL_D)/tap_slots_damaged.log"; exit 1; fi
+
+# every other open value of the reference of the top's first proof (its x constants and its reads past the end of
+# a word) reaches no register, box or output in any state, reached or not (flow/formal/open_values.py), so that
+# the proof's leave to give an open value any value serves the slot read alone. The damaged run probes the slot
+# read too, which reaches the tap engine's error stage in the states that formal-d-slots shows unreachable
+OPEN_VALUES_IN := $(D_BUILD)/$(TOP)/equiv_synth/in
+open_values_run = $(PYTHON) flow/formal/open_values.py --reference $(OPEN_VALUES_IN)/reference.v \
+	--boxes $(OPEN_VALUES_IN)/reference.v.boxes $(addprefix --lib ,$(filter %SEQ_LVT_SS_nldm_220123.lib,$(CELL_LIBS)) \
+	$(MACRO_LIBS)) --covered u_taps.sample_line_end
+
+.PHONY: formal-d-open-values formal-d-open-values-negative
+
+formal-d-open-values:
+	$(open_values_run) --out $(FORMAL_D)/open_values
+
+formal-d-open-values-negative:
+	@status=0; $(open_values_run) --probe-all --out $(FORMAL_D)/open_values_all || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "PASS  the slot read, probed, reaches a register of the cut reference"; \
+	else echo "FAIL  the probed slot read gave exit $$status, not a model"; exit 1; fi

@@ -70,9 +70,13 @@ layout-d: gds-slice-d final-views-slice-d gds-top-d final-views-top-d
 
 .PHONY: $(D_SLICE_TARGETS:%=%-d) $(D_TOP_TARGETS:%=%-d)
 
-# equivalence with stepping D's RTL of the synthesized and final netlists of both levels
-equiv-d: final-top-d
-	+$(D_MAKE) equiv-synth-$(SLICE) equiv-final-$(SLICE) equiv-synth-$(TOP) equiv-final-$(TOP)
+# equivalence with stepping D's RTL of the synthesized and final netlists of both levels. The tap engine's read
+# past its sixth sample slot is open in the RTL, so the top's first proof lets it take any value, beside the proofs
+# that no state after the reset reads there and that no other open value reaches a register (formal-d-slots and
+# formal-d-open-values in flow/proofs_d.mk)
+equiv-d: final-top-d formal-d-slots
+	+$(D_MAKE) TOP_GOLDEN_X=dont_care equiv-synth-$(SLICE) equiv-final-$(SLICE) equiv-synth-$(TOP) equiv-final-$(TOP)
+	+$(MAKE) --no-print-directory formal-d-open-values
 
 # the project's own checks of flow/checks.mk on stepping D's layouts
 checks-d: final-top-d
