@@ -2,7 +2,7 @@
 # The check of equiv.sh for a level that holds black boxes of its own RTL (EQUIV_BLACKBOXES) and has several
 # clocks (EQUIV_CLOCKS), such as the top with its partitions; EQUIV_SCAN=1 for a netlist with stitched chains.
 # EQUIV_GOLDEN names a netlist that takes the place of the RTL, compared register by register.
-# EQUIV_GOLDEN_X (free or dont_care) is how an x of the RTL counts, below.
+# EQUIV_OPEN_VALUES (every or any) is how an open value of the RTL counts, below.
 # EQUIV_LIKE_FILES and EQUIV_LIKE_LIBS name the RTL and libraries of the synthesis that an older netlist came
 # from, for a netlist that is that one with a patch whose endpoints EQUIV_PATCH_REPORT lists: the hints are
 # then built from both syntheses, the patched RTL's under the SYNTH_* settings.
@@ -408,22 +408,25 @@ if [ -z "${EQUIV_GOLDEN:-}" ] && [ -n "${EQUIV_STAGES:-}" ] && [ -d "$EQUIV_STAG
     hints=("'in/stages'")
 fi
 
-# EQUIV_GOLDEN_X=dont_care lets an x of the reference take any value (free: the netlist has to agree whatever the
-# x holds). It is taken only where the reference's findings name such a place, and each is listed in the log, so
-# that a proof of the RTL shows that no state reached after the reset comes there
-golden_x=${EQUIV_GOLDEN_X:-free}
-case "$golden_x" in
-    free) ;;
-    dont_care)
+# EQUIV_OPEN_VALUES=any lets an open value (x) of the reference take any value that serves (golden_x: dont_care);
+# every, the default, asks the netlist to agree whatever the x holds (golden_x: free). any is taken only where the
+# reference's findings name such a place, and each is listed in the log, so that a proof of the RTL shows that no
+# state reached after the reset comes there
+case "${EQUIV_OPEN_VALUES:-every}" in
+    every)
+        golden_x=free
+        ;;
+    any)
+        golden_x=dont_care
         grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" > "$work/open_values.txt" || true
         if [ ! -s "$work/open_values.txt" ]; then
-            echo "equivalence: EQUIV_GOLDEN_X=dont_care, but the reference's findings name no open value" >&2
+            echo "equivalence: EQUIV_OPEN_VALUES=any, but the reference's findings name no open value" >&2
             exit 1
         fi
         echo "golden_x dont_care for the open values of the reference: $(paste -sd ';' "$work/open_values.txt")"
         ;;
     *)
-        echo "equivalence: EQUIV_GOLDEN_X is free or dont_care, not $golden_x" >&2
+        echo "equivalence: EQUIV_OPEN_VALUES is every or any, not $EQUIV_OPEN_VALUES" >&2
         exit 1
         ;;
 esac

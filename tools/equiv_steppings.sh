@@ -12,7 +12,7 @@
 #   EQUIV_REMOVE_PORTS      ports of the candidate that the golden lacks, taken off its copy, inputs tied to 0
 #   EQUIV_BLACKBOXES, EQUIV_CLOCKS, EQUIV_RESETS (held low for EQUIV_RESET_CYCLES ticks), EQUIV_CONSTANTS
 #   (held at 0), EQUIV_BUDGET
-#   EQUIV_GOLDEN_X          free (the default) or dont_care, how an x of the golden RTL counts, below
+#   EQUIV_OPEN_VALUES       every (the default) or any, how an open value of the golden RTL counts, below
 #   EQUIV_EXPECT=difference for a damaged candidate: exits 0 only on a difference with a trace.
 # Exits 0 only on a full proof.
 set -euo pipefail
@@ -54,22 +54,25 @@ golden_rtl=${EQUIV_GOLDEN_RTL:-$EQUIV_RTL}
 gatesyn ref --top "$top" "${options[@]}" --threads "$THREADS" --findings "$work/in/findings.txt" \
     -o "$work/in/reference.v" $(files_in "$golden_rtl") > "$work/logs/reference.log" 2>&1
 
-# EQUIV_GOLDEN_X=dont_care lets an x of the reference take any value (free: the netlist has to agree whatever the
-# x holds). It is taken only where the reference's findings name such a place, and each is listed in the log, so
-# that a proof of the RTL shows that no state reached after the reset comes there
-golden_x=${EQUIV_GOLDEN_X:-free}
-case "$golden_x" in
-    free) ;;
-    dont_care)
+# EQUIV_OPEN_VALUES=any lets an open value (x) of the reference take any value that serves (golden_x: dont_care);
+# every, the default, asks the netlist to agree whatever the x holds (golden_x: free). any is taken only where the
+# reference's findings name such a place, and each is listed in the log, so that a proof of the RTL shows that no
+# state reached after the reset comes there
+case "${EQUIV_OPEN_VALUES:-every}" in
+    every)
+        golden_x=free
+        ;;
+    any)
+        golden_x=dont_care
         grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" > "$work/open_values.txt" || true
         if [ ! -s "$work/open_values.txt" ]; then
-            echo "equivalence: EQUIV_GOLDEN_X=dont_care, but the reference's findings name no open value" >&2
+            echo "equivalence: EQUIV_OPEN_VALUES=any, but the reference's findings name no open value" >&2
             exit 1
         fi
         echo "golden_x dont_care for the open values of the reference: $(paste -sd ';' "$work/open_values.txt")"
         ;;
     *)
-        echo "equivalence: EQUIV_GOLDEN_X is free or dont_care, not $golden_x" >&2
+        echo "equivalence: EQUIV_OPEN_VALUES is every or any, not $EQUIV_OPEN_VALUES" >&2
         exit 1
         ;;
 esac
