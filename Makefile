@@ -181,12 +181,12 @@ $(BUILD)/%/equiv_final.pass: $(BUILD)/%/6_final.def
 	@touch $@
 
 # the top with its partitions as black boxes and the register port's clock; its final netlist is proved against
-# the synthesized one register by register, which the first proof takes to the RTL. TOP_GOLDEN_X=dont_care lets
+# the synthesized one register by register, which the first proof takes to the RTL. TOP_OPEN_VALUES=any lets
 # the open values of the RTL that the reference's findings name take any value, for RTL with a proof that no
 # state after the reset reaches them
-TOP_GOLDEN_X ?= free
+TOP_OPEN_VALUES ?= every
 $(BUILD)/$(TOP)/equiv_synth.pass: $(BUILD)/%/equiv_synth.pass: $(BUILD)/%/1_synth.v
-	$(equiv_env) EQUIV_BLACKBOXES="$(blackboxes_$*)" EQUIV_CLOCKS="clk reg_clk" EQUIV_NETLIST=$< EQUIV_GOLDEN_X=$(TOP_GOLDEN_X) \
+	$(equiv_env) EQUIV_BLACKBOXES="$(blackboxes_$*)" EQUIV_CLOCKS="clk reg_clk" EQUIV_NETLIST=$< EQUIV_OPEN_VALUES=$(TOP_OPEN_VALUES) \
 		EQUIV_OUT=$(BUILD)/$*/equiv_synth $(EQUIV_BOXES_RUN)
 	@touch $@
 

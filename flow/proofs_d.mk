@@ -89,7 +89,7 @@ D_TOP_FINAL := $(D_BUILD)/$(TOP)/6_final.v
 # $(call final_env,NAME,NETLIST)
 final_env = EQUIV_TOP=$(TOP) EQUIV_RTL=$(D_RTL) EQUIV_SOURCES="$(proof_sources_pdcr_top)" \
 	EQUIV_LIBS="$(proof_libs_pdcr_top)" EQUIV_NETLIST=$(2) EQUIV_STAGES=$(D_BUILD)/$(TOP)/synth/stages EQUIV_SCAN=1 \
-	EQUIV_CONSTANTS=scan_en EQUIV_GOLDEN_X=dont_care EQUIV_OUT=$(PROOFS_D)/$(1) THREADS=$(THREADS) $(proof_env_pdcr_top)
+	EQUIV_CONSTANTS=scan_en EQUIV_OPEN_VALUES=any EQUIV_OUT=$(PROOFS_D)/$(1) THREADS=$(THREADS) $(proof_env_pdcr_top)
 
 equiv-final-d-top-one: stepping-d-rtl
 	@mkdir -p $(PROOFS_D)

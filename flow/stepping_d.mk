@@ -75,7 +75,7 @@ layout-d: gds-slice-d final-views-slice-d gds-top-d final-views-top-d
 # that no state after the reset reads there and that no other open value reaches a register (formal-d-slots and
 # formal-d-open-values in flow/proofs_d.mk)
 equiv-d: final-top-d formal-d-slots
-	+$(D_MAKE) TOP_GOLDEN_X=dont_care equiv-synth-$(SLICE) equiv-final-$(SLICE) equiv-synth-$(TOP) equiv-final-$(TOP)
+	+$(D_MAKE) TOP_OPEN_VALUES=any equiv-synth-$(SLICE) equiv-final-$(SLICE) equiv-synth-$(TOP) equiv-final-$(TOP)
 	+$(MAKE) --no-print-directory formal-d-open-values
 
 # the project's own checks of flow/checks.mk on stepping D's layouts
