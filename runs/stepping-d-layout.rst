@@ -120,20 +120,71 @@ Proofs
 ``make equiv-d`` on the signed-off layouts proved the slice's synthesized
 and final netlists equal to stepping D's RTL (both EQUIVALENT). The top's
 first proof, its synthesized netlist against the RTL with the slices as
-black boxes, ended without an answer::
+black boxes, first ended without an answer, with the registers of the tap
+engine's error stage (``u_taps.sample_power``) as suspects
+(tools/logs/stepping-d-top-proof.txt).
 
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, ...
-    diagnosis: suspect: u_taps.sample_power[0]$_DFF_P_ (DFFHQNx1_ASAP7_75t_L) net at its data
-
-The suspects are the registers behind the tap engine's six sample slots,
-whose read index synthesis encodes in its own way. Two more runs of the
+The cause is the tap engine's slot read, ``sample_slots[56*read_slot +:
+56]``, which passes the end of the six slots for read indexes 6 and 7.
+The RTL leaves the value open there, as the synthesis warns, and the
+proof's reference holds an x for it. With open values counted as every
+value (``EQUIV_OPEN_VALUES=every``, the default), the netlist has to
+agree with the reference whatever the x holds, which no netlist can in
+the states where the index is 6 or 7, and the proof found no relation
+between the registers that leaves those states out. Two more runs of the
 same job by hand, with the resets named (8 cycles) and then also with
-registers that no reset sets chosen after the reset, used up their 1,800 s
-budgets with no answer. The sign-off's own ``equiv`` check passed at both
-levels (the final netlists against the synthesized ones: 4,898 of 4,898
-register next states and 146 of 146 outputs at the top), and its ``rtl``
-check passed, but stepping D's top is not proved equal to its RTL by the
-project's equivalence runs, and no damaged netlist was run against them.
+registers that no reset sets chosen after the reset, had used up their
+1,800 s budgets.
+
+The proof was then made in parts, all at 64d997e on the layouts of
+slice-d-5 and top-d-10, each part also run on a damaged input that it
+must refute:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - result
+     - damaged input
+   * - the tap engine's read and write slot indexes stay within 0 to 5 in
+       every state after a reset has clocked them (``formal-d-slots``:
+       k-induction of depth 40 on the tap engine's RTL, each clock gate
+       modelled as a clock that may tick at any time)
+     - PASS, 3 s
+     - a copy whose read index wraps at 6 fails with a trace from reset
+       at step 25 (``formal-d-slots-negative``); both run in CI
+   * - no other open value of the top's reference, four x defaults of
+       register data behind their enables and five reads past the end of
+       a word, reaches a register's next state, a box pin or an output in
+       any state (``formal-d-open-values``: two copies of the reference
+       with their registers cut, every open value an input of its own,
+       proved equal by SAT)
+     - PASS, 9 open values probed, 7 s
+     - with the slot read probed too, a model shows it reaching
+       ``u_taps.sample_power`` (``formal-d-open-values-negative``)
+   * - the synthesized top against the RTL, with open values counted as
+       any value that serves (``EQUIV_OPEN_VALUES=any``), in ``make
+       equiv-d``
+     - EQUIVALENT in about 20 s (from any power-up state of the netlist,
+       registers not paired, six boxes at their pins, no glitch check for
+       the two clocks)
+     - see the one-proof run below
+   * - the final top against the synthesized one, register by register,
+       in ``make equiv-d``
+     - EQUIVALENT
+     - sign-off's ``equiv`` check also passes
+   * - the final top against the RTL in one proof, open values counted as
+       any value, scan enable at 0, resets named
+       (``equiv-final-d-top-one``)
+     - EQUIVALENT in 23 s
+     - the final top with its first ``NAND2x1`` made a ``NOR2x1``: NOT
+       EQUIVALENT with a trace in 187 s (``equiv-final-d-top-one-negative``)
+
+Counted as any value, an open value lets a proof say less than counted as
+every value, but only where the value can be seen; the first two parts
+show that none can once the reset has been applied. So the top's final
+netlist equals stepping D's RTL in every state after the reset, in one
+proof. The verdict lines are in tools/logs/stepping-d-top-proof.txt.
 
 Stepping D's RTL against stepping C's (``flow/proofs_d.mk``, mode
 ``replace`` from a named reset, scan enable and test mode at 0) gave these
@@ -156,22 +207,25 @@ results:
        sample, which the slices read only with ``samp_valid``
    * - top without its sample gate, one middle design
      - no answer after 1,793 s
-   * - stepping D's final top against its RTL in one proof
-     - no answer after 1,284 s (stepping A's top: EQUIVALENT in 29 s)
+   * - stepping D's final top against its RTL in one proof, open values
+       counted as every value
+     - no answer after 1,284 s (stepping A's top: EQUIVALENT in 29 s);
+       EQUIVALENT with open values counted as any value (above)
    * - negative runs: the slice core gate without its reset term, the top's
        symbol gate without its cycle-after term, the final top with one
        ``NAND2x1`` swapped for a ``NOR2x1``
      - each NOT EQUIVALENT with a trace
 
 The unit proofs do not stand for the slice's, since the core gate's claim
-concerns the whole slice. The top's own proofs stay open at the tap
-engine's slot read, ``sample_slots[56*read_slot +: 56]``, which reads
-beyond the six slots for the unreachable indexes 6 and 7; a read defined
-for every index is expected to clear it, which is an RTL change not made
-here. The
-evidence that the two steppings agree is the testbench (stepping C's twelve
-runs pass on stepping D) and the review's side-by-side simulations of both
-RTLs on random traffic (design review, Review of stepping D).
+concerns the whole slice. The runs of stepping D's RTL against stepping
+C's above counted open values as every value and were made before the
+slot read was understood. With stepping C's RTL as the reference, the
+slot read is an open value of the candidate, not of the reference, so the
+setting does not reach it, and they were not run again.
+The evidence that the two steppings agree at the block's ports is the
+testbench (stepping C's twelve runs pass on stepping D) and the review's
+side-by-side simulations of both RTLs on random traffic (design review,
+Review of stepping D).
 
 Not run
 -------

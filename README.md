@@ -163,7 +163,7 @@ runs/power-stepping-d.rst; the layouts in runs/stepping-d-layout.rst.
 | scan | full scan, 16 chains | 16 chains, shift simulation through every chain passes; longest 1,593 flops (top), slices 759 | `make checks-d` |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | slice 98.6% lines, 96.4% branches, 28/30 and 18/20; top 97.8%, 96.2%, 29/30 and 16/20 | slice-d-5, top-d-10 |
 | bench | stepping C's list, every case | 12 of 12 runs pass (`tb/stepping_d_runs.txt`, the same runs as stepping C's) | CI (`make bench-d`) |
-| equivalence | final netlists equal to stepping D's RTL | slice: synthesized and final netlists EQUIVALENT; top: the first proof (synthesized netlist against the RTL) gives no answer, so the top is not proved; sign-off `equiv` (final against synthesized, register by register) passes at both levels | `make equiv-d` on slice-d-5, top-d-10; runs/stepping-d-layout.rst |
+| equivalence | final netlists equal to stepping D's RTL | slice: synthesized and final netlists EQUIVALENT; top: final netlist EQUIVALENT to the RTL in one proof (23 s) and through its synthesized netlist, with the open value of the tap engine's read past its sixth slot let take any value, beside the proofs that no state after the reset reads there and that no other open value of the reference reaches a register, box or output; a damaged final top fails with a trace, and damaged inputs fail both other proofs | `make equiv-d equiv-final-d-top-one equiv-final-d-top-one-negative` and the `formal-d-*` targets at 64d997e on slice-d-5, top-d-10; runs/stepping-d-layout.rst, Proofs |
 
 ## Each change alone
 
@@ -292,8 +292,10 @@ specification's section (interface, Stepping D), a bench list of stepping
 C's twelve runs (in CI), new layouts of both levels at the frozen outlines
 and pins with a top clock tree that needs no balancing, the whole sign-off
 of both levels with the power goals met, its own checks (10 of 10), the
-top pin check against stepping C's abstract, and its hand-off views under
-`views/release-1.2` with `[[rebuilt]]` entries.
+top pin check against stepping C's abstract, its hand-off views under
+`views/release-1.2` with `[[rebuilt]]` entries, and the proofs of both
+levels' final netlists against stepping D's RTL, the top's in one proof
+(runs/stepping-d-layout.rst, Proofs).
 
 Release 1.1 is made (runs/release-1.1.rst). The design review lists the
 findings of the clean runs after release 1.0 with the run that covers each
@@ -341,13 +343,16 @@ Open:
   view writer was not found (runs/stepping-d-layout.rst).
 - Two terms of the slice's core gate enable are redundant, so mutants on
   them cannot be caught (design review, D4).
-- Stepping D's top is not proved equal to its RTL: the equivalence run of
-  its synthesized netlist against the RTL ends without an answer around
-  the tap engine's sample slots (a read beyond the six slots for
-  unreachable indexes), also with the resets named; a damaged final top
-  fails the one-proof run with a trace. Stepping D's RTL is not proved
-  equal to stepping C's: each changed slice unit is, the whole slice and
-  top give no answer, and at the slices' sample pins the top differs while
-  no sample is valid. The agreement at the block's ports rests on the
-  testbench and the review's side-by-side simulations
-  (runs/stepping-d-layout.rst, Proofs).
+- Stepping D's RTL is not proved equal to stepping C's: each changed slice
+  unit is, the whole slice and top give no answer, and at the slices'
+  sample pins, which lie inside the block and which the specification's
+  port rule does not bind (interface, Stepping D), the top differs while
+  no sample is valid. The agreement at the
+  block's ports rests on the testbench and the review's side-by-side
+  simulations (runs/stepping-d-layout.rst, Proofs).
+- Stepping D's top is proved equal to its RTL with one open value of the
+  RTL, the tap engine's read past its sixth sample slot, let take any
+  value; the project's own proofs show that no state after the reset reads
+  there and that no other open value reaches a register. The RTL keeps
+  the read as written, since a read defined for every index would change
+  the signed-off design.
