@@ -70,8 +70,10 @@ $(B_BUILD)/$(TOP)/final_views/$(TOP)_%.lib: $(B_BUILD)/$(TOP)/6_final.def flow/v
 RELEASE ?=
 release_commit_1.0 := c806b94
 release_commit_1.1 := 96f84f5
+release_commit_1.2 := cf1a098
 release_steppings_1.0 := stepping_a stepping_b
 release_steppings_1.1 := stepping_a stepping_b stepping_c
+release_steppings_1.2 := stepping_a stepping_b stepping_c stepping_d
 RELEASE_COMMIT ?= $(release_commit_$(RELEASE))
 MANIFEST_FROM ?= $(HANDOFF)
 
