@@ -6,7 +6,7 @@ endif
 PROOFS_D := $(D_BUILD)/proofs
 PROOF_STEPS := eco/stepping_d/proof
 
-.PHONY: equiv-d-vs-c-slice equiv-d-vs-c-top equiv-d-vs-c-top-pins equiv-d-vs-c-negative equiv-d-vs-c-units \
+.PHONY: equiv-d-vs-c-slice equiv-d-vs-c-top equiv-d-vs-c-top-pins equiv-d-vs-c-negative equiv-d-vs-c-units equiv-d-vs-c-top-units \
 	equiv-final-d-top-one equiv-final-d-top-one-negative formal-d-slots formal-d-slots-negative
 
 # files of each level relative to the copy; the slice reads its register files as their model, since the core
@@ -82,6 +82,16 @@ equiv-d-vs-c-unit-%: stepping-c-rtl stepping-d-rtl
 
 equiv-d-vs-c-units: $(UNITS_D:%=equiv-d-vs-c-unit-%)
 
+# the changed units of the top alone, each against stepping C's from its own reset, with the scan enable that
+# stepping D adds tied to 0 in its copy (the tap engine has one in both, held at 0). The I/O registers are left out: their sample register holds while no
+# sample is valid, where stepping C's loads, so they differ at the slices' sample pins by design
+UNITS_D_TOP := pdcr_phase_unwrap pdcr_tap_engine
+unit_env_pdcr_phase_unwrap = EQUIV_CONSTANTS= EQUIV_REMOVE_PORTS=scan_en
+unit_env_pdcr_tap_engine = EQUIV_REMOVE_PORTS= EQUIV_SOURCES="pdcr_clock_gate.v \
+	pdcr_dpc_angle.v pdcr_tap_error.v pdcr_tap_gradient.v pdcr_tap_accumulate.v pdcr_tap_engine.v"
+
+equiv-d-vs-c-top-units: $(UNITS_D_TOP:%=equiv-d-vs-c-unit-%)
+
 # the top's final netlist against stepping D's RTL in one proof, guided by the synthesis's stages, with the tap
 # engine's open read past its sixth slot taken as any value (formal-d-slots)
 D_TOP_FINAL := $(D_BUILD)/$(TOP)/6_final.v
@@ -155,3 +165,51 @@ formal-d-open-values-negative:
 	@status=0; $(open_values_run) --probe-all --out $(FORMAL_D)/open_values_all || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "PASS  the slot read, probed, reaches a register of the cut reference"; \
 	else echo "FAIL  the probed slot read gave exit $$status, not a model"; exit 1; fi
+
+# stepping D's tap engine against stepping C's (flow/formal/tap_engine_c_d.sv): copies of both RTLs with their
+# module names prefixed c_ and d_, each clock gate modelled by its latch, the inputs changing at the falling edge,
+# after a reset of two clock edges. The interface proof claims that the registers which stepping D changed or
+# gates, and those that feed the unchanged arithmetic of the error, gradient and tap stages, are equal to
+# stepping C's, the pipeline's data while its stage is valid; its damaged copy steps the read slot a stage early
+# and must fail with a trace from reset. The full claim adds the arithmetic stages and the outputs
+TAP_C_D := $(FORMAL_D)/tap_c_d
+TAP_C_D_SOURCES := $(TAP_SLOTS_SOURCES)
+TAP_C_D_FILES := flow/formal/tap_engine_c_d.sby flow/formal/tap_engine_c_d.sv flow/formal/clock_gate_latch.v
+
+# $(call tap_c_d_run,NAME,D RTL FOLDER,DEFINES,DEPTH): sets status
+define tap_c_d_run
+rm -rf $(TAP_C_D)/$(1)_src && mkdir -p $(TAP_C_D)/$(1)_src
+for file in $(TAP_C_D_SOURCES); do \
+	sed 's/\bpdcr_/c_pdcr_/g' $(C_RTL)/$$file > $(TAP_C_D)/$(1)_src/c_$$file; \
+	sed 's/\bpdcr_/d_pdcr_/g' $(2)/$$file > $(TAP_C_D)/$(1)_src/d_$$file; done
+{ sed -e 's/ DEFINES / $(3) /' -e 's/^depth 4$$/depth $(4)/' flow/formal/tap_engine_c_d.sby; echo; echo "[files]"; \
+	for file in $(TAP_C_D)/$(1)_src/*.v; do echo $(abspath $(TAP_C_D))/$(1)_src/$$(basename $$file); done; \
+	echo $(abspath flow/formal/clock_gate_latch.v); echo $(abspath flow/formal/tap_engine_c_d.sv); } > $(TAP_C_D)/$(1).sby
+status=0; (cd $(TAP_C_D) && sby -f $(1).sby > $(1).log 2>&1) || status=$$?; tail -n 3 $(TAP_C_D)/$(1).log
+endef
+
+.PHONY: formal-d-vs-c-tap formal-d-vs-c-tap-negative formal-d-vs-c-tap-full
+
+formal-d-vs-c-tap: stepping-c-rtl stepping-d-rtl $(TAP_C_D_FILES)
+	@$(call tap_c_d_run,interface,$(D_RTL),,4); \
+	if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(TAP_C_D)/interface.log; then \
+		echo "PASS  tap engine of stepping D against stepping C's at its changed and interface registers"; \
+	else echo "FAIL  tap engine against stepping C's: no proof (exit $$status), see $(TAP_C_D)/interface.log"; exit 1; fi
+
+formal-d-vs-c-tap-negative: stepping-c-rtl stepping-d-rtl $(TAP_C_D_FILES)
+	@mkdir -p $(TAP_C_D)/damaged_rtl
+	@for file in $(TAP_C_D_SOURCES); do cp $(D_RTL)/$$file $(TAP_C_D)/damaged_rtl/; done
+	sed -i 's/if (sample_valid_line\[5\]) begin/if (sample_valid_line[4]) begin/' $(TAP_C_D)/damaged_rtl/pdcr_tap_engine.v
+	! cmp -s $(D_RTL)/pdcr_tap_engine.v $(TAP_C_D)/damaged_rtl/pdcr_tap_engine.v
+	@$(call tap_c_d_run,damaged,$(TAP_C_D)/damaged_rtl,,30); \
+	if [ $$status -eq 2 ] && grep -q 'DONE (FAIL' $(TAP_C_D)/damaged.log && \
+		ls $(TAP_C_D)/damaged/engine_0/trace.vcd > /dev/null; then \
+		echo "PASS  damaged tap engine refuted with a trace from reset"; \
+	else echo "FAIL  damaged tap engine not refuted (exit $$status), see $(TAP_C_D)/damaged.log"; exit 1; fi
+
+# the full claim, whose induction step holds the products of both copies; the target fails unless it proves it
+formal-d-vs-c-tap-full: stepping-c-rtl stepping-d-rtl $(TAP_C_D_FILES)
+	@$(call tap_c_d_run,full,$(D_RTL),-D FULL_CLAIM,4); \
+	if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(TAP_C_D)/full.log; then \
+		echo "PASS  tap engine of stepping D against stepping C's at its outputs"; \
+	else echo "FAIL  tap engine against stepping C's at its outputs: no proof (exit $$status), see $(TAP_C_D)/full.log"; exit 1; fi
