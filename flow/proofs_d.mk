@@ -207,9 +207,57 @@ formal-d-vs-c-tap-negative: stepping-c-rtl stepping-d-rtl $(TAP_C_D_FILES)
 		echo "PASS  damaged tap engine refuted with a trace from reset"; \
 	else echo "FAIL  damaged tap engine not refuted (exit $$status), see $(TAP_C_D)/damaged.log"; exit 1; fi
 
-# the full claim, whose induction step holds the products of both copies; the target fails unless it proves it
-formal-d-vs-c-tap-full: stepping-c-rtl stepping-d-rtl $(TAP_C_D_FILES)
-	@$(call tap_c_d_run,full,$(D_RTL),-D FULL_CLAIM,4); \
+# the full claim adds the error, angle, gradient and tap registers and the outputs. Proved as it stands, its
+# induction step must show each multiplier of one copy equal to its twin in the other, and gave no answer in 40
+# minutes; so the harness is flattened and each pair of twin multipliers made one shared free value where their
+# operands are equal (flow/formal/abstract_products.py). That harness has every behaviour of the real one, so
+# what it proves holds there. The damaged copy turns a sign in the gradient stage, which both steppings share
+# unchanged, and must fail with a trace from reset
+TAP_C_D_FULL_FILES := $(TAP_C_D_FILES) flow/formal/tap_engine_c_d_abstract.sby flow/formal/abstract_products.py
+
+# $(call tap_c_d_full_run,NAME,D RTL FOLDER,DEPTH): sets status
+define tap_c_d_full_run
+rm -rf $(TAP_C_D)/$(1)_src && mkdir -p $(TAP_C_D)/$(1)_src
+for file in $(TAP_C_D_SOURCES); do \
+	sed 's/\bpdcr_/c_pdcr_/g' $(C_RTL)/$$file > $(TAP_C_D)/$(1)_src/c_$$file; \
+	sed 's/\bpdcr_/d_pdcr_/g' $(2)/$$file > $(TAP_C_D)/$(1)_src/d_$$file; done
+cp flow/formal/clock_gate_latch.v flow/formal/tap_engine_c_d.sv $(TAP_C_D)/$(1)_src/
+status=0; (cd $(TAP_C_D)/$(1)_src && yosys -q -l ../$(1)_flatten.log -p "read_verilog -formal clock_gate_latch.v; \
+	read_slang --top tap_engine_c_d_formal -D FULL_CLAIM $(foreach c,c d,$(addprefix $(c)_,$(TAP_C_D_SOURCES))) \
+	tap_engine_c_d.sv; prep -top tap_engine_c_d_formal; flatten; write_rtlil ../$(1)_flat.il" > /dev/null) || status=$$?; \
+[ $$status -eq 0 ] && { $(PYTHON) flow/formal/abstract_products.py $(TAP_C_D)/$(1)_flat.il \
+	$(TAP_C_D)/$(1)_abstract.il || status=$$?; }; \
+[ $$status -eq 0 ] && { sed -e 's/^depth 2$$/depth $(3)/' -e 's/tap_engine_c_d_abstract.il/$(1)_abstract.il/' \
+	flow/formal/tap_engine_c_d_abstract.sby; echo; echo "[files]"; echo $(abspath $(TAP_C_D))/$(1)_abstract.il; } \
+	> $(TAP_C_D)/$(1).sby; \
+[ $$status -eq 0 ] && { (cd $(TAP_C_D) && sby -f $(1).sby > $(1).log 2>&1) || status=$$?; tail -n 3 $(TAP_C_D)/$(1).log; }
+endef
+
+.PHONY: formal-d-vs-c-tap-full-negative formal-d-vs-c-tap-full-negative-gradient
+
+formal-d-vs-c-tap-full: stepping-c-rtl stepping-d-rtl $(TAP_C_D_FULL_FILES)
+	@$(call tap_c_d_full_run,full,$(D_RTL),2); \
 	if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(TAP_C_D)/full.log; then \
-		echo "PASS  tap engine of stepping D against stepping C's at its outputs"; \
+		echo "PASS  tap engine of stepping D against stepping C's at its outputs, products shared where equal"; \
 	else echo "FAIL  tap engine against stepping C's at its outputs: no proof (exit $$status), see $(TAP_C_D)/full.log"; exit 1; fi
+
+# $(call tap_c_d_full_negative,NAME,FILE,SED EXPRESSION,WHAT): a damaged copy of stepping D that must fail
+define tap_c_d_full_negative
+@rm -rf $(TAP_C_D)/$(1)_rtl && mkdir -p $(TAP_C_D)/$(1)_rtl
+@for file in $(TAP_C_D_SOURCES); do cp $(D_RTL)/$$file $(TAP_C_D)/$(1)_rtl/; done
+sed -i '$(3)' $(TAP_C_D)/$(1)_rtl/$(2)
+! cmp -s $(D_RTL)/$(2) $(TAP_C_D)/$(1)_rtl/$(2)
+@$(call tap_c_d_full_run,$(1),$(TAP_C_D)/$(1)_rtl,40); \
+if [ $$status -eq 2 ] && grep -q 'DONE (FAIL' $(TAP_C_D)/$(1).log && ls $(TAP_C_D)/$(1)/engine_0/trace.vcd > /dev/null; then \
+	echo "PASS  $(4) refuted with a trace from reset"; \
+else echo "FAIL  $(4) not refuted (exit $$status), see $(TAP_C_D)/$(1).log"; exit 1; fi
+endef
+
+# a tap accumulator that loads a written tap with its lowest bit turned: seen a few cycles after the reset
+formal-d-vs-c-tap-full-negative: stepping-c-rtl stepping-d-rtl $(TAP_C_D_FULL_FILES)
+	$(call tap_c_d_full_negative,damaged_load,pdcr_tap_accumulate.v,s/acc <= load_value;/acc <= load_value ^ 18'"'"'d1;/,damaged tap load)
+
+# a gradient stage that subtracts where it should add: seen only once a sample has passed the whole pipeline, so
+# the search from reset takes long
+formal-d-vs-c-tap-full-negative-gradient: stepping-c-rtl stepping-d-rtl $(TAP_C_D_FULL_FILES)
+	$(call tap_c_d_full_negative,damaged_gradient,pdcr_tap_gradient.v,s/product_q <= error_q \* sample_i + error_i \* conjugate_q;/product_q <= error_q * sample_i - error_i * conjugate_q;/,damaged gradient stage)
