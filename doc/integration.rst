@@ -30,10 +30,11 @@ after every level had passed sign-off under the release bars; the LEF,
 Liberty and SDC views are committed under ``views/`` with a manifest of
 every view (``views/README.rst``). A commit after release 1.0 writes the
 GDS without dates in its headers, so its files differ from release 1.0's
-in those bytes alone. Release 1.2, with stepping D, is not made yet: stepping D's views stand
-under ``views/release-1.2`` as its signed-off runs slice-d-5 and top-d-10
-wrote them, and the release run of every stepping at one commit is still
-to come.
+in those bytes alone. Release 1.2 is commit cf1a098, with steppings A, B, C and D; its views of
+steppings A to C equal those of the releases that committed them, and it
+commits only stepping D's views under ``views/release-1.2``, which its
+release run rebuilt byte for byte from the signed-off runs slice-d-5 and
+top-d-10.
 
 .. list-table::
    :header-rows: 1

@@ -557,3 +557,16 @@ level::
     PASS  VDD special wiring: 4727 shapes the same (DRCFILL 943, FOLLOWPIN 708, STRIPE 3076; 3286 vias)
     PASS  blocks: 6 in the same places (fakeram_256x64 2, pdcr_slice 4)
     PASS  blocks: 2 in the same places (fakeregfile_64x64 2)
+
+Whole runs at cf1a098
+---------------------
+
+Each configuration ran whole again at commit cf1a098, release 1.2, by
+``make signoff-changes SIGNOFF_RELEASE=--release SIGNOFF_JOBS=8`` (12:46 to
+14:18 on 2026-12-23) in a fresh build folder after ``make signoff`` of
+steppings A to C there, one sign-off at a time: eco1-top-5, eco2-slice-4
+and eco2-top-4, each SIGNOFF PASS (31, 30 and 31 passed) with the figures
+of the runs at 96f84f5 above. ``make eco1-equiv eco2-equiv
+check-frozen-grid-changes`` in the same folder ended with every proof
+EQUIVALENT and the frozen grid check passing (runs/release-1.2.rst, Each
+change alone).

@@ -89,3 +89,13 @@ top-d-6,2026-12-23,14d8970,pdcr_top,6_final,21.5,0.0,11.2,0,0,6202.4,44546,slew 
 top-d-9,2026-12-23,14d8970,pdcr_top,6_final,21.6,0.0,11.2,0,0,6203.8,44566,repair to 0.27 ns and on the extracted routes; the same 8 scan enable pins over (signoff --only); see stepping-d-layout.rst
 top-d-10,2026-12-23,14d8970,pdcr_top,6_final,22.2,0.0,11.2,0,0,6204.5,44574,scan enable tree repaired as switching; SIGNOFF PASS (29 passed with levels) with setup 28.8 ps and hold 11.1 ps and ir 0.76% and logic power 6.202 mW; flat setup 17.6 ps and hold 11.0 ps and spread 92.2 ps and insertion 440.5 ps; block 113254 cells; recorded in signoff.csv; see stepping-d-layout.rst
 top-scan-1,2026-12-23,14d8970,pdcr_top,6_final,11.3,0.0,12.2,0,0,,44425,trial on top-d-4's scripts: top segments in front of the slice chains (longest chain 926 against 1593); tree 90 ps later and flat spread 96.2 ps; not kept; see stepping-d-layout.rst
+slice-route-19,2026-12-23,cf1a098,pdcr_slice,6_final,16.3,0.0,12.0,0,0,2650.6,18082,release 1.2: make signoff SIGNOFF_RELEASE=--release from an empty build folder beside the locked testbench; final DEF identical to slice-route-18; SIGNOFF PASS under the release bars (30 passed) with setup 29.8 ps and hold 11.8 ps and ir 0.80%; see release-1.2.rst
+top-route-16,2026-12-23,cf1a098,pdcr_top,6_final,17.8,0.0,12.8,0,0,6413.6,47375,release 1.2 over slice-route-19; final DEF identical to top-route-15; SIGNOFF PASS under the release bars (31 passed) with setup 23.3 ps and hold 12.4 ps and ir 0.76%; own checks 10 of 10; see release-1.2.rst
+slice-eco-5,2026-12-23,cf1a098,pdcr_slice,6_final,23.6,0.0,12.0,0,0,2650.5,18076,release 1.2 stepping B; final DEF identical to slice-eco-4; SIGNOFF PASS under the release bars (31 passed) with setup 29.8 ps and hold 11.8 ps and ir 0.76%; see release-1.2.rst
+top-eco-5,2026-12-23,cf1a098,pdcr_top,6_final,17.7,0.0,12.8,0,0,6416.6,47407,release 1.2 stepping B; final DEF identical to top-eco-4; SIGNOFF PASS under the release bars (32 passed) with setup 23.4 ps and hold 12.4 ps and ir 0.76%; checks-b 6 of 6; see release-1.2.rst
+top-c-4,2026-12-23,cf1a098,pdcr_top,6_final,17.5,0.0,12.8,0,0,6416.6,47407,release 1.2 stepping C metal-only change of top-eco-5; final DEF identical to top-c-3; SIGNOFF PASS under the release bars (32 passed) with setup 23.6 ps and hold 12.4 ps and ir 0.76%; checks-c 4 of 4; see release-1.2.rst
+slice-d-6,2026-12-23,cf1a098,pdcr_slice,6_final,13.2,0.0,12.7,0,0,2546.2,17170,release 1.2 stepping D; final DEF identical to slice-d-5; SIGNOFF PASS under the release bars (30 passed) with setup 22.4 ps and hold 12.7 ps and ir 0.37% and logic power 3.069 mW; see release-1.2.rst
+top-d-11,2026-12-23,cf1a098,pdcr_top,6_final,22.2,0.0,11.2,0,0,6204.5,44574,release 1.2 stepping D over slice-d-6; final DEF identical to top-d-10; SIGNOFF PASS under the release bars (31 passed with levels) with setup 28.8 ps and hold 11.1 ps and ir 0.76% and logic power 6.202 mW; checks-d 10 of 10 and check-lef-pins-d; see release-1.2.rst
+eco1-top-5,2026-12-23,cf1a098,pdcr_top,6_final,17.8,0.0,12.8,0,0,6414.8,47387,ECO 1 alone at the release 1.2 commit in a fresh build folder after make signoff of steppings A to C (make signoff-changes; 13 cells added and 1 removed and 0 moved); SIGNOFF PASS under the release bars (31 passed) with setup 23.4 ps and hold 12.4 ps and ir 0.76%; see release-1.2.rst
+eco2-slice-4,2026-12-23,cf1a098,pdcr_slice,6_final,23.6,0.0,12.0,0,0,2650.5,18076,ECO 2 alone at the release 1.2 commit (make signoff-changes; 96 cells added and 102 removed and 0 moved); SIGNOFF PASS under the release bars (30 passed) with setup 29.8 ps and hold 11.8 ps and ir 0.80%; see release-1.2.rst
+eco2-top-4,2026-12-23,cf1a098,pdcr_top,6_final,17.7,0.0,12.8,0,0,6415.6,47398,ECO 2 alone at the release 1.2 commit over stepping B's slice and its whole run in the same folder (make signoff-changes; 35 cells added and 12 removed and 0 moved); SIGNOFF PASS under the release bars (31 passed) with setup 23.3 ps and hold 12.4 ps and ir 0.76%; see release-1.2.rst

@@ -211,10 +211,80 @@ results:
        counted as every value
      - no answer after 1,284 s (stepping A's top: EQUIVALENT in 29 s);
        EQUIVALENT with open values counted as any value (above)
+   * - the top's phase unwrap alone (``equiv-d-vs-c-unit-pdcr_phase_unwrap``
+       at 517947b's rules, stepping D's scan enable tied to 0)
+     - EQUIVALENT in under a second
+   * - the top's tap engine alone (``equiv-d-vs-c-unit-pdcr_tap_engine``)
+     - no answer after 591 s of a 600 s budget (1,143 points open)
    * - negative runs: the slice core gate without its reset term, the top's
        symbol gate without its cycle-after term, the final top with one
        ``NAND2x1`` swapped for a ``NOR2x1``
      - each NOT EQUIVALENT with a trace
+
+The tap engine, where stepping D replaced stepping C's 336-flop sample
+line by six slots and gates its judge and count registers, has no
+register-by-register match with stepping C's, so it was also taken by a
+formal proof of the project's own (``flow/formal/tap_engine_c_d.sv``, by
+k-induction; both copies with their clock gates modelled by the gate's
+latch, the inputs changing at the falling clock edge, after a reset of two
+edges):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run at 517947b
+     - result
+   * - interface claim (``formal-d-vs-c-tap``): the valid line, the slot
+       indexes, the judge, count and acquisition registers, the stage
+       valid flags and the step codes equal stepping C's; the judge data
+       and the sample stages equal while their stage is valid; stepping
+       D's slots hold stepping C's valid line entries in order from the
+       read slot
+     - PASS in 8 s (depth 4); in CI
+   * - the same on a copy that steps its read slot a stage early
+       (``formal-d-vs-c-tap-negative``)
+     - FAIL with a trace from reset at step 15; in CI
+   * - full claim as it stands: the error, angle, gradient and tap
+       registers while valid, and the outputs ``tap_data``, ``tap_rdata``
+       and ``acq_done`` in every cycle (run by hand at 517947b's rules)
+     - no answer: the induction step, which holds both copies' products,
+       ran 40 min at depth 8 and stopped at its time limit; a run at depth
+       3 had no answer after 15 min when the machine stopped
+   * - full claim with the products shared (``formal-d-vs-c-tap-full``):
+       the same assertions on the flattened harness in which each of the
+       70 pairs of twin multipliers is one free value where both operands
+       are equal (``flow/formal/abstract_products.py``)
+     - PASS by induction at depth 2 in 1,028 s (17 min 8 s); not in CI
+   * - the same on a copy whose tap accumulator loads a written tap with
+       its lowest bit turned (``formal-d-vs-c-tap-full-negative``)
+     - FAIL in 10 s with a trace from reset at step 5 (the accumulator and
+       ``tap_rdata``); in CI
+   * - the same on a copy whose gradient stage subtracts where it should
+       add (``formal-d-vs-c-tap-full-negative-gradient``)
+     - FAIL in 4,023 s (67 min) with a trace from reset at step 23, at
+       ``product_q`` of a gradient stage; run with the same damage and a
+       depth of 30 before the target took its name; not in CI
+
+The full claim as it stands asks the solver to show, in the induction
+step, that each multiplier of one copy gives its twin's product when
+their operands are equal, bit by bit, and it found no answer. The harness
+with the products shared lets each pair of twin multipliers (the same
+source file and the same operands with the copy's prefix taken off) give
+one free value in every cycle, taken by both where their operands are
+equal and by stepping D's alone, as another free value, where they
+differ. Real multipliers are one choice of those values, so every
+behaviour of the real harness is one of the shared harness, and what is
+proved there holds for the real tap engines. Two multipliers have no
+twin and stay as they are: stepping D's slot read (``56*read_slot``),
+and stepping C's tap read (``18*tap_addr``), which both copies read
+from the shared input and synthesis already made one.
+
+With that, stepping D's tap engine is proved equal to stepping C's at its
+outputs in every cycle after the reset of two clock edges, with the scan
+enable at 0, each clock gate modelled by its latch and the inputs
+changing at the falling clock edge. What the proof does not cover: the
+scan enable at 1, inputs that change at the rising edge, and the first
+two edges of reset.
 
 The unit proofs do not stand for the slice's, since the core gate's claim
 concerns the whole slice. The runs of stepping D's RTL against stepping
@@ -227,8 +297,10 @@ testbench (stepping C's twelve runs pass on stepping D) and the review's
 side-by-side simulations of both RTLs on random traffic (design review,
 Review of stepping D).
 
-Not run
--------
+Release run
+-----------
 
-The release run of all seven configurations and of each change alone,
-which names release 1.2, was not made in this series.
+The release run of all seven configurations at commit cf1a098, which
+names release 1.2, rebuilt both levels of stepping D with final DEFs
+equal byte for byte to those of slice-d-5 and top-d-10, and signed them
+off as slice-d-6 and top-d-11 (runs/release-1.2.rst).

@@ -13,18 +13,32 @@ SRAMs, and the register port.
 
 ![Routed pdcr_top with its four slices](doc/images/pdcr_top_route.png)
 
-**Status: stepping D is signed off at both levels; release 1.2 is not made
-yet.** Stepping D, stepping C's function in new layouts with the block's own
-logic power 14.7% lower, gave SIGNOFF PASS for `pdcr_slice_d` (run
-slice-d-5, 28 passed) and `pdcr_top_d` (top-d-10, 29 passed, `levels`
-included), each in one whole run with `--record`, with the power goals met
-(3.069 of at most 3.15 mW, 6.202 of at most 6.88 mW). Its figures come from
-runs whose scripts are those of commit 14d8970, and their records are
-committed at 2440d21 (runs/stepping-d-layout.rst, runs/signoff.csv). The release run of all
-seven configurations and of each change alone at one commit, which would
-name release 1.2, was not made (Open items).
+**Release 1.2 is commit cf1a098** (release 1.1 was 96f84f5, release 1.0
+c806b94). It adds stepping D, stepping C's function in new layouts of both
+levels with the block's own logic power 14.7% lower, at the same outlines
+and top pins. `make signoff SIGNOFF_RELEASE=--release` in a fresh clone of
+cf1a098 with an empty build folder, beside the locked testbench, gave
+SIGNOFF PASS under the release bars for all seven configurations, with
+`lock` and `rebuilt` passing on each: `pdcr_slice` (run slice-route-19, 30
+passed), `pdcr_top` (top-route-16, 31), `pdcr_slice_b` (slice-eco-5, 31),
+`pdcr_top_b` (top-eco-5, 32), `pdcr_top_c` (top-c-4, 32), `pdcr_slice_d`
+(slice-d-6, 30) and `pdcr_top_d` (top-d-11, 31, `levels` included). The
+power goals of stepping D were met (3.069 of at most 3.15 mW, 6.202 of at
+most 6.88 mW). The own checks of steppings A (10 of 10), B (6 of 6), C (4
+of 4) and D (10 of 10) and stepping D's top pin check passed, and the run
+wrote the hand-off views of all four steppings, whose manifest is
+`views/release-1.2/manifest.txt`. Every final layout equals byte for byte
+the one that release 1.1 or stepping D's deciding runs made
+(runs/release-1.2.rst). Each change alone was signed off whole at the same
+commit, one run at a time, in a second fresh build folder after `make
+signoff` of steppings A to C there, since the first folder was lost with
+the machine (below). Stepping D's figures below come from its runs
+slice-d-5 and top-d-10 (scripts of commit 14d8970), which the release run
+repeated exactly; its proofs ran at 64d997e, 517947b and 02ac7fa on those
+layouts and its RTL. Nothing in the design or the layout scripts changed
+after cf1a098: later commits add proofs and records.
 
-**Release 1.1 is commit 96f84f5** (release 1.0 was c806b94).
+Release 1.1 was commit 96f84f5 (release 1.0 was c806b94).
 `make signoff SIGNOFF_RELEASE=--release` in a fresh clone of 96f84f5 with
 an empty build folder gave SIGNOFF PASS under the release bars for all
 five configurations, with `rebuilt` passing on each: `pdcr_slice` (run
@@ -45,15 +59,16 @@ runs and CI runs the `design` check on every configuration. At d577fe5 it
 stopped at `pdcr_top_c`, which failed `record` for want of a row in
 `runs/signoff.csv`; a run with `--record` at 661b3d5 wrote that row.
 
-The routed block has 119,703 cells in steppings A and B, and stepping C
-adds none. The RTL is frozen as of commit ece1d78 (see the plan, RTL
+The routed block has 119,703 cells in steppings A and B, stepping C adds
+none, and stepping D has 113,254. The RTL is frozen as of commit ece1d78 (see the plan, RTL
 freeze). Stepping B, the two functional changes after netlist freeze, is a
 patch of stepping A's routed levels; stepping C, two new reset values, is a
 metal-only change of stepping B's routed top on its spare gates. What is
 not signed off or not proved is listed under Open items. Figures name the
 run that made them (`runs/runs.csv`, `runs/signoff.csv`, and a record per
-deciding run in `runs/`); every figure below comes from runs at commit
-96f84f5 unless a row names another.
+deciding run in `runs/`); every figure of steppings A to C below comes
+from runs at commit 96f84f5 unless a row names another, and the release
+1.2 run at cf1a098 repeated them with identical layouts.
 
 ## Targets and results
 
@@ -165,22 +180,37 @@ runs/power-stepping-d.rst; the layouts in runs/stepping-d-layout.rst.
 | bench | stepping C's list, every case | 12 of 12 runs pass (`tb/stepping_d_runs.txt`, the same runs as stepping C's) | CI (`make bench-d`) |
 | equivalence | final netlists equal to stepping D's RTL | slice: synthesized and final netlists EQUIVALENT; top: final netlist EQUIVALENT to the RTL in one proof (23 s) and through its synthesized netlist, with the open value of the tap engine's read past its sixth slot let take any value, beside the proofs that no state after the reset reads there and that no other open value of the reference reaches a register, box or output; a damaged final top fails with a trace, and damaged inputs fail both other proofs | `make equiv-d equiv-final-d-top-one equiv-final-d-top-one-negative` and the `formal-d-*` targets at 64d997e on slice-d-5, top-d-10; runs/stepping-d-layout.rst, Proofs |
 
+Logic power by class, stepping C against stepping D (mW, from the sign-off
+runs slice-eco-4 and top-c-3 for C, slice-d-5 and top-d-10 for D, split by
+`flow/power_breakdown.py`; the block is four slices and the top's own
+logic, without the SRAMs and the slices' register files):
+
+| class | slice C | slice D | top C | top D | block C | block D |
+|---|---|---|---|---|---|---|
+| clock tree and clock gates | 0.634 | 0.434 | 1.361 | 0.924 | 3.897 | 2.660 |
+| registers | 1.389 | 1.158 | 2.809 | 1.945 | 8.365 | 6.577 |
+| combinational | 1.440 | 1.427 | 3.341 | 3.214 | 9.101 | 8.922 |
+| leakage | 0.040 | 0.050 | 0.139 | 0.119 | 0.299 | 0.319 |
+| logic | 3.502 | 3.069 (-12.4%) | 7.651 | 6.202 (-18.9%) | 21.659 | 18.478 (-14.7%) |
+
 ## Each change alone
 
 Each change of stepping B is also built alone from stepping A's RTL and
 signed off by its own configuration per level (runs/eco-changes.rst). The
-three whole runs below were made at 96f84f5 after the release run, one at
-a time, by `make signoff-changes`.
+three whole runs below were made at cf1a098, the release 1.2 commit, one at
+a time, by `make signoff-changes` in a fresh build folder after `make
+signoff` of steppings A to C there (runs/release-1.2.rst); the figures equal
+those of the runs at release 1.1 (eco1-top-4, eco2-slice-3, eco2-top-3).
 
 | configuration | change, level | verdict | run |
 |---|---|---|---|
-| `pdcr_top_eco1` | ECO 1 (cross step), top over stepping A's slice | SIGNOFF PASS under the release bars, 31 passed | eco1-top-4 |
-| `pdcr_slice_eco2` | ECO 2 (`PRE_DEROT`), slice | SIGNOFF PASS under the release bars, 30 passed | eco2-slice-3 |
-| `pdcr_top_eco2` | ECO 2, top over stepping B's slice, which is the ECO 2 slice | SIGNOFF PASS under the release bars, 31 passed | eco2-top-3 |
+| `pdcr_top_eco1` | ECO 1 (cross step), top over stepping A's slice | SIGNOFF PASS under the release bars, 31 passed; setup +23.4 ps, hold +12.4 ps | eco1-top-5 |
+| `pdcr_slice_eco2` | ECO 2 (`PRE_DEROT`), slice | SIGNOFF PASS under the release bars, 30 passed; setup +29.8 ps, hold +11.8 ps | eco2-slice-4 |
+| `pdcr_top_eco2` | ECO 2, top over stepping B's slice, which is the ECO 2 slice | SIGNOFF PASS under the release bars, 31 passed; setup +23.3 ps, hold +12.4 ps | eco2-top-4 |
 
 The final netlist of each change's top is proved equal to its RTL by
 stepping B's two proofs (EQUIVALENT for both changes, `make eco1-equiv
-eco2-equiv` at 96f84f5), and the ECO 2 slice's final netlist by one proof.
+eco2-equiv` at cf1a098 in the same folder), and the ECO 2 slice's final netlist by one proof.
 The frozen grid check passes for each changed level
 (`make check-frozen-grid-changes`).
 
@@ -221,7 +251,10 @@ placement, proves the synthesized and placed partition equal to the RTL,
 runs the early sign-off of both levels, and runs the project's own
 floorplan, four-state reset, scan shift and negative checks, the last
 including the top pin check of stepping D on damaged copies of stepping C's
-abstract. It ends with
+abstract, and stepping D's formal proofs of the tap engine (its slot
+indexes, and its interface claim against stepping C's), each beside a
+damaged copy that must fail, and the damaged copy of the full claim (the
+full claim itself, about 17 min, is not in CI). It ends with
 a line `N passed, N failed`. CI does not build or sign off the routed
 layouts; `make signoff` does.
 
@@ -243,6 +276,7 @@ Other targets:
 | `make stepping-d-rtl bench-d lint-d` | stepping D's RTL, stepping C's with the patches under `eco/stepping_d/`, in `build/stepping_d/rtl`; its bench list `tb/stepping_d_runs.txt`, which must pass, and its lint, which may add no warning to stepping C's |
 | `make gds-slice-d final-views-slice-d gds-top-d final-views-top-d` | stepping D's new layouts of both levels by stepping A's stage rules and scripts, with `build/stepping_d` as the build folder and the settings under `flow/stepping_d/` read after each level's own (frozen outline, clock plan); its top is finished from its routed database, with no clock balancing |
 | `make equiv-d checks-d check-lef-pins-d` | stepping D's proofs of the synthesized and final netlists of both levels, its own checks, and the check that its top's abstract keeps stepping C's size and pins (`check-lef-pins-negative` runs that check on damaged copies) |
+| `make equiv-d-vs-c-units formal-d-vs-c-tap formal-d-vs-c-tap-full` | stepping D's RTL against stepping C's: the changed units by the equivalence tool, the tap engine by the project's own induction proofs (the interface claim, in CI; the full claim with twin multipliers shared, about 17 min); `formal-d-vs-c-tap-negative` and `formal-d-vs-c-tap-full-negative` run them on damaged copies, which must fail |
 | `make check-frozen-grid-b check-frozen-grid-changes check-frozen-grid-pdcr_top_c check-frozen-grid-negative` | the frozen grid check of each changed level against its start layout, and its negative test on damaged copies |
 | `make signoff-changes` | after `make signoff` in the same build folder, each change alone built and signed off whole, one run after another |
 | `make doc/images/pdcr_top_c_metal.png` | the picture of stepping C's metal change |
@@ -297,7 +331,8 @@ top pin check against stepping C's abstract, its hand-off views under
 levels' final netlists against stepping D's RTL, the top's in one proof
 (runs/stepping-d-layout.rst, Proofs).
 
-Release 1.1 is made (runs/release-1.1.rst). The design review lists the
+Releases 1.1 and 1.2 are made (runs/release-1.1.rst,
+runs/release-1.2.rst). The design review lists the
 findings of the clean runs after release 1.0 with the run that covers each
 (design review, Findings of a clean run after release 1.0).
 
@@ -322,12 +357,6 @@ Open:
   cells, +3.2% from about 116,000.
 - The flops of stepping C keep stepping B's names, whose suffix from
   synthesis states the old reset value (design review, C6).
-- Release 1.2 is not made: `make signoff SIGNOFF_RELEASE=--release` of all
-  seven configurations in a fresh clone, and each change alone at the same
-  commit, were not run, for lack of time in this series. Stepping D's two
-  configurations passed whole runs one at a time in the working build
-  folder (slice-d-5, top-d-10), and its views are committed for the
-  release run to compare.
 - Stepping D's balance of the sixteen scan chains was built and dropped
   (top-scan-1): segments of the top's flops in front of the slice chains
   took the longest chain from 1,593 to 926 flops but pulled the top's tree
@@ -343,13 +372,17 @@ Open:
   view writer was not found (runs/stepping-d-layout.rst).
 - Two terms of the slice's core gate enable are redundant, so mutants on
   them cannot be caught (design review, D4).
-- Stepping D's RTL is not proved equal to stepping C's: each changed slice
-  unit is, the whole slice and top give no answer, and at the slices'
-  sample pins, which lie inside the block and which the specification's
-  port rule does not bind (interface, Stepping D), the top differs while
-  no sample is valid. The agreement at the
-  block's ports rests on the testbench and the review's side-by-side
-  simulations (runs/stepping-d-layout.rst, Proofs).
+- Stepping D's RTL is not proved equal to stepping C's as a whole: each
+  changed slice unit and the top's phase unwrap are, and the top's tap
+  engine is proved equal at its outputs in every cycle after reset by the
+  project's own induction proof, with its 70 pairs of twin multipliers
+  each made one shared free value where their operands are equal (scan
+  enable at 0; runs/stepping-d-layout.rst, Proofs). The whole slice and
+  top give no answer, and at the slices' sample pins, which lie inside
+  the block and which the specification's port rule does not bind
+  (interface, Stepping D), the top differs while no sample is valid. The
+  agreement at the block's ports rests on those unit proofs, the
+  testbench and the review's side-by-side simulations.
 - Stepping D's top is proved equal to its RTL with one open value of the
   RTL, the tap engine's read past its sixth sample slot, let take any
   value; the project's own proofs show that no state after the reset reads
