@@ -121,6 +121,10 @@ register, so in ``func`` the path from the last flop of a chain to its
 ``scan_out`` port fits in half the clock period. Each chain ends on a
 register with a reset, so every ``scan_out`` bit is known after reset.
 
+Cycle ``c`` of ``clk`` ends with a rising edge: an input presented in cycle
+``c`` is sampled at that edge, and an output in cycle ``c`` is the value that
+the port holds just before it.
+
 Number formats
 --------------
 
@@ -391,12 +395,16 @@ state is then acquisition or tracking and ``CTRL.FREEZE`` is 0, its update is
 applied at the end of cycle ``c + 12``. Acquisition judges ``ACQ_LEN``
 symbols with the CMA error and the acquisition step; the state then becomes
 tracking, and later symbols use the radius-directed error and the tracking
-step. With ``ACQ_LEN`` = 0 the first judged symbol is already a tracking one.
+step. With ``ACQ_LEN`` = 0 the first judged symbol is already a tracking one, and
+the state becomes tracking at once.
 If ``ACQ_LEN`` is written during acquisition with a value at or below the
 number of symbols already judged, acquisition ends at once. The error type of
 a symbol is fixed when it is judged, and its step code is read in cycle
 ``c + 11``, so ``STEP`` is meant to be written while the taps are frozen or
-idle.
+idle. Symbols judged while ``FREEZE`` is 1 are not counted, so acquisition
+does not end while the taps are frozen. A ``CTRL`` write that the core
+executes in cycle ``w`` sets ``FREEZE`` for the symbols judged from cycle
+``w + 1``.
 
 Stokes seed
 -----------
@@ -442,9 +450,10 @@ in any state clears the phase search, so ``sym_valid`` stays low until the
 first decided phase of the new acquisition.
 
 For a deterministic start, software holds ``samp_valid`` low while it writes
-``START``, waits for ``STATUS.STATE`` to show capture (or acquisition with
-``KEEP_TAPS``), presents the 1,024 capture cycles, holds ``samp_valid`` low
-again until ``STATUS.STATE`` shows acquisition, and then resumes. The model
+``START``, waits for ``STATUS.STATE`` to show capture (or, with
+``KEEP_TAPS``, acquisition or tracking), presents the 1,024 capture cycles,
+holds ``samp_valid`` low again until ``STATUS.STATE`` shows acquisition or
+tracking, and then resumes. The model
 assumes this order. Samples presented during the seed state are ignored.
 
 Registers
@@ -538,7 +547,9 @@ ignore writes, and reserved addresses read 0 and ignore writes.
      - RO
      - 0
      - last decided phase, kept across a start until the next decision;
-       bit 8 is set once a phase has been decided since the last start
+       bit 8 is set once a phase has been decided since the last start; the
+       decision made after symbol m shows from 18 cycles after the cycle in
+       which symbol m is presented
    * - 0x10 + 2i
      - ``TAP_I`` i
      - [17:0]
@@ -575,12 +586,15 @@ The port uses a four-phase request and acknowledge on ``reg_clk``:
    ``reg_req``. They stay stable until ``reg_ack`` is high.
 2. The port executes the access in the ``clk`` domain and raises ``reg_ack``.
    For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
-3. The master lowers ``reg_req``. The port then lowers ``reg_ack``, and the
-   master raises the next ``reg_req`` only after ``reg_ack`` is low.
+3. The master lowers ``reg_req``. The port then lowers ``reg_ack``, at most
+   3 ``reg_clk`` cycles after ``reg_req`` falls, and the master raises the
+   next ``reg_req`` only after ``reg_ack`` is low.
 
 With ``clk`` at its functional frequency, ``reg_ack`` rises at most 12
 ``reg_clk`` cycles after ``reg_req``, also for a request raised in the first
-cycle after either reset ends. ``reg_rdata`` is 0 for a write. Accesses
+cycle after either reset ends. With ``clk`` slower than that, ``reg_ack``
+rises at most 12 ``reg_clk`` cycles plus 6 ``clk`` cycles after ``reg_req``.
+``reg_rdata`` is 0 for a write. Accesses
 execute in the order that they are acknowledged.
 
 Both halves of the port use a four-phase level handshake with two-flop
@@ -588,8 +602,8 @@ synchronizers, and the address and data are held while the request is open.
 A toggle handshake was not used because it repeats a transfer after a reset
 of one side.
 
-A ``CTRL`` write that restarts carrier recovery fixes the cycle ``f`` of the
-Windows section as 6 cycles before the ``clk`` cycle in which the core
+A ``CTRL`` write that restarts carrier recovery (``CR_RESTART``, or
+``START`` with ``KEEP_TAPS``) fixes the cycle ``f`` of the Windows section as 6 cycles before the ``clk`` cycle in which the core
 executes the write.
 
 Resets
@@ -734,10 +748,15 @@ amplitude divides it by 16. ``Q`` is positive when the Rayleigh quotient of
 ``256 * (1 - 3 * lambda_min / tr(C))`` exceeds ``SEED_GAP_MIN``, where
 ``lambda_min`` is the least eigenvalue of ``C``. This measure is 0 for an
 isotropic block, about 145 (118 to 170) for noiseless equal-power 16QAM
-and above 80 at a signal-to-noise ratio of 11 dB. Blocks of Gaussian noise
-read below 56, or below 70 where clipping at the 7-bit limits shapes them,
-because 1,024 symbols never give an exactly isotropic covariance. A zero
-block fails both tests.
+and above 80 at a signal-to-noise ratio of 11 dB. Weak Gaussian noise does
+not read 0, because 1,024 symbols never give an exactly isotropic
+covariance: with a standard deviation of 30 per component it reads about 45
+(at most 70 over 300 blocks). Clipping at the 7-bit limits makes stronger
+noise anisotropic in Stokes space, so the measure grows with its power:
+about 72 at 36 per component (the power of nominal 16QAM), with half the
+blocks above 72, about 98 at 42 and about 123 at 50. The gap test therefore
+rejects Gaussian noise only up to about 30 per component, and noise at or
+above the power of 16QAM passes it. A zero block fails both tests.
 
 .. list-table:: Thresholds
    :header-rows: 1
@@ -751,8 +770,8 @@ block fails both tests.
        (8 dB in amplitude)
    * - ``SEED_GAP_MIN``
      - 72
-     - above Gaussian noise (below 70) and below 16QAM at 11 dB
-       signal-to-noise ratio (above 80)
+     - above Gaussian noise of up to 30 per component (below 70) and
+       below 16QAM at 11 dB signal-to-noise ratio (above 80)
 
 Angles and taps
 ~~~~~~~~~~~~~~~
