@@ -298,10 +298,12 @@ and ``sym_valid`` is 0 from then until the first output of the new start. With s
 loses the symbols presented from cycle ``f - 4 - W`` to ``f - 1`` together
 with symbols 0 to ``W/2 - 2`` of the new start, 3W/2 + 3 cycles in all.
 
-For the start on entry to acquisition the specification assumes the start
-order of the Control section: samples presented in the seed state are
-ignored, and the new windows begin with the first valid symbol presented
-after ``STATUS`` shows acquisition.
+The slices and the tap update engine ignore samples presented while the
+state is seed, which only the seed engine reads, so the windows of any start
+begin after them. The start on entry to acquisition at the end of the seed
+begins its windows with the first valid symbol presented after the seed
+loads the taps, in the first cycle in which ``STATUS`` shows acquisition or
+later, whether or not ``samp_valid`` was held low during the seed.
 
 Tap update engine
 -----------------
@@ -327,8 +329,18 @@ Polarization phase difference
 
 The differential-phase term of "Equalização Dinâmica via CMA e DPC-CMA com
 Adaptação de Ganho", section IV (equations 5 and 6), is kept in both
-acquisition and tracking. With ``z = X * conj(Y)``, the angle of ``z`` is
-reduced into -45 to 45 degrees by a quarter-turn rotation ``(a, b)``:
+acquisition and tracking. That paper is written for PDM-QPSK, whose points
+all lie on the diagonals. Of the 16QAM points only those of the inner and
+the outer ring do, so the term takes only pairs in which both ``X`` and
+``Y`` lie on one of these two rings, by the radius thresholds of the Error
+section::
+
+    diag(u) = (r2 < 1536) or (r2 >= 3584),   r2 = u.I^2 + u.Q^2
+
+A pair with a point of the middle ring would reduce to the channel's
+difference plus or minus 26.6 or 36.9 degrees, which holds the term near
+28 degrees. With ``z = X * conj(Y)``, the angle of ``z`` is reduced into
+-45 to 45 degrees by a quarter-turn rotation ``(a, b)``:
 
 .. list-table::
    :header-rows: 1
@@ -346,11 +358,14 @@ reduced into -45 to 45 degrees by a quarter-turn rotation ``(a, b)``:
    * - ``z = 0``
      - phase difference 0
 
-The phase difference is ``dphi = sign(b) * k`` in steps of pi/32, where ``k``
+When ``diag(X)`` and ``diag(Y)`` both hold, the phase difference is
+``dphi = sign(b) * k`` in steps of pi/32, where ``k``
 counts the thresholds ``T = 50, 152, 256, 366, 484, 614, 759, 928`` (that is
 ``1024 * tan((2i - 1) * pi / 64)`` rounded, i = 1 to 8) with
-``1024 * |b| >= a * T``, and ``sign(b)`` is -1 for ``b < 0``, else +1. So
-``dphi`` lies in -8 to 8.
+``1024 * |b| >= a * T``, and ``sign(b)`` is -1 for ``b < 0``, else +1.
+Every other pair gives ``dphi = 0``. So ``dphi`` lies in -8 to 8, and about
+a quarter of the pairs of random 16QAM symbols can give a value other
+than 0.
 
 Gradient
 ~~~~~~~~
@@ -358,11 +373,13 @@ Gradient
 For each tap ``h``, with ``h10`` its accumulator's bits 17 to 8 as held during
 cycle ``c + 11``::
 
-    dpc(h).I = (-dphi * h10.Q * 201) >>> 4
-    dpc(h).Q = ( dphi * h10.I * 201) >>> 4
+    dpc(h).I = -dphi * h10.Q * 201
+    dpc(h).Q =  dphi * h10.I * 201
 
-which is ``j * dphi / 2`` times the tap in accumulator units (201/16 is
-4 pi to 0.03%). The full gradient of each tap, with its input sample ``s``
+which is ``8j * dphi`` times the tap in accumulator units, with ``dphi`` in
+radians (201 is 64 pi to 0.03%). The product is taken whole because only
+a quarter of the pairs give the term. It is at most 823,296 in magnitude
+(8 * 512 * 201). The full gradient of each tap, with its input sample ``s``
 (``x0`` for hxx0 and hyx0, ``x1`` for hxx1 and hyx1, ``y0`` for hxy0 and
 hyy0, ``y1`` for hxy1 and hyy1)::
 
@@ -390,15 +407,25 @@ value.
 Which symbols update
 ~~~~~~~~~~~~~~~~~~~~
 
-A slot 1 symbol presented in cycle ``c`` is judged in cycle ``c + 7``. If the
-state is then acquisition or tracking and ``CTRL.FREEZE`` is 0, its update is
-applied at the end of cycle ``c + 12``. Acquisition judges ``ACQ_LEN``
-symbols with the CMA error and the acquisition step; the state then becomes
-tracking, and later symbols use the radius-directed error and the tracking
-step. With ``ACQ_LEN`` = 0 the first judged symbol is already a tracking one, and
-the state becomes tracking at once.
-If ``ACQ_LEN`` is written during acquisition with a value at or below the
-number of symbols already judged, acquisition ends at once. The error type of
+A slot 1 symbol presented in cycle ``c`` is judged in cycle ``c + 7``, unless
+it was presented in the seed state. If the state is then acquisition or
+tracking and ``CTRL.FREEZE`` is 0, its update is applied at the end of cycle
+``c + 12``. Acquisition judges ``ACQ_LEN`` symbols with the CMA error and the
+acquisition step, and later symbols use the radius-directed error and the
+tracking step. The count of judged symbols starts at 0 in the cycle after the
+``START`` or seed load that enters acquisition. A symbol judged in cycle ``t``
+takes the CMA error when the state is acquisition and the count of symbols
+judged before ``t`` is below ``ACQ_LEN`` as written before ``t``. The state
+becomes tracking at the end of the first cycle of acquisition in which that
+count is at or above ``ACQ_LEN``. So when the ``ACQ_LEN``-th symbol is judged
+in cycle ``j``, the symbol judged in ``j + 1`` is already a tracking one, and
+``STATUS`` shows tracking from ``j + 2``. With ``ACQ_LEN`` = 0 the first
+judged symbol is a tracking one, and the state becomes tracking at the end of
+the first cycle of acquisition. A write of ``ACQ_LEN`` executed in cycle
+``w`` applies from cycle ``w + 1``: a value at or below the number of symbols
+judged up to ``w`` ends acquisition at once, and a larger value written in
+cycle ``j`` or earlier lengthens it, while one written from ``j + 1`` on
+comes after its end. The error type of
 a symbol is fixed when it is judged, and its step code is read in cycle
 ``c + 11``, so ``STEP`` is meant to be written while the taps are frozen or
 idle. Symbols judged while ``FREEZE`` is 1 are not counted, so acquisition
@@ -501,14 +528,14 @@ ignore writes, and reserved addresses read 0 and ignore writes.
      - 8 ``PRE_DEROT``
      - RW
      - 0
-     - steppings B and C: ``sym_data`` carries the symbols before
+     - steppings B to E: ``sym_data`` carries the symbols before
        derotation (see Stepping B); stepping A: reserved, reads 0 and ignores
        writes
    * - 0x01
      - ``WINDOW``
      - [5:0]
      - RW
-     - 32 in steppings A and B, 40 in stepping C
+     - 32 in steppings A and B, 40 in steppings C to E
      - window length W; a write whose bits [5:0] are odd or outside 24 to
        60 is ignored; bits 31 to 6 are reserved
    * - 0x02
@@ -521,7 +548,7 @@ ignore writes, and reserved addresses read 0 and ignore writes.
      - ``ACQ_LEN``
      - [15:0]
      - RW
-     - 2048 in steppings A and B, 4096 in stepping C
+     - 2048 in steppings A and B, 4096 in steppings C to E
      - symbols judged in acquisition
    * - 0x04
      - ``SEED_TRACE_MIN``
@@ -567,12 +594,16 @@ Tap index i is 0 ``hxx0``, 1 ``hxx1``, 2 ``hxy0``, 3 ``hxy1``, 4 ``hyx0``,
 5 ``hyx1``, 6 ``hyy0``, 7 ``hyy1``. A tap write or a seed load replaces its
 accumulators in the cycle that the core executes it, and the update due in
 that cycle is lost for all eight taps.
-Writes are meant for frozen or idle taps. ``START``, ``CR_RESTART``, the
-seed and the end of acquisition can meet a register write in one cycle: the
-register write is executed first and the control event sees the new value. A
+Writes are meant for frozen or idle taps. ``START``, ``CR_RESTART`` and the
+end of the seed can meet a register write in one cycle: the register write is
+executed first and the control event sees the new value. The end of
+acquisition takes ``ACQ_LEN`` as written before its cycle (Which symbols
+update), so a write of ``ACQ_LEN`` in that cycle applies from the next. A
 ``START`` in the same cycle as the end of the seed or of acquisition wins, and
-the seed load or the change to tracking is dropped. A tap write in the same
-cycle as the seed load is overwritten by the seed.
+the seed load or the change to tracking is dropped. A ``START`` ends the run
+in progress, and no seed load, change of state or end of acquisition of that
+run acts after it. With ``KEEP_TAPS`` it also stops the seed engine. A tap
+write in the same cycle as the seed load is overwritten by the seed.
 
 Register port
 -------------
@@ -593,7 +624,9 @@ The port uses a four-phase request and acknowledge on ``reg_clk``:
 With ``clk`` at its functional frequency, ``reg_ack`` rises at most 12
 ``reg_clk`` cycles after ``reg_req``, also for a request raised in the first
 cycle after either reset ends. With ``clk`` slower than that, ``reg_ack``
-rises at most 12 ``reg_clk`` cycles plus 6 ``clk`` cycles after ``reg_req``.
+rises at most 12 ``reg_clk`` cycles plus 6 ``clk`` cycles after ``reg_req``,
+and at most 12 ``reg_clk`` cycles plus 9 ``clk`` cycles for a request raised
+in the first cycle after ``rst_n`` ends, which waits for the reset handshake.
 ``reg_rdata`` is 0 for a write. Accesses
 execute in the order that they are acknowledged.
 
@@ -614,7 +647,9 @@ through two flops in its own clock. The logic of its domain is in reset from
 the second rising edge of its clock. ``test_mode`` replaces each synchronized
 reset by its pin. Each reset is also passed into the other domain, and a reset seen
 on either side holds both halves of the register-port handshake in reset until
-both halves have cleared.
+both halves have cleared. ``rst_n`` also has a synchronizer of its own in
+``reg_clk``, through which the port holds back new requests before the
+handshake has reached it.
 
 .. list-table::
    :header-rows: 1
@@ -625,27 +660,33 @@ both halves have cleared.
      - the core returns to reset values: idle, zero taps, default
        registers, ``sym_valid`` low; samples presented then or before the next
        ``START`` are ignored
-   * - request open when ``rst_n`` is asserted, or raised while the core is
-       in reset
+   * - request open when ``rst_n`` is asserted
      - ``reg_ack`` does not rise from the fifth rising edge of ``reg_clk``
        after ``rst_n`` is asserted until the core has left reset. An earlier
        acknowledge belongs to an access that the core completed before its
        reset: its read data are valid, and a write's effect is cleared by the
        reset. Any other request open at the reset is acknowledged once after
-       the core leaves reset, within 12 ``reg_clk`` cycles of ``rst_n``
-       rising. Its outcome is one of two, and which one is free, since it
-       depends on where the request stood within one ``reg_clk`` cycle: no
-       effect with read data 0 (the port had passed it to the core), or
-       executed after the reset (it had not been passed yet).
+       the core leaves reset, with ``clk`` at its functional frequency within
+       13 ``reg_clk`` cycles of ``rst_n`` rising. Its outcome is one of two,
+       and which one is free, since it depends on where the request stood
+       within one ``reg_clk`` cycle: no effect with read data 0 (the port had
+       passed it to the core), or executed after the reset (it had not been
+       passed yet).
+   * - request raised after ``rst_n`` is asserted, while the core is in
+       reset or before its reset has reached the register port
+     - not acknowledged until the core has left reset, then executed once.
+       With ``clk`` at its functional frequency it is acknowledged within
+       13 ``reg_clk`` cycles of ``rst_n`` rising
    * - ``reg_rst_n`` low alone
      - the core keeps running with its registers. ``reg_ack`` and
-       ``reg_rdata`` are 0 from the second rising edge of ``reg_clk`` after
-       ``reg_rst_n`` is asserted. A write that the core executed before the
-       reset stands, and a request not executed when the reset reaches the
-       core is dropped. The master of the port shares ``reg_rst_n``, so
-       ``reg_req`` is low while ``reg_rst_n`` is low; a request held high
-       across the reset would be taken as a new one. No request is ever
-       executed twice or without being asked.
+       ``reg_rdata`` are 0 from the first rising edge of ``reg_clk`` after
+       ``reg_rst_n`` is asserted, however short the pulse, so an acknowledge
+       in flight at the reset is never shown. A write that the core executed
+       before the reset stands, and a request not executed when the reset
+       reaches the core is dropped. The master of the port shares
+       ``reg_rst_n``, so ``reg_req`` is low while ``reg_rst_n`` is low; a
+       request held high across the reset would be taken as a new one. No
+       request is ever executed twice or without being asked.
    * - request in the first cycle after either reset ends
      - handled normally, acknowledged once the port is ready
    * - short reset pulses
@@ -997,3 +1038,70 @@ which the RTL ties low, follows the chains of the layout in both
 steppings. The reference model and the testbench take stepping D as
 stepping C (``stepping`` ``"C"``, ``+stepping=C``), and stepping D's run
 list is stepping C's.
+
+Stepping E
+----------
+
+Stepping E mends five faults of steppings A to D at the block's ports. Every
+other rule, register, reset value and latency of stepping D holds. The
+sections above state stepping E's behaviour, and the table below gives what
+steppings A to D do instead. The reference model gives stepping E with its
+``stepping`` option ``"E"``. Stepping E changes no register, so the
+testbench runs a stepping E case as stepping C when the case leaves
+``WINDOW`` and ``ACQ_LEN`` at reset and as stepping B when it writes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - rule
+     - stepping E
+     - steppings A to D
+   * - polarization phase difference (Polarization phase difference,
+       Gradient)
+     - only pairs with both values on the inner or outer ring give
+       ``dphi``, and the gradient takes the term's whole product
+     - every pair gives ``dphi`` by the quarter-turn reduction, and the term
+       is shifted right by 4. With 16QAM a difference between 20 and 44
+       degrees is held near 28 to 37 degrees, so a channel whose seed is left
+       exchanged is not corrected
+   * - ``START`` against the seed engine (Registers, Control)
+     - a ``START`` ends the seed engine's run, also with ``KEEP_TAPS``, and
+       no seed load or state change of that run acts after it
+     - in the cycle after a ``START`` the control still takes the old run's
+       outputs. A ``START`` in the seed state shows the seed state from then
+       on, also through the new capture, and one executed in the cycle before
+       the seed load is followed by that load and by acquisition, with no
+       capture. A ``START`` with ``KEEP_TAPS`` does not stop the engine,
+       which goes on counting valid samples and runs its seed unseen
+   * - acquisition count (Which symbols update, Registers)
+     - the count, the error type, the end of acquisition and the state
+       change together
+     - the count is cleared a cycle after the state changes, so the first
+       symbol judged after a ``START`` with ``KEEP_TAPS`` takes the old
+       count: after a finished acquisition it is a tracking one, otherwise it
+       takes the CMA error without being counted. The end of acquisition
+       reaches the state two cycles after the count, a ``START`` in the cycle
+       after the ``ACQ_LEN``-th symbol is followed by tracking, and a larger
+       ``ACQ_LEN`` written in that cycle gives one more CMA symbol
+   * - samples of the seed state (Carrier-recovery start)
+     - ignored by the slices and the tap update engine
+     - the windows of the start at the end of the seed begin with the symbol
+       presented 6 cycles before the load, and the 7 symbols of the last seed
+       cycles are equalized with the taps of before the seed, enter the first
+       window sums and are judged for updates of the seed taps. The start
+       order of the Control section, which holds ``samp_valid`` low in the
+       seed state, hides this
+   * - ``reg_ack`` after a short ``reg_rst_n`` pulse (Resets)
+     - 0 from the first rising edge of ``reg_clk`` after ``reg_rst_n`` falls
+     - 0 from the second rising edge, so after a pulse shorter than a
+       ``reg_clk`` cycle the acknowledge of the transfer open at the reset
+       can show at the first edge, with its read data
+   * - requests raised after ``rst_n`` falls (Resets, Transfer)
+     - held until the core has left reset, then executed once. A request
+       open at the reset is acknowledged within 13 ``reg_clk`` cycles of
+       ``rst_n`` rising, one more than in steppings A to D
+     - passed on to the core in reset for about three ``reg_clk`` edges
+       after ``rst_n`` falls, and acknowledged with read data 0 and no
+       effect, which after a short pulse includes requests raised in the
+       first cycles after ``rst_n`` rises

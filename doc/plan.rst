@@ -142,7 +142,10 @@ Capture (``test_mode`` = 1, ``scan_en`` = 0) has no timing mode of its own.
 It runs at the shift clock of 10 ns over logic that ``func`` times at
 888.8 ps, and the only paths that it adds are those from each reset pin
 through its test multiplexer to the first register of its reset
-distribution, one short path in each domain.
+distribution, one short path in each domain. In stepping E it adds the
+paths from ``reg_rst_n`` to the register port's acknowledge and read data
+flops and from ``rst_n`` to the two flops behind the port's own synchronizer
+of the core reset (Stepping E).
 
 Each reset is asserted asynchronously, released through a two-flop
 synchronizer in its own clock and then distributed as a registered
@@ -929,3 +932,102 @@ from 30 ps to 11 ps and the uncredited spread to 96 ps of the 100 ps, and
 added about 270 hold cells. The chains of stepping D are therefore
 unbalanced like stepping C's, and the balance stays open until the segments
 can be timed without pulling the tree.
+
+Stepping E
+----------
+
+Stepping E mends five faults of steppings A to D that show at the block's
+ports (interface specification, Stepping E). It is a full-layer revision of
+the top, whose RTL is stepping D's with the three patches under
+``eco/stepping_e/``: the differential-phase estimate, the control, and the
+register port's resets. The slice is unchanged. It is laid out again from
+stepping D's own design description by stepping D's scripts, which gives
+stepping D's slice, and the top is synthesized, placed, clocked and routed
+anew over it by the same scripts and settings, at stepping C's outline and
+pins. The ECO patch and metal change scripts of steppings B and C are not
+part of this build.
+
+Differential-phase estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The quarter-turn reduction of the differential-phase term gives the phase
+difference only for pairs of points that lie on the diagonals, as every
+QPSK point does. Of the 16QAM points only those of the inner and outer
+rings do, so with every pair taken the term settles 27 to 29 degrees from
+a quarter turn for any start between 20 and 44 degrees (floating-point run
+of the update alone, one tap per filter, step code 8). Stepping E takes the
+term only from pairs in which both equalized values lie on the inner or
+outer ring, judged by the tracking error's thresholds of 1536 and 3584 on
+``r2``, and gives ``dphi`` = 0 for every other pair.
+
+The ring test runs beside ``z = X * conj(Y)`` in the first stage of
+``pdcr_dpc_angle`` and folds into the flag that already forces the
+difference to 0, so the difference leaves the unit in the same cycle and
+the adaptation loop stays at 13 cycles of the 15 allowed. Since only about
+a quarter of the pairs now contribute, the gradient takes the term's whole
+22-bit product in place of its bits 21 to 4. The 27-bit gradient sum cannot
+overflow, since the error product stays below 36.7 million in magnitude
+and the term below 823,296. Synthesis of the two units alone adds about
+525 cells (37 um2) to the top: 181 in the angle unit and 43 in each of the
+eight gradient units.
+
+The gain was chosen from the bit-exact model at step code 8 with identity
+taps of 62,000, over 12,000 symbols from a start of 38 degrees at a noise
+of 2 sample units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimate and gain
+     - difference after 12,000 symbols
+   * - every pair, stepping D's gain
+     - 36 to 44 degrees
+   * - ring pairs, stepping D's gain
+     - 38.1 degrees
+   * - ring pairs, 4 times (stepping D's mean pull)
+     - 25.0 degrees
+   * - ring pairs, 8 times
+     - 12.8 degrees
+   * - ring pairs, 16 times (stepping E)
+     - 1.8 degrees
+
+With the chosen gain every start between 20 and 44 degrees ends within 5
+degrees of a quarter turn at noise 0, 2 and 3. From a start at 0 the
+difference has a standard deviation of 0.32 to 0.34 degrees, against 0.20
+to 0.23 for stepping D, with the same peak of about 1.2 degrees. The
+floating-point loop converges about twice as fast as the bit-exact one at
+the same gain, and the cause of that difference was not traced. A QPSK
+signal at the constant-modulus radius lies on the middle ring and gets
+almost no term, which the block, specified for 16QAM, does not need.
+
+Control
+~~~~~~~
+
+The seed engine takes a stop command beside its start, from a ``START``
+with ``KEEP_TAPS``, and holds back its seeding and done outputs in the
+cycle in which either command reaches it, so nothing of a run that a
+``START`` ended reaches the control. The tap engine clears its acquisition
+count with the control's entry condition of the same cycle, and one
+comparison of the count with ``ACQ_LEN`` gives both the error type and the
+end of acquisition, so the state, the count, the end and the error type
+change together. The seed state, delayed a cycle to line up with the
+registered sample valid, clears the slices' sample valid, so slice 1
+returns no symbol of the seed state for the tap engine to judge and the
+windows of the start at the end of the seed begin after the load. The
+seed engine and the tap engine's sample slots still take every sample.
+
+Register port resets
+~~~~~~~~~~~~~~~~~~~~
+
+``reg_ack`` and ``reg_rdata`` are reset by the output of the register
+port's reset synchronizer, which falls with ``reg_rst_n``, so both clear at
+the first ``reg_clk`` edge of a pulse of any width. The other port
+registers keep the registered reset. ``rst_n`` has a synchronizer of its
+own in ``reg_clk`` inside the ``reg_clk`` half of the handshake, whose
+registered output holds new requests back from the first ``reg_clk`` edge
+after ``rst_n`` falls until one edge after its release. A request that the
+handshake aborts is refused with data 0 only if it was open when that reset
+arrived, and one launched after it, which the core cannot have taken, is
+launched again once both halves run. Capture mode then also has paths from
+``reg_rst_n`` to the 33 acknowledge and read data flops and from ``rst_n``
+to the port's two flops behind the new synchronizer.

@@ -26,8 +26,10 @@ class Channel:
         noise=0.0,
         gain=1.0,
         forced_minimum=0,
+        lag=0.0,
     ):
-        # angles in degrees, frequency in degrees per symbol, noise in sample units per component
+        # angles in degrees, frequency in degrees per symbol, noise in sample units per component; lag turns
+        # the y polarization back against x after the Jones matrix
         self.random = random.Random(seed)
         theta = math.radians(theta)
         phi = math.radians(phi)
@@ -40,6 +42,7 @@ class Channel:
         self.noise = noise
         self.gain = gain
         self.forced_minimum = forced_minimum
+        self.lag = cmath.exp(-1j * math.radians(lag)) if lag else None
         self.index = 0
         self.sent = []
         self.upcoming = self.transmit()
@@ -50,6 +53,8 @@ class Channel:
         carrier = self.gain * cmath.exp(1j * (self.phase + self.frequency * self.index))
         x_field = (self.jones[0][0] * x_symbol + self.jones[0][1] * y_symbol) * carrier
         y_field = (self.jones[1][0] * x_symbol + self.jones[1][1] * y_symbol) * carrier
+        if self.lag is not None:
+            y_field *= self.lag
         self.index += 1
         return (x_symbol, y_symbol), (x_field, y_field)
 

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
+import cmath
 import dataclasses
 import filecmp
+import math
 import os
 import random
 import sys
@@ -32,7 +34,7 @@ CASES = os.path.join(HERE, "..", "tests", "cases")
 DRAIN = 40
 RESTART_FIRST_LOW = 3
 STEPPING_WORDS = {"B": 0xB, "C": 0xC}
-PREFIXES = {"B": "b_", "C": "c_"}
+PREFIXES = {"B": "b_", "C": "c_", "E": "e_"}
 PRE_DEROT_WRITES = 2
 
 # clk cycles from the stream line of a write's request to the latest cycle in which the core can execute it;
@@ -45,9 +47,22 @@ CROSS_WORDS = range(4, 12)
 # output lines of symbols judged in tracking that a case with the tracking check must hold
 TRACKING_LINES = 256
 
+# output lines at the end of a case with the diagonal_difference check, all of which must decide right
+SETTLED_LINES = 4000
+
 
 class CaseError(Exception):
     pass
+
+
+def bench_stepping(scenario):
+    # the bench knows steppings A to C; a stepping E case runs as stepping C when it leaves WINDOW and ACQ_LEN
+    # at reset and as stepping B when it writes them
+    if scenario.stepping != "E":
+        return scenario.stepping
+    if scenario.window is None and scenario.acquisition_length is None:
+        return "C"
+    return "B"
 
 
 def settings_of(scenario):
@@ -91,6 +106,7 @@ def build_stream(scenario):
         noise=scenario.noise,
         gain=scenario.gain,
         forced_minimum=scenario.forced_minimum,
+        lag=scenario.lag,
     )
     generator = random.Random(scenario.seed + 1)
 
@@ -246,6 +262,7 @@ def check_stepping_b_reset(scenario, settings, capture, stream, taps, result):
     # the same start with stepping B's reset values, each alone and both, must give other output lines, so the
     # case fails on stepping B's RTL and on a patch that changes only one of the two registers
     stepping_b = reset_settings("B")
+    other_stepping = "B" if settings.stepping == "C" else settings.stepping
     notes = []
     for name, changes in (
         ("WINDOW", {"window": stepping_b.window}),
@@ -253,7 +270,7 @@ def check_stepping_b_reset(scenario, settings, capture, stream, taps, result):
         ("both", {"window": stepping_b.window, "acquisition_length": stepping_b.acquisition_length}),
     ):
         other = run(
-            dataclasses.replace(settings, stepping="B", **changes),
+            dataclasses.replace(settings, stepping=other_stepping, **changes),
             stream, capture=capture, taps=taps, writes=scenario.pre_derotation_writes, drain=DRAIN,
         )
         lines = differing_lines(result.outputs, other.outputs)
@@ -302,6 +319,33 @@ def check_threshold_ties(scenario, settings, capture, stream, taps, result):
     if not lines:
         raise CaseError(f"{scenario.name}: {len(ties)} ties at the first threshold, and no output line shows them")
     return f"{len(ties)} ties at the first threshold, {lines} output lines change when they count the other way"
+
+
+def tap_difference(words):
+    # phase of hxx0 less the phase of hyy0, in degrees
+    taps = taps_from_registers(words)
+    return math.degrees(cmath.phase(complex(*taps[0])) - cmath.phase(complex(*taps[6])))
+
+
+def check_diagonal_difference(scenario, settings, channel, capture, stream, taps, result):
+    # once the term has settled, the last outputs must follow the sent symbols; stepping D's estimate must
+    # leave them wrong, so the case fails on stepping D's RTL
+    outputs = result.outputs[-SETTLED_LINES:]
+    if len(outputs) < SETTLED_LINES:
+        raise CaseError(f"{scenario.name}: {len(result.outputs)} output lines, {SETTLED_LINES} needed")
+    note = check_no_errors(scenario, channel, capture, stream, result._replace(outputs=outputs))
+    other = run(dataclasses.replace(settings, stepping="C"), stream, capture=capture, taps=taps, drain=DRAIN)
+    matches = symbol_matches(scenario, channel, capture, stream, other.outputs[-SETTLED_LINES:])
+    mapping = best_mapping(scenario, matches)
+    wrong = sum(1 for found in matches if mapping not in found)
+    if wrong < len(matches) // 10:
+        raise CaseError(f"{scenario.name}: stepping D's estimate leaves only {wrong} of {len(matches)} symbols wrong")
+    start = scenario.lag + tap_difference(result.taps_seed)
+    return (
+        f"last {SETTLED_LINES} lines: {note}; stepping D's estimate {wrong} of {len(matches)} wrong; "
+        f"phase difference {start:.1f} to {scenario.lag + tap_difference(result.taps_end):.1f} degrees, "
+        f"{scenario.lag + tap_difference(other.taps_end):.1f} with stepping D's estimate"
+    )
 
 
 def check_pre_derotation(scenario, result):
@@ -381,6 +425,8 @@ def run_checks(scenario, settings, channel, capture, stream, taps, result):
             notes.append(check_threshold_ties(scenario, settings, capture, stream, taps, result))
         elif check == "stepping_b_reset":
             notes.append(check_stepping_b_reset(scenario, settings, capture, stream, taps, result))
+        elif check == "diagonal_difference":
+            notes.append(check_diagonal_difference(scenario, settings, channel, capture, stream, taps, result))
         elif check == "tracking":
             notes.append(check_tracking(scenario, settings, stream, result))
         elif check == "gaps":
@@ -440,12 +486,13 @@ def generate(scenario, root):
         raise CaseError(f"{scenario.name}: PRE_DEROT is reserved in stepping A")
 
     # the bench writes WINDOW and ACQ_LEN in every case but a stepping C one, which leaves both at reset
+    bench = bench_stepping(scenario)
     at_reset = [value is None for value in (scenario.window, scenario.acquisition_length)]
-    if scenario.stepping == "C" and not all(at_reset):
+    if bench == "C" and not all(at_reset):
         raise CaseError(f"{scenario.name}: a stepping C case leaves WINDOW and ACQ_LEN at reset")
-    if scenario.stepping != "C" and any(at_reset):
+    if bench != "C" and any(at_reset):
         raise CaseError(f"{scenario.name}: only a stepping C case leaves WINDOW or ACQ_LEN at reset")
-    if scenario.candidates and scenario.stepping == "C":
+    if scenario.candidates and bench == "C":
         raise CaseError(f"{scenario.name}: a restart writes WINDOW, which a stepping C case leaves at reset")
 
     channel, capture, stream = build_stream(scenario)
@@ -501,10 +548,10 @@ def generate(scenario, root):
     ]
     if scenario.keep_taps:
         config.extend(result.taps_seed)
-    if scenario.stepping in STEPPING_WORDS:
+    if bench in STEPPING_WORDS:
         writes = list(scenario.pre_derotation_writes)
         writes += [(0, 0)] * (PRE_DEROT_WRITES - len(writes))
-        config.extend([STEPPING_WORDS[scenario.stepping], int(scenario.pre_derotation)])
+        config.extend([STEPPING_WORDS[bench], int(scenario.pre_derotation)])
         for line, bit in writes:
             config.extend([line, int(bit)])
     write_lines(os.path.join(directory, "config.hex"), word_lines(config, 8, 32))

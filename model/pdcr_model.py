@@ -39,9 +39,9 @@ class Settings:
         return self.step_acquisition | self.step_tracking << 4
 
 
-# stepping C is stepping B with WINDOW and ACQ_LEN reset to 40 and 4096
-RESET_WINDOW = {"A": 32, "B": 32, "C": 40}
-RESET_ACQUISITION_LENGTH = {"A": 2048, "B": 2048, "C": 4096}
+# stepping C is stepping B with WINDOW and ACQ_LEN reset to 40 and 4096; stepping E keeps stepping C's
+RESET_WINDOW = {"A": 32, "B": 32, "C": 40, "E": 40}
+RESET_ACQUISITION_LENGTH = {"A": 2048, "B": 2048, "C": 4096, "E": 4096}
 
 
 def reset_settings(stepping="A", **changes):

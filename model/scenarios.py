@@ -1,6 +1,6 @@
 import cmath
 import math
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 from pdcr_model import Settings
 
@@ -60,6 +60,7 @@ class Scenario:
     noise: float = 2.0
     gain: float = 1.0
     forced_minimum: int = 0
+    lag: float = 0.0
 
     # valid pattern
     gap_probability: float = 0.0
@@ -71,7 +72,7 @@ class Scenario:
     restart_window: int = 0
     candidates: int = 0
 
-    # stepping B or C, with PRE_DEROT as written with START and then (stream line of the request, bit 8) writes
+    # stepping B, C or E, with PRE_DEROT as written with START and then (stream line of the request, bit 8) writes
     stepping: str = "A"
     pre_derotation: bool = False
     pre_derotation_writes: tuple = ()
@@ -320,3 +321,43 @@ SCENARIOS = [
         checks=("seeded", "no_slip", "tracking", "stepping_b_reset"),
     ),
 ]
+
+# stepping E repeats stepping D's bench cases with its own estimate
+# with seed 1717 one cross tap register of the seeded tracking case ends where the seed put it
+STEPPING_E_COPIES = {
+    "b_cross_half_step": {},
+    "b_cross_largest_code": {},
+    "b_pre_derotation": {},
+    "b_pre_derotation_acquisition": {},
+    "b_pre_derotation_switch": {},
+    "b_seeded_tracking": {"seed": 1718},
+    "b_valid_gaps": {},
+    "b_angle_threshold": {},
+    "c_start_from_reset": {},
+    "keep_taps_freeze": {},
+}
+
+
+def stepping_e_copy(scenario):
+    name = scenario.name.split("_", 1)[1] if scenario.name[:2] in ("b_", "c_") else scenario.name
+    return replace(scenario, name="e_" + name, stepping="E", **STEPPING_E_COPIES[scenario.name])
+
+
+SCENARIOS += [stepping_e_copy(scenario) for scenario in SCENARIOS if scenario.name in STEPPING_E_COPIES]
+
+SCENARIOS.append(
+    Scenario(
+        name="e_differential_phase",
+        cycles=12000,
+        seed=2020,
+        stepping="E",
+        window=40,
+        acquisition_length=60000,
+        # identity taps a little below 1.0, and y turned 38 degrees behind x, where stepping D's estimate of
+        # the difference holds still
+        taps=(62000, 0) + (0, 0) * 5 + (62000, 0) + (0, 0),
+        lag=38.0,
+        noise=2.0,
+        checks=("diagonal_difference",),
+    )
+)

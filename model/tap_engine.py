@@ -6,7 +6,12 @@ THRESHOLDS = (50, 152, 256, 366, 484, 614, 759, 928)
 # input sample of each tap: x0, x1, y0, y1 for both filters
 SAMPLE_OF_TAP = ("x0", "x1", "y0", "y1", "x0", "x1", "y0", "y1")
 CROSS_TAPS = (2, 3, 4, 5)
-STEPPINGS = ("A", "B", "C")
+STEPPINGS = ("A", "B", "C", "E")
+
+# right shift of the differential-phase product; stepping E takes it whole, because only a quarter of the
+# 16QAM pairs give a difference there
+DPC_SHIFT = {"A": 4, "B": 4, "C": 4, "E": 0}
+MIDDLE_RADIUS = 2560
 
 
 def scaled_error(value, radius):
@@ -53,9 +58,22 @@ def phase_difference(x_value, y_value):
     return steps
 
 
-def dpc_term(tap, difference):
-    real = (-difference * tap[1] * 201) >> 4
-    imaginary = (difference * tap[0] * 201) >> 4
+def on_diagonal(value):
+    # inner and outer ring points of 16QAM lie on the diagonals
+    power = value[0] * value[0] + value[1] * value[1]
+    return nearest_radius(power) != MIDDLE_RADIUS
+
+
+def diagonal_phase_difference(x_value, y_value):
+    # the reduced angle of a pair off the diagonals is not the phase difference, so such a pair gives 0
+    if on_diagonal(x_value) and on_diagonal(y_value):
+        return phase_difference(x_value, y_value)
+    return 0
+
+
+def dpc_term(tap, difference, shift=4):
+    real = (-difference * tap[1] * 201) >> shift
+    imaginary = (difference * tap[0] * 201) >> shift
     return (real, imaginary)
 
 
@@ -75,7 +93,7 @@ def step_codes(acquisition, step_acquisition, step_tracking, stepping="A"):
     # diagonal and cross codes of one judged symbol
     if acquisition:
         return (step_acquisition, step_acquisition)
-    if stepping in ("B", "C"):
+    if stepping in ("B", "C", "E"):
         return (step_tracking, step_tracking + 1)
     return (step_tracking, step_tracking)
 
@@ -84,7 +102,7 @@ def tap_shifts(codes):
     return [codes[1] if index in CROSS_TAPS else codes[0] for index in range(8)]
 
 
-def tap_gradients(error_x, error_y, slot, taps, difference):
+def tap_gradients(error_x, error_y, slot, taps, difference, shift=4):
     gradients = []
     for index, tap in enumerate(taps):
         sample = getattr(slot, SAMPLE_OF_TAP[index])
@@ -92,7 +110,7 @@ def tap_gradients(error_x, error_y, slot, taps, difference):
             product = multiply_conjugate(error_x, sample)
         else:
             product = multiply_conjugate(error_y, sample)
-        term = dpc_term(tap, difference)
+        term = dpc_term(tap, difference, shift)
         if index < 4:
             total = (product[0] + term[0], product[1] + term[1])
         else:
@@ -130,7 +148,10 @@ class TapEngine:
         else:
             errors = (radius_error(symbol[0]), radius_error(symbol[1]))
         codes = step_codes(acquisition, self.step_acquisition, self.step_tracking, self.stepping)
-        difference = phase_difference(symbol[0], symbol[1])
+        if self.stepping == "E":
+            difference = diagonal_phase_difference(symbol[0], symbol[1])
+        else:
+            difference = phase_difference(symbol[0], symbol[1])
         self.judged[cycle + 11] = (errors, slot, difference, tap_shifts(codes))
 
     def clock(self, cycle):
@@ -138,7 +159,9 @@ class TapEngine:
         judged = self.judged.pop(cycle, None)
         if judged is not None:
             errors, slot, difference, shifts = judged
-            gradients = tap_gradients(errors[0], errors[1], slot, self.taps(), difference)
+            gradients = tap_gradients(
+                errors[0], errors[1], slot, self.taps(), difference, DPC_SHIFT[self.stepping]
+            )
             self.gradients[cycle + 1] = (gradients, shifts)
 
         update = self.gradients.pop(cycle, None)

@@ -1,3 +1,4 @@
+import cmath
 import dataclasses
 import math
 import sys
@@ -9,12 +10,15 @@ from channel import Channel
 from fir import broadcast, equalize
 from pdcr_model import Settings, identity_taps, reset_settings, run
 from tap_engine import (
+    DPC_SHIFT,
     THRESHOLDS,
     TapEngine,
     accumulate,
     cma_error,
+    diagonal_phase_difference,
     dpc_term,
     nearest_radius,
+    on_diagonal,
     phase_difference,
     radius_error,
     rounded_shift,
@@ -373,6 +377,70 @@ def check_stepping_c():
     assert engine.tracking() and engine.judged_count == 4096
 
 
+def check_diagonal_pairs():
+    assert [on_diagonal(value) for value in ((16, 16), (48, 48), (16, 48), (-48, 16))] == [True, True, False, False]
+    assert [on_diagonal(value) for value in ((0, 0), (27, 27), (28, 28), (42, 42), (43, 42))] == [
+        True, True, False, False, True
+    ]
+    assert nearest_radius(27 * 27 * 2) == 512 and nearest_radius(43 * 43 + 42 * 42) == 4608
+    assert diagonal_phase_difference((48, 16), (48, 0)) == 0
+    assert phase_difference((48, 16), (48, 0)) == 3
+    assert diagonal_phase_difference((60, 14), (16, 16)) == phase_difference((60, 14), (16, 16)) == -6
+    assert diagonal_phase_difference((60, 14), (16, 48)) == 0 and phase_difference((60, 14), (16, 48)) == 6
+    assert diagonal_phase_difference((0, 0), (16, 16)) == 0
+
+
+def turned(point, degrees):
+    value = point * cmath.exp(1j * math.radians(degrees))
+    return (math.floor(value.real + 0.5), math.floor(value.imag + 0.5))
+
+
+def mean_estimate(estimate, difference):
+    # every pair of grid points with x turned ahead of y by the difference
+    points = [complex(i, q) for i in (-48, -16, 16, 48) for q in (-48, -16, 16, 48)]
+    total = sum(estimate(turned(x, difference / 2), turned(y, -difference / 2)) for x in points for y in points)
+    return total / len(points) ** 2
+
+
+def false_locks(estimate):
+    # differences past the dead zone at which the mean estimate does not pull toward 0
+    return [d for d in range(4, 45, 2) if mean_estimate(estimate, d) <= 0 or mean_estimate(estimate, -d) >= 0]
+
+
+def check_unbiased_difference():
+    assert false_locks(diagonal_phase_difference) == []
+    means = [mean_estimate(diagonal_phase_difference, d) for d in range(0, 45, 2)]
+    assert means == sorted(means) and means[0] == 0
+    # stepping D's reduction pushes 20 to 28 degrees away from 0, toward its lock near 29 degrees
+    assert false_locks(phase_difference) == [20, 22, 24, 26, 28]
+
+
+def check_stepping_e_term():
+    assert DPC_SHIFT == {"A": 4, "B": 4, "C": 4, "E": 0}
+    assert dpc_term((256, 0), 1, 0) == (0, 51456)
+    assert dpc_term((0, 3), 1, 0) == (-603, 0)
+    assert dpc_term((0, -512), 8, 0) == (823296, 0)
+
+    # a diagonal pair moves the taps by the full product, a pair off the diagonals by the error alone
+    accumulators = [(0, 0)] * 8
+    accumulators[0] = (62000, 0)
+    accumulators[6] = (62000, 0)
+    slot = Slot(x0=(60, 14), x1=(0, 0), y0=(16, 16), y1=(0, 0))
+    for symbol, difference in ((((60, 14), (16, 16)), -6), (((60, 14), (16, 48)), 0)):
+        stepping_e = one_update(accumulators, symbol, slot, 8, 8, 1, "E")
+        engine = TapEngine(accumulators, 8, 8, 1, False, "E")
+        errors = (cma_error(symbol[0]), cma_error(symbol[1]))
+        gradients = tap_gradients(errors[0], errors[1], slot, engine.taps(), difference, 0)
+        assert stepping_e == [accumulate(tap, gradient, 8) for tap, gradient in zip(accumulators, gradients)]
+        stepping_c = one_update(accumulators, symbol, slot, 8, 8, 1, "C")
+        assert (stepping_e == stepping_c) == (phase_difference(*symbol) == 0)
+
+    # stepping E keeps stepping C's reset values and cross step
+    assert dataclasses.replace(reset_settings("E"), stepping="C") == reset_settings("C")
+    for acquisition in (True, False):
+        assert step_codes(acquisition, 7, 9, "E") == step_codes(acquisition, 7, 9, "C")
+
+
 CHECKS = [
     check_bus_formats,
     check_fir_rounding,
@@ -391,6 +459,9 @@ CHECKS = [
     check_cross_step_stepping_b,
     check_pre_derotation,
     check_stepping_c,
+    check_diagonal_pairs,
+    check_unbiased_difference,
+    check_stepping_e_term,
 ]
 
 
