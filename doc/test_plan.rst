@@ -351,6 +351,99 @@ stepping C's (``make bench-c``, which plays the list on both).
        (32 and 2048) change its outputs
      - Stepping C; Control
 
+Stepping E runs
+---------------
+
+Stepping E changes the differential-phase term, so every case with adapting
+taps has other outputs. Its list ``tb/stepping_e_runs.txt`` plays stepping
+D's twelve runs on stepping E cases (``e_*``), which the generator writes
+with the model's stepping E, and adds the case ``e_differential_phase`` to
+the run of ``e_valid_gaps``. ``b_ctrl_bit8_reset`` also reads
+``seed_jones_30``, for its capture and seed taps alone, which the term does
+not change. On stepping D's RTL ten of the twelve runs fail; ``registers``
+and ``core_reset`` do not adapt taps and pass on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - run
+     - what it checks
+     - specification
+   * - ``e_valid_gaps`` then ``e_differential_phase``
+     - identity taps of 62,000 with ``START`` and ``KEEP_TAPS``, ``STEP`` at
+       reset, ``ACQ_LEN`` 60,000, 12,000 cycles of 16QAM whose y lags x by 38
+       degrees, every output against the model. The generator writes the case
+       only if every symbol of its last 4,000 output lines is decided right
+       and the estimate of steppings A to D leaves at least 10% of them
+       wrong
+     - Polarization phase difference; Gradient
+
+The five faults that stepping E mends are also checked at the ports by three
+benches of their own, which need no case: ``pdcr_dpc_tb``,
+``pdcr_control_tb`` and ``pdcr_reset_tb`` (``tb/pdcr_*_tb.sv``, runs in
+``tb/pdcr_*_runs.txt``). Each run ends with ``BENCH PASS`` or ``BENCH FAIL``,
+and ``make tests-e`` plays every run on stepping E's RTL, where it must pass,
+and on stepping D's, where it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - run
+     - what it checks
+     - specification
+   * - ``pdcr_dpc_tb`` ``lag_34``, ``lag_37``, ``lag_40``, ``lead_38``
+     - identity taps, ``START`` with ``KEEP_TAPS``, 16,000 cycles of 16QAM
+       from the bench's own channel with y lagging (or leading) x by 34 to 40
+       degrees, ``lag_37`` after a 6 degree lag. Over the last 4,000 output
+       cycles the phase difference of the outputs must lie within 5 degrees
+       of a quarter turn and each polarization's symbol error rate must be at
+       most 0.002, with a quarter turn of its own allowed
+     - Polarization phase difference; Output order and latency
+   * - ``pdcr_control_tb`` ``start_in_seed``, ``start_at_seed_end``,
+       ``start_after_cut``
+     - a ``START`` in the seed state, at the seed load, and at or before the
+       end of the seed schedule of a capture that a ``START`` with
+       ``KEEP_TAPS`` cut: ``STATUS`` must show capture, a new capture must
+       follow with the thresholds written for it, and the taps must keep
+       their values
+     - Control; Registers
+   * - ``pdcr_control_tb`` ``first_symbol``, ``start_at_acquisition_end``,
+       ``length_write_at_end``
+     - the first symbol and the count of an acquisition after a ``START``
+       with ``KEEP_TAPS`` from tracking, from acquisition and after
+       ``ACQ_LEN`` was raised, a ``START`` and an ``ACQ_LEN`` write just
+       after the last acquisition symbol. Symbols before derotation, x equal
+       to y on the 16QAM grid, ``STEP.ACQ`` 2 and ``STEP.TRK`` 15, every
+       output and the taps against the bench's own model of the tap engine
+     - Which symbols update; Registers
+   * - ``pdcr_control_tb`` ``seed_end_windows``
+     - samples on every cycle through capture, seed and acquisition give the
+       same outputs, in the same cycles after the load, as the same samples
+       with ``samp_valid`` low in the seed state
+     - Carrier-recovery start; Control
+   * - ``pdcr_reset_tb`` ``port_pulse``
+     - a read open for 2 to 7 ``reg_clk`` cycles, a ``reg_rst_n`` pulse of
+       0.1 to 0.4 ns before the next edge, and a read of ``WINDOW`` raised at
+       that edge: no transfer may be answered by the old acknowledge or lost
+     - Resets
+   * - ``pdcr_reset_tb`` ``core_pulse``, ``core_reset``
+     - a write of ``WINDOW`` raised at the first ``reg_clk`` edge after a
+       ``rst_n`` pulse of 0.1 to 6 ns at 16 phases, and after ``rst_n`` falls
+       in a reset of 100 ns to 2 us: every write must be executed and read
+       back
+     - Resets; Transfer
+
+A request cannot be placed on a chosen ``clk`` cycle, so the control runs
+sweep the stream one cycle a round against the ``reg_clk`` grid, and each
+check allows any execution cycle from the rise of ``reg_req`` to that of
+``reg_ack``. The critical cycle is met in 1 to 3 of 24 rounds a run, and a
+port whose crossing took about five cycles more or less than this one would
+need the sweeps aimed anew. The reset runs assert an acknowledge within 12
+``reg_clk`` cycles of ``rst_n`` rising, one less than the Resets section
+allows a request open at the reset.
+
 Running the bench
 -----------------
 
