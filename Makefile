@@ -64,8 +64,10 @@ help:
 	@echo "make check                      what CI runs: sign-off of function, placement of the partition, equivalence, early sign-off, floorplan check"
 	@echo "make eco-slice eco-top          stepping B: stepping A's routed levels patched to the changes after netlist freeze"
 	@echo "make gds-top-d checks-d         stepping D: new layouts of both levels from its own RTL, and its own checks"
+	@echo "make gds-top-e checks-e         stepping E: the design as it stands, stepping D's slice and a new top"
+	@echo "make bench-e tests-e            stepping E's bench list and the port tests of the faults it mends"
 	@echo "make handoff                    hand-off views of every stepping under build/handoff"
-	@echo "make signoff                    full rebuild of both levels and every stepping, their sign-off and own checks"
+	@echo "make signoff                    full rebuild of stepping E's levels, their sign-off and own checks"
 
 # content stamps
 # $(call stamp,FILES,SETTINGS) rewrites the target only when the hash of the files' contents or of the settings changes,
@@ -211,7 +213,7 @@ signoff-function-%: FORCE
 
 # the design check of every other configuration: ports, RTL rules and the bench's runs of each stepping and of
 # each change alone, on the patched copies that their design descriptions name
-DESIGN_CONFIGS := $(SLICE)_b $(TOP)_b $(TOP)_eco1 $(SLICE)_eco2 $(TOP)_eco2 $(TOP)_c $(SLICE)_d $(TOP)_d
+DESIGN_CONFIGS := $(SLICE)_b $(TOP)_b $(TOP)_eco1 $(SLICE)_eco2 $(TOP)_eco2 $(TOP)_c $(SLICE)_d $(TOP)_d $(SLICE)_e $(TOP)_e
 
 # every configuration's sign-off reads the SRAMs' sign-off views
 $(foreach config,$(DESIGN_CONFIGS),signoff-full-$(config) signoff-change-$(config)): $(MACRO_SIGNOFF_LIBS)
@@ -226,6 +228,7 @@ design-configs: FORCE
 	+$(ECO2_MAKE) stepping-b-rtl
 	+$(MAKE) --no-print-directory stepping-c-rtl
 	+$(MAKE) --no-print-directory stepping-d-rtl
+	+$(MAKE) --no-print-directory stepping-e-rtl
 	@failed=0; for config in $(DESIGN_CONFIGS); do \
 		$(MAKE) --no-print-directory signoff-design-$$config || failed=$$((failed + 1)); \
 	done; \
@@ -246,7 +249,8 @@ check-floorplan-$(SLICE): $(BUILD)/$(SLICE)/3_place.odb FORCE
 	DESIGN=$(SLICE) RESULTS_DIR=$(BUILD)/$(SLICE) SDC_FILE=$(CONSTRAINTS)/$(SLICE).sdc $(FLOORPLAN_CHECK_RUN)
 
 # what CI runs
-CHECK_STEPS := validate design-configs model-check unit bench-b bench-c bench-d lint-d eco1-bench eco2-bench signoff-function-$(SLICE) \
+CHECK_STEPS := validate design-configs model-check unit bench-b bench-c bench-d lint-d bench-e lint-e tests-e eco1-bench eco2-bench \
+	signoff-function-$(SLICE) signoff-function-$(TOP)_e \
 	signoff-function-$(TOP) equiv-synth-$(SLICE) place-slice equiv-place-$(SLICE) signoff-early-$(SLICE) signoff-early-$(TOP) \
 	check-floorplan-$(SLICE) check-reset-rtl check-scan-$(SLICE) check-negative check-lef-pins-negative formal-d-slots \
 	formal-d-slots-negative formal-d-vs-c-tap formal-d-vs-c-tap-negative formal-d-vs-c-tap-full-negative
@@ -275,6 +279,8 @@ validate: FORCE
 	signoff validate signoff/$(TOP)_c.toml
 	signoff validate signoff/$(SLICE)_d.toml
 	signoff validate signoff/$(TOP)_d.toml
+	signoff validate signoff/$(SLICE)_e.toml
+	signoff validate signoff/$(TOP)_e.toml
 
 check:
 	@mkdir -p $(BUILD)
@@ -289,21 +295,13 @@ check:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# full rebuild and sign-off of both levels and four steppings, outside CI: the partition to GDS, its views from the
-# final layout, its sign-off, the top to GDS and its sign-off, the project's own checks, then stepping B's patch of
-# each level with its sign-off and checks, stepping C's metal change of the top with its sign-off and checks, the
-# hand-off of steppings A to C, then stepping D's new layout of both levels with its sign-off, checks and top pin
-# check, and the hand-off of every stepping; a level's Liberty, LEF and SDC hand-off views are written before its
-# sign-off, which compares them with the release's committed ones
-SIGNOFF_STEPS := $(BUILD)/$(SLICE)/6_final.gds $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST) \
-	handoff-views-stepping_a-$(SLICE) signoff-full-$(SLICE) \
-	$(BUILD)/$(TOP)/6_final.gds handoff-views-stepping_a-$(TOP) signoff-full-$(TOP) checks \
-	eco-slice handoff-views-stepping_b-$(SLICE) signoff-full-$(SLICE)_b \
-	eco-top handoff-views-stepping_b-$(TOP) signoff-full-$(TOP)_b checks-b \
-	metal-eco-c handoff-views-stepping_c-$(TOP) signoff-full-$(TOP)_c checks-c \
-	handoff-stepping_a handoff-stepping_b handoff-stepping_c \
-	gds-slice-d final-views-slice-d handoff-views-stepping_d-$(SLICE) signoff-full-$(SLICE)_d \
-	gds-top-d final-views-top-d handoff-views-stepping_d-$(TOP) signoff-full-$(TOP)_d checks-d check-lef-pins-d handoff
+# full rebuild and sign-off of the design as it stands, stepping E, from a clean checkout: the partition to GDS, its
+# views from the final layout and its sign-off, the top to GDS over it and its sign-off, the project's own
+# checks, the top pin check and the hand-off folder. The released steppings are rebuilt by their release's
+# commit, whose make signoff also runs their patch and metal change scripts
+SIGNOFF_STEPS := gds-slice-e final-views-slice-e handoff-views-stepping_e-$(SLICE) signoff-full-$(SLICE)_e \
+	gds-top-e final-views-top-e handoff-views-stepping_e-$(TOP) signoff-full-$(TOP)_e checks-e check-lef-pins-e \
+	handoff-stepping_e
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from the run, after a change that moves its figures;
 # SIGNOFF_RELEASE=--release judges each configuration by the release bars, with its figures against that record
@@ -325,3 +323,4 @@ include flow/stepping_c.mk
 include flow/metal_eco.mk
 include flow/stepping_d.mk
 include flow/proofs_d.mk
+include flow/stepping_e.mk

@@ -1,0 +1,131 @@
+# stepping E: stepping D's RTL with eco/stepping_e/*.patch applied after stepping D's patches. The patches
+# change only the top, so the slice is laid out from stepping D's own design description, which gives
+# stepping D's slice, and the top anew over it, both by stepping D's stage rules in a folder of their own
+ifndef D_RTL
+$(error flow/stepping_e.mk takes stepping D's patches: include it after flow/stepping_d.mk)
+endif
+
+E_BUILD ?= $(BUILD)/stepping_e
+E_RTL := $(E_BUILD)/rtl
+E_PATCHES := $(strip $(D_PATCHES) $(sort $(wildcard eco/stepping_e/*.patch)))
+E_RUNS := tb/stepping_e_runs.txt
+e_design_pdcr_slice := $(E_BUILD)/designs/$(SLICE).json
+e_design_pdcr_top := $(E_BUILD)/design.json
+
+# a make whose build folder is stepping E's reads only the hand-off rules below
+ifeq ($(abspath $(BUILD)),$(abspath $(E_BUILD)))
+
+$(eval $(call handoff_level,stepping_e,$(SLICE),$(BUILD)/$(SLICE),$(SLICE_VIEWS)))
+$(eval $(call handoff_level,stepping_e,$(TOP),$(BUILD)/$(TOP),$(SLICE_VIEWS)))
+
+else
+
+.PHONY: stepping-e-rtl lint-e bench-e layout-e equiv-e checks-e handoff-stepping_e check-lef-pins-e
+
+# the copy, its design descriptions and the bench's runs by stepping B's rules in stepping E's folder
+E_RTL_MAKE = $(MAKE) --no-print-directory B_BUILD=$(E_BUILD) ECO_PATCHES="$(E_PATCHES)" B_RUNS=$(E_RUNS)
+
+stepping-e-rtl:
+	+$(E_RTL_MAKE) stepping-b-rtl
+
+bench-e:
+	+$(E_RTL_MAKE) bench-change
+
+# lint of the top against the same lint of stepping D, which passes when it adds no warning
+lint-e: stepping-d-rtl stepping-e-rtl FORCE
+	@mkdir -p $(E_BUILD)/lint
+	$(call lint_run,$(TOP),$(call b_design_files,$(d_design_pdcr_top)),$(D_RTL),$(E_BUILD)/lint/$(TOP)_d)
+	$(call lint_run,$(TOP),$(call b_design_files,$(e_design_pdcr_top)),$(E_RTL),$(E_BUILD)/lint/$(TOP)_e)
+	@LC_ALL=C comm -13 $(E_BUILD)/lint/$(TOP)_d.txt $(E_BUILD)/lint/$(TOP)_e.txt > $(E_BUILD)/lint/$(TOP)_new.txt
+	@if [ -s $(E_BUILD)/lint/$(TOP)_new.txt ]; then \
+		cat $(E_BUILD)/lint/$(TOP)_new.txt; \
+		echo "FAIL  lint of $(TOP) in stepping E: $$(wc -l < $(E_BUILD)/lint/$(TOP)_new.txt) warnings that stepping D does not have"; \
+		exit 1; \
+	fi
+	@echo "PASS  lint of $(TOP) in stepping E: $$(wc -l < $(E_BUILD)/lint/$(TOP)_e.txt) warnings, none new (stepping D $$(wc -l < $(E_BUILD)/lint/$(TOP)_d.txt))"
+
+# layouts by stepping D's settings in a make whose build folder is stepping E's. The slice is built from
+# stepping D's design description, so its stages do not change with stepping E's patches or runs
+E_MAKE = $(MAKE) --no-print-directory BUILD=$(E_BUILD) E_BUILD=$(E_BUILD) D_BUILD=$(D_BUILD) HANDOFF=$(HANDOFF) \
+	design_pdcr_slice=$(d_design_pdcr_slice) design_pdcr_top=$(e_design_pdcr_top) RESET_PLUSARGS=+stepping=C \
+	CELLS_AT_MOST=119703 $(D_LAYOUT_SETTINGS)
+
+E_SLICE_TARGETS := synth-slice floorplan-slice place-slice cts-slice route-slice final-slice gds-slice final-views-slice
+E_TOP_TARGETS := synth-top floorplan-top place-top cts-top route-top final-top gds-top final-views-top
+
+$(E_SLICE_TARGETS:%=%-e): stepping-d-rtl
+	+$(E_MAKE) $(@:-e=)
+
+$(E_TOP_TARGETS:%=%-e): gds-slice-e final-views-slice-e stepping-e-rtl
+	+$(E_MAKE) $(@:-e=)
+
+layout-e: gds-slice-e final-views-slice-e gds-top-e final-views-top-e
+
+.PHONY: $(E_SLICE_TARGETS:%=%-e) $(E_TOP_TARGETS:%=%-e)
+
+# equivalence of the synthesized and final netlists of both levels with the RTL that each was built from; the
+# top's read past the tap engine's sixth sample slot is stepping D's, with the same proofs beside it
+equiv-e: final-top-e formal-d-slots
+	+$(E_MAKE) TOP_OPEN_VALUES=any equiv-synth-$(SLICE) equiv-final-$(SLICE) equiv-synth-$(TOP) equiv-final-$(TOP)
+
+# the project's own checks of flow/checks.mk on stepping E's layouts
+checks-e: final-top-e
+	+$(E_MAKE) checks
+
+# hand-off views under $(HANDOFF)/stepping_e
+handoff-views-stepping_e-$(SLICE): final-views-slice-e
+	+$(E_MAKE) $@
+
+handoff-views-stepping_e-$(TOP): final-views-top-e
+	+$(E_MAKE) $@
+
+handoff-stepping_e: gds-top-e final-views-top-e
+	+$(E_MAKE) $@
+
+.PHONY: handoff-views-stepping_e-$(SLICE) handoff-views-stepping_e-$(TOP)
+
+# the port tests of the faults that stepping E mends, one run a line in each list as "MODULE +plusargs", the
+# module's bench in tb/MODULE.sv: every run must pass on stepping E's RTL and fail on stepping D's
+E_PORT_RUNS := tb/pdcr_dpc_runs.txt tb/pdcr_control_runs.txt tb/pdcr_reset_runs.txt
+port_bench_files = $(call b_design_files,$(1)) $(2)/sram/fakeram_256x64.v $(2)/sram/fakeregfile_64x64.v \
+	tests/models/ICGx1_ASAP7_75t_L.v
+
+# $(call port_runs,DESIGN,RTL,LOG FOLDER,SUMMARY): the verdict is the log's last BENCH line, since a failed run
+# also ends with a non-zero exit
+define port_runs
+@mkdir -p $(3)
+@: > $(4)
+@cat $(E_PORT_RUNS) | while read -r module plusargs; do \
+	[ -n "$$module" ] || continue; \
+	name=$$(echo "$$module $$plusargs" | sed 's/+//g; s/ /,/g'); \
+	$(SIMULATOR) --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) --top $$module \
+		$(call port_bench_files,$(1),$(2)) tb/$$module.sv $$plusargs > $(3)/$$name.log 2>&1 || true; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(3)/$$name.log | tail -n 1); \
+	echo "$${verdict:-BENCH FAIL (no verdict)} $$name" | tee -a $(4); \
+done
+endef
+
+tests-e: stepping-d-rtl stepping-e-rtl FORCE
+	$(call port_runs,$(e_design_pdcr_top),$(E_RTL),$(E_BUILD)/port_tests/e,$(E_BUILD)/port_tests/e.txt)
+	$(call port_runs,$(d_design_pdcr_top),$(D_RTL),$(E_BUILD)/port_tests/d,$(E_BUILD)/port_tests/d.txt)
+	@runs=$$(cat $(E_PORT_RUNS) | grep -c . || true); \
+	passed=$$(grep -c '^BENCH PASS' $(E_BUILD)/port_tests/e.txt || true); \
+	caught=$$(grep -c '^BENCH FAIL' $(E_BUILD)/port_tests/d.txt || true); \
+	echo "stepping E: $$passed of $$runs port tests pass; stepping D's RTL fails $$caught of $$runs"; \
+	[ $$runs -gt 0 ] && [ $$passed -eq $$runs ] && [ $$caught -eq $$runs ]
+
+.PHONY: tests-e
+
+# stepping E's top takes stepping C's place in the module, as stepping D's does
+check-lef-pins-e: FORCE
+	@mkdir -p $(LEF_PINS_OUT)
+	$(LEF_PINS) $(LEF_PINS_REFERENCE) $(E_BUILD)/$(TOP)/final_views/$(TOP).lef | tee $(LEF_PINS_OUT)/$(TOP)_e.txt
+
+endif
+
+# picture of stepping E's routed top over its slices
+doc/images/pdcr_top_e_route.png: $(E_BUILD)/$(TOP)/6_final.def flow/route_picture.tcl
+	@mkdir -p $(@D)
+	DESIGN=$(TOP) LAYOUT=$< IMAGE=$@ SLICE_LEF=$(E_BUILD)/$(SLICE)/final_views/$(SLICE).lef $(PICTURE) flow/route_picture.tcl \
+		> $(E_BUILD)/$(TOP)/picture_route.log
+	magick $@ -colors 16 $@
