@@ -253,7 +253,7 @@ CHECK_STEPS := validate design-configs model-check unit bench-b bench-c bench-d 
 	signoff-function-$(SLICE) signoff-function-$(TOP)_e \
 	signoff-function-$(TOP) equiv-synth-$(SLICE) place-slice equiv-place-$(SLICE) signoff-early-$(SLICE) signoff-early-$(TOP) \
 	check-floorplan-$(SLICE) check-reset-rtl check-scan-$(SLICE) check-negative check-lef-pins-negative formal-d-slots \
-	formal-d-slots-negative formal-d-vs-c-tap formal-d-vs-c-tap-negative formal-d-vs-c-tap-full-negative
+	formal-d-slots-negative formal-e-slots formal-d-vs-c-tap formal-d-vs-c-tap-negative formal-d-vs-c-tap-full-negative
 
 # unit benches of the register port, tap engine, phase combiner, seed engine and slice, each against the model
 unit: FORCE

@@ -636,3 +636,78 @@ gate. Each finding below names the case that fails without the fix.
        bounds) beside the measured flat insertion, 385 to 440 ps across
        stepping D's runs.
      - ``check-clock-tree`` in ``checks-d``
+
+Review of stepping E
+--------------------
+
+The plan for stepping E (plan, Stepping E) was read after the first layout
+of its top by a review that had no part in it, with the requirements, the
+findings that stepping E mends, the plan, the three RTL patches, the
+specification and the reference model as input. It worked the new
+differential-phase estimate through the reference model at noise levels up
+to the 11 dB signal-to-noise ratio, seeded channels left exchanged, every
+step code from 7 to 15 in acquisition and tracking and the widened
+gradient sum, read the control against every ordering of the Registers
+section, and ran the register port's reset cases at ``clk`` periods from
+0.889 to 50 ns. It found no false lock at any noise (the mean estimate
+pulls toward a quarter turn from 4 to 44 degrees), no loop instability at
+any code, no overflow, and the control orderings and the port's resets at
+the functional clock as specified. Each finding below names its case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - At 11 dB the loop settles about 2.5 to 5 times slower than the
+       plan's figures at a noise of 2: from 28, 38 and 44 degrees the
+       difference is still 26.7, 28.4 and 40.2 degrees after 12,000
+       symbols, and nears 0 only after 30,000 to 60,000.
+     - medium
+     - Not changed: the estimate is unbiased at that noise, and faster
+       settling needs averaging before the reduction or more gain, each a
+       change of the architecture with its own review. The plan gives the
+       settling at 11 dB and the ``ACQ_LEN`` that it needs.
+     - ``check_no_false_lock_with_noise`` in ``make model-check``
+   * - E2
+     - At ``STEP.TRK`` codes 14 and 15 the term can never move a tap
+       (it is at most 389,136 against the 524,288 and 1,048,576 that the
+       rounded shift needs), so a difference left at the end of
+       acquisition stays (18.1 degrees after 48,000 cycles at code 15).
+     - low
+     - Not changed, since stepping D's term was 16 times smaller. The
+       specification (Accumulate) and the plan state the codes at which the
+       term acts.
+     - the specification's Accumulate section
+   * - E3
+     - With ``clk`` at 30 or 50 ns, a request in the first cycle after a
+       0.1 ns ``reg_rst_n`` pulse is acknowledged 31 and 44 ``reg_clk``
+       edges after ``reg_req``, beyond the Transfer bound of 12 ``reg_clk``
+       plus 6 ``clk`` cycles, and with ``clk`` at 20 ns an acknowledge can
+       rise at the sixth edge into a reset, where the Resets section gave
+       the fifth with no clock condition. Stepping D behaves the same.
+     - low
+     - The bound of 12 ``reg_clk`` plus 9 ``clk`` cycles now covers a
+       request after either reset (31 and 44 edges against 39 and 57),
+       and the Resets rule of the fifth edge is stated for the functional
+       clock.
+     - ``pdcr_reset_tb`` at the functional clock; the slow-clock cases are
+       not in the committed runs
+   * - E4
+     - With ``FREEZE`` set and ``ACQ_LEN`` = 0, or ``ACQ_LEN`` written at
+       or below the count while frozen, acquisition ends, against the new
+       sentence that it does not end while the taps are frozen.
+     - low
+     - The sentence now gives both exceptions.
+     - the specification's Which symbols update section
+   * - E5
+     - The plan's bound on the error product, 36.7 million, is below the
+       true 36,763,776.
+     - low
+     - Corrected, with the sum's bound of 37,587,104 against 2^26.
+     - the plan's Stepping E section

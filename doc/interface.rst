@@ -404,6 +404,12 @@ Stepping B uses a larger cross code in tracking, as the section Stepping B
 gives. The shifter accepts codes up to 16, one above the largest register
 value.
 
+A tap moves only when ``|G|`` is at least ``2^(k+5)``. The differential-phase
+term of a tap near unit size (``h10`` of about 242) is at most 389,136, so it
+moves taps on its own at codes up to 13. A phase difference that
+acquisition leaves is therefore removed in tracking only slowly at
+``STEP.TRK`` codes 12 and 13, and not at codes 14 and 15.
+
 Which symbols update
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -429,7 +435,8 @@ comes after its end. The error type of
 a symbol is fixed when it is judged, and its step code is read in cycle
 ``c + 11``, so ``STEP`` is meant to be written while the taps are frozen or
 idle. Symbols judged while ``FREEZE`` is 1 are not counted, so acquisition
-does not end while the taps are frozen. A ``CTRL`` write that the core
+does not end while the taps are frozen, unless ``ACQ_LEN`` is 0 or is
+written at or below the count already reached. A ``CTRL`` write that the core
 executes in cycle ``w`` sets ``FREEZE`` for the symbols judged from cycle
 ``w + 1``.
 
@@ -626,7 +633,8 @@ With ``clk`` at its functional frequency, ``reg_ack`` rises at most 12
 cycle after either reset ends. With ``clk`` slower than that, ``reg_ack``
 rises at most 12 ``reg_clk`` cycles plus 6 ``clk`` cycles after ``reg_req``,
 and at most 12 ``reg_clk`` cycles plus 9 ``clk`` cycles for a request raised
-in the first cycle after ``rst_n`` ends, which waits for the reset handshake.
+in the first cycle after either reset ends, which waits for the reset
+handshake.
 ``reg_rdata`` is 0 for a write. Accesses
 execute in the order that they are acknowledged.
 
@@ -643,8 +651,11 @@ Resets
 ~~~~~~
 
 Each reset is asserted asynchronously at its synchronizer and released
-through two flops in its own clock. The logic of its domain is in reset from
-the second rising edge of its clock. ``test_mode`` replaces each synchronized
+through two flops in its own clock. The core is in reset from the second
+rising edge of ``clk`` after ``rst_n`` falls. The register port's reset is
+the third flop of its synchronizer, asserted with ``reg_rst_n``, so the port
+is in reset from the first rising edge of ``reg_clk`` after ``reg_rst_n``
+falls, and leaves it at the third after ``reg_rst_n`` rises. ``test_mode`` replaces each synchronized
 reset by its pin. Each reset is also passed into the other domain, and a reset seen
 on either side holds both halves of the register-port handshake in reset until
 both halves have cleared. ``rst_n`` also has a synchronizer of its own in
@@ -661,8 +672,10 @@ handshake has reached it.
        registers, ``sym_valid`` low; samples presented then or before the next
        ``START`` are ignored
    * - request open when ``rst_n`` is asserted
-     - ``reg_ack`` does not rise from the fifth rising edge of ``reg_clk``
-       after ``rst_n`` is asserted until the core has left reset. An earlier
+     - with ``clk`` at its functional frequency, ``reg_ack`` does not rise
+       from the fifth rising edge of ``reg_clk`` after ``rst_n`` is asserted
+       until the core has left reset, and with a slower ``clk`` the last
+       such edge can come later (the sixth at a 20 ns ``clk``). An earlier
        acknowledge belongs to an access that the core completed before its
        reset: its read data are valid, and a write's effect is cleared by the
        reset. Any other request open at the reset is acknowledged once after

@@ -142,14 +142,15 @@ Capture (``test_mode`` = 1, ``scan_en`` = 0) has no timing mode of its own.
 It runs at the shift clock of 10 ns over logic that ``func`` times at
 888.8 ps, and the only paths that it adds are those from each reset pin
 through its test multiplexer to the first register of its reset
-distribution, one short path in each domain. In stepping E it adds the
-paths from ``reg_rst_n`` to the register port's acknowledge and read data
-flops and from ``rst_n`` to the two flops behind the port's own synchronizer
-of the core reset (Stepping E).
+distribution, one short path in each domain. In stepping E the register
+port's reset comes straight from its test multiplexer, and ``rst_n`` also
+reaches the two flops behind the port's own synchronizer of the core reset
+(Stepping E).
 
 Each reset is asserted asynchronously, released through a two-flop
 synchronizer in its own clock and then distributed as a registered
-synchronous reset. Register data crosses between the clocks through a four-phase
+synchronous reset. In stepping E that register of the register port's reset
+is a third stage of its synchronizer, asserted with the pin (Stepping E). Register data crosses between the clocks through a four-phase
 level handshake with two-flop synchronizers, with address and data held
 stable while the request is open. A toggle handshake repeats a transfer after
 a reset of one side, so it was not used. Scan is mux-D with sixteen chains: three in each
@@ -966,8 +967,9 @@ difference to 0, so the difference leaves the unit in the same cycle and
 the adaptation loop stays at 13 cycles of the 15 allowed. Since only about
 a quarter of the pairs now contribute, the gradient takes the term's whole
 22-bit product in place of its bits 21 to 4. The 27-bit gradient sum cannot
-overflow, since the error product stays below 36.7 million in magnitude
-and the term below 823,296. Synthesis of the two units alone adds about
+overflow: the error product is at most 36,763,776 in magnitude
+(64 x 126 x 4559), the term at most 823,296, and with rounding the sum is
+at most 37,587,104, below the signed limit of 67,108,864. Synthesis of the two units alone adds about
 525 cells (37 um2) to the top: 181 in the angle unit and 43 in each of the
 eight gradient units.
 
@@ -1000,6 +1002,18 @@ the same gain, and the cause of that difference was not traced. A QPSK
 signal at the constant-modulus radius lies on the middle ring and gets
 almost no term, which the block, specified for 16QAM, does not need.
 
+Noise slows the loop without biasing it. At the signal-to-noise ratio of
+11 dB (a standard deviation of 10.08 per component) about a third of the
+pairs are taken, half of them from the middle ring by mistake, and the mean
+pull is about 7 times weaker than at a noise of 2, but it stays toward a
+quarter turn from every difference between 4 and 44 degrees (model check
+``check_no_false_lock_with_noise``). In the reference model at 11 dB, from
+starts of 28, 38 and 44 degrees, the difference is still 26.7, 28.4 and
+40.2 degrees after 12,000 symbols and nears 0 only after 30,000 to 60,000,
+so at that noise ``ACQ_LEN`` must cover that time (design review, E1). In
+tracking the term moves the taps only at ``STEP.TRK`` codes up to 13
+(interface specification, Accumulate).
+
 Control
 ~~~~~~~
 
@@ -1016,18 +1030,36 @@ returns no symbol of the seed state for the tap engine to judge and the
 windows of the start at the end of the seed begin after the load. The
 seed engine and the tap engine's sample slots still take every sample.
 
+Clock pins of the slices
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice's own tree spreads over about 86 ps at SS from its SRAM clocks,
+the earliest sinks, to its last flops, so the block stays within the
+100 ps spread only if the four slice clock pins arrive within a few ps of
+each other. The tree's second balance on the global routes can leave them
+apart, since it spends skew on the paths from ``scan_in`` into the slices
+that ``func`` times with the scan enable free. The top is therefore
+finished from a trim stage on its routed database
+(``flow/trim_block_clocks.tcl``). It gives the delay cell at each slice's
+clock pin the flavour, of ``BUFx2_ASAP7_75t_SL``, ``_L`` and ``_R`` with
+one footprint, that brings the pins' early arrivals at SS closest
+together, as measured with each flavour on the routed wires. The flavours
+move a pin by about -6 and +10 ps, and no wire changes.
+
 Register port resets
 ~~~~~~~~~~~~~~~~~~~~
 
-``reg_ack`` and ``reg_rdata`` are reset by the output of the register
-port's reset synchronizer, which falls with ``reg_rst_n``, so both clear at
-the first ``reg_clk`` edge of a pulse of any width. The other port
-registers keep the registered reset. ``rst_n`` has a synchronizer of its
+The register port's reset, which stepping D registered once behind its
+two-flop synchronizer, is a third stage of that synchronizer in stepping E,
+cleared asynchronously by ``reg_rst_n`` like the first two. The port is
+therefore in reset from the first ``reg_clk`` edge of a pulse of any width,
+and ``reg_ack`` and ``reg_rdata``, reset by it as before, clear at that
+edge, while the release still takes three edges. Each stage of the
+synchronizer but the last feeds only the next, as the sign-off's crossing
+check asks of a reset chain. ``rst_n`` has a synchronizer of its
 own in ``reg_clk`` inside the ``reg_clk`` half of the handshake, whose
 registered output holds new requests back from the first ``reg_clk`` edge
 after ``rst_n`` falls until one edge after its release. A request that the
 handshake aborts is refused with data 0 only if it was open when that reset
 arrived, and one launched after it, which the core cannot have taken, is
-launched again once both halves run. Capture mode then also has paths from
-``reg_rst_n`` to the 33 acknowledge and read data flops and from ``rst_n``
-to the port's two flops behind the new synchronizer.
+launched again once both halves run.

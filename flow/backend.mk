@@ -30,6 +30,15 @@ $(stage_env) $(balance_flat_env) TOP_NETLIST=$(@D)/$(1).v TOP_SPEF=$(@D)/$(1).sp
 $(stage_env) BALANCE_FROM=$(1) BALANCE_TO=$(2) PLAN=$(@D)/$(2).plan $(ROUTER) -log $(@D)/$(2).log flow/balance.tcl
 endef
 
+# the slice clock pins of the top evened on its routed database by the flavour of the delay cell at each pin
+# (flow/trim_block_clocks.tcl), for a make whose top is finished from 5_2_trim
+$(BUILD)/$(TOP)/5_2_trim.sha: $(BUILD)/%/5_2_trim.sha: $(BUILD)/%/5_route.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(call stage_inputs,flow/trim_block_clocks.tcl,$*) $(CONSTRAINTS)/$*.sdc \
+		$(layout_inputs_$*) $(stepping_inputs),$(stage_env) $(ROUTER_VERSION))
+
+$(BUILD)/$(TOP)/5_2_trim.odb: $(BUILD)/%/5_2_trim.odb: $(BUILD)/%/5_2_trim.sha
+	$(stage_env) TRIM_FROM=5_route TRIM_TO=5_2_trim $(ROUTER) -log $(@D)/5_2_trim.log flow/trim_block_clocks.tcl
+
 # fill, final database, DEF, netlist and parasitics
 $(LEVELS:%=$(BUILD)/%/6_final.def): $(BUILD)/%/6_final.def: $(BUILD)/%/6_final.sha
 	$(stage_env) ROUTED_DB=$(finish_from_$*).odb $(ROUTER) -log $(@D)/6_final.log $(finish_script_$*)

@@ -45,10 +45,12 @@ lint-e: stepping-d-rtl stepping-e-rtl FORCE
 	@echo "PASS  lint of $(TOP) in stepping E: $$(wc -l < $(E_BUILD)/lint/$(TOP)_e.txt) warnings, none new (stepping D $$(wc -l < $(E_BUILD)/lint/$(TOP)_d.txt))"
 
 # layouts by stepping D's settings in a make whose build folder is stepping E's. The slice is built from
-# stepping D's design description, so its stages do not change with stepping E's patches or runs
+# stepping D's design description, so its stages do not change with stepping E's patches or runs. The top is
+# finished from its routed database with the slice clock pins trimmed, since its routing left them 21 ps apart
+E_LAYOUT_SETTINGS ?= finish_from_pdcr_top=5_2_trim
 E_MAKE = $(MAKE) --no-print-directory BUILD=$(E_BUILD) E_BUILD=$(E_BUILD) D_BUILD=$(D_BUILD) HANDOFF=$(HANDOFF) \
 	design_pdcr_slice=$(d_design_pdcr_slice) design_pdcr_top=$(e_design_pdcr_top) RESET_PLUSARGS=+stepping=C \
-	CELLS_AT_MOST=119703 $(D_LAYOUT_SETTINGS)
+	CELLS_AT_MOST=119703 $(D_LAYOUT_SETTINGS) $(E_LAYOUT_SETTINGS)
 
 E_SLICE_TARGETS := synth-slice floorplan-slice place-slice cts-slice route-slice final-slice gds-slice final-views-slice
 E_TOP_TARGETS := synth-top floorplan-top place-top cts-top route-top final-top gds-top final-views-top
@@ -63,10 +65,49 @@ layout-e: gds-slice-e final-views-slice-e gds-top-e final-views-top-e
 
 .PHONY: $(E_SLICE_TARGETS:%=%-e) $(E_TOP_TARGETS:%=%-e)
 
-# equivalence of the synthesized and final netlists of both levels with the RTL that each was built from; the
-# top's read past the tap engine's sixth sample slot is stepping D's, with the same proofs beside it
-equiv-e: final-top-e formal-d-slots
+# equivalence of the synthesized and final netlists of both levels with the RTL that each was built from. The
+# top's read past the tap engine's sixth sample slot is stepping D's, so stepping D's two proofs beside it run
+# on stepping E's tap engine and on the reference of stepping E's first proof
+equiv-e: final-top-e formal-e-slots
 	+$(E_MAKE) TOP_OPEN_VALUES=any equiv-synth-$(SLICE) equiv-final-$(SLICE) equiv-synth-$(TOP) equiv-final-$(TOP)
+	+$(MAKE) --no-print-directory formal-e-open-values
+
+formal-e-slots formal-e-slots-negative formal-e-open-values: FORMAL_D := $(E_BUILD)/formal
+formal-e-open-values: OPEN_VALUES_IN := $(E_BUILD)/$(TOP)/equiv_synth/in
+
+formal-e-slots: stepping-e-rtl $(TAP_SLOTS_FILES)
+	@$(call tap_slots_run,tap_slots,$(E_RTL)); \
+	if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(FORMAL_D)/tap_slots.log; then \
+		echo "PASS  stepping E's tap engine slot indexes within six slots after reset"; \
+	else echo "FAIL  stepping E's tap engine slot indexes: no proof (exit $$status), see $(FORMAL_D)/tap_slots.log"; exit 1; fi
+
+formal-e-open-values:
+	$(open_values_run) --out $(FORMAL_D)/open_values
+
+.PHONY: formal-e-slots formal-e-open-values
+
+# the top's final netlist against stepping E's RTL in one proof, by stepping D's rule on stepping E's files; the
+# damaged copy's first NAND2x1 (R) is a NOR2x1 (R) and must give a difference. The targets take stepping D's
+# names for stepping E's folders, so they have no prerequisites, which would inherit those names: run them after
+# equiv-e
+E_TOP_FINAL := $(E_BUILD)/$(TOP)/6_final.v
+equiv-final-e-top-one equiv-final-e-top-one-negative: D_RTL := $(E_RTL)
+equiv-final-e-top-one equiv-final-e-top-one-negative: D_BUILD := $(E_BUILD)
+equiv-final-e-top-one equiv-final-e-top-one-negative: d_design_pdcr_top := $(e_design_pdcr_top)
+equiv-final-e-top-one equiv-final-e-top-one-negative: PROOFS_D := $(E_BUILD)/proofs
+
+equiv-final-e-top-one:
+	@mkdir -p $(PROOFS_D)
+	$(call final_env,final_top,$(E_TOP_FINAL)) $(EQUIV_STEPPINGS_RUN)
+	@touch $(PROOFS_D)/final_top.pass
+
+equiv-final-e-top-one-negative:
+	@mkdir -p $(PROOFS_D)
+	sed '0,/NAND2x1_ASAP7_75t_R /s//NOR2x1_ASAP7_75t_R /' $(E_TOP_FINAL) > $(PROOFS_D)/final_top_damaged.v
+	! cmp -s $(E_TOP_FINAL) $(PROOFS_D)/final_top_damaged.v
+	$(call final_env,final_top_damaged,$(PROOFS_D)/final_top_damaged.v) EQUIV_EXPECT=difference $(EQUIV_STEPPINGS_RUN)
+
+.PHONY: equiv-final-e-top-one equiv-final-e-top-one-negative
 
 # the project's own checks of flow/checks.mk on stepping E's layouts
 checks-e: final-top-e
@@ -115,6 +156,18 @@ tests-e: stepping-d-rtl stepping-e-rtl FORCE
 	[ $$runs -gt 0 ] && [ $$passed -eq $$runs ] && [ $$caught -eq $$runs ]
 
 .PHONY: tests-e
+
+# the same port tests on the released steppings' RTL, to record which of the faults each carries; outside CI
+tests-e-released: stepping-b-rtl stepping-c-rtl stepping-d-rtl FORCE
+	$(call port_runs,$(design_pdcr_top),rtl,$(E_BUILD)/port_tests/a,$(E_BUILD)/port_tests/a.txt)
+	$(call port_runs,$(b_design_pdcr_top),$(B_RTL),$(E_BUILD)/port_tests/b,$(E_BUILD)/port_tests/b.txt)
+	$(call port_runs,$(c_design_pdcr_top),$(C_RTL),$(E_BUILD)/port_tests/c,$(E_BUILD)/port_tests/c.txt)
+	$(call port_runs,$(d_design_pdcr_top),$(D_RTL),$(E_BUILD)/port_tests/d,$(E_BUILD)/port_tests/d.txt)
+	@for stepping in a b c d; do \
+		echo "stepping $$stepping: $$(grep -c '^BENCH FAIL' $(E_BUILD)/port_tests/$$stepping.txt || true) of $$(grep -c . $(E_BUILD)/port_tests/$$stepping.txt) port tests fail"; \
+	done
+
+.PHONY: tests-e-released
 
 # stepping E's top takes stepping C's place in the module, as stepping D's does
 check-lef-pins-e: FORCE

@@ -1,6 +1,7 @@
 import cmath
 import dataclasses
 import math
+import random
 import sys
 import traceback
 
@@ -415,6 +416,32 @@ def check_unbiased_difference():
     assert false_locks(phase_difference) == [20, 22, 24, 26, 28]
 
 
+def noisy_mean_estimate(estimate, difference, sigma, pairs, seed):
+    # random grid pairs with x turned ahead of y, Gaussian noise and the 7-bit clip of the equalized values
+    rng = random.Random(seed)
+    points = [complex(i, q) for i in (-48, -16, 16, 48) for q in (-48, -16, 16, 48)]
+
+    def noisy(point, degrees):
+        value = point * cmath.exp(1j * math.radians(degrees))
+        parts = (value.real + rng.gauss(0, sigma), value.imag + rng.gauss(0, sigma))
+        return tuple(max(-63, min(63, math.floor(part + 0.5))) for part in parts)
+
+    total = 0
+    for _ in range(pairs):
+        total += estimate(noisy(rng.choice(points), difference / 2), noisy(rng.choice(points), -difference / 2))
+    return total / pairs
+
+
+def check_no_false_lock_with_noise():
+    # at 11 dB (1280 / 10^1.1 per component) the mean still pulls toward 0 from every difference up to 44 degrees
+    sigma = math.sqrt(1280 / 10 ** 1.1)
+    for difference in range(4, 45, 8):
+        assert noisy_mean_estimate(diagonal_phase_difference, difference, sigma, 4000, difference) > 0
+        assert noisy_mean_estimate(diagonal_phase_difference, -difference, sigma, 4000, difference) < 0
+    # with little noise stepping D's reduction still pushes 20 to 28 degrees away from 0
+    assert noisy_mean_estimate(phase_difference, 24, 2.0, 4000, 1) < 0
+
+
 def check_stepping_e_term():
     assert DPC_SHIFT == {"A": 4, "B": 4, "C": 4, "E": 0}
     assert dpc_term((256, 0), 1, 0) == (0, 51456)
@@ -462,6 +489,7 @@ CHECKS = [
     check_diagonal_pairs,
     check_unbiased_difference,
     check_stepping_e_term,
+    check_no_false_lock_with_noise,
 ]
 
 

@@ -1,48 +1,5 @@
-The register port clears reg_ack and reg_rdata at the first reg_clk edge of a reg_rst_n pulse of any width, and holds a request raised after rst_n falls until the core has left reset, so that it is executed rather than refused.
+The register port's reset is the third stage of its synchronizer, asserted with reg_rst_n, so the port clears reg_ack and reg_rdata at the first reg_clk edge of a pulse of any width, and a request raised after rst_n falls is held until the core has left reset, so that it is executed rather than refused.
 
---- a/rtl/pdcr_io.v
-+++ b/rtl/pdcr_io.v
-@@ -4,6 +4,7 @@
-     input  wire         scan_en,
-     input  wire         reg_clk,
-     input  wire         reg_rst_n,
-+    input  wire         ack_rst_n,
-     input  wire         samp_valid,
-     input  wire [223:0] samp_data,
-     output reg          samp_valid_q,
-@@ -76,18 +77,26 @@
- 
-     // register port
-     always @(posedge reg_clk) begin
--        if (!reg_rst_n) begin
--            req_q     <= 1'b0;
-+        if (!reg_rst_n)
-+            req_q <= 1'b0;
-+        else
-+            req_q <= reg_req;
-+        we_q    <= reg_we;
-+        addr_q  <= reg_addr;
-+        wdata_q <= reg_wdata;
-+    end
-+
-+    // the acknowledge and read data take the reset synchronizer's output, one edge ahead of the
-+    // registered reset, so that they clear at the first edge after reg_rst_n falls and never
-+    // load an acknowledge that was in flight.
-+    always @(posedge reg_clk) begin
-+        if (!ack_rst_n) begin
-             reg_ack   <= 1'b0;
-             reg_rdata <= 32'd0;
-         end else begin
--            req_q     <= reg_req;
-             reg_ack   <= ack;
-             reg_rdata <= rdata;
-         end
--        we_q    <= reg_we;
--        addr_q  <= reg_addr;
--        wdata_q <= reg_wdata;
-     end
- 
- endmodule
 --- a/rtl/pdcr_regs.v
 +++ b/rtl/pdcr_regs.v
 @@ -4,6 +4,8 @@
@@ -136,17 +93,83 @@ The register port clears reg_ack and reg_rdata at the first reg_clk edge of a re
      // command held stable while the request is open
      always @(posedge reg_clk) begin
          if (launch) begin
+--- a/rtl/pdcr_reset_sync.v
++++ b/rtl/pdcr_reset_sync.v
+@@ -1,4 +1,6 @@
+-module pdcr_reset_sync (
++module pdcr_reset_sync #(
++    parameter STAGES = 2
++) (
+     input  wire clk,
+     input  wire rst_n,
+     input  wire test_mode,
+@@ -7,6 +9,7 @@
+ 
+     reg stage1;
+     reg stage2;
++    wire released;
+ 
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+@@ -18,7 +21,24 @@
+         end
+     end
+ 
++    generate
++        if (STAGES == 3) begin : g_third
++            reg stage3;
++
++            always @(posedge clk or negedge rst_n) begin
++                if (!rst_n)
++                    stage3 <= 1'b0;
++                else
++                    stage3 <= stage2;
++            end
++
++            assign released = stage3;
++        end else begin : g_second
++            assign released = stage2;
++        end
++    endgenerate
++
+     // scan test drives the reset straight from the pin
+-    assign sync_rst_n = test_mode ? rst_n : stage2;
++    assign sync_rst_n = test_mode ? rst_n : released;
+ 
+ endmodule
 --- a/rtl/pdcr_top.v
 +++ b/rtl/pdcr_top.v
-@@ -75,6 +75,7 @@
-         .scan_en         (scan_en),
-         .reg_clk         (reg_clk),
-         .reg_rst_n       (port_rst_n),
-+        .ack_rst_n       (port_sync_rst_n),
-         .samp_valid      (samp_valid),
-         .samp_data       (samp_data),
-         .samp_valid_q    (samp_valid_q),
-@@ -135,6 +136,8 @@
+@@ -42,21 +42,19 @@
+         slice_rst_n <= {4{core_sync_rst_n}};
+     end
+ 
+-    // register port reset
+-    wire port_sync_rst_n;
+-    reg  port_rst_n;
+-
+-    pdcr_reset_sync u_port_reset (
++    // register port reset: the synchronizer's third stage is the port's reset, asserted with the pin, so
++    // that the port clears at the first reg_clk edge of a pulse of any width
++    wire port_rst_n;
++
++    pdcr_reset_sync #(
++        .STAGES (3)
++    ) u_port_reset (
+         .clk        (reg_clk),
+         .rst_n      (reg_rst_n),
+         .test_mode  (test_mode),
+-        .sync_rst_n (port_sync_rst_n)
++        .sync_rst_n (port_rst_n)
+     );
+ 
+-    always @(posedge reg_clk) begin
+-        port_rst_n <= port_sync_rst_n;
+-    end
+-
+     // port registers
+     wire         samp_valid_q;
+     wire [223:0] samp_q;
+@@ -135,6 +133,8 @@
          .scan_en         (scan_en),
          .reg_clk         (reg_clk),
          .reg_rst_n       (port_rst_n),
