@@ -10,16 +10,20 @@ plan (doc/plan.rst).
 Hand-off views
 --------------
 
-The block is delivered in four steppings. Stepping A is the design as
+The block is delivered in five steppings. Stepping A is the design as
 frozen at netlist freeze; stepping B adds the two changes after it
 (interface specification, Stepping B) as patches of stepping A's routed
 layouts; stepping C changes two reset values of stepping B's top by metal
 alone (interface specification, Stepping C); stepping D has stepping C's
-function in new layouts of both levels at lower power (Stepping D below).
-``make handoff`` builds the views of each from the committed files into
-one folder a stepping, ``build/handoff/stepping_a/`` to
-``build/handoff/stepping_d/``, with one folder a level inside. Stepping C
-has no slice of its own: its top holds stepping B's slice.
+function in new layouts of both levels at lower power (Stepping D below);
+stepping E mends five faults of the first four in a new layout of the top
+(Stepping E below).
+``make handoff`` at release 1.2's commit builds the views of steppings A
+to D from the committed files into one folder a stepping,
+``build/handoff/stepping_a/`` to ``build/handoff/stepping_d/``, with one
+folder a level inside, and ``make handoff-stepping_e`` builds stepping E's
+into ``build/handoff/stepping_e/``. Stepping C has no slice of its own: its
+top holds stepping B's slice, as stepping E's holds stepping D's.
 
 A release is named by its commit. Release 1.0 is commit c806b94, with
 steppings A and B. Release 1.1 is commit 96f84f5, with steppings A, B and
@@ -178,6 +182,35 @@ over every ``clk`` register; the sample input registers 395 and 213 ps,
 the symbol output registers 387 and 209 ps), and the sinks span 348.2 ps
 early to 440.5 ps late at SS with OCV (run top-d-10 over slice-d-5). The
 port budgets and the register map are those of stepping C.
+
+Stepping E
+----------
+
+Stepping E mends five faults that steppings A to D carry (interface
+specification, Stepping E), in a new layout of the top over stepping D's
+slice. Its top keeps stepping C's cell name, die and every pin, which
+``make check-lef-pins-e`` compares with stepping C's abstract, so it takes
+stepping D's place in the module with no change to the floorplan or
+routing. Its timing views are new at every corner, and its clock tree
+reaches the sinks from 308.1 ps early to 398.9 ps late at SS with OCV (run
+top-e-8 over slice-e-1), earlier than stepping D's. The register map, reset
+values and port budgets are stepping D's.
+
+Software written for steppings A to D needs no change, and some of their
+limits no longer apply: a ``START`` may be written in any state, samples may
+flow through the seed, and a request may be raised in the first cycle after
+a pulse of either reset of any width. At 11 dB a difference between the
+polarizations that the seed leaves takes 30,000 to 60,000 symbols to remove,
+so ``ACQ_LEN`` and ``STEP.TRK`` (at most 13, where the term acts) should
+allow for it. On steppings A to D, software avoids the other faults by
+keeping to the start order of the Control section (``samp_valid`` held low
+while ``START`` executes and through the seed), by writing ``START`` only
+while ``STATUS`` shows idle, acquisition or tracking and never with
+``KEEP_TAPS`` during capture, by writing ``ACQ_LEN`` only while the taps are
+frozen or idle, by holding ``reg_rst_n`` low for at least one ``reg_clk``
+cycle, and by raising no request from the fall of ``rst_n`` until 12
+``reg_clk`` cycles after it rises. The false lock of the differential-phase
+term has no software cure on those steppings.
 
 Test
 ----

@@ -171,8 +171,8 @@ tests-e-released: stepping-b-rtl stepping-c-rtl stepping-d-rtl FORCE
 
 # stepping E's top takes stepping C's place in the module, as stepping D's does
 check-lef-pins-e: FORCE
-	@mkdir -p $(LEF_PINS_OUT)
-	$(LEF_PINS) $(LEF_PINS_REFERENCE) $(E_BUILD)/$(TOP)/final_views/$(TOP).lef | tee $(LEF_PINS_OUT)/$(TOP)_e.txt
+	@mkdir -p $(E_BUILD)/checks/lef_pins
+	$(LEF_PINS) $(LEF_PINS_REFERENCE) $(E_BUILD)/$(TOP)/final_views/$(TOP).lef | tee $(E_BUILD)/checks/lef_pins/$(TOP).txt
 
 endif
 

@@ -99,3 +99,14 @@ top-d-11,2026-12-23,cf1a098,pdcr_top,6_final,22.2,0.0,11.2,0,0,6204.5,44574,rele
 eco1-top-5,2026-12-23,cf1a098,pdcr_top,6_final,17.8,0.0,12.8,0,0,6414.8,47387,ECO 1 alone at the release 1.2 commit in a fresh build folder after make signoff of steppings A to C (make signoff-changes; 13 cells added and 1 removed and 0 moved); SIGNOFF PASS under the release bars (31 passed) with setup 23.4 ps and hold 12.4 ps and ir 0.76%; see release-1.2.rst
 eco2-slice-4,2026-12-23,cf1a098,pdcr_slice,6_final,23.6,0.0,12.0,0,0,2650.5,18076,ECO 2 alone at the release 1.2 commit (make signoff-changes; 96 cells added and 102 removed and 0 moved); SIGNOFF PASS under the release bars (30 passed) with setup 29.8 ps and hold 11.8 ps and ir 0.80%; see release-1.2.rst
 eco2-top-4,2026-12-23,cf1a098,pdcr_top,6_final,17.7,0.0,12.8,0,0,6415.6,47398,ECO 2 alone at the release 1.2 commit over stepping B's slice and its whole run in the same folder (make signoff-changes; 35 cells added and 12 removed and 0 moved); SIGNOFF PASS under the release bars (31 passed) with setup 23.3 ps and hold 12.4 ps and ir 0.76%; see release-1.2.rst
+slice-e-1,2026-12-24,9e229aa,pdcr_slice,6_final,13.2,0.0,12.7,0,0,2546.2,17170,stepping D's slice built again in stepping E's folder from stepping D's design description; final DEF identical to stepping D's; its first sign-off passed but ran while stepping D's RTL stood in stepping E's RTL folder for about 30 s so its figures are not used; see stepping-e-layout.rst
+slice-e-2,2026-12-24,9e229aa,pdcr_slice,6_final,13.2,0.0,12.7,0,0,2546.2,17170,sign-off of slice-e-1's layout on stepping E's RTL; SIGNOFF PASS (28 passed) with setup 22.4 ps and hold 12.7 ps and logic power 3.068 mW; its record rows were dropped for slice-e-3's
+top-e-1,2026-12-24,9e229aa,pdcr_top,6_final,25.2,0.0,10.8,0,0,6216.0,44697,first layout of stepping E's top over slice-e-1; checks-e 9 of 10: flat clock spread 106.7 ps (at most 100) with the slice clock pins 21.2 ps apart after the second tree balance; see stepping-e-layout.rst
+top-e-2,2026-12-24,9e229aa,pdcr_top,6_final,26.5,0.0,10.7,0,0,6206.7,44477,trial in a scratch folder: top-e-1's tree without the second balance on the global routes; spread 111.3 ps
+top-e-3,2026-12-24,9e229aa,pdcr_top,6_final,25.2,0.0,10.8,0,0,6216.1,44699,trial: top-e-1's routing and stepping A's balance stage with a band of 95 ps; spread 98.3 ps
+top-e-4,2026-12-24,9e229aa,pdcr_top,6_final,26.5,0.0,10.7,0,0,6206.7,44478,trial: top-e-2's routing and the balance stage with a band of 95 ps; spread 98.1 ps
+top-e-5,2026-12-24,9e229aa,pdcr_top,6_final,26.5,0.0,10.7,0,0,6206.7,44477,trial: the second balance judged by skew alone; its round was undone as in top-e-2; spread 111.3 ps
+top-e-6,2026-12-24,9e229aa,pdcr_top,6_final,25.2,0.0,10.8,0,0,6216.3,44701,trial: the balance stage with a band of 90 ps; a slice branch planned for 17.6 ps took 34 ps; spread 101.5 ps
+top-e-7,2026-12-24,9e229aa,pdcr_top,6_final,25.2,0.0,10.8,0,0,6216.0,44697,top-e-1 finished from the slice clock trim stage of d485f00 (uncommitted then) on the RTL of 9e229aa (SL R R L); pins 174.4 to 177.4 ps; spread 88.9 ps; checks-e 10 of 10; its sign-off failed crossings (reg_ack and reg_rdata reset from the synchronizer's second stage) and was stopped; see stepping-e-layout.rst
+slice-e-3,2026-12-24,d485f00,pdcr_slice,6_final,13.2,0.0,12.7,0,0,2546.2,17170,sign-off of slice-e-1's layout on stepping E's RTL after the third patch changed; SIGNOFF PASS (28 passed) with setup 22.4 ps and hold 12.7 ps and ir 0.37% and logic power 3.068 mW; recorded in signoff.csv; see stepping-e-layout.rst
+top-e-8,2026-12-24,d485f00,pdcr_top,6_final,35.1,0.0,11.9,0,0,6245.8,44593,stepping E's top with the register port's reset as a third synchronizer stage and the slice clock trim (all four SL); SIGNOFF PASS (29 passed with levels) with setup 35.3 ps and hold 12.1 ps and ir 0.94% and logic power 6.298 mW; flat setup 17.6 ps and hold 11.6 ps and spread 90.8 ps and insertion 398.9 ps; block 113273 cells; checks-e 10 of 10; recorded in signoff.csv; see stepping-e-layout.rst

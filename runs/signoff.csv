@@ -48,6 +48,23 @@ pdcr_slice_d,setup_slack_ns,0.022354
 pdcr_slice_d,synth_cells,15544
 pdcr_slice_d,timed_endpoints,9906
 pdcr_slice_d,wire_length_um,79522.5
+pdcr_slice_e,bench_cycles,9224
+pdcr_slice_e,bench_symbols_per_cycle,4
+pdcr_slice_e,bench_workload_end_ns,6241.8
+pdcr_slice_e,bench_workload_start_ns,4654
+pdcr_slice_e,cell_area_um2,2546.18
+pdcr_slice_e,core_area_um2,6454.27
+pdcr_slice_e,die_area_um2,7175.34
+pdcr_slice_e,excepted_endpoints,0
+pdcr_slice_e,exceptions,4
+pdcr_slice_e,hold_slack_ns,0.012661
+pdcr_slice_e,logic_power_mw,3.0682
+pdcr_slice_e,period_ns,0.8888
+pdcr_slice_e,power_mw,8.08303
+pdcr_slice_e,setup_slack_ns,0.022354
+pdcr_slice_e,synth_cells,15544
+pdcr_slice_e,timed_endpoints,9906
+pdcr_slice_e,wire_length_um,79522.5
 pdcr_slice_eco2,bench_cycles,10001
 pdcr_slice_eco2,bench_symbols_per_cycle,4
 pdcr_slice_eco2,bench_workload_end_ns,7030.3
@@ -137,6 +154,25 @@ pdcr_top_d,synth_cells,38562
 pdcr_top_d,throughput_gbd,4.50045
 pdcr_top_d,timed_endpoints,22085
 pdcr_top_d,wire_length_um,378952
+pdcr_top_e,bench_cycles,9224
+pdcr_top_e,bench_symbols_per_cycle,4
+pdcr_top_e,bench_workload_end_ns,6241.8
+pdcr_top_e,bench_workload_start_ns,4654
+pdcr_top_e,cell_area_um2,6245.81
+pdcr_top_e,core_area_um2,52326.4
+pdcr_top_e,die_area_um2,54427.6
+pdcr_top_e,excepted_endpoints,222
+pdcr_top_e,exceptions,10
+pdcr_top_e,hold_slack_ns,0.01214
+pdcr_top_e,logic_power_mw,6.29756
+pdcr_top_e,max_delays_ns,10.8888
+pdcr_top_e,period_ns,0.8888
+pdcr_top_e,power_mw,44.6297
+pdcr_top_e,setup_slack_ns,0.035264
+pdcr_top_e,synth_cells,39223
+pdcr_top_e,throughput_gbd,4.50045
+pdcr_top_e,timed_endpoints,22102
+pdcr_top_e,wire_length_um,377181
 pdcr_top_eco1,bench_cycles,9224
 pdcr_top_eco1,bench_symbols_per_cycle,4
 pdcr_top_eco1,bench_workload_end_ns,6241.8

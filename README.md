@@ -11,66 +11,76 @@ partitions, each with two 64x64 register files, inside a `pdcr_top` that
 holds the tap engine, the phase combiner, the seed engine with two 256x64
 SRAMs, and the register port.
 
-![Routed pdcr_top with its four slices](doc/images/pdcr_top_route.png)
+![Routed pdcr_top of stepping E with its four slices](doc/images/pdcr_top_e_route.png)
+
+The design as it stands is **stepping E**: stepping D with five faults of
+the top mended (interface specification, Stepping E), its top laid out anew
+over stepping D's slice at the same outline and pins. Its RTL is stepping
+D's with the three patches under `eco/stepping_e/`. At commit d485f00 in
+the working build folder, the steps of `make signoff` ran one by one and
+gave SIGNOFF PASS for both levels: `pdcr_slice_e` (run slice-e-3, 28
+passed) and `pdcr_top_e` (top-e-8, 29 passed, `levels` over that slice),
+with the project's own checks of stepping E (10 of 10) and the top pin check
+passing (runs/stepping-e-layout.rst). No release has been made of stepping
+E, and a fresh clone's whole `make signoff` has not been run at that commit.
 
 **Release 1.2 is commit cf1a098** (release 1.1 was 96f84f5, release 1.0
-c806b94). It adds stepping D, stepping C's function in new layouts of both
-levels with the block's own logic power 14.7% lower, at the same outlines
-and top pins. `make signoff SIGNOFF_RELEASE=--release` in a fresh clone of
-cf1a098 with an empty build folder, beside the locked testbench, gave
-SIGNOFF PASS under the release bars for all seven configurations, with
-`lock` and `rebuilt` passing on each: `pdcr_slice` (run slice-route-19, 30
-passed), `pdcr_top` (top-route-16, 31), `pdcr_slice_b` (slice-eco-5, 31),
-`pdcr_top_b` (top-eco-5, 32), `pdcr_top_c` (top-c-4, 32), `pdcr_slice_d`
-(slice-d-6, 30) and `pdcr_top_d` (top-d-11, 31, `levels` included). The
-power goals of stepping D were met (3.069 of at most 3.15 mW, 6.202 of at
-most 6.88 mW). The own checks of steppings A (10 of 10), B (6 of 6), C (4
-of 4) and D (10 of 10) and stepping D's top pin check passed, and the run
-wrote the hand-off views of all four steppings, whose manifest is
-`views/release-1.2/manifest.txt`. Every final layout equals byte for byte
-the one that release 1.1 or stepping D's deciding runs made
-(runs/release-1.2.rst). Each change alone was signed off whole at the same
-commit, one run at a time, in a second fresh build folder after `make
-signoff` of steppings A to C there, since the first folder was lost with
-the machine (below). Stepping D's figures below come from its runs
-slice-d-5 and top-d-10 (scripts of commit 14d8970), which the release run
-repeated exactly; its proofs ran at 64d997e, 517947b and 02ac7fa on those
-layouts and its RTL. Nothing in the design or the layout scripts changed
-after cf1a098: later commits add proofs and records.
+c806b94), with steppings A to D, all signed off under the release bars at
+that commit (runs/release-1.2.rst, runs/release-1.1.rst). The released
+steppings stay as released and carry the five faults below. They are
+rebuilt by `make signoff` at their release's commit, which also runs the
+scripts that patch stepping A's routed levels into stepping B
+(`flow/eco_layout.tcl`), change stepping B's top by metal into stepping C
+(`flow/metal_eco.tcl`) and build each change alone (`flow/eco_changes.mk`).
+Those scripts stay in the tree, but from this stepping on neither `make
+signoff` nor CI runs them, and they are known to run at commit cf1a098.
+The patches under `eco/` remain part of every later stepping's RTL.
 
-Release 1.1 was commit 96f84f5 (release 1.0 was c806b94).
-`make signoff SIGNOFF_RELEASE=--release` in a fresh clone of 96f84f5 with
-an empty build folder gave SIGNOFF PASS under the release bars for all
-five configurations, with `rebuilt` passing on each: `pdcr_slice` (run
-slice-route-18, 30 passed), `pdcr_top` (top-route-15, 31), `pdcr_slice_b`
-(slice-eco-4, 31), `pdcr_top_b` (top-eco-4, 32) and `pdcr_top_c`
-(top-c-3, 32). The own checks of steppings A (10 of 10), B (6 of 6) and C
-(4 of 4) passed, and the run wrote the hand-off views of all three
-steppings, whose manifest is `views/release-1.1/manifest.txt`
-(runs/release-1.1.rst). Each change alone was signed off whole at the
-same commit after the release run, one run at a time (below). A release
-is named by its commit; the repository holds no tag.
+| fault (interface specification, Stepping E) | steppings A to D | stepping E |
+|---|---|---|
+| the differential-phase term holds 16QAM 28 to 37 degrees from a quarter turn between the polarizations | carried | mended |
+| a `START` in the seed state, or in the cycle before the seed load, shows the seed state or takes the load; `START` with `KEEP_TAPS` leaves the seed engine running | carried | mended |
+| `reg_ack` after a `reg_rst_n` pulse shorter than a cycle shows the acknowledge in flight; requests raised just after `rst_n` falls are lost | carried | mended |
+| the acquisition count lags the state by a cycle after `START` with `KEEP_TAPS`, at the end of acquisition and after a seed load | carried | mended |
+| samples of the last 7 seed cycles enter the new windows and the tap update when samples flow through the seed | carried | mended |
 
-`make signoff` did not pass at two earlier commits. At bf71b02, after
-release 1.0, it stopped at `pdcr_slice_b` with SIGNOFF FAIL on `design`
-(`fail bench/runs: 13 runs (at most 12)`), since four stepping B runs
-added after release 1.0 took the list to 13; the lists now fit twelve
-runs and CI runs the `design` check on every configuration. At d577fe5 it
-stopped at `pdcr_top_c`, which failed `record` for want of a row in
-`runs/signoff.csv`; a run with `--record` at 661b3d5 wrote that row.
-
-The routed block has 119,703 cells in steppings A and B, stepping C adds
-none, and stepping D has 113,254. The RTL is frozen as of commit ece1d78 (see the plan, RTL
-freeze). Stepping B, the two functional changes after netlist freeze, is a
-patch of stepping A's routed levels; stepping C, two new reset values, is a
-metal-only change of stepping B's routed top on its spare gates. What is
-not signed off or not proved is listed under Open items. Figures name the
-run that made them (`runs/runs.csv`, `runs/signoff.csv`, and a record per
-deciding run in `runs/`); every figure of steppings A to C below comes
-from runs at commit 96f84f5 unless a row names another, and the release
-1.2 run at cf1a098 repeated them with identical layouts.
+The port tests of these faults (`make tests-e`, `make tests-e-released`)
+pass 22 of 22 on stepping E's RTL and fail 22 of 22 on the RTL of each of
+steppings A, B, C and D. Figures name the run that made them
+(`runs/runs.csv`, `runs/signoff.csv`, and a record per deciding run in
+`runs/`). The RTL of stepping A is frozen as of commit ece1d78 (plan, RTL
+freeze); later steppings are patches of it.
 
 ## Targets and results
+
+The figures of stepping E come from the runs at commit d485f00
+(runs/stepping-e-layout.rst); stepping D's, which stepping E's slice
+repeats byte for byte, are in the section Stepping D.
+
+| target | specification | stepping E | run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 passed; top: SIGNOFF PASS, 29 passed, `levels` over the slice | slice-e-3, top-e-8 |
+| core clock | 1.125 GHz (888.8 ps) at SS 0.63 V 100 C with 5% OCV | setup slack: slice +22.4 ps, top +35.3 ps (sign-off); flat block +17.6 ps | slice-e-3, top-e-8, `make checks-e` |
+| hold, SS and FF | 8 ps uncertainty | slice +12.7 ps, top +12.1 ps (sign-off); flat +11.6 ps at FF | slice-e-3, top-e-8, `make checks-e` |
+| throughput | 4 symbols per cycle, 4.5 GBd | 4.0 symbols per cycle, 4.5 GBd (bench run `workload`) | both sign-offs |
+| clock insertion | at most 595 ps at SS with OCV | 398.9 ps flat | `make checks-e` |
+| clock skew | at most 100 ps | 90.8 ps flat over every `clk` sink, early against late with no common-path credit; 76.1 ps between registers that exchange data, credited | `make checks-e` |
+| SLVT share | at most 32% of cells | slice 21.5%, top 22.7%, block 21.9% | `make checks-e` |
+| placed cells | about 116,000; at most stepping C's 119,703 | 113,273 (4 x 17,170 + 44,593), -2.4% | `make checks-e` |
+| logic power | stepping D's goals: slice at most 3.15 mW, top at most 6.88 mW | slice 3.068 mW, top 6.298 mW | slice-e-3, top-e-8 (`goals`) |
+| top pins and outline | stepping C's size, pins, layers and positions | 169.398 x 321.3 um, 451 pins each equal to stepping C's | `make check-lef-pins-e` |
+| static IR drop | 1.0% in a slice, 2.0% at the top | slice 0.37%, top 0.94% | slice-e-3, top-e-8 |
+| scan | full scan, 16 chains | 16 chains, shift simulation through every chain passes; longest 1,593 flops (top), slices 759, `reg_clk` 117 | `make checks-e` |
+| adaptation loop | at most 15 cycles | 13 | plan, Stepping E |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | slice 100% lines, 98.2% branches, 28/30 and 18/20; top 97.7% lines, 96.2% branches, 28/30 and 15/20 (two survivors in the new reset synchronizers, Open items) | slice-e-3, top-e-8 |
+| bench | every run of the list | 12 of 12 runs (`tb/stepping_e_runs.txt`, stepping D's runs on stepping E's cases); 22 of 22 port tests | CI (`make bench-e tests-e`) |
+| equivalence | final netlists equal to the RTL | slice: synthesized and final netlists EQUIVALENT; top: synthesized netlist and the final one through it EQUIVALENT, and the final one in one proof (26 s), with the tap engine's open read past its sixth slot taken as any value beside stepping D's two proofs on stepping E's RTL; a damaged final top gives a difference | `make equiv-e equiv-final-e-top-one equiv-final-e-top-one-negative` at d485f00 |
+
+## Stepping A
+
+Stepping A is the block as frozen at netlist freeze, with 119,703 routed
+cells. Its figures come from the release 1.1 run at commit 96f84f5, which
+the release 1.2 run at cf1a098 repeated with identical layouts.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -244,15 +254,19 @@ folder), runs the reference model's checks, runs the unit benches, stepping
 B's bench runs (which must pass on stepping B's patched RTL and fail on
 stepping A's) and stepping C's (four of which must fail on stepping B's),
 runs stepping D's bench list on its RTL and lints that RTL against stepping
-C's, plays each change's own bench list on its patched RTL, runs
-`signoff run --only lock,design,bench,mutants,coverage` at both levels of
-stepping A, takes the partition through synthesis, floorplan, scan and
+C's, runs stepping E's bench list on its RTL, lints it against stepping D's
+and plays the port tests of the faults it mends on stepping E's RTL (all
+must pass) and on stepping D's (all must fail), plays each change's own
+bench list on its patched RTL, runs `signoff run --only
+lock,design,bench,mutants,coverage` at both levels of stepping A and on
+stepping E's top, takes the partition through synthesis, floorplan, scan and
 placement, proves the synthesized and placed partition equal to the RTL,
 runs the early sign-off of both levels, and runs the project's own
 floorplan, four-state reset, scan shift and negative checks, the last
 including the top pin check of stepping D on damaged copies of stepping C's
 abstract, and stepping D's formal proofs of the tap engine (its slot
-indexes, and its interface claim against stepping C's), each beside a
+indexes, also on stepping E's RTL, and its interface claim against stepping
+C's), each beside a
 damaged copy that must fail, and the damaged copy of the full claim (the
 full claim itself, about 17 min, is not in CI). It ends with
 a line `N passed, N failed`. CI does not build or sign off the routed
@@ -268,21 +282,24 @@ Other targets:
 | `make gds-top` | the same for the top, over the routed partition |
 | `make checks` | the project's own checks beside sign-off (flat timing, clock tree, cells, scan, reset) |
 | `make stepping-b-rtl synth-slice-b synth-top-b` | stepping B's RTL, a copy of the frozen RTL with the patches under `eco/`, and its synthesis |
-| `make eco-slice eco-top` | stepping B's layouts, stepping A's routed levels patched by flow/eco_layout.tcl |
+| `make eco-slice eco-top` | stepping B's layouts, stepping A's routed levels patched by flow/eco_layout.tcl (known to run at cf1a098) |
 | `make checks-b` | the project's own layout checks on stepping B (scan, flat timing, clock tree) |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and one SDC a mode of both levels of every stepping, under `build/handoff/`; the LEF, Liberty and SDC views of each release are committed under `views/` (views/README.rst) |
-| `make eco1-top eco2-slice eco2-top` | each change alone, patched into stepping A's routed levels in `build/eco1` and `build/eco2`; `make eco1-bench eco2-bench` plays each change's bench list, `make signoff-change-NAME` runs sign-off checks on its configuration and `make signoff-full-NAME` the whole sign-off |
-| `make metal-eco-c checks-c equiv-c` | stepping C: the metal-only change of stepping B's routed top in `build/stepping_c`, its own checks (scan, flat timing, clock tree, frozen grid) and its equivalence proofs; `make bench-c lint-c` plays its bench list and lints its RTL |
+| `make eco1-top eco2-slice eco2-top` | (known to run at cf1a098) each change alone, patched into stepping A's routed levels in `build/eco1` and `build/eco2`; `make eco1-bench eco2-bench` plays each change's bench list, `make signoff-change-NAME` runs sign-off checks on its configuration and `make signoff-full-NAME` the whole sign-off |
+| `make metal-eco-c checks-c equiv-c` | (known to run at cf1a098) stepping C: the metal-only change of stepping B's routed top in `build/stepping_c`, its own checks (scan, flat timing, clock tree, frozen grid) and its equivalence proofs; `make bench-c lint-c` plays its bench list and lints its RTL |
 | `make stepping-d-rtl bench-d lint-d` | stepping D's RTL, stepping C's with the patches under `eco/stepping_d/`, in `build/stepping_d/rtl`; its bench list `tb/stepping_d_runs.txt`, which must pass, and its lint, which may add no warning to stepping C's |
 | `make gds-slice-d final-views-slice-d gds-top-d final-views-top-d` | stepping D's new layouts of both levels by stepping A's stage rules and scripts, with `build/stepping_d` as the build folder and the settings under `flow/stepping_d/` read after each level's own (frozen outline, clock plan); its top is finished from its routed database, with no clock balancing |
 | `make equiv-d checks-d check-lef-pins-d` | stepping D's proofs of the synthesized and final netlists of both levels, its own checks, and the check that its top's abstract keeps stepping C's size and pins (`check-lef-pins-negative` runs that check on damaged copies) |
 | `make equiv-d-vs-c-units formal-d-vs-c-tap formal-d-vs-c-tap-full` | stepping D's RTL against stepping C's: the changed units by the equivalence tool, the tap engine by the project's own induction proofs (the interface claim, in CI; the full claim with twin multipliers shared, about 17 min); `formal-d-vs-c-tap-negative` and `formal-d-vs-c-tap-full-negative` run them on damaged copies, which must fail |
-| `make check-frozen-grid-b check-frozen-grid-changes check-frozen-grid-pdcr_top_c check-frozen-grid-negative` | the frozen grid check of each changed level against its start layout, and its negative test on damaged copies |
-| `make signoff-changes` | after `make signoff` in the same build folder, each change alone built and signed off whole, one run after another |
+| `make check-frozen-grid-b check-frozen-grid-changes check-frozen-grid-pdcr_top_c check-frozen-grid-negative` | (known to run at cf1a098) the frozen grid check of each changed level against its start layout, and its negative test on damaged copies |
+| `make signoff-changes` | (known to run at cf1a098) after `make signoff` of steppings A to C in the same build folder, each change alone built and signed off whole, one run after another |
 | `make doc/images/pdcr_top_c_metal.png` | the picture of stepping C's metal change |
 | `make design-configs` | `signoff run --only design` on every configuration but stepping A's |
 | `make handoff-release RELEASE=N` | a release's manifest under `views/release-N/` from the release run's hand-off folder, with its new views copied in |
-| `make signoff` | rebuild steppings A to D from a clean checkout to GDS, write each level's hand-off views, run the sign-off command on all seven configurations and the project's own checks of each stepping, and write the hand-off folder; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=--release` judges by the release bars |
+| `make stepping-e-rtl bench-e lint-e tests-e` | stepping E's RTL, stepping D's with the patches under `eco/stepping_e/`, in `build/stepping_e/rtl`; its bench list `tb/stepping_e_runs.txt`; its lint against stepping D's; the port tests of the five faults (`tb/pdcr_dpc_tb.sv`, `tb/pdcr_control_tb.sv`, `tb/pdcr_reset_tb.sv` with their run lists), which must pass on stepping E's RTL and fail on stepping D's; `make tests-e-released` plays them on steppings A to D |
+| `make gds-slice-e final-views-slice-e gds-top-e final-views-top-e` | stepping E's layouts in `build/stepping_e`: the slice from stepping D's design description (stepping D's slice), the top anew over it by stepping D's settings, finished from its routed database after the slice clock pins are trimmed (flow/trim_block_clocks.tcl) |
+| `make equiv-e equiv-final-e-top-one checks-e check-lef-pins-e` | stepping E's proofs of both levels' netlists, the top's final netlist in one proof (`equiv-final-e-top-one-negative` on a damaged copy), its own checks and the top pin check against stepping C's abstract |
+| `make signoff` | rebuild stepping E from a clean checkout to GDS, write each level's hand-off views, run the sign-off command on `pdcr_slice_e` and `pdcr_top_e` and the project's own checks, and write the hand-off folder; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=--release` judges by the release bars. At commit cf1a098 it rebuilt steppings A to D |
 
 `build/` holds every result and is not committed.
 
@@ -331,6 +348,15 @@ top pin check against stepping C's abstract, its hand-off views under
 levels' final netlists against stepping D's RTL, the top's in one proof
 (runs/stepping-d-layout.rst, Proofs).
 
+Done for stepping E: the mends of the five faults as three patches under
+`eco/stepping_e/`, the specification's rules and its section Stepping E,
+the plan (plan, Stepping E) and its review (design review, Review of
+stepping E), the reference model's stepping E with eleven cases and a bench
+list of twelve runs, port tests of every fault that fail on steppings A to
+D (in CI), new layouts of both levels with the slice clock trim, sign-off
+of both levels, the own checks, the top pin check and the proofs of both
+levels' netlists (runs/stepping-e-layout.rst).
+
 Releases 1.1 and 1.2 are made (runs/release-1.1.rst,
 runs/release-1.2.rst). The design review lists the
 findings of the clean runs after release 1.0 with the run that covers each
@@ -338,6 +364,34 @@ findings of the clean runs after release 1.0 with the run that covers each
 
 Open:
 
+- Stepping E is not released: no fresh clone has run its whole `make
+  signoff`, and its hand-off views are not committed.
+- At the 11 dB signal-to-noise ratio the differential-phase term settles
+  slowly: in the reference model a difference of 28 to 44 degrees is still
+  27 to 40 degrees after 12,000 symbols and nears a quarter turn only after
+  30,000 to 60,000 (design review, E1). No committed test runs the block at
+  that noise; the port tests and the case `e_differential_phase` run at
+  low noise.
+- The term's gain is 16 times stepping D's, chosen from the bit-exact model
+  at step code 8; it is four times what restores stepping D's mean pull,
+  the bit-exact loop settles about half as fast as the floating-point one
+  for a cause that was not traced, and it is untried below code 8 or with a
+  frequency offset in long tracking runs. At `STEP.TRK` codes 14 and 15 the
+  term moves no tap (design review, E2).
+- The acknowledge bounds with `clk` slower than the functional clock
+  (design review, E3) rest on the review's simulations; the committed reset
+  tests run at the functional clock only, and assert an acknowledge one
+  cycle sooner after `rst_n` than the Resets section allows.
+- The control port tests meet their critical cycle in 1 to 3 of 24 rounds a
+  run, aimed by a 20-cycle execution delay of the register port; a port
+  with another delay would need them aimed anew.
+- Stepping E's slice is stepping D's, so the items below on stepping D's
+  slice (its timing view's least period, the redundant core gate terms) hold
+  for it, and its top's scan chains are as unbalanced as stepping D's
+  (1,593 flops).
+- The slice clock trim only brings the four slice pins together; it does
+  not weigh the top's own registers, and on top-e-8 it chose all four cells
+  at SLVT for 0.1 ps less range than the routed cells.
 - Stepping B's, stepping C's and each change's top are proved equal to
   their RTL only through a chain of two proofs, with no single proof of
   the final netlist, and with the glitch rule off for their two clocks.
