@@ -299,7 +299,7 @@ check:
 # views from the final layout and its sign-off, the top to GDS over it and its sign-off, the project's own
 # checks, the top pin check and the hand-off folder. The released steppings are rebuilt by their release's
 # commit, whose make signoff also runs their patch and metal change scripts
-SIGNOFF_STEPS := gds-slice-e final-views-slice-e handoff-views-stepping_e-$(SLICE) signoff-full-$(SLICE)_e \
+SIGNOFF_STEPS := stepping-e-rtl gds-slice-e final-views-slice-e handoff-views-stepping_e-$(SLICE) signoff-full-$(SLICE)_e \
 	gds-top-e final-views-top-e handoff-views-stepping_e-$(TOP) signoff-full-$(TOP)_e checks-e check-lef-pins-e \
 	handoff-stepping_e
 
