@@ -434,15 +434,31 @@ and on stepping D's, where it must fail.
        in a reset of 100 ns to 2 us: every write must be executed and read
        back
      - Resets; Transfer
+   * - ``pdcr_reset_tb`` ``port_release`` at ``clk`` periods of 25 and
+       45 ns
+     - a read open across a ``reg_rst_n`` pulse of 0.1 ns to several
+       hundred ns at 8 phases, and a read or write of ``WINDOW`` raised at
+       the first edge after it: the open read's acknowledge must not show,
+       and the new request must be acknowledged within 12 ``reg_clk``
+       cycles plus 9 ``clk`` cycles
+     - Resets; Transfer
+   * - ``pdcr_reset_tb`` ``core_raised`` at ``clk`` periods of 10 and 50 ns
+     - requests raised while ``rst_n`` is low: none may be acknowledged
+       before the core has left reset, and each must be executed once after
+       it
+     - Resets; Transfer
 
 A request cannot be placed on a chosen ``clk`` cycle, so the control runs
 sweep the stream one cycle a round against the ``reg_clk`` grid, and each
 check allows any execution cycle from the rise of ``reg_req`` to that of
 ``reg_ack``. The critical cycle is met in 1 to 3 of 24 rounds a run, and a
 port whose crossing took about five cycles more or less than this one would
-need the sweeps aimed anew. The reset runs assert an acknowledge within 12
-``reg_clk`` cycles of ``rst_n`` rising, one less than the Resets section
-allows a request open at the reset.
+need the sweeps aimed anew. The reset runs at the functional clock assert
+an acknowledge within 12 ``reg_clk`` cycles of ``rst_n`` rising, one less
+than the Resets section allows a request open at the reset. ``port_release``
+catches a port reset released two edges early only at some ``clk`` periods
+(25 and 45 ns among those tried, with 1 to 3 edges to spare), since at the
+functional clock such a port still meets the 12-cycle bound.
 
 Running the bench
 -----------------

@@ -180,9 +180,20 @@ time, on slice-e-1's layout and top-e-8 at commit d485f00::
 
 Two of the top's surviving mutants lie in the reset synchronizers that
 stepping E adds or lengthens, ``u_port_reset.stage2`` and
-``u_regs.u_port.u_core_reset.stage2`` stuck at 1; the port tests did not
-catch them either (README, Open items). The others are stepping D's slice
-survivors in ``u_slice0`` to ``u_slice3``.
+``u_regs.u_port.u_core_reset.stage2`` stuck at 1, and the port tests of
+commit d485f00 did not catch them either. On copies of stepping E's RTL with
+each mutant, the reset bench then gained ``port_release`` and
+``core_raised`` with a slowed ``clk``. ``port_release`` fails on the first
+mutant at ``clk`` periods of 25 and 45 ns (8 and 12 of 32 requests over
+the Transfer bound, slowest 36 and 54 edges against 34 and 52) and passes on
+stepping E (slowest 26 and 37); at 20, 24, 26, 30, 35, 40 and 50 ns the
+mutant stays within the bound. No port behaviour that the specification
+fixes told the second mutant apart: requests raised after ``rst_n`` falls
+and after short pulses were answered alike at 0.8888 to 50 ns, and a
+request open at the reset is executed by the mutant where stepping E
+refuses it, both outcomes that the Resets section allows. Every new run
+fails on stepping D's RTL. The others are stepping D's slice survivors in
+``u_slice0`` to ``u_slice3``.
 
 Tests and proofs
 ----------------

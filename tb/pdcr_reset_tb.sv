@@ -10,6 +10,8 @@ module pdcr_reset_tb;
   localparam int CORE_RESET_ACK_EDGES = 5;
   localparam int PORT_RESET_ACK_EDGES = 2;
   localparam real REG_PERIOD = 10.0;
+  localparam real FUNCTIONAL_PERIOD = 0.8888;
+  localparam logic [31:0] WINDOW_RESET = 32'd40;
   localparam int MAX_REPORTS = 30;
 
   // the master changes its outputs this long after a rising edge of reg_clk, as a flop would
@@ -57,7 +59,13 @@ module pdcr_reset_tb;
   );
 
   // clocks
-  initial forever #0.4444 clk = ~clk;
+  real clk_period = FUNCTIONAL_PERIOD;
+
+  initial begin
+    if (!$value$plusargs("clk_period=%f", clk_period))
+      clk_period = FUNCTIONAL_PERIOD;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
 
   // reg_clk phase is kept off the clk grid
   initial begin
@@ -162,6 +170,11 @@ module pdcr_reset_tb;
     ack_seen = (reg_ack === 1'b1);
   end
 
+  // acknowledge bound in reg_clk edges, in which the extra clk cycles add nothing at the functional clk
+  function automatic int ack_bound(input int clk_cycles);
+    return ACK_EDGES + int'($floor(clk_cycles * clk_period / REG_PERIOD));
+  endfunction
+
   // register port master
   task automatic to_drive_point;
     @(posedge reg_clk);
@@ -212,7 +225,7 @@ module pdcr_reset_tb;
     logic [31:0] rdata;
     int edges;
     transfer(1'b1, addr, data, 64, rdata, edges);
-    if (edges < 1 || edges > ACK_EDGES)
+    if (edges < 1 || edges > ack_bound(6))
       fail($sformatf("write of %0h to address %0h acknowledged after %0d edges", data, addr, edges));
     else if (rdata !== 32'h0)
       fail($sformatf("reg_rdata is %0h for a write to address %0h", rdata, addr));
@@ -221,7 +234,7 @@ module pdcr_reset_tb;
   task automatic reg_read(input logic [5:0] addr, output logic [31:0] data);
     int edges;
     transfer(1'b0, addr, '0, 64, data, edges);
-    if (edges < 1 || edges > ACK_EDGES)
+    if (edges < 1 || edges > ack_bound(6))
       fail($sformatf("read of address %0h acknowledged after %0d edges", addr, edges));
   endtask
 
@@ -230,6 +243,9 @@ module pdcr_reset_tb;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     repeat (6) @(posedge reg_clk);
+    // a slow clk needs a few of its own cycles of reset
+    if (clk_period > FUNCTIONAL_PERIOD)
+      repeat (int'($ceil(3.0 * clk_period / REG_PERIOD))) @(posedge reg_clk);
     #2.0;
     rst_n = 1'b1;
     #2.0;
@@ -558,6 +574,221 @@ module pdcr_reset_tb;
     $display("latest acknowledge: %0d reg_clk edges after rst_n rose", slowest_ack);
   endtask
 
+  // the core leaves reset at the second rising edge of clk after rst_n rises
+  int clk_high_edges = 0;
+  real core_release_time = 0.0;
+
+  always @(posedge clk)
+    if (rst_n === 1'b1) begin
+      clk_high_edges++;
+      if (clk_high_edges == 2)
+        core_release_time = $realtime;
+    end
+
+  always @(negedge rst_n)
+    core_release_time = 1.0e12;
+
+  always @(posedge rst_n)
+    clk_high_edges = 0;
+
+  // reg_clk edge at which reg_ack last rose
+  real edge_time = 0.0;
+  real ack_rise_time = 0.0;
+  bit ack_was_high = 1'b0;
+
+  always @(posedge reg_clk)
+    edge_time = $realtime;
+
+  always @(negedge reg_clk) begin
+    if (reg_ack === 1'b1 && !ack_was_high)
+      ack_rise_time = edge_time;
+    ack_was_high = (reg_ack === 1'b1);
+  end
+
+  // a read left open across a reg_rst_n pulse, then a request at the first edge after the pulse
+  task automatic port_release_trial(input int open_edges, input real start, input real width, input bit write,
+                                    input string label);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] written;
+    int edges;
+    int bound;
+    bit early;
+
+    reg_we = 1'b0;
+    reg_addr = GAP_MIN;
+    reg_wdata = '0;
+    reg_req = 1'b1;
+    early = 1'b0;
+    repeat (open_edges) begin
+      @(negedge reg_clk);
+      if (reg_ack === 1'b1)
+        early = 1'b1;
+    end
+    if (early) begin
+      skipped_trials++;
+      $display("%s: read acknowledged before the reset, trial skipped", label);
+      to_drive_point();
+      reg_req = 1'b0;
+      while (reg_ack !== 1'b0)
+        @(negedge reg_clk);
+      to_drive_point();
+      return;
+    end
+
+    @(posedge reg_clk);
+    #(start);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    #(width);
+    reg_rst_n = 1'b1;
+    to_drive_point();
+    if (reg_ack !== 1'b0 || reg_rdata !== 32'h0)
+      fail($sformatf("%s: reg_ack %b with reg_rdata %0h at the first edge after reg_rst_n rose", label, reg_ack,
+                     reg_rdata));
+
+    trials++;
+    written = next_window(trials, window_held);
+    bound = ack_bound(9);
+    transfer(write, WINDOW, written, 4 * bound, rdata, edges);
+    if (edges > slowest_ack)
+      slowest_ack = edges;
+    if (edges < 0)
+      fail($sformatf("%s: %s of WINDOW never acknowledged", label, write ? "write" : "read"));
+    else if (edges == 0)
+      fail($sformatf("%s: reg_ack high at the edge that raised the %s of WINDOW", label, write ? "write" : "read"));
+    else if (edges > bound) begin
+      fail($sformatf("%s: acknowledged %0d reg_clk edges after the request, %0d allowed", label, edges, bound));
+      failed_trials++;
+    end
+
+    if (edges > 0 && write && rdata !== 32'h0)
+      fail($sformatf("%s: write of WINDOW returned reg_rdata %0h", label, rdata));
+    if (edges > 0 && !write && rdata !== window_held)
+      fail($sformatf("%s: read of WINDOW returned %0h, %0h expected", label, rdata, window_held));
+    if (write) begin
+      reg_read(WINDOW, value);
+      if (value !== written)
+        fail($sformatf("%s: WINDOW reads %0h after its write of %0h was acknowledged", label, value, written));
+      window_held = value;
+    end
+  endtask
+
+  task automatic run_port_release;
+    real widths [0:3];
+    logic [31:0] value;
+    int latency;
+    int count;
+    real start;
+    string label;
+
+    // the short pulses hide an acknowledge in flight, the long ones let the handshake settle in reset
+    widths = '{0.1, 0.4, 100.0 + 6.0 * clk_period, 100.0 + 12.0 * clk_period};
+
+    reg_write(GAP_MIN, GAP_VALUE);
+    reg_write(WINDOW, WINDOW_VALUE);
+    window_held = WINDOW_VALUE;
+    transfer(1'b0, GAP_MIN, '0, 4 * ack_bound(6), value, latency);
+    if (latency < 2)
+      fail($sformatf("read of SEED_GAP_MIN acknowledged after %0d edges", latency));
+
+    // open the read until the edge before its acknowledge is due
+    count = 0;
+    foreach (widths[w])
+      for (int phase = 0; phase < 8; phase++) begin
+        start = 0.6 + 1.2 * phase;
+        label = $sformatf("reg_rst_n low %0.1f ns from %0.1f ns into the cycle, read open %0d cycles, %s",
+                          widths[w], start, latency - 1 - count % 2, count[0] ? "write" : "read");
+        port_release_trial(latency - 1 - count % 2, start, widths[w], count[0], label);
+        count++;
+      end
+
+    $display("clk period %0.3f ns: %0d requests at the first edge after reg_rst_n, %0d over the bound, %0d skipped",
+             clk_period, trials, failed_trials, skipped_trials);
+    $display("slowest acknowledge %0d reg_clk edges, %0d allowed", slowest_ack, ack_bound(9));
+    if (trials < 24)
+      fail($sformatf("only %0d of 32 trials reached the request after the pulse", trials));
+  endtask
+
+  // a request raised some edges after rst_n falls, while the reset is still low
+  real slowest_release = 0.0;
+
+  task automatic core_raised_trial(input real start, input int raise_edges, input real width, input bit write,
+                                   input string label);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] written;
+    int edges;
+    int limit;
+
+    trials++;
+    written = next_window(trials, window_held);
+    limit = int'(width / REG_PERIOD) + 2 * ack_bound(9) + 8;
+
+    @(posedge reg_clk);
+    #(start);
+    rst_n = 1'b0;
+    fork
+      begin
+        #(width);
+        rst_n = 1'b1;
+      end
+    join_none
+    repeat (raise_edges - 1)
+      @(posedge reg_clk);
+    to_drive_point();
+    transfer(write, WINDOW, written, limit, rdata, edges);
+    wait fork;
+
+    if (edges < 0) begin
+      fail($sformatf("%s: never acknowledged", label));
+      failed_trials++;
+      return;
+    end
+    if (ack_rise_time < core_release_time) begin
+      fail($sformatf("%s: acknowledged at %0.1f ns, the core left reset at %0.1f ns", label, ack_rise_time,
+                     core_release_time));
+      failed_trials++;
+    end
+    if (ack_rise_time - core_release_time > slowest_release)
+      slowest_release = ack_rise_time - core_release_time;
+
+    if (write) begin
+      if (rdata !== 32'h0)
+        fail($sformatf("%s: write of WINDOW returned reg_rdata %0h", label, rdata));
+      reg_read(WINDOW, value);
+      if (value !== written) begin
+        fail($sformatf("%s: WINDOW reads %0h after its write of %0h was acknowledged", label, value, written));
+        lost_writes++;
+      end
+      window_held = value;
+    end else if (rdata !== WINDOW_RESET) begin
+      fail($sformatf("%s: read of WINDOW returned %0h, reset value %0h expected", label, rdata, WINDOW_RESET));
+      wrong_answers++;
+    end
+  endtask
+
+  task automatic run_core_raised;
+    real width;
+    real start;
+    int last_edge;
+    string label;
+
+    // raise until well after the core's reset and its handshake have reached the port
+    last_edge = int'($ceil(4.0 * clk_period / REG_PERIOD)) + 4;
+    width = (last_edge + 2) * REG_PERIOD + 3.0 * clk_period;
+    for (int raise = 1; raise <= last_edge; raise++)
+      for (int phase = 0; phase < 4; phase++) begin
+        start = 0.4 + 2.45 * phase;
+        label = $sformatf("%s raised %0d edges after rst_n fell %0.2f ns into the cycle", phase[0] ? "write" : "read",
+                          raise, start);
+        core_raised_trial(start, raise, width + 0.77 * phase, phase[0], label);
+      end
+    $display("clk period %0.3f ns, rst_n low %0.1f ns: %0d requests, %0d acknowledged in reset, %0d reads wrong, %0d writes lost",
+             clk_period, width, trials, failed_trials, wrong_answers, lost_writes);
+    $display("latest acknowledge %0.1f ns after the core left reset", slowest_release);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
@@ -567,7 +798,10 @@ module pdcr_reset_tb;
       "port_pulse": run_port_pulse();
       "core_pulse": run_core_pulse();
       "core_reset": run_core_reset();
-      default: fail($sformatf("+test=%s: port_pulse, core_pulse or core_reset expected", test_name));
+      "port_release": run_port_release();
+      "core_raised": run_core_raised();
+      default: fail($sformatf("+test=%s: port_pulse, core_pulse, core_reset, port_release or core_raised expected",
+                              test_name));
     endcase
     repeat (4) @(posedge reg_clk);
     finish_run();

@@ -389,6 +389,18 @@ Open:
   slice (its timing view's least period, the redundant core gate terms) hold
   for it, and its top's scan chains are as unbalanced as stepping D's
   (1,593 flops).
+- Of the top's surviving mutants, two lie in stepping E's reset
+  synchronizers. `u_port_reset.stage2` stuck at 1 releases the port two
+  edges early, which the port test `port_release` catches only with a slow
+  `clk` (25 and 45 ns). `u_regs.u_port.u_core_reset.stage2` stuck at 1 is
+  caught by no test: with it a request open when `rst_n` falls is executed
+  after the reset where stepping E refuses it, and the Resets section leaves
+  both outcomes free.
+- In one port trial at the functional clock, a read raised 4 edges after
+  power-on and left open into an `rst_n` pulse of 0.1 to 9 ns, a new reset
+  during the previous one's handshake, was acknowledged 14 `reg_clk` edges
+  after `rst_n` rose, where the Resets section gives 13. It is not among the
+  committed runs, and whether the bound covers that case is open.
 - The slice clock trim only brings the four slice pins together; it does
   not weigh the top's own registers, and on top-e-8 it chose all four cells
   at SLVT for 0.1 ps less range than the routed cells.
