@@ -202,7 +202,8 @@ At commit d485f00 on top-e-8: stepping E's bench list passes 12 of 12 runs
 (``make bench-e``); the port tests of the five faults pass 22 of 22 on
 stepping E's RTL and fail 22 of 22 on stepping D's (``make tests-e``), and
 fail 22 of 22 on the RTL of steppings A, B and C too (``make
-tests-e-released``); the top's lint adds no warning to stepping D's 47
+tests-e-released``), and at commit 729ee85, with the four runs below, 26 of
+26 on each; the top's lint adds no warning to stepping D's 47
 (``make lint-e``). ``make equiv-e`` proved the slice's synthesized and final
 netlists and the top's synthesized netlist and its final netlist through it
 EQUIVALENT, beside the proof that the tap engine's slot indexes stay within

@@ -45,7 +45,7 @@ The patches under `eco/` remain part of every later stepping's RTL.
 | samples of the last 7 seed cycles enter the new windows and the tap update when samples flow through the seed | carried | mended |
 
 The port tests of these faults (`make tests-e`, `make tests-e-released`)
-pass 22 of 22 on stepping E's RTL and fail 22 of 22 on the RTL of each of
+pass 26 of 26 on stepping E's RTL and fail 26 of 26 on the RTL of each of
 steppings A, B, C and D. Figures name the run that made them
 (`runs/runs.csv`, `runs/signoff.csv`, and a record per deciding run in
 `runs/`). The RTL of stepping A is frozen as of commit ece1d78 (plan, RTL
@@ -73,7 +73,7 @@ repeats byte for byte, are in the section Stepping D.
 | scan | full scan, 16 chains | 16 chains, shift simulation through every chain passes; longest 1,593 flops (top), slices 759, `reg_clk` 117 | `make checks-e` |
 | adaptation loop | at most 15 cycles | 13 | plan, Stepping E |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | slice 100% lines, 98.2% branches, 28/30 and 18/20; top 97.7% lines, 96.2% branches, 28/30 and 15/20 (two survivors in the new reset synchronizers, Open items) | slice-e-3, top-e-8 |
-| bench | every run of the list | 12 of 12 runs (`tb/stepping_e_runs.txt`, stepping D's runs on stepping E's cases); 22 of 22 port tests | CI (`make bench-e tests-e`) |
+| bench | every run of the list | 12 of 12 runs (`tb/stepping_e_runs.txt`, stepping D's runs on stepping E's cases); 26 of 26 port tests | CI (`make bench-e tests-e`) |
 | equivalence | final netlists equal to the RTL | slice: synthesized and final netlists EQUIVALENT; top: synthesized netlist and the final one through it EQUIVALENT, and the final one in one proof (26 s), with the tap engine's open read past its sixth slot taken as any value beside stepping D's two proofs on stepping E's RTL; a damaged final top gives a difference | `make equiv-e equiv-final-e-top-one equiv-final-e-top-one-negative` at d485f00 |
 
 ## Stepping A
