@@ -696,8 +696,9 @@ the functional clock as specified. Each finding below names its case.
        request after either reset (31 and 44 edges against 39 and 57),
        and the Resets rule of the fifth edge is stated for the functional
        clock.
-     - ``pdcr_reset_tb`` at the functional clock; the slow-clock cases are
-       not in the committed runs
+     - ``pdcr_reset_tb``: ``port_release`` at 25 and 45 ns and
+       ``core_raised`` at 10 and 50 ns; the sixth-edge case is not among the
+       runs
    * - E4
      - With ``FREEZE`` set and ``ACQ_LEN`` = 0, or ``ACQ_LEN`` written at
        or below the count while frozen, acquisition ends, against the new

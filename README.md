@@ -379,9 +379,10 @@ Open:
   frequency offset in long tracking runs. At `STEP.TRK` codes 14 and 15 the
   term moves no tap (design review, E2).
 - The acknowledge bounds with `clk` slower than the functional clock
-  (design review, E3) rest on the review's simulations; the committed reset
-  tests run at the functional clock only, and assert an acknowledge one
-  cycle sooner after `rst_n` than the Resets section allows.
+  (design review, E3) are tested by four runs at 10 to 50 ns; the later last
+  edge of `reg_ack` into a reset with a slow `clk` rests on the review's
+  simulations. The reset tests at the functional clock assert an
+  acknowledge one cycle sooner after `rst_n` than the Resets section allows.
 - The control port tests meet their critical cycle in 1 to 3 of 24 rounds a
   run, aimed by a 20-cycle execution delay of the register port; a port
   with another delay would need them aimed anew.
