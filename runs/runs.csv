@@ -110,3 +110,5 @@ top-e-6,2026-12-24,9e229aa,pdcr_top,6_final,25.2,0.0,10.8,0,0,6216.3,44701,trial
 top-e-7,2026-12-24,9e229aa,pdcr_top,6_final,25.2,0.0,10.8,0,0,6216.0,44697,top-e-1 finished from the slice clock trim stage of d485f00 (uncommitted then) on the RTL of 9e229aa (SL R R L); pins 174.4 to 177.4 ps; spread 88.9 ps; checks-e 10 of 10; its sign-off failed crossings (reg_ack and reg_rdata reset from the synchronizer's second stage) and was stopped; see stepping-e-layout.rst
 slice-e-3,2026-12-24,d485f00,pdcr_slice,6_final,13.2,0.0,12.7,0,0,2546.2,17170,sign-off of slice-e-1's layout on stepping E's RTL after the third patch changed; SIGNOFF PASS (28 passed) with setup 22.4 ps and hold 12.7 ps and ir 0.37% and logic power 3.068 mW; recorded in signoff.csv; see stepping-e-layout.rst
 top-e-8,2026-12-24,d485f00,pdcr_top,6_final,35.1,0.0,11.9,0,0,6245.8,44593,stepping E's top with the register port's reset as a third synchronizer stage and the slice clock trim (all four SL); SIGNOFF PASS (29 passed with levels) with setup 35.3 ps and hold 12.1 ps and ir 0.94% and logic power 6.298 mW; flat setup 17.6 ps and hold 11.6 ps and spread 90.8 ps and insertion 398.9 ps; block 113273 cells; checks-e 10 of 10; recorded in signoff.csv; see stepping-e-layout.rst
+slice-e-4,2026-12-24,6fdc69b,pdcr_slice,6_final,13.2,0.0,12.7,0,0,2546.2,17170,make signoff in a fresh clone; final DEF identical to slice-e-1; SIGNOFF PASS (29 passed with record); see stepping-e-layout.rst
+top-e-9,2026-12-24,6fdc69b,pdcr_top,6_final,35.1,0.0,11.9,0,0,6245.8,44593,make signoff in a fresh clone over slice-e-4; final DEF identical to top-e-8; SIGNOFF PASS (30 passed with levels and record); checks-e 10 of 10 and check-lef-pins-e; see stepping-e-layout.rst

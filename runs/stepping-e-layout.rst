@@ -1,4 +1,4 @@
-Stepping E's layouts to sign-off (slice-e-1 to slice-e-3, top-e-1 to top-e-8)
+Stepping E's layouts to sign-off (slice-e-1 to slice-e-4, top-e-1 to top-e-9)
 ==============================================================================
 
 Stepping E mends five faults of steppings A to D in the top (interface
@@ -210,5 +210,27 @@ EQUIVALENT, beside the proof that the tap engine's slot indexes stay within
 six slots after reset and that no other open value of the reference reaches
 a register; ``make equiv-final-e-top-one`` proved the final top against the
 RTL in one proof (26 s), and its damaged copy, a NOR2 for the first NAND2,
-gave a difference with a trace. Not run: a fresh clone's whole ``make
-signoff``, and the side-by-side simulations of a release.
+gave a difference with a trace.
+
+A fresh clone
+-------------
+
+``make signoff SIGNOFF_JOBS=4`` in a fresh clone of b12e2aa, with an empty
+build folder and no environment but ``PATH``, ``HOME``, ``FLOW_HOME``,
+``PDK_ROOT`` and ``PYTHON_EXE``, stopped at the slice's sign-off, since no
+step had written stepping E's design description of the slice (every check
+``error run: design: there is no file build/stepping_e/designs/pdcr_slice.json``).
+6fdc69b puts ``stepping-e-rtl`` first, and ``make signoff`` in the same
+clone pulled to 6fdc69b, with the same build folder, ran to the end
+(05:31 to 06:38, beside a CI run), one sign-off at a time::
+
+    SIGNOFF PASS pdcr_slice_e: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pdcr_top_e: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` compared the figures with slice-e-3's and top-e-8's rows. The
+final DEFs of both levels equal those of slice-e-1 and top-e-8 byte for
+byte, the own checks passed 10 of 10 with the same flat figures, the top pin
+check passed, and the hand-off folder holds both levels' GDS, LEF, Liberty
+at three corners, netlist, SPEF and SDC of both modes (slice-e-4, top-e-9).
+Not run: a sign-off under the release bars, and the side-by-side
+simulations of a release.

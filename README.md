@@ -21,8 +21,13 @@ the working build folder, the steps of `make signoff` ran one by one and
 gave SIGNOFF PASS for both levels: `pdcr_slice_e` (run slice-e-3, 28
 passed) and `pdcr_top_e` (top-e-8, 29 passed, `levels` over that slice),
 with the project's own checks of stepping E (10 of 10) and the top pin check
-passing (runs/stepping-e-layout.rst). No release has been made of stepping
-E, and a fresh clone's whole `make signoff` has not been run at that commit.
+passing (runs/stepping-e-layout.rst). A fresh clone's `make signoff` at
+commit 6fdc69b then rebuilt both levels byte for byte and gave SIGNOFF PASS
+for `pdcr_slice_e` (slice-e-4, 29 passed, `record` included) and
+`pdcr_top_e` (top-e-9, 30 passed), the own checks (10 of 10), the top pin
+check and the hand-off folder. No release has been made of stepping E: its
+hand-off views are not committed and no run has judged it by the release
+bars.
 
 **Release 1.2 is commit cf1a098** (release 1.1 was 96f84f5, release 1.0
 c806b94), with steppings A to D, all signed off under the release bars at
@@ -364,8 +369,8 @@ findings of the clean runs after release 1.0 with the run that covers each
 
 Open:
 
-- Stepping E is not released: no fresh clone has run its whole `make
-  signoff`, and its hand-off views are not committed.
+- Stepping E is not released: its hand-off views are not committed, and no
+  run has judged it by the release bars (`SIGNOFF_RELEASE=--release`).
 - At the 11 dB signal-to-noise ratio the differential-phase term settles
   slowly: in the reference model a difference of 28 to 44 degrees is still
   27 to 40 degrees after 12,000 symbols and nears a quarter turn only after
