@@ -66,6 +66,7 @@ help:
 	@echo "make gds-top-d checks-d         stepping D: new layouts of both levels from its own RTL, and its own checks"
 	@echo "make gds-top-e checks-e         stepping E: the design as it stands, stepping D's slice and a new top"
 	@echo "make bench-e tests-e            stepping E's bench list and the port tests of the faults it mends"
+	@echo "make tests-e-twice              the acknowledge bounds when rst_n is asserted again during the previous reset"
 	@echo "make handoff                    hand-off views of every stepping under build/handoff"
 	@echo "make signoff                    full rebuild of stepping E's levels, their sign-off and own checks"
 
@@ -249,7 +250,7 @@ check-floorplan-$(SLICE): $(BUILD)/$(SLICE)/3_place.odb FORCE
 	DESIGN=$(SLICE) RESULTS_DIR=$(BUILD)/$(SLICE) SDC_FILE=$(CONSTRAINTS)/$(SLICE).sdc $(FLOORPLAN_CHECK_RUN)
 
 # what CI runs
-CHECK_STEPS := validate design-configs model-check unit bench-b bench-c bench-d lint-d bench-e lint-e tests-e eco1-bench eco2-bench \
+CHECK_STEPS := validate design-configs model-check unit bench-b bench-c bench-d lint-d bench-e lint-e tests-e tests-e-twice eco1-bench eco2-bench \
 	signoff-function-$(SLICE) signoff-function-$(TOP)_e \
 	signoff-function-$(TOP) equiv-synth-$(SLICE) place-slice equiv-place-$(SLICE) signoff-early-$(SLICE) signoff-early-$(TOP) \
 	check-floorplan-$(SLICE) check-reset-rtl check-scan-$(SLICE) check-negative check-lef-pins-negative formal-d-slots \

@@ -157,6 +157,28 @@ tests-e: stepping-d-rtl stepping-e-rtl FORCE
 
 .PHONY: tests-e
 
+# the acknowledge bounds when rst_n is asserted again before the register port has left the previous reset
+# (tb/pdcr_reset_twice_tb.sv): every run must pass on stepping E's RTL, and the first run must fail with
+# bounds one edge tighter, which shows that the bench's bounds bite
+E_TWICE_RUNS := tb/pdcr_reset_twice_runs.txt
+E_TWICE_TIGHT := +rst_edges=15 +req_edges=14
+
+tests-e-twice: E_PORT_RUNS := $(E_TWICE_RUNS)
+tests-e-twice: stepping-e-rtl FORCE
+	$(call port_runs,$(e_design_pdcr_top),$(E_RTL),$(E_BUILD)/port_tests/twice,$(E_BUILD)/port_tests/twice.txt)
+	@set -- $$(grep -m 1 . $(E_TWICE_RUNS)); module=$$1; shift; \
+	$(SIMULATOR) --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) --top $$module \
+		$(call port_bench_files,$(e_design_pdcr_top),$(E_RTL)) tb/$$module.sv "$$@" $(E_TWICE_TIGHT) \
+		> $(E_BUILD)/port_tests/twice/tight.log 2>&1 || true; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(E_BUILD)/port_tests/twice/tight.log | tail -n 1); \
+	echo "$${verdict:-no verdict} $$module $$* $(E_TWICE_TIGHT) (a FAIL is expected)"; \
+	runs=$$(grep -c . $(E_TWICE_RUNS) || true); \
+	passed=$$(grep -c '^BENCH PASS' $(E_BUILD)/port_tests/twice.txt || true); \
+	echo "stepping E: $$passed of $$runs runs pass; with the bounds one edge tighter: $${verdict:-no verdict}"; \
+	[ $$runs -gt 0 ] && [ $$passed -eq $$runs ] && [ "$$verdict" = "BENCH FAIL" ]
+
+.PHONY: tests-e-twice
+
 # the same port tests on the released steppings' RTL, to record which of the faults each carries; outside CI
 tests-e-released: stepping-b-rtl stepping-c-rtl stepping-d-rtl FORCE
 	$(call port_runs,$(design_pdcr_top),rtl,$(E_BUILD)/port_tests/a,$(E_BUILD)/port_tests/a.txt)
