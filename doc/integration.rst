@@ -221,7 +221,7 @@ and one (chain 15) in ``reg_clk``. Shift runs at 100 MHz with
 ``scan_en`` = 1 and ``test_mode`` = 1. The chains join the scan ports with
 no register (interface specification, Ports), so while ``scan_en`` is 0 each
 ``scan_out`` bit follows the register that ends its chain, and is known after
-reset. The two flops of each reset synchronizer stay off the
+reset. The flops of each reset synchronizer stay off the
 chains, and ``test_mode`` bypasses them.
 
 The top's three ``clk`` chains are the longest, so they set the length of a

@@ -634,7 +634,12 @@ cycle after either reset ends. With ``clk`` slower than that, ``reg_ack``
 rises at most 12 ``reg_clk`` cycles plus 6 ``clk`` cycles after ``reg_req``,
 and at most 12 ``reg_clk`` cycles plus 9 ``clk`` cycles for a request raised
 in the first cycle after either reset ends, which waits for the reset
-handshake.
+handshake. When ``rst_n`` is asserted again before the register port has
+left the reset of the ``rst_n`` before it, the port leaves reset later: with
+``clk`` at its functional frequency, a request raised in the first cycle
+after that ``rst_n`` ends is acknowledged at most 15 ``reg_clk`` cycles
+after ``reg_req``, and ``reg_ack`` rises at most 16 ``reg_clk`` cycles after
+``rst_n`` rises. No bound is given for that case with a slower ``clk``.
 ``reg_rdata`` is 0 for a write. Accesses
 execute in the order that they are acknowledged.
 
@@ -680,7 +685,7 @@ handshake has reached it.
        reset: its read data are valid, and a write's effect is cleared by the
        reset. Any other request open at the reset is acknowledged once after
        the core leaves reset, with ``clk`` at its functional frequency within
-       13 ``reg_clk`` cycles of ``rst_n`` rising. Its outcome is one of two,
+       12 ``reg_clk`` cycles of ``rst_n`` rising. Its outcome is one of two,
        and which one is free, since it depends on where the request stood
        within one ``reg_clk`` cycle: no effect with read data 0 (the port had
        passed it to the core), or executed after the reset (it had not been
@@ -689,7 +694,16 @@ handshake has reached it.
        reset or before its reset has reached the register port
      - not acknowledged until the core has left reset, then executed once.
        With ``clk`` at its functional frequency it is acknowledged within
-       13 ``reg_clk`` cycles of ``rst_n`` rising
+       12 ``reg_clk`` cycles of ``rst_n`` rising
+   * - ``rst_n`` asserted again before the register port has left the
+       reset of the ``rst_n`` before it
+     - the reset handshake starts again while the previous one is still
+       running, so the port leaves reset later. Requests open at the reset
+       or raised during it are handled as in the two rows above, and with
+       ``clk`` at its functional frequency ``reg_ack`` rises at most 16
+       ``reg_clk`` cycles after ``rst_n`` rises, and at most 15 after
+       ``reg_req`` for a request raised in the first cycle after ``rst_n``
+       rises
    * - ``reg_rst_n`` low alone
      - the core keeps running with its registers. ``reg_ack`` and
        ``reg_rdata`` are 0 from the first rising edge of ``reg_clk`` after
@@ -1112,8 +1126,9 @@ testbench runs a stepping E case as stepping C when the case leaves
        can show at the first edge, with its read data
    * - requests raised after ``rst_n`` falls (Resets, Transfer)
      - held until the core has left reset, then executed once. A request
-       open at the reset is acknowledged within 13 ``reg_clk`` cycles of
-       ``rst_n`` rising, one more than in steppings A to D
+       open at the reset is acknowledged within 12 ``reg_clk`` cycles of
+       ``rst_n`` rising, and within 16 when ``rst_n`` is asserted again
+       before the register port has left the previous reset
      - passed on to the core in reset for about three ``reg_clk`` edges
        after ``rst_n`` falls, and acknowledged with read data 0 and no
        effect, which after a short pulse includes requests raised in the

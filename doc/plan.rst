@@ -1063,3 +1063,22 @@ after ``rst_n`` falls until one edge after its release. A request that the
 handshake aborts is refused with data 0 only if it was open when that reset
 arrived, and one launched after it, which the core cannot have taken, is
 launched again once both halves run.
+
+An ``rst_n`` asserted again before the port has left the previous reset
+makes the handshake run again, and its worst case sets the bound of 16
+``reg_clk`` cycles after ``rst_n`` rises (interface specification, Resets).
+It comes when the new pulse reaches the core's synchronizer in the ``clk``
+cycle in which the ``clk`` half drops its clear request, which it does on
+the registered reset of the cycle before: the pulse then ends less than a
+``clk`` cycle before the drop, and one ``reg_clk`` edge can lie between
+them. From the drop, the ``reg_clk`` half drops its acknowledge at the third
+``reg_clk`` edge; the ``clk`` half raises its clear again within three
+``clk`` cycles, and the ``reg_clk`` half acknowledges it at the third edge
+after, which is the sixth. A request that the port launched while its
+acknowledge was low holds the ``clk`` half's clear until the port withdraws it at
+the seventh edge, so the acknowledge falls at the tenth, the request is
+launched at the eleventh, and ``reg_ack`` rises at the fifteenth: the
+sixteenth after ``rst_n`` rises, the fifteenth after a request raised at the
+first edge after it. A pulse that reaches the synchronizer earlier is held
+through by the clear request, and one that comes later ends after the drop,
+so each of those leaves at least one edge less.

@@ -454,11 +454,61 @@ check allows any execution cycle from the rise of ``reg_req`` to that of
 ``reg_ack``. The critical cycle is met in 1 to 3 of 24 rounds a run, and a
 port whose crossing took about five cycles more or less than this one would
 need the sweeps aimed anew. The reset runs at the functional clock assert
-an acknowledge within 12 ``reg_clk`` cycles of ``rst_n`` rising, one less
-than the Resets section allows a request open at the reset. ``port_release``
+an acknowledge within 12 ``reg_clk`` cycles of ``rst_n`` rising, the
+Resets section's bound for a single reset. ``port_release``
 catches a port reset released two edges early only at some ``clk`` periods
 (25 and 45 ns among those tried, with 1 to 3 edges to spare), since at the
 functional clock such a port still meets the 12-cycle bound.
+
+The bounds for an ``rst_n`` asserted again before the register port has
+left the previous reset (Transfer; Resets) have a bench of their own,
+``pdcr_reset_twice_tb`` (runs in ``tb/pdcr_reset_twice_runs.txt``), at the
+functional clock. Each trial resets the core, releases it, and pulses
+``rst_n`` again (once, or two or three times in ``chain``); at the first
+``reg_clk`` edge after the last pulse the master raises a write of
+``WINDOW`` that must be executed and read back, be acknowledged at most 15
+``reg_clk`` cycles after ``reg_req`` and at most 16 after ``rst_n`` last
+rises. Each run prints how many trials were acknowledged at each edge after
+``rst_n`` rose, and fails unless some trial comes later than a single
+reset's 12 cycles, so that it shows the case was reached. ``make
+tests-e-twice`` plays every run on stepping E's RTL, where it must pass, and
+the first run again with both bounds one cycle tighter, where it must fail.
+The bench judges bounds that steppings A to D do not have, so it is not
+among the port tests of the faults; on stepping D's RTL four of its runs
+fail on writes that are acknowledged and lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - run
+     - what it checks
+     - specification
+   * - ``second``
+     - a reset of 50 to 60 ns, then a pulse of 0.1 to 9 ns that begins 0 to
+       60 ns after the release, in steps of 0.05 ns up to 6 ns and 0.5 ns
+       beyond, at 28 release phases
+     - Transfer; Resets
+   * - ``short_first``
+     - the same after a first pulse of 0.1, 2.3 or 8.7 ns, the second
+       beginning 0 to 40 ns after it
+     - Transfer; Resets
+   * - ``chain``
+     - two or three pulses of 0.1 to 0.8 ns after a reset of 50 to 60 ns,
+       each beginning 0 to 6 ns after the previous one ends
+     - Transfer; Resets
+   * - ``open``
+     - a read raised at the first edge after the first release and held
+       across a pulse that begins 0 to 45 ns after it: acknowledged at most
+       16 cycles after ``rst_n`` last rises, with read data 0 or the reset
+       value
+     - Resets
+   * - ``power_up``
+     - both resets, ``reg_rst_n`` released 0 to 21 ns before ``rst_n``,
+       then an ``rst_n`` pulse of 0.1 to 9 ns that begins 0 to 60 ns after
+       ``rst_n`` rises, among them a 2.7 ns pulse 35 ns after an ``rst_n``
+       released 13 ns after ``reg_rst_n``
+     - Transfer; Resets
 
 Running the bench
 -----------------

@@ -212,6 +212,24 @@ a register; ``make equiv-final-e-top-one`` proved the final top against the
 RTL in one proof (26 s), and its damaged copy, a NOR2 for the first NAND2,
 gave a difference with a trace.
 
+At commit 6847f6b, ``make tests-e-twice`` played the bench of an ``rst_n``
+asserted again before the register port has left the previous reset on
+stepping E's RTL. Every write was executed and read back, and no trial went
+past the bounds of the Resets section::
+
+    run           trials  latest after rst_n rises  after reg_req
+    second         25648  16                        15
+    short_first    19296  15                        14
+    chain          18150  16                        15
+    open            7232  16                        (held open)
+    power_up       23137  15                        14
+
+The first run with both bounds one cycle tighter failed, on 45 trials. On
+stepping D's RTL, played by hand with the same bench, ``second``,
+``short_first``, ``chain`` and ``power_up`` fail with 18,166, 9,039, 12,064
+and 12,248 writes acknowledged and lost, and ``open`` passes (latest 13
+cycles after ``rst_n`` rises).
+
 A fresh clone
 -------------
 

@@ -78,8 +78,12 @@ repeats byte for byte, are in the section Stepping D.
 | scan | full scan, 16 chains | 16 chains, shift simulation through every chain passes; longest 1,593 flops (top), slices 759, `reg_clk` 117 | `make checks-e` |
 | adaptation loop | at most 15 cycles | 13 | plan, Stepping E |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | slice 100% lines, 98.2% branches, 28/30 and 18/20; top 97.7% lines, 96.2% branches, 28/30 and 15/20 (two survivors in the new reset synchronizers, Open items) | slice-e-3, top-e-8 |
-| bench | every run of the list | 12 of 12 runs (`tb/stepping_e_runs.txt`, stepping D's runs on stepping E's cases); 26 of 26 port tests | CI (`make bench-e tests-e`) |
+| bench | every run of the list | 12 of 12 runs (`tb/stepping_e_runs.txt`, stepping D's runs on stepping E's cases); 26 of 26 port tests; 5 of 5 runs of `rst_n` asserted again before the port has left the previous reset, 93,463 trials, latest acknowledge 16 `reg_clk` cycles after `rst_n` rises and 15 after `reg_req` (the Resets section's bounds) | CI (`make bench-e tests-e tests-e-twice`); `tests-e-twice` at 6847f6b (runs/stepping-e-layout.rst) |
 | equivalence | final netlists equal to the RTL | slice: synthesized and final netlists EQUIVALENT; top: synthesized netlist and the final one through it EQUIVALENT, and the final one in one proof (26 s), with the tap engine's open read past its sixth slot taken as any value beside stepping D's two proofs on stepping E's RTL; a damaged final top gives a difference | `make equiv-e equiv-final-e-top-one equiv-final-e-top-one-negative` at d485f00 |
+
+No timing figure includes coupling between nets: sign-off does not analyse
+crosstalk, and every repairing stage of the layout runs with its buffering
+against switching neighbours off (Tools, Files).
 
 ## Stepping A
 
@@ -302,6 +306,7 @@ Other targets:
 | `make design-configs` | `signoff run --only design` on every configuration but stepping A's |
 | `make handoff-release RELEASE=N` | a release's manifest under `views/release-N/` from the release run's hand-off folder, with its new views copied in |
 | `make stepping-e-rtl bench-e lint-e tests-e` | stepping E's RTL, stepping D's with the patches under `eco/stepping_e/`, in `build/stepping_e/rtl`; its bench list `tb/stepping_e_runs.txt`; its lint against stepping D's; the port tests of the five faults (`tb/pdcr_dpc_tb.sv`, `tb/pdcr_control_tb.sv`, `tb/pdcr_reset_tb.sv` with their run lists), which must pass on stepping E's RTL and fail on stepping D's; `make tests-e-released` plays them on steppings A to D |
+| `make tests-e-twice` | the acknowledge bounds when `rst_n` is asserted again before the register port has left the previous reset (`tb/pdcr_reset_twice_tb.sv`, runs in `tb/pdcr_reset_twice_runs.txt`): every run must pass on stepping E's RTL, and the first must fail with both bounds one cycle tighter |
 | `make gds-slice-e final-views-slice-e gds-top-e final-views-top-e` | stepping E's layouts in `build/stepping_e`: the slice from stepping D's design description (stepping D's slice), the top anew over it by stepping D's settings, finished from its routed database after the slice clock pins are trimmed (flow/trim_block_clocks.tcl) |
 | `make equiv-e equiv-final-e-top-one checks-e check-lef-pins-e` | stepping E's proofs of both levels' netlists, the top's final netlist in one proof (`equiv-final-e-top-one-negative` on a damaged copy), its own checks and the top pin check against stepping C's abstract |
 | `make signoff` | rebuild stepping E from a clean checkout to GDS, write each level's hand-off views, run the sign-off command on `pdcr_slice_e` and `pdcr_top_e` and the project's own checks, and write the hand-off folder; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=--release` judges by the release bars. At commit cf1a098 it rebuilt steppings A to D |
@@ -386,8 +391,7 @@ Open:
 - The acknowledge bounds with `clk` slower than the functional clock
   (design review, E3) are tested by four runs at 10 to 50 ns; the later last
   edge of `reg_ack` into a reset with a slow `clk` rests on the review's
-  simulations. The reset tests at the functional clock assert an
-  acknowledge one cycle sooner after `rst_n` than the Resets section allows.
+  simulations.
 - The control port tests meet their critical cycle in 1 to 3 of 24 rounds a
   run, aimed by a 20-cycle execution delay of the register port; a port
   with another delay would need them aimed anew.
@@ -402,11 +406,12 @@ Open:
   caught by no test: with it a request open when `rst_n` falls is executed
   after the reset where stepping E refuses it, and the Resets section leaves
   both outcomes free.
-- In one port trial at the functional clock, a read raised 4 edges after
-  power-on and left open into an `rst_n` pulse of 0.1 to 9 ns, a new reset
-  during the previous one's handshake, was acknowledged 14 `reg_clk` edges
-  after `rst_n` rose, where the Resets section gives 13. It is not among the
-  committed runs, and whether the bound covers that case is open.
+- When `rst_n` is asserted again before the register port has left the
+  previous reset, `reg_ack` can rise 16 `reg_clk` cycles after `rst_n`
+  rises, 4 more than after a single reset (interface specification, Resets;
+  plan, Stepping E). The bench `pdcr_reset_twice_tb` runs that case only at
+  the functional clock; with a slower `clk` no bound is given and none was
+  run.
 - The slice clock trim only brings the four slice pins together; it does
   not weigh the top's own registers, and on top-e-8 it chose all four cells
   at SLVT for 0.1 ps less range than the routed cells.
