@@ -1068,15 +1068,15 @@ An ``rst_n`` asserted again before the port has left the previous reset
 makes the handshake run again, and its worst case sets the bound of 16
 ``reg_clk`` cycles after ``rst_n`` rises (interface specification, Resets).
 It comes when the new pulse reaches the core's synchronizer in the ``clk``
-cycle in which the ``clk`` half drops its clear request, which it does on
-the registered reset of the cycle before: the pulse then ends less than a
-``clk`` cycle before the drop, and one ``reg_clk`` edge can lie between
-them. From the drop, the ``reg_clk`` half drops its acknowledge at the third
+cycle in which the ``clk`` half drops its clear request, which that half
+decides from the reset as registered a cycle earlier: the pulse then begins
+less than a ``clk`` cycle before the drop, so at most one ``reg_clk`` edge
+lies between its end and the drop. From the drop, the ``reg_clk`` half drops its acknowledge at the third
 ``reg_clk`` edge; the ``clk`` half raises its clear again within three
 ``clk`` cycles, and the ``reg_clk`` half acknowledges it at the third edge
 after, which is the sixth. A request that the port launched while its
-acknowledge was low holds the ``clk`` half's clear until the port withdraws it at
-the seventh edge, so the acknowledge falls at the tenth, the request is
+acknowledge was low holds the ``clk`` half's clear until the port
+withdraws it at the seventh edge, so the acknowledge falls at the tenth, the request is
 launched at the eleventh, and ``reg_ack`` rises at the fifteenth: the
 sixteenth after ``rst_n`` rises, the fifteenth after a request raised at the
 first edge after it. A pulse that reaches the synchronizer earlier is held
