@@ -78,7 +78,7 @@ repeats byte for byte, are in the section Stepping D.
 | scan | full scan, 16 chains | 16 chains, shift simulation through every chain passes; longest 1,593 flops (top), slices 759, `reg_clk` 117 | `make checks-e` |
 | adaptation loop | at most 15 cycles | 13 | plan, Stepping E |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | slice 100% lines, 98.2% branches, 28/30 and 18/20; top 97.7% lines, 96.2% branches, 28/30 and 15/20 (two survivors in the new reset synchronizers, Open items) | slice-e-3, top-e-8 |
-| bench | every run of the list | 12 of 12 runs (`tb/stepping_e_runs.txt`, stepping D's runs on stepping E's cases); 26 of 26 port tests; 5 of 5 runs of `rst_n` asserted again before the port has left the previous reset, 93,463 trials, latest acknowledge 16 `reg_clk` cycles after `rst_n` rises and 15 after `reg_req` (the Resets section's bounds) | CI (`make bench-e tests-e tests-e-twice`); `tests-e-twice` at 6847f6b (runs/stepping-e-layout.rst) |
+| bench | every run of the list | 12 of 12 runs (`tb/stepping_e_runs.txt`, stepping D's runs on stepping E's cases); 26 of 26 port tests; 5 of 5 runs of `rst_n` asserted again before the port has left the previous reset, 93,463 trials, latest acknowledge 16 `reg_clk` cycles after `rst_n` rises and 15 after `reg_req` (the Resets section's bounds) | CI (`make bench-e tests-e tests-e-twice`, 33 of 33 checks passed at f2527a2); `tests-e-twice` at 6847f6b (runs/stepping-e-layout.rst) |
 | equivalence | final netlists equal to the RTL | slice: synthesized and final netlists EQUIVALENT; top: synthesized netlist and the final one through it EQUIVALENT, and the final one in one proof (26 s), with the tap engine's open read past its sixth slot taken as any value beside stepping D's two proofs on stepping E's RTL; a damaged final top gives a difference | `make equiv-e equiv-final-e-top-one equiv-final-e-top-one-negative` at d485f00 |
 
 No timing figure includes coupling between nets: sign-off does not analyse
